@@ -1,0 +1,269 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules
+.. ===========================================================================
+
+########################################
+Geelbek-DMC Interface Specification
+########################################
+
+1 Conventions
+=============
+
+All ports are active high unless the name ends in ``_n``. A valid/ready
+port transfers a beat at a rising edge of its clock where both are 1. Once
+valid is 1 it stays 1, with its payload unchanged, until the transfer. A
+ready never depends combinationally on the valid of the same port.
+Reserved register bits read as zero and ignore writes. Cycles are core_clk
+cycles, which equal DFI cycles.
+
+2 Top-Level Ports
+=================
+
+2.1 Clocks, resets and test
+---------------------------
+
+.. table:: Clock, reset and test ports
+
+   ================  =====  ======  =======================================================
+   Port              Dir    Width   Function
+   ================  =====  ======  =======================================================
+   core_clk          in     1       core clock, 952 ps
+   dfi_clk0 - 7      in     1       DFI clock of channel c from its PHY, 952 ps
+   apb_clk           in     1       APB clock, 10 ns, asynchronous
+   scan_clk          in     1       scan shift clock, 10 ns
+   core_rst_n        in     1       core reset, asynchronous assertion, active low
+   apb_rst_n         in     1       APB reset, asynchronous assertion, active low
+   test_mode         in     1       1 selects scan_clk at every clock root
+   scan_en           in     1       1 shifts the scan chains
+   scan_in           in     40      scan chain inputs (7:0 top, 8+4c+3:8+4c channel c)
+   scan_out          out    40      scan chain outputs, in the same order
+   ================  =====  ======  =======================================================
+
+2.2 Fabric write port
+---------------------
+
+The write port takes frames and reports one completion for each.
+
+.. table:: Fabric write ports (core_clk)
+
+   ================  =====  ======  =======================================================
+   Port              Dir    Width   Function
+   ================  =====  ======  =======================================================
+   fw_valid          in     1       beat valid
+   fw_ready          out    1       beat accepted
+   fw_data           in     512     frame bytes, byte i in bits 8i+7:8i
+   fw_id             in     12      frame ID, read with the first beat
+   fw_last           in     1       last beat of the frame
+   fw_bytes          in     7       bytes in the beat, 64 except on the last (1 to 64)
+   fw_cpl_valid      out    1       one-cycle completion, never held
+   fw_cpl_id         out    12      frame ID of the completion
+   fw_cpl_status     out    2       0 OK, 1 CRC_ERROR, 2 LENGTH_ERROR
+   ================  =====  ======  =======================================================
+
+A beat other than the last with fw_bytes other than 64 makes the frame a
+length error. A frame of over 128 beats is a length error, reported at its
+last beat. Completions of stored frames (status OK) come in the order in
+which their last beats were taken, each when the frame's last burst has
+been issued to its DRAM. An error completion comes one to four cycles
+after the frame's last beat and may overtake OK completions of earlier
+frames.
+
+2.3 Fabric read port
+--------------------
+
+.. table:: Fabric read ports (core_clk)
+
+   ================  =====  ======  =======================================================
+   Port              Dir    Width   Function
+   ================  =====  ======  =======================================================
+   fr_req_valid      in     1       request valid
+   fr_req_ready      out    1       request accepted
+   fr_req_id         in     12      frame ID
+   fr_req_release    in     1       release the frame after this read
+   fr_rsp_valid      out    1       response beat valid
+   fr_rsp_ready      in     1       response beat accepted
+   fr_rsp_data       out    512     frame bytes, byte i in bits 8i+7:8i
+   fr_rsp_id         out    12      frame ID, the same on every beat of a frame
+   fr_rsp_last       out    1       last beat of the frame
+   fr_rsp_bytes      out    7       bytes in the beat (64 except on the last, 0 for NOT_FOUND)
+   fr_rsp_status     out    2       on the last beat: 0 OK, 1 CRC_ERROR, 2 UNCORRECTABLE,
+                                    3 NOT_FOUND; 0 on other beats
+   ================  =====  ======  =======================================================
+
+Every accepted request is answered by exactly one response frame. A frame
+that is not stored, or whose write has not completed, is answered with one
+beat of status NOT_FOUND and zero data. Responses of different requests do
+not interleave. Their order is free: the controller returns them in
+request order, and a user must not rely on it.
+
+2.4 DFI of channel c (c = 0 to 7)
+---------------------------------
+
+Every DFI port of channel c is timed against dfi_clkc. Section 4 of the
+specification gives the command encoding and data timing.
+
+.. table:: DFI ports of channel c
+
+   ==========================  =====  ======  ============================================
+   Port                        Dir    Width   Function
+   ==========================  =====  ======  ============================================
+   dfi<c>_address_p0, _p1      out    14      CA bus, phases 0 and 1
+   dfi<c>_cs_p0, _p1           out    1       chip select, active low, phases 0 and 1
+   dfi<c>_wrdata_en_p0, _p1    out    1       write data enable
+   dfi<c>_wrdata_p0, _p1       out    80      two 40-bit beats each
+   dfi<c>_rddata_en_p0, _p1    out    1       read data enable
+   dfi<c>_rddata_w0, _w1       in     80      two 40-bit beats each
+   dfi<c>_rddata_valid_w0, _w1 in     1       read data valid
+   dfi<c>_init_start           out    1       PHY initialization request
+   dfi<c>_init_complete        in     1       PHY initialized
+   ==========================  =====  ======  ============================================
+
+2.5 APB
+-------
+
+.. table:: APB ports (apb_clk)
+
+   ================  =====  ======  =======================================================
+   Port              Dir    Width   Function
+   ================  =====  ======  =======================================================
+   apb_psel          in     1       select
+   apb_penable       in     1       access phase
+   apb_pwrite        in     1       write
+   apb_paddr         in     8       byte address, bits 1:0 ignored
+   apb_pwdata        in     32      write data
+   apb_prdata        out    32      read data, valid with apb_pready
+   apb_pready        out    1       transfer done
+   apb_pslverr       out    1       transfer failed, valid with apb_pready
+   ================  =====  ======  =======================================================
+
+A transfer waits in its access phase while the request crosses to core_clk
+and back, 6 to 12 apb_clk cycles. PSLVERR is returned for an unmapped
+address, a rejected REGION write, and any access during a core reset or
+cut short by a reset of either side. A failed write has no effect.
+
+3 Registers
+===========
+
+The register set below is on core_clk and keeps its values through an APB
+reset. A core reset clears the counters and leaves the other registers as
+they are.
+
+.. table:: Register map
+
+   =======  ==============  ====  =============================================================
+   Address  Name            Type  Fields
+   =======  ==============  ====  =============================================================
+   0x00     CTRL            RW    0 ENABLE (reset 0): accept new frames
+   0x04     REGION          RW    15:0 ROW_BASE (reset 0), 19:16 ROW_BITS r (reset 8),
+                                  22:20 COL_BITS c (reset 6)
+   0x08     LIVE_LIMIT      RW    22:0 live bursts above which new frames wait (reset 0x200000)
+   0x0C     STATUS          RO    0 READY, 1 EMPTY, 2 CLEARING
+   0x10     LIVE_BURSTS     RO    22:0 bursts of stored frames not yet released
+   0x14     FRAMES_STORED   RO    frames completed with status OK
+   0x18     FRAMES_READ     RO    response frames with status OK
+   0x1C     WRITE_ERRORS    RO    write completions with CRC_ERROR or LENGTH_ERROR
+   0x20     READ_CRC_ERR    RO    response frames with CRC_ERROR
+   0x24     ECC_CORRECTED   RO    bursts with at least one corrected beat
+   0x28     ECC_UNCORR      RO    bursts with an uncorrectable beat
+   0x2C     RELOCATIONS     RO    descriptor switches to a copy
+   0x30     PASSOVERS       RO    obstacles passed over by the commit point
+   =======  ==============  ====  =============================================================
+
+Counters are 32 bits and wrap. Writes to read-only registers are ignored
+and complete without error.
+
+REGION is written only when CTRL.ENABLE is 0, STATUS.EMPTY is 1,
+ROW_BITS is at most 8, COL_BITS at most 6, ROW_BITS + COL_BITS at least 6
+and ROW_BASE + 2^ROW_BITS at most 65,536. Otherwise the write returns
+PSLVERR and has no effect.
+
+STATUS.READY is 1 when the core is out of reset, the descriptor table is
+cleared and every channel has started its slots. STATUS.EMPTY is 1 when no
+frame is stored, being written, read or moved. STATUS.CLEARING is 1 while
+the descriptor table is cleared after a core reset.
+
+4 Requests that Meet
+====================
+
+The table lists the outcome wherever requests can meet on one frame ID,
+slot or resource.
+
+.. table:: Outcomes of meeting requests
+
+   =====================================================  ================================================================
+   Case                                                   Outcome
+   =====================================================  ================================================================
+   read of an ID whose write has not completed            NOT_FOUND, or the older stored frame of that ID if there is one
+   read of an ID while a new write of it completes        the old frame or the new one, each whole; never a mix
+   two reads of one ID, the first with release            the first returns the frame; the second returns it if its lookup
+                                                          came first, else NOT_FOUND
+   read with release while the frame is moving            the frame is returned whole; the move is dropped
+   read while the frame is moving                         the frame is returned whole from the old or the new copy
+   new write of an ID while the frame is moving           the move is dropped; reads see the old frame until the new one
+                                                          completes
+   write of an ID and read of another ID on one bank      each is served in its own slot; the read waits for its bank
+   read of a frame whose slots the walk is approaching    the slots are passed over until the read's last beat has left
+   responses of several requests                          whole frames, each with its ID; order free
+   completions of several frames                          OK completions in write order; error completions may overtake
+   APB access during a core reset                         PSLVERR, no effect
+   APB reset during an access                             the access ends; the core side completes or drops it, never twice
+   =====================================================  ================================================================
+
+5 Partition Ports
+=================
+
+The partition ``dmc_channel`` has no parameter override at its instances.
+Its sizing parameter is STAGE_DEPTH (1 to 3). Every port below is timed on
+core_clk except the DFI ports, which are on dfi_clk.
+
+.. table:: Partition ports
+
+   ======================  =====  ======  =========================================================
+   Port                    Dir    Width   Function
+   ======================  =====  ======  =========================================================
+   core_clk, dfi_clk       in     1       clocks after the top's scan muxes
+   rst_n                   in     1       synchronous core reset, active low
+   test_mode, scan_en      in     1       scan control
+   scan_in, scan_out       in/out 4       chains 0 to 2 on core_clk, chain 3 on dfi_clk
+   cfg_channel             in     3       channel number, static
+   cfg_row_base            in     16      REGION.ROW_BASE
+   cfg_row_bits            in     4       REGION.ROW_BITS
+   cfg_col_bits            in     3       REGION.COL_BITS
+   st_ready                out    1       reset exit done, slots running
+   st_next_slot            out    19      next write slot not yet decided
+   st_ecc_corrected        out    1       one-cycle pulse per burst with a corrected beat
+   st_ecc_uncorr           out    1       one-cycle pulse per uncorrectable burst
+   wq_run_valid            in     1       one-cycle run of committed bursts
+   wq_run_slot             in     19      first channel slot of the run
+   wq_run_count            in     5       bursts in the run, 1 to 16
+   wq_run_reloc            in     1       the run is in the relocation FIFO
+   wq_pull                 out    1       one-cycle request for the next burst of a FIFO
+   wq_pull_reloc           out    1       the pull is for the relocation FIFO
+   wq_data_valid           in     1       beat of a pulled burst
+   wq_data                 in     128     bytes 16n to 16n+15 of the burst in beat n
+   wq_data_poison          in     1       the burst is poisoned, with every beat
+   rq_valid, rq_ready      in/out 1       read job handshake
+   rq_slot                 in     19      first channel slot of the job
+   rq_count                in     5       bursts of the job, 1 to 16
+   lk_valid, lk_ready      in/out 1       relocation job handshake
+   lk_start                in     22      global start slot of the frame
+   lk_bursts               in     8       bursts of the frame, 1 to 128
+   lk_credit               in     1       one-cycle pulse: one relocation FIFO burst freed
+   rr_valid, rr_ready      out/in 1       fabric read return beat handshake
+   rr_data                 out    128     bytes 16n to 16n+15 of the burst in beat n
+   rr_last                 out    1       beat 3 of a burst
+   rr_poison               out    1       the burst is uncorrectable, with every beat
+   rr_reloc_valid          out    1       relocation return beat, never held
+   rr_reloc_data           out    128     as rr_data
+   rr_reloc_last           out    1       beat 3 of a burst
+   rr_reloc_poison         out    1       as rr_poison
+   dfi_*                   both   -       the DFI ports of section 2.4 without the channel prefix
+   ======================  =====  ======  =========================================================
+
+A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
+the pull. Pulls of one FIFO are served in FIFO order, one pull at most
+every four cycles. Fabric bursts leave on rr_ in the order of their jobs
+and, within a job, of their slots. Relocation bursts leave on rr_reloc_
+in the order of the relocation jobs and, within a job, of their slots. A
+burst's four beats are consecutive transfers. The partition issues a
+relocation read only against a credit; it starts with 16 after reset.

@@ -1,0 +1,798 @@
+.. ===========================================================================
+.. spec.rst : Geelbek-DMC specification and implementation plan
+.. ===========================================================================
+
+###############################
+Geelbek-DMC Specification
+###############################
+
+1 Design
+========
+
+Geelbek-DMC is the packet buffer of an industrial time-sensitive Ethernet
+switch with 16 x 10G and 4 x 25G ports. The switch stores frames of 64 to
+8,192 bytes under a 12-bit frame ID and reads them back by ID. The frames
+are kept in eight DDR5 subchannels, one rank each, that run a fixed
+schedule of write slots and read slots. Each slot is an activate, one BL16
+burst and an auto-precharge. Writes walk a configured region in barrel
+order, so the write stream opens every row of the region within 8 ms and
+no REF command is ever issued. A write slot that has no data still opens
+and closes its row.
+
+A frame that is still stored when the write pointer comes round is read
+ahead of the pointer and written again behind it (relocation). A frame
+that cannot be moved in time is passed over: the write slots that cover
+it are left empty, which keeps its data and refreshes its rows.
+
+The block is built in ASAP7 at a 952 ps core clock (1.05 GHz) as one top
+level, ``geelbek_dmc``, that holds eight instances ``u_chan0`` to
+``u_chan7`` of one hardened partition, ``dmc_channel``. All 34 SRAMs are at
+the top level. Ports and registers are specified in the interface
+document (Geelbek-DMC Interface Specification), and the review of the plan
+is in the design review record (Geelbek-DMC Design Review).
+
+2 Units
+=======
+
+The top level holds the units below.
+
+.. table:: Top-level units
+
+   ====================  ======================================================
+   Unit                  Function
+   ====================  ======================================================
+   dmc_fabric_wr         write port, pipelined CRC-32 check, completions
+   dmc_distributor       burst striping, commit point, pass-over, admission
+   dmc_chan_slice (8)    write and relocation FIFOs, burst supply, read
+                         assembly from 128 to 512 bits
+   dmc_desc_table        two 2048x39 descriptor SRAMs and their access slots
+   dmc_reloc             descriptor scan, moving mark, relocation jobs, copy
+                         commit and descriptor switch
+   dmc_fabric_rd         read requests, lookups, read jobs, frame reassembly,
+                         CRC-32 check, responses
+   dmc_apb_regs          APB slave, reset-aware bridge, registers, counters
+   dmc_clock_reset       scan clock muxes, reset synchronizers
+   ====================  ======================================================
+
+The partition holds the units below.
+
+.. table:: Partition units
+
+   ====================  ======================================================
+   Unit                  Function
+   ====================  ======================================================
+   dmc_sequencer         slot groups, next-command choice in one cycle, 32
+                         bank timers, reset exit sequence
+   dmc_barrel_walk       write pointer, slot to bank, row and column
+   dmc_lookahead         relocation jobs to relocation reads of this channel
+   dmc_read_queue        fabric read jobs, burst addresses, bank readiness
+   dmc_write_stage       STAGE_DEPTH x 512-bit write staging
+   dmc_read_return       return entries for bursts in flight and STAGE_DEPTH
+   dmc_secded            (40,32) encode and decode, four beats per cycle
+   dmc_dfi_if            crossing registers and DFI boundary registers
+   ====================  ======================================================
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through
+the wrappers below.
+
+.. table:: Wrappers
+
+   ==================  ====================  =================================
+   Wrapper             Cell                  Use
+   ==================  ====================  =================================
+   dmc_sram_2048x39    fakeram7_2048x39      descriptor table, 2 instances
+   dmc_sram_128x64     fakeregfile_128x64    write FIFOs, 16 instances
+   dmc_sram_64x64      fakeregfile_64x64     relocation FIFOs, 16 instances
+   dmc_clock_gate      ICGx1_ASAP7_75t_R     register banks with an enable
+   dmc_clock_mux       plain mux cells       scan clock selection at roots
+   dmc_sync            two flip-flops        single-bit synchronizer
+   ==================  ====================  =================================
+
+3 Memory Organization
+=====================
+
+3.1 Rank
+--------
+
+Each subchannel is one rank of five x8 devices of 16 Gb: four hold data
+and one holds the SEC-DED check bits. A device has 32 banks in 8 bank
+groups of 4, 65,536 rows and a 1 KB page. One BL16 burst carries 64 data
+bytes and 16 check bytes, so a row holds 64 bursts. The devices are
+DDR5-4400 parts run at tCK = 0.476 ns (4200 MT/s). The DFI runs at 1:2, so
+one DFI cycle (952 ps) is two device clocks and equals one core_clk cycle.
+
+The timings used are the JESD79-5 DDR5-4400 values rounded up to device
+clocks (nCK) and to DFI cycles.
+
+.. table:: Device timings
+
+   ==========  ===========================  =====  ==========
+   Parameter   Value                        nCK    DFI cycles
+   ==========  ===========================  =====  ==========
+   CL          36 nCK                       36     18
+   CWL         CL - 2                       34     17
+   BL/2        burst on the bus             8      4
+   tRCD        16 ns                        34     17
+   tRP         16 ns                        34     17
+   tRAS        32 ns                        68     34
+   tRC         tRAS + tRP                   102    51
+   tWR         30 ns                        64     32
+   tRTP        max(12 nCK, 7.5 ns)          16     8
+   tWTR_L      max(16 nCK, 10 ns)           22     11
+   tWTR_S      max(4 nCK, 2.5 ns)           6      3
+   tCCD_L      max(8 nCK, 5 ns)             11     6
+   tCCD_S      8 nCK                        8      4
+   tCCD_L_WR   max(32 nCK, 20 ns)           43     22
+   tRRD_L      max(8 nCK, 5 ns)             11     6
+   tRRD_S      8 nCK                        8      4
+   tFAW        max(32 nCK, 13.333 ns)       32     16
+   tRTW        CL - CWL + BL/2 + 4          14     7
+   ==========  ===========================  =====  ==========
+
+3.2 Slots and the barrel walk
+-----------------------------
+
+A global slot g (22 bits) belongs to channel ``g mod 8`` as channel slot
+``k = g / 8`` (19 bits). Channel slot k is mapped as follows.
+
+.. table:: Slot mapping
+
+   ============  ==========================================================
+   Field         Value
+   ============  ==========================================================
+   bank          b = k mod 32 (bank group BG = b mod 8, bank BA = b / 8)
+   row           ROW_BASE + (k / 32) mod 2^r
+   column group  (k / (32 * 2^r)) mod 2^c, column address = 16 x group
+   ============  ==========================================================
+
+Here r = REGION.ROW_BITS (0 to 8) and c = REGION.COL_BITS (0 to 6). The
+region therefore holds ``R = 2^(8+r+c)`` global slots, a power of two, and
+slot numbers are compared modulo R. Slot counters run free at 22 and 19
+bits, and every distance between two slots is taken as
+``(a - b) mod R``. The smallest region has r + c = 6 (16,384 global
+slots), for the reason given in section 6.5.
+
+The write pointer of a channel advances by one channel slot in each write
+slot, empty or not, and wraps at the region size. A lap takes
+``2^(9+r+c)`` DFI cycles, at most 2^23 cycles or 7.99 ms, which is within
+half the 16 ms refresh window above 85 C. Every row of the region is
+opened once in each pass over the rows, 2^c times a lap.
+
+3.3 Descriptor
+--------------
+
+A descriptor is one 39-bit word per frame ID. Frame IDs with bit 0 clear
+are in SRAM 0 and the others in SRAM 1, at address ``id[11:1]``.
+
+.. table:: Descriptor format
+
+   =======  =========  ======================================================
+   Bits     Field      Meaning
+   =======  =========  ======================================================
+   21:0     start      global slot of the first burst
+   34:22    length     frame length in bytes less one (63 to 8,191)
+   35       valid      the frame is stored and readable
+   36       moving     the frame has a relocation in progress
+   38:37    reserved   written as zero
+   =======  =========  ======================================================
+
+A frame of N bytes has ``B = ceil(N / 64)`` bursts in the consecutive
+global slots start to start + B - 1, so burst j lies in channel
+``(start + j) mod 8``. A frame has at most 128 bursts, 16 per channel.
+
+3.4 Burst format and SEC-DED
+----------------------------
+
+Byte i of a 64-byte burst is bits ``[8i+7:8i]`` of its 512-bit word. Device
+beat t (0 to 15) carries data bits ``[32t+31:32t]`` on DQ and 8 check bits
+on the check device, as one 40-bit word ``{check[7:0], data[31:0]}``.
+
+The code is an extended Hamming code. Data bit i (0 to 31) takes the code
+position p(i), the (i+1)-th integer from 3 upwards that is not a power of
+two (3, 5, 6, 7, 9, ..., 38). Check bit j (0 to 6) is the XOR of the data
+bits whose position has bit j set. Check bit 7 is the XOR of all 32 data
+bits and check bits 0 to 6. On a read, the syndrome s (7 bits) is the
+recomputed check bits 0 to 6 XOR the received ones, and the parity bit q
+is the XOR of all 40 received bits.
+
+.. table:: Decoding
+
+   ===========  ======  ========================================================
+   s            q       Outcome
+   ===========  ======  ========================================================
+   0            0       no error
+   any          1       single error: the bit at position s is inverted (s = 0:
+                        check bit 7; s a power of two: that check bit; else the
+                        data bit with p(i) = s); a position over 38 is
+                        uncorrectable
+   not 0        0       double error: uncorrectable
+   ===========  ======  ========================================================
+
+A burst is uncorrectable when any of its 16 beats is. An uncorrectable
+burst is poisoned. When a poisoned burst is relocated, it is written with
+check bits 0 and 1 of every beat inverted, which decodes as a double error
+on the next read. Correctable and uncorrectable beats are counted in
+ECC_CORRECTED and ECC_UNCORRECTABLE (one count per burst).
+
+4 DFI and the Slot Schedule
+===========================
+
+4.1 Commands
+------------
+
+A command takes one DFI cycle: its first device clock is phase 0
+(``cs_p0`` = 0, ``address_p0``) and its second is phase 1 (``cs_p1`` = 1,
+``address_p1``). A single-cycle command drives phase 1 as deselect. When
+no command is issued, both chip selects are 1 and both addresses are
+zero. The command fields are placed as in the JESD79-5 command truth
+table. The table lists CA[13:0] for the commands that the controller
+issues.
+
+.. table:: Command encoding
+
+   =======  ======================================================  =========================================
+   Command  Phase 0 (cs low)                                        Phase 1 (cs high)
+   =======  ======================================================  =========================================
+   ACT      CA[1:0] = 00, CA[5:2] = R[3:0], CA[7:6] = BA,           CA[11:0] = R[15:4], CA[13:12] = 00
+            CA[10:8] = BG, CA[13:11] = 000
+   WR       CA[4:0] = 01101, CA5 = 1, CA[7:6] = BA, CA[10:8] = BG,  CA0 = 1, CA[8:1] = C[10:3], CA9 = 1,
+            CA[13:11] = 000                                         CA10 = 0 (auto-precharge), CA11 = 1,
+                                                                    CA[13:12] = 11
+   RD       CA[4:0] = 11101, CA5 = 1, CA[7:6] = BA, CA[10:8] = BG,  CA[8:0] = C[10:2], CA9 = 1,
+            CA[13:11] = 000                                         CA10 = 0 (auto-precharge), CA[13:11] = 111
+   PREpb    CA[4:0] = 11011, CA5 = 0, CA[7:6] = BA, CA[10:8] = BG,  deselect, address zero
+            CA[13:11] = 000
+   PREab    CA[4:0] = 01011, CA[13:5] = 0                           deselect, address zero
+   =======  ======================================================  =========================================
+
+A binary field above is written with its highest bit first, so
+CA[4:0] = 01101 means CA0 = 1, CA1 = 0, CA2 = 1, CA3 = 1 and CA4 = 0. R is the
+row, C the column address (C[3:0] = 0 for BL16), BA the bank and BG the bank
+group. The controller issues PREab only in the reset exit sequence.
+
+4.2 Write and read data
+-----------------------
+
+Write data for a WR command issued in DFI cycle t is driven in cycles
+``t + 16`` to ``t + 19`` with ``wrdata_en_p0`` and ``wrdata_en_p1`` both 1.
+Cycle t + 16 + n carries device beats 4n to 4n + 3: beat 4n on
+``wrdata_p0[39:0]``, 4n + 1 on ``wrdata_p0[79:40]``, 4n + 2 on
+``wrdata_p1[39:0]`` and 4n + 3 on ``wrdata_p1[79:40]``.
+
+For a RD command in cycle t, ``rddata_en_p0`` and ``rddata_en_p1`` are 1 in
+cycles ``t + 17`` to ``t + 20``. The PHY returns the burst with
+``rddata_valid_w0`` and ``rddata_valid_w1`` both 1 for four cycles, in the
+same beat order on ``rddata_w0`` and ``rddata_w1``, starting 1 to 16
+cycles after the first cycle of ``rddata_en``. Bursts return in command
+order, and the delay is the same for every burst of one run of the PHY.
+
+4.3 Slot groups
+---------------
+
+A single rank cannot turn from a write to a read within one 32-clock frame
+(CWL + BL/2 + tWTR_L is 64 clocks). Each channel therefore runs groups of
+n = 8 write slots followed by 8 read slots every 128 DFI cycles, which
+keeps the rate of one write and one read per 16 DFI cycles. Commands sit
+at fixed offsets from the group start.
+
+.. table:: Command offsets in a group (DFI cycles, i = 0 to 7)
+
+   ===================  ==========  ===========================
+   Command              Offset      Use
+   ===================  ==========  ===========================
+   ACT of write slot i  6i          every write slot
+   WR of write slot i   6i + 17     a write slot with data
+   PREpb of slot i      6i + 34     a write slot without data
+   ACT of read slot i   74 + 6i     a read slot that is used
+   RD of read slot i    91 + 6i     a read slot that is used
+   ===================  ==========  ===========================
+
+The offsets of the five commands differ modulo 6, so no two commands
+ever meet in one cycle, including the last reads of a group (offsets up to
+133) that overlap the next group. The schedule meets the device timings
+as follows. The last WR (offset 59) and the first RD (offset 91) are 64
+clocks apart, exactly CWL + BL/2 + tWTR_L. The last RD and the next
+group's first WR (offset 145) are 24 clocks apart, against tRTW of 14.
+Activates are 12 clocks apart (tRRD_L 11), and four of them span at least
+36 clocks (tFAW 32). Write slots of one group use eight different bank
+groups, so tCCD_L_WR never binds. The PREpb of an empty slot comes tRAS
+after its activate.
+
+Channel c starts its groups ``16c`` cycles after channel 0, so the global
+write pointer advances by one slot every two cycles on average.
+
+4.4 Bank rule for reads
+-----------------------
+
+Write group m (counted from the start of the lap) writes channel slots
+8m to 8m + 7, which are the eight banks with BA = m mod 4. A bank written
+with auto-precharge can be activated again 87 cycles after its write
+activate, and a bank read with auto-precharge 51 cycles after its read
+activate (tRC). A read must also end tRC before the walk opens the same
+bank. These rules reduce to one that holds for every read slot: the
+read slots that follow write group m may activate only banks with
+BA = (m + 2) mod 4 or (m + 3) mod 4, and each bank at most once in the
+group. The sequencer keeps 32 bank timers, loaded with 87 on a write
+activate and 51 on a read activate, and also refuses a bank whose timer
+has not expired at the read activate. The bench's model checks every
+device timing of section 3.1 separately.
+
+4.5 Write slot decisions
+------------------------
+
+Two cycles before the WR offset of a write slot, the partition decides
+whether the slot is written. It writes the slot when the top has
+committed a burst to it (section 6.2). Otherwise the slot is empty and
+gets a PREpb. The partition reports the next undecided write slot as
+``st_next_slot``. The top commits a burst to channel slot k only when
+``k - st_next_slot`` is from 2 to 23 (modulo 2^19), so every commitment
+reaches the partition before its decision and the burst supply stays
+just in time.
+
+4.6 Reset exit
+--------------
+
+A core reset can cut any command sequence short, including a write whose
+data has not been sent. The data of that burst is then undefined, which
+does not matter because a core reset empties the buffer. After rst_n
+rises, each partition runs this sequence before its first slot.
+
+1. Drive ``init_start`` = 1 until ``init_complete`` = 1 is seen, then 0.
+2. Wait 56 cycles. This covers the longest of tRAS (34 cycles), a write's
+   CWL + BL/2 + tWR (53 cycles) and a read's tRTP to precharge (26
+   cycles), all counted from the last command before the reset.
+3. Issue PREab.
+4. Wait tRP (17 cycles), with all bank timers loaded at 87.
+5. Start the group counter at the next group boundary of its phase
+   (channel c at ``16c`` modulo 128), with the write pointer at slot 0.
+
+Read data that returns during the sequence (``rddata_valid`` from reads
+issued before the reset) is dropped. ``st_ready`` rises at the first group.
+
+5 Write Path
+============
+
+5.1 Fabric write port
+---------------------
+
+A frame arrives on ``fw_`` as beats of 64 bytes, the frame ID with the
+first beat and ``fw_last`` with the last. Every beat but the last carries
+64 bytes. The last carries 1 to 64 bytes in its low bytes (``fw_bytes``).
+The frame's last four bytes hold its CRC-32 (the Ethernet FCS: reflected
+polynomial 0xEDB88320, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF,
+least significant byte first). A frame is good when the CRC-32 of its
+bytes 0 to N - 5 equals its FCS and N is 64 to 8,192.
+
+Bursts of a frame are written into the write FIFOs as they arrive, starting
+at the channel chosen when the first beat is taken (section 5.2). When the
+last beat has passed the CRC check, a good frame is committed and a bad
+one is removed from the FIFOs and reported with status CRC_ERROR or
+LENGTH_ERROR. A frame that passes 128 beats is a length error, and its
+remaining beats are taken and dropped.
+
+The port accepts a new frame's first beat only while the controller is
+enabled, out of reset, not clearing the descriptor table and below the
+admission limit (section 5.4). Every beat also needs a free entry in its
+channel's write FIFO. ``fw_ready`` depends only on registered state.
+
+5.2 Commit point
+----------------
+
+The distributor keeps the commit point C, the next free global slot. A
+frame of B bursts is committed at the first slot ``C' >= C`` that meets all
+of these conditions, and C then becomes ``C' + B``.
+
+1. ``C' mod 8`` is the frame's start channel. A new frame's start channel is
+   ``C mod 8`` when its first beat is taken. A copy keeps the channel of its
+   old start.
+2. Every burst is just in time for its channel (section 4.5).
+3. ``[C', C' + B)`` overlaps no obstacle (section 6.3). When it does, C
+   moves to the end of that obstacle and the search goes on.
+4. ``C' + B`` lies within the horizon of section 6.4.
+
+The slots between C and C' stay empty. When no frame is waiting, C is kept
+at least at the first just-in-time slot, so it never falls behind the
+write pointer. Relocation copies are committed ahead of new frames.
+
+A commit sends each channel that holds bursts of the frame one run: its
+first channel slot, the burst count and the source FIFO.
+
+5.3 Completion
+--------------
+
+A frame is complete when every channel has decided its last slot, that is
+when ``st_next_slot`` of each channel has passed the frame's last burst in
+that channel. Commits complete in commit order. For a new frame, the
+descriptor is then written (valid, not moving) and a completion with
+status OK is reported on ``fw_cpl_``. For a copy, the descriptor switch of
+section 6.2 follows. A new frame under an ID that is already stored
+replaces the stored frame when it completes. Until then reads of that ID
+return the old frame.
+
+5.4 Admission
+-------------
+
+The distributor counts the live bursts: those of committed frames that are
+not yet released or replaced. A new frame is held at its first beat while
+``live + 128 > LIVE_LIMIT``. The reset value of LIVE_LIMIT is half the
+largest region.
+
+6 Relocation
+============
+
+6.1 Scan
+--------
+
+The relocation unit reads the descriptor table in ID order, one
+descriptor of each SRAM every eight cycles, so a full scan takes 8,192
+cycles. During that time the write pointer advances about 4,096 global
+slots. A valid frame that is not moving and whose start lies within
+``D_WIN = 6,144`` slots ahead of C is entered in the relocation table (8
+entries) and marked moving. When the table is full, the frame is not
+entered.
+
+6.2 Move and switch
+-------------------
+
+The unit hands each table entry, in the order entered, to all partitions
+as a relocation job (start and bursts). Each partition reads its own
+bursts of the frame in order, by relocation reads that need a credit: one
+free burst in its relocation FIFO (16 bursts), returned by the top when the
+burst leaves the FIFO. Relocation reads take at most 4 read slots of a
+group. When every channel has returned all its bursts of the job, the copy
+is committed at the commit point ahead of new frames (section 5.2). When
+the copy is complete, the descriptor is switched to the copy's start,
+provided that the descriptor is still valid, moving and at the old start.
+Otherwise the copy is dead and its slots are free. Either way the
+relocation FIFOs are emptied of the job in order.
+
+A release or a new commit of the ID during the move clears the mark, so
+the switch is dropped. Reads therefore always find one complete copy.
+
+6.3 Obstacles and pass-over
+---------------------------
+
+An obstacle is a slot range that the commit point must not write. There
+are two kinds.
+
+1. Every relocation table entry, from its entry until 16 cycles after its
+   switch, or until it is dropped. The 16 cycles cover the lookups still
+   in the descriptor pipeline when the switch is written.
+2. Every frame whose read is in flight in the read unit (section 7.1),
+   from its lookup until its last response beat has left.
+
+When the commit point meets an obstacle, it moves past it, and the slots
+of the obstacle are left empty. The frame there keeps its data, and the
+walk refreshes its rows. This is how a frame whose relocation is late, or
+that is being read, keeps its data. A passed-over frame is counted in
+PASSOVERS and is found again by the scan in the next lap. An entry that
+was passed over and not switched is dropped when its job has left the
+relocation FIFOs, and its moving mark is cleared.
+
+6.4 Horizon
+-----------
+
+The table holds every obstacle of the first kind only if it never
+overflowed. At the start of each full scan, the unit notes C as C0. When a
+frame in the window cannot be entered, the nearest such start is noted.
+At the end of the scan, the horizon becomes ``C0 + D_WIN``, or that
+nearest start when one was noted. The commit point never commits beyond
+the horizon, so a live frame that is not in the table is never
+overwritten. Until the first scan after a reset or a region change ends,
+the buffer is empty and the horizon is ``C + D_WIN``.
+
+6.5 Window, lead and smallest region
+------------------------------------
+
+A frame that enters the window during a scan is found within one full
+scan, while C advances at most about 4,096 slots plus the just-in-time
+distance of 192 slots. It is therefore found at least 1,856 slots, about
+3,700 cycles or 29 groups, ahead of C. That is the relocation lead, and a
+relocation of the largest frame takes at most 4 groups when it has its
+share of read slots. A frame is counted as ahead of C only within
+``D_WIN``, so a frame just behind C is never taken for one ahead. This
+needs ``R >= 2 x D_WIN + 4,096``, and the smallest region allowed is
+2^14 global slots (r + c = 6). REGION writes with r + c < 6 are rejected.
+
+6.6 Descriptor bandwidth
+------------------------
+
+Each descriptor SRAM makes one access a cycle, in a fixed cycle of eight:
+lookups in cycles 0, 2, 4 and 6, scan reads in 1 and 5, and one
+read-modify-write for an update in 3 and 7. Updates are commits, releases,
+moving marks, switches and mark clears, served in arrival order from a
+queue of 8 per SRAM. A stored and released frame needs two updates, so
+one SRAM completes a frame every 16 cycles at most. At 260 Gb/s (0.49
+bursts a cycle) the shortest frame that keeps line rate is 4 bursts (256
+bytes) when all IDs fall in one SRAM, and 2 bursts (128 bytes) when they
+are spread evenly. Shorter frames are accepted at a lower rate:
+``fw_ready`` falls while the update queue of the frame's SRAM is full.
+
+7 Read Path
+===========
+
+7.1 Fabric read port
+--------------------
+
+A request on ``fr_req_`` carries a frame ID and a release flag. It is
+accepted while the controller is out of reset and not clearing, and while
+fewer than 8 reads are in flight. Its lookup returns the descriptor. A
+frame that is not valid is answered with one beat of status NOT_FOUND.
+Otherwise the read unit sends each channel that holds bursts of the frame
+one read job (first channel slot and burst count). With the release flag,
+the descriptor is cleared in the same lookup slot pair, provided that it
+still holds the start that was read, and the live count falls.
+
+The frame is returned whole on ``fr_rsp_``, beat j from channel
+``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
+again. The last beat carries the status: UNCORRECTABLE when any burst was
+poisoned, else CRC_ERROR when the CRC check fails, else OK. The controller
+returns frames in the order of their requests, but the interface leaves
+the order free, so a user must match responses by ID.
+
+7.2 Read scheduling in the partition
+------------------------------------
+
+Each partition keeps its read jobs in arrival order. The oldest job that
+still has bursts to return is the head job, and it is the job of the frame
+now leaving on ``fr_rsp_``. In each read slot, the sequencer chooses in one
+cycle the first of these that meets the bank rule of section 4.4 and has
+a return entry under the rule below.
+
+1. The next burst of the head job.
+2. The next relocation read, while fewer than 4 relocation reads were
+   issued in this group and a credit is free.
+3. The next burst of the other jobs, oldest first.
+
+Bursts of one job are read in order. The read return has
+``8 + STAGE_DEPTH`` entries. A relocation read needs one free entry, a
+burst of the head job two, and any other burst three. Relocation bursts
+leave on their own port, which is never held, so a stalled fabric read
+port cannot stop relocation, and the head job always has an entry, so
+channels that serve frames in different orders cannot deadlock.
+
+7.3 Read latency bound
+----------------------
+
+The read-latency bound is defined at the ports. A read request accepted
+(``fr_req_valid`` and ``fr_req_ready``) at the rising edge of cycle t0 has
+its first burst in channel ``c = start mod 8``. Its activate is due in the
+first read slot of channel c whose ACT is driven at cycle t0 + 10 or
+later, unless that slot is taken by another read, or the bank rule bars
+the burst's bank in that slot's group. A read that misses the bound
+leaves a read slot of channel c unused, at or after t0 + 10 and before
+its own activate, in which its bank was allowed and not yet used in that
+group, while the response port had not been held off since t0
+(``fr_rsp_valid`` high with ``fr_rsp_ready`` low). The workload counts
+such reads as FIGURE read_bound_misses.
+
+The pipeline of a read to channel 7, the farthest on the floorplan, is
+counted below in core cycles from the accepting edge.
+
+.. table:: Read request pipeline
+
+   =====  ======================================================================
+   Edge   Register
+   =====  ======================================================================
+   1      descriptor SRAM address taken (one more when the cycle is no lookup
+          cycle)
+   2      descriptor read data, then channel jobs computed in the same cycle
+   3      jobs registered at the read unit
+   4      spine register beside the partition
+   5      partition input register
+   6      read queue
+   7      sequencer choice for the slot
+   8      command register (core_clk)
+   9      DFI boundary register (dfi_clk), the ACT at the pins
+   =====  ======================================================================
+
+With one cycle of waiting for a lookup cycle, the ACT is at the pins 10
+cycles after acceptance.
+
+8 Clocks, Modes and Resets
+==========================
+
+8.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ===================  ==================  ========  =========================
+   Clock                Source              Period    Relation
+   ===================  ==================  ========  =========================
+   core_clk             chip PLL            952 ps    reference
+   dfi_clk0 - dfi_clk7  each channel's PHY  952 ps    synchronous to core_clk
+   apb_clk              system bus          10 ns     asynchronous
+   scan_clk             tester              10 ns     shift mode only
+   ===================  ==================  ========  =========================
+
+Each dfi_clk has a source latency from the PHY of 120 to 280 ps at SS and
+70 to 170 ps at FF, and the union, 70 to 280 ps, at TT. Each channel has
+about 370 crossings between core_clk and its dfi_clk, each a
+register-to-register path without logic, with both registers at the
+partition's east end. The dfi_clk tree is built to arrive at those
+registers earlier than core_clk by the middle of the PHY window, about 200
+ps at SS, so that both directions keep equal hold margin.
+
+8.2 Modes
+---------
+
+In func mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1,
+and every register runs on scan_clk through the clock muxes at the clock
+roots. In a partition's shift constraints, the clock on its core_clk and
+dfi_clk ports is named scan_clk. scan_clk reaches each dfi_clk root through
+a delay equal to the tree offset above, so the crossings keep their hold
+margin in shift mode. The top has 8 scan chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. Each partition has 4, three on core_clk and one on
+dfi_clk, on top ports ``scan_in[8+4c+3:8+4c]`` and ``scan_out[8+4c+3:8+4c]``.
+No chain crosses a clock domain or ends on a synchronizer's first stage.
+In shift mode the reset synchronizers' outputs are held inactive.
+
+8.3 Resets
+----------
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low. Each has a
+two-stage synchronizer in its own domain, and every register resets
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+The partitions and the dfi_clk registers take the synchronized core reset
+as a timed signal.
+
+A core reset alone empties the buffer. All ports but APB stop accepting
+at once. When it ends, the descriptor table is cleared (2,048 cycles),
+every partition runs its reset exit sequence, and the ports accept again
+when STATUS.READY is 1. The registers keep their values, and the counters
+are cleared.
+
+An APB reset alone leaves the core side as it is, registers included. The
+APB bridge carries each side's reset in its handshake: a request or an
+acknowledge is taken only after the other side has been seen idle, so a
+reset of either side ends the transfer in progress and leaves no stale
+request or acknowledge. An access during a core reset completes with
+PSLVERR and has no effect.
+
+8.4 Region change
+-----------------
+
+REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1.
+The new mapping takes effect at once, and because the buffer is empty no
+data is at risk.
+
+9 Floorplan and Budgets
+=======================
+
+9.1 Partition
+-------------
+
+A partition has a low, wide outline in which data runs from west to east:
+the top interface at its west end, staging and queues in the middle,
+SEC-DED, crossing and DFI registers at its east end. Its DFI pins are on
+its east edge, on M4 and M6, facing the top's DFI pins. Its top interface
+pins are on its west edge, and core_clk, rst_n and the static inputs on
+its north edge. It routes M1 to M6 at a starting utilization of 66%.
+
+9.2 Top
+-------
+
+The die is a rectangle with its east side the longer, at most 1.4:1. The
+eight partitions stand in a column along the east side, channel 0 at the
+north, with channels of at most 12 um between them. A strip of top rows 5
+um wide between the partitions and the east core edge holds the port
+buffers of the DFI pins. West of the partitions, the spine holds beside
+each partition that channel's four FIFO SRAMs with their pins facing east,
+and its channel slice. The two descriptor SRAMs stand upright in their
+own column west of the spine at its north end, next to the relocation and
+lookup logic. The band north of channel 0 holds the fabric units, with
+their first and last registers next to the fabric pins. APB, reset and
+scan logic sit at the north edge. The top routes M1 to M7, and M8 and M9
+carry its power grid.
+
+9.3 Budgets
+-----------
+
+.. table:: Timing budgets at SS
+
+   ==========================  =====================================================
+   Item                        Budget
+   ==========================  =====================================================
+   core_clk insertion          about 300 ps to partition pins and 150 ps inside,
+                               about 450 ps at every register, at most 650 ps
+   dfi_clk insertion           about 250 ps, at most 650 ps
+   skew                        core_clk 120 ps flat over both levels, dfi_clk 60 ps
+   SRAM clock pins             up to 80 ps early, within the skew target
+   SRAM access                 218 ps clock to output, typical view, derated 10%
+   fabric and DFI ports        first and last registers within about 420 ps of the pin
+   IR drop                     2.0% at the top and 1.0% in each partition
+   hold-fix cells              under 7% of cell area at each level
+   SLVT cells                  at most 25% of cells
+   ==========================  =====================================================
+
+The partition's port budgets follow from the top's. A partition's port
+path shares the cycle with the top's spine register beside it, so its
+inputs get 40% of the period as input delay and its outputs 40% as output
+delay against core_clk, and its DFI ports the top's 500 ps less the 120 ps
+of the east strip's port buffers and wires, so 380 ps against dfi_clk.
+
+10 Top-Level Unit Connections
+=============================
+
+The units of the top level meet at the interfaces below. Widths follow
+the fields of sections 3 to 7. Every interface is on core_clk.
+
+.. table:: Unit interfaces of the top level
+
+   ===========================  ===============================  =====================================================
+   From, to                     Signals                          Meaning
+   ===========================  ===============================  =====================================================
+   fabric_wr to distributor     wb_valid, wb_ready, wb_first,    beats of a frame as taken from fw_, before the CRC
+                                wb_last, wb_id, wb_data          verdict; wb_ready is registered
+   distributor to fabric_wr     wb_ready_first                   a new frame may start (enable, admission, FIFO room,
+                                                                 update queue room, not clearing)
+   fabric_wr to distributor     fv_valid, fv_good, fv_id,        verdict of the frame whose last beat was taken most
+                                fv_bytes_m1                      recently, 1 to 4 cycles after it; length in bytes
+                                                                 less one
+   fabric_wr to apb_regs        ev_write_error                   one pulse per error completion
+   distributor to fabric_wr     cpl_valid, cpl_id                OK completion of a new frame
+   distributor to slices        dw_valid, dw_channel, dw_data,   south write chain: one burst for write FIFO
+                                dw_mark, dw_rewind, dw_run_*     dw_channel, the frame mark and drop, and one run
+                                                                 for partition dw_run_channel; each slice registers
+                                                                 the chain once and passes it on
+   slice c to distributor       fifo_pop[c]                      one burst left write FIFO c
+   slice c to partition c       wq_run_*                         the runs of the chain for channel c, after its data
+   partition c to distributor   st_next_slot                     just-in-time window and completion
+   distributor to desc_table    upd_* with op COMMIT             descriptor write at completion of a new frame
+   desc_table to distributor    freed_valid, freed_bursts        a release or replacement freed a stored frame
+   distributor to reloc         commit_point                     C, for the scan window
+   reloc to distributor         obst_valid[8], obst_start[8],    relocation table obstacles
+                                obst_bursts[8]
+   fabric_rd to distributor     obst_valid[8], obst_start[8],    reads in flight
+                                obst_bursts[8]
+   reloc to distributor         horizon                          last slot the commit point may fill, plus one
+   reloc to distributor         copy_valid, copy_ready,          copy of a relocated frame ready to commit, all its
+                                copy_start, copy_bursts          bursts in the relocation FIFOs; copy_start is the
+                                                                 old start
+   distributor to reloc         copy_new_start, copy_complete    the copy's new start when committed; a pulse when
+                                                                 the copy has completed (commit order)
+   distributor to apb_regs      live_bursts, ev_stored,          counts and events
+                                ev_passover
+   reloc to partitions          lk_*                             relocation jobs, broadcast; taken when every
+                                                                 partition's lk_ready is 1
+   slice c to reloc             reloc_arrived[c]                 one relocation burst stored in FIFO c
+   slice c to partition c       lk_credit, wq_data*              credits and pulled bursts
+   reloc to desc_table          upd_* with ops SET_MOVING,       conditional updates
+                                SWITCH
+   desc_table to reloc          scan_valid, scan_id, scan_desc   one scanned descriptor
+   desc_table to requesters     upd_done_valid, upd_done_ok,     result of each conditional update, in order of its
+                                upd_done_source                  requester
+   fabric_rd to desc_table      look_valid, look_ready, look_id  lookup; look_desc follows two cycles after the
+                                                                 transfer
+   fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup
+   fabric_rd to partition c     rq_*                             read jobs (interface section 5)
+   slices to fabric_rd          rb_valid, rb_channel, rb_data,   north read chain: slice 7 feeds slice 6 and so on
+                                rb_poison                        to slice 0, which feeds the read unit; a slice puts
+                                                                 its next assembled burst on the chain in a cycle in
+                                                                 which the chain from the south is empty and it holds
+                                                                 a credit
+   fabric_rd to slice c         rb_credit[c]                     one burst of channel c taken from the read unit's
+                                                                 two holding entries of that channel
+   fabric_rd to apb_regs        ev_read_ok, ev_read_crc          response frames with status OK or CRC_ERROR
+   desc_table to apb_regs       clearing, ev_relocation          table clear in progress; a switch written
+   apb_regs to all              cfg_enable, cfg_row_base,        register values on core_clk
+                                cfg_row_bits, cfg_col_bits,
+                                cfg_live_limit
+   ===========================  ===============================  =====================================================
+
+The descriptor update ops are conditional as follows.
+
+.. table:: Descriptor updates
+
+   ============  ===================================  ==========================================
+   Op            Condition                            Write
+   ============  ===================================  ==========================================
+   COMMIT        none                                 valid, not moving, new start and length;
+                                                      frees the old frame if it was valid
+   RELEASE       valid and start equals upd_start     valid and moving cleared; frees the frame
+   SET_MOVING    valid, not moving, start equals      moving set
+                 upd_start
+   SWITCH        valid, moving, start equals          start set to upd_new_start, moving cleared
+                 upd_start
+   ============  ===================================  ==========================================
