@@ -325,7 +325,7 @@ whether the slot is written. It writes the slot when the top has
 committed a burst to it (section 6.2). Otherwise the slot is empty and
 gets a PREpb. The partition reports the next undecided write slot as
 ``st_next_slot``. The top commits a burst to channel slot k only when
-``k - st_next_slot`` is from 2 to 23 (modulo 2^19), so every commitment
+``k - st_next_slot`` is from 3 to 23 (modulo 2^19), so every commitment
 reaches the partition before its decision and the burst supply stays
 just in time.
 
