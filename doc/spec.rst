@@ -309,13 +309,23 @@ Write group m (counted from the start of the lap) writes channel slots
 with auto-precharge can be activated again 87 cycles after its write
 activate, and a bank read with auto-precharge 51 cycles after its read
 activate (tRC). A read must also end tRC before the walk opens the same
-bank. These rules reduce to one that holds for every read slot: the
-read slots that follow write group m may activate only banks with
-BA = (m + 2) mod 4 or (m + 3) mod 4, and each bank at most once in the
-group. The sequencer keeps 32 bank timers, loaded with 87 on a write
-activate and 51 on a read activate, and also refuses a bank whose timer
-has not expired at the read activate. The bench's model checks every
-device timing of section 3.1 separately.
+bank. For read slot i (0 to 7) that follows write group m, these rules reduce to
+the following, where BA and BG are the bank and bank group of the burst.
+
+.. table:: Banks allowed in read slot i after write group m
+
+   ==================  ================  =======================================
+   BA                  Allowed BG        Reason
+   ==================  ================  =======================================
+   m mod 4             BG <= i - 3       write recovery of this group's writes
+   (m + 1) mod 4       BG >= i           tRC before the next group's writes
+   (m + 2), (m + 3)    every BG          no write within reach
+   ==================  ================  =======================================
+
+Each bank can also be read at most once in a group. The sequencer keeps 32
+bank timers, loaded with 87 on a write activate and 51 on a read activate,
+and refuses a bank whose timer has not expired at the read activate. The
+bench's model checks every device timing of section 3.1 separately.
 
 4.5 Write slot decisions
 ------------------------
