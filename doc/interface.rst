@@ -137,7 +137,7 @@ specification gives the command encoding and data timing.
    ================  =====  ======  =======================================================
 
 A transfer waits in its access phase while the request crosses to core_clk
-and back, 6 to 12 apb_clk cycles. PSLVERR is returned for an unmapped
+and back, 5 to 12 apb_clk cycles. PSLVERR is returned for an unmapped
 address, a rejected REGION write, and any access during a core reset or
 cut short by a reset of either side. A failed write has no effect.
 
@@ -207,6 +207,8 @@ slot or resource.
    completions of several frames                          OK completions in write order; error completions may overtake
    APB access during a core reset                         PSLVERR, no effect
    APB reset during an access                             the access ends; the core side completes or drops it, never twice
+   core reset during an access                            PSLVERR; a write that reached the core side before the
+                                                          reset has taken effect, any other has not
    =====================================================  ================================================================
 
 5 Partition Ports

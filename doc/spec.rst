@@ -433,8 +433,8 @@ largest region.
 6.1 Scan
 --------
 
-The relocation unit reads the descriptor table in ID order, one
-descriptor of each SRAM every eight cycles, so a full scan takes 8,192
+The relocation unit reads the descriptor table in ID order, two
+descriptors of each SRAM every eight cycles, so a full scan takes 8,192
 cycles. During that time the write pointer advances about 4,096 global
 slots. A valid frame that is not moving and whose start lies within
 ``D_WIN = 6,144`` slots ahead of C is entered in the relocation table (8
@@ -530,8 +530,9 @@ fewer than 8 reads are in flight. Its lookup returns the descriptor. A
 frame that is not valid is answered with one beat of status NOT_FOUND.
 Otherwise the read unit sends each channel that holds bursts of the frame
 one read job (first channel slot and burst count). With the release flag,
-the descriptor is cleared in the same lookup slot pair, provided that it
-still holds the start that was read, and the live count falls.
+a RELEASE update follows the lookup through the update queue. It clears
+the descriptor, provided that it still holds the start that was read, and
+the live count falls.
 
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
