@@ -1,0 +1,845 @@
+// ============================================================================
+// dmc_distributor.sv : burst striping, commit point, completions
+// ============================================================================
+module dmc_distributor (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // configuration and state
+  input  logic               cfg_enable,            // CTRL.ENABLE
+  input  logic [3:0]         cfg_row_bits,          // REGION.ROW_BITS
+  input  logic [2:0]         cfg_col_bits,          // REGION.COL_BITS
+  input  logic [22:0]        cfg_live_limit,        // LIVE_LIMIT
+  input  logic               clearing,              // table clear running
+  input  logic [7:0]         st_ready,              // partitions running
+
+  // beats from the write port
+  input  logic               wb_valid,              // beat pulse
+  output logic               wb_ready,              // room for a beat taken now
+  output logic               wb_ready_first,        // a new frame may start now
+  input  logic               wb_first,              // first beat of a frame
+  input  logic               wb_last,               // last beat passed on
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the frame ID of a commit is taken from its verdict
+  input  logic [11:0]        wb_id,                 // frame ID
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [511:0]       wb_data,               // beat data
+
+  // frame verdict
+  input  logic               fv_valid,              // verdict pulse
+  input  logic               fv_good,               // frame good
+  input  logic [11:0]        fv_id,                 // frame ID
+  input  logic [12:0]        fv_bytes_m1,           // frame length less one
+
+  // OK completions
+  output logic               cpl_valid,             // completion pulse
+  output logic [11:0]        cpl_id,                // frame ID
+  input  logic               cpl_ready,             // fabric_wr passes it now
+
+  // south write chain
+  output logic               dw_valid,              // burst valid
+  output logic [2:0]         dw_channel,            // write FIFO of the burst
+  output logic [511:0]       dw_data,               // burst data
+  output logic               dw_mark,               // frame mark, all FIFOs
+  output logic               dw_rewind,             // drop back to the mark
+  output logic               dw_run_valid,          // run valid
+  output logic [2:0]         dw_run_channel,        // partition of the run
+  output logic [18:0]        dw_run_slot,           // first channel slot
+  output logic [4:0]         dw_run_count,          // bursts, 1 to 16
+  output logic               dw_run_reloc,          // run in the relocation FIFO
+  input  logic [7:0]         fifo_pop,              // burst left write FIFO c
+
+  // partition slots
+  input  logic [7:0][18:0]   st_next_slot,          // next undecided write slot
+
+  // descriptor commit
+  output logic               upd_valid,             // update request
+  input  logic               upd_ready,             // update taken
+  output logic [2:0]         upd_op,                // COMMIT
+  output logic [11:0]        upd_id,                // frame ID
+  output logic [21:0]        upd_start,             // new start slot
+  output logic [12:0]        upd_length,            // length less one
+  input  logic [1:0]         upd_full,              // update queue full per SRAM
+  input  logic               upd_done_valid,        // update result pulse
+  input  logic [1:0]         upd_done_source,       // requester of the result
+  input  logic [11:0]        upd_done_id,           // frame ID of the result
+  input  logic               freed_valid,           // stored frame freed
+  input  logic [7:0]         freed_bursts,          // its bursts
+
+  // relocation unit
+  output logic [21:0]        commit_point,          // C
+  input  logic [7:0]         reloc_obst_valid,      // table entry valid
+  input  logic [7:0][21:0]   reloc_obst_start,      // entry start slot
+  input  logic [7:0][7:0]    reloc_obst_bursts,     // entry bursts
+  input  logic [21:0]        horizon,               // commit limit plus one
+  input  logic               copy_valid,            // copy ready to commit
+  output logic               copy_ready,            // copy committed
+  /* verilator lint_off UNUSEDSIGNAL */
+  // only the channel of the old start is needed here
+  input  logic [21:0]        copy_start,            // old start slot
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]         copy_bursts,           // bursts of the copy
+  output logic [21:0]        copy_new_start,        // new start, with copy_ready
+  output logic               copy_complete,         // copy complete pulse
+
+  // read unit
+  input  logic [7:0]         read_obst_valid,       // read in flight
+  input  logic [7:0][21:0]   read_obst_start,       // its start slot
+  input  logic [7:0][7:0]    read_obst_bursts,      // its bursts
+
+  // counts and events
+  output logic [22:0]        live_bursts,           // bursts of stored frames
+  output logic               ev_stored,             // OK completion
+  output logic               ev_passover,           // obstacle passed over
+  output logic               wr_idle                // no frame in the write path
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  // The lowest commit distance is 3 channel slots instead of 2. A run for
+  // channel 7 passes the input register, the commit pipeline, the run
+  // emitter and eight chain stages, which is more than the 12 cycles that a
+  // distance of 2 leaves before the partition decides the slot.
+  localparam int          JIT_MIN_SLOTS  = 3;
+  localparam int          JIT_MAX_SLOTS  = 23;
+  localparam logic [21:0] JIT_LOW        = 22'(8 * JIT_MIN_SLOTS - 7);
+  localparam logic [21:0] JIT_HIGH       = 22'(8 * (JIT_MAX_SLOTS + 1));
+  localparam int          OPEN_LIMIT     = 6;
+  localparam int          PENDING_DEPTH  = 64;
+  localparam int          RESERVE_LIMIT  = 8;
+  localparam logic [2:0]  OP_COMMIT      = 3'd0;
+  localparam logic [1:0]  SOURCE_DIST    = 2'd0;
+
+  typedef enum logic [1:0] {
+    PICK,
+    CHECK,
+    DECIDE
+  } engine_state_t;
+
+  // ==========================================================================
+  // Region, slots and obstacles
+  // ==========================================================================
+  logic [21:0]        region_mask;
+  logic [21:0]        region_top;
+  logic [7:0][21:0]   next_global;
+  logic [7:0][21:0]   window_low;
+  logic [7:0][21:0]   window_high;
+  logic [15:0]        obst_valid;
+  logic [15:0][21:0]  obst_start;
+  logic [15:0][7:0]   obst_bursts;
+  logic [21:0]        horizon_q;
+  logic [4:0]         region_bits;
+
+  assign region_bits = 5'd8 + 5'(cfg_row_bits) + 5'(cfg_col_bits);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      region_mask <= 22'h3fffff;
+      region_top  <= 22'h200000;
+    end else begin
+      region_mask <= 22'((23'd1 << region_bits) - 23'd1);
+      region_top  <= 22'((23'd1 << region_bits) >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      next_global[c] <= {st_next_slot[c], 3'(c)} & region_mask;
+      window_low[c]  <= (next_global[c] + JIT_LOW) & region_mask;
+      window_high[c] <= (next_global[c] + JIT_HIGH) & region_mask;
+    end
+    horizon_q <= horizon & region_mask;
+  end
+
+  // obstacles of both units
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      obst_valid <= 16'd0;
+    end else begin
+      obst_valid <= {read_obst_valid, reloc_obst_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    obst_start  <= {read_obst_start, reloc_obst_start};
+    obst_bursts <= {read_obst_bursts, reloc_obst_bursts};
+  end
+
+  // ==========================================================================
+  // Just-in-time floor
+  // ==========================================================================
+  // The floor is the first slot at or after which every channel is at least
+  // JIT_MIN_SLOTS ahead of its st_next_slot. The channels stay within one
+  // group of each other, so the low 10 bits of their distances from channel
+  // 0 are their signed offsets.
+  logic [7:0][9:0]    offset;
+  logic [21:0]        floor_base;
+  logic [21:0]        floor_base_q;
+  logic [9:0]         offset_max_low;
+  logic [9:0]         offset_max_high;
+  logic [21:0]        floor_slot;
+
+  function automatic logic [9:0] max_signed(input logic [9:0] a, input logic [9:0] b);
+    return ($signed(a) > $signed(b)) ? a : b;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      offset[c] <= next_global[c][9:0] - next_global[0][9:0];
+    end
+    floor_base <= next_global[0];
+  end
+
+  always_ff @(posedge clk) begin
+    offset_max_low  <= max_signed(max_signed(offset[0], offset[1]), max_signed(offset[2], offset[3]));
+    offset_max_high <= max_signed(max_signed(offset[4], offset[5]), max_signed(offset[6], offset[7]));
+    floor_base_q    <= floor_base;
+  end
+
+  logic [9:0]         offset_max;
+
+  assign offset_max = max_signed(offset_max_low, offset_max_high);
+
+  always_ff @(posedge clk) begin
+    floor_slot <= (floor_base_q + {{12{offset_max[9]}}, offset_max} + JIT_LOW) & region_mask;
+  end
+
+  // ==========================================================================
+  // Beat intake and striping
+  // ==========================================================================
+  // A frame that starts while others are open continues the stripe, which
+  // is where C will stand after they commit. Otherwise it starts at C mod 8,
+  // but only four cycles after the previous beat, so one slice never gets
+  // two bursts within the four cycles its assembly register needs.
+  logic [21:0]        commit_slot;
+  logic [2:0]         stripe;
+  logic [2:0]         beat_channel;
+  logic [2:0]         frame_start;
+  logic [7:0]         frame_beats;
+  logic [2:0]         quiet_cycles;
+  logic [3:0]         frames_open;
+  logic [3:0]         frames_open_next;
+  logic               commit_new;
+
+  assign beat_channel = !wb_first                                     ? stripe
+                      : ((frames_open == 4'd0) && (quiet_cycles >= 3'd3)) ? commit_slot[2:0]
+                      :                                                     stripe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stripe       <= 3'd0;
+      frame_start  <= 3'd0;
+      frame_beats  <= 8'd0;
+      quiet_cycles <= 3'd0;
+    end else begin
+      if (wb_valid) begin
+        stripe       <= beat_channel + 3'd1;
+        frame_beats  <= wb_first ? 8'd1 : frame_beats + 8'd1;
+        quiet_cycles <= 3'd0;
+      end else if (quiet_cycles != 3'd4) begin
+        quiet_cycles <= quiet_cycles + 3'd1;
+      end
+      if (wb_valid && wb_first) begin
+        frame_start <= beat_channel;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Beat pipeline to the south write chain
+  // ==========================================================================
+  // Two stages put a frame's last burst on the chain one cycle before its
+  // verdict, so a rewind always reaches the slices ahead of the next mark.
+  logic               delay_valid;
+  logic [2:0]         delay_channel;
+  logic               delay_mark;
+  logic [511:0]       delay_data;
+  logic               delay_clk;
+  logic               chain_clk;
+
+  dmc_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (wb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  dmc_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (delay_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delay_data <= wb_data;
+  end
+
+  always_ff @(posedge chain_clk) begin
+    dw_data <= delay_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+      delay_mark  <= 1'b0;
+      dw_valid    <= 1'b0;
+      dw_mark     <= 1'b0;
+      dw_rewind   <= 1'b0;
+    end else begin
+      delay_valid <= wb_valid;
+      delay_mark  <= wb_valid && wb_first;
+      dw_valid    <= delay_valid;
+      dw_mark     <= delay_mark;
+      dw_rewind   <= fv_valid && !fv_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_channel <= beat_channel;
+    dw_channel    <= delay_channel;
+  end
+
+  // ==========================================================================
+  // Verdicts
+  // ==========================================================================
+  logic               verdict_waiting;
+  logic [10:0]        verdict_head;
+  logic [2:0]         verdict_start;
+  logic [7:0]         verdict_beats;
+  logic               drop_frame;
+  logic               dropped_valid;
+  logic               frame_waiting;
+  logic [35:0]        frame_head;
+
+  dmc_fifo #(
+    .WIDTH (11),
+    .DEPTH (4)
+  ) u_verdict_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (wb_valid && wb_last),
+    .push_data ({wb_first ? beat_channel : frame_start, wb_first ? 8'd1 : frame_beats + 8'd1}),
+    .pop       (fv_valid && verdict_waiting),
+    .not_empty (verdict_waiting),
+    .head_data (verdict_head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .count     ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign verdict_start = verdict_head[10:8];
+  assign verdict_beats = verdict_head[7:0];
+  assign drop_frame    = fv_valid && !fv_good;
+
+  // good frames waiting for their commit
+  dmc_fifo #(
+    .WIDTH (36),
+    .DEPTH (8)
+  ) u_frame_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (fv_valid && fv_good),
+    .push_data ({8'(fv_bytes_m1[12:6]) + 8'd1, fv_id, verdict_start, fv_bytes_m1}),
+    .pop       (commit_new),
+    .not_empty (frame_waiting),
+    .head_data (frame_head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .count     ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  // closed frames are counted a cycle late, which errs on the safe side
+  logic               commit_new_q;
+
+  assign frames_open_next = frames_open + 4'(wb_valid && wb_first) - 4'(dropped_valid) - 4'(commit_new_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_open  <= 4'd0;
+      commit_new_q <= 1'b0;
+    end else begin
+      frames_open  <= frames_open_next;
+      commit_new_q <= commit_new;
+    end
+  end
+
+  // ==========================================================================
+  // Write FIFO occupancy
+  // ==========================================================================
+  // The entries of a dropped frame are given back one cycle after its
+  // verdict, which only holds the port a cycle longer.
+  logic [7:0][5:0]    fifo_count;
+  logic [7:0][5:0]    fifo_count_next;
+  logic [7:0][4:0]    dropped;
+  logic               room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_valid <= 1'b0;
+    end else begin
+      dropped_valid <= drop_frame;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] position;
+      position = 3'(c) - verdict_start;
+      if (drop_frame) begin
+        dropped[c] <= 5'(verdict_beats[7:3]) + 5'(position < verdict_beats[2:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    room = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      fifo_count_next[c] = fifo_count[c]
+                         + 6'(wb_valid && (beat_channel == 3'(c)))
+                         - 6'(fifo_pop[c])
+                         - (dropped_valid ? 6'(dropped[c]) : 6'd0);
+      room = room && (fifo_count_next[c] < 6'd32);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  // ==========================================================================
+  // Port readiness
+  // ==========================================================================
+  logic               admit;
+
+  // A beat taken on fw_ reaches wb_ a cycle later and is not yet counted
+  // here, so every FIFO keeps one entry spare for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_ready       <= 1'b0;
+      wb_ready_first <= 1'b0;
+    end else begin
+      wb_ready       <= room;
+      wb_ready_first <= room
+                     && cfg_enable
+                     && (&st_ready)
+                     && !clearing
+                     && admit
+                     && (upd_full == 2'b00)
+                     && (frames_open_next <= 4'(OPEN_LIMIT));
+    end
+  end
+
+  // ==========================================================================
+  // Commit engine
+  // ==========================================================================
+  engine_state_t      state;
+  logic               job_copy;
+  logic [2:0]         job_channel;
+  logic [7:0]         job_bursts;
+  logic [11:0]        job_id;
+  logic [12:0]        job_length;
+  logic [21:0]        candidate;
+  logic [21:0]        candidate_end;
+  logic               job_ready;
+  logic [2:0]         pick_channel;
+  logic [7:0]         pick_bursts;
+  logic [2:0]         align;
+  logic [7:0]         run_mask;
+  logic               emitter_free;
+  logic               floor_ahead;
+  logic               pending_full;
+
+  // The copy request is registered first. The register drops with
+  // copy_ready, so a committed copy is not picked a second time.
+  logic               copy_waiting;
+  logic [2:0]         copy_channel;
+  logic [7:0]         copy_size;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_waiting <= 1'b0;
+    end else begin
+      copy_waiting <= copy_valid && !copy_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_channel <= copy_start[2:0];
+    copy_size    <= copy_bursts;
+  end
+
+  assign job_ready    = copy_waiting || frame_waiting;
+  assign pick_channel = copy_waiting ? copy_channel : frame_head[15:13];
+  assign pick_bursts  = copy_waiting ? copy_size : frame_head[35:28];
+  assign align        = pick_channel - commit_slot[2:0];
+  assign floor_ahead  = (((floor_slot - commit_slot) & region_top) == 22'd0) && (floor_slot != commit_slot);
+
+  // at most two runs left, so the emitter is empty when DECIDE loads it
+  always_comb begin
+    logic [3:0] runs;
+    runs = 4'd0;
+    for (int c = 0; c < 8; c++) begin
+      runs = runs + 4'(run_mask[c]);
+    end
+    emitter_free = (runs <= 4'd2);
+  end
+
+  // checks of the candidate
+  logic [7:0]         hold;
+  logic [7:0]         low_ok;
+  logic [7:0]         high_ok;
+  logic [15:0]        overlap;
+  logic               horizon_ok;
+  logic [7:0]         hold_q;
+  logic               low_ok_q;
+  logic               high_ok_q;
+  logic [15:0]        overlap_q;
+  logic               horizon_ok_q;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      hold[c]    = (job_bursts >= 8'd8) || ((3'(c) - job_channel) < job_bursts[2:0]);
+      low_ok[c]  = !hold[c] || ((((candidate - window_low[c]) & region_top)) == 22'd0);
+      high_ok[c] = !hold[c] || ((((window_high[c] - candidate_end) & region_top)) == 22'd0);
+    end
+    for (int i = 0; i < 16; i++) begin
+      logic [21:0] ahead;
+      logic [21:0] behind;
+      ahead      = (obst_start[i] - candidate) & region_mask;
+      behind     = (candidate - obst_start[i]) & region_mask;
+      overlap[i] = obst_valid[i] && ((ahead < 22'(job_bursts)) || (behind < 22'(obst_bursts[i])));
+    end
+    horizon_ok = (((horizon_q - candidate_end) & region_top) == 22'd0);
+  end
+
+  // decision
+  logic               passed_over;
+  logic               commit_now;
+  logic [21:0]        jump_slot;
+  logic               jump_ahead;
+
+  // An obstacle can change between the check and the jump. The jump is then
+  // made only if it goes forward, and the next check finds the rest.
+  always_comb begin
+    logic [21:0] start;
+    logic [7:0]  bursts;
+    start  = obst_start[0];
+    bursts = obst_bursts[0];
+    for (int i = 15; i >= 0; i--) begin
+      if (overlap_q[i]) begin
+        start  = obst_start[i];
+        bursts = obst_bursts[i];
+      end
+    end
+    jump_slot = (start + 22'(bursts)) & region_mask;
+  end
+
+  assign jump_ahead  = (((jump_slot - commit_slot) & region_top) == 22'd0);
+  assign passed_over = (state == DECIDE) && (overlap_q != 16'd0);
+  assign commit_now  = (state == DECIDE) && (overlap_q == 16'd0) && low_ok_q && high_ok_q
+                    && horizon_ok_q && !pending_full;
+  assign commit_new  = commit_now && !job_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= PICK;
+      commit_slot <= 22'd0;
+    end else begin
+      case (state)
+        PICK: begin
+          if (job_ready && emitter_free) begin
+            state <= CHECK;
+          end else if (floor_ahead) begin
+            commit_slot <= floor_slot;
+          end
+        end
+        CHECK: begin
+          state <= DECIDE;
+        end
+        default: begin
+          state <= PICK;
+          if (passed_over) begin
+            if (jump_ahead) begin
+              commit_slot <= jump_slot;
+            end
+          end else if (!low_ok_q) begin
+            if (floor_ahead) begin
+              commit_slot <= floor_slot;
+            end
+          end else if (commit_now) begin
+            commit_slot <= candidate_end;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PICK) begin
+      job_copy      <= copy_waiting;
+      job_channel   <= pick_channel;
+      job_bursts    <= pick_bursts;
+      job_id        <= frame_head[27:16];
+      job_length    <= copy_waiting ? 13'(copy_size - 8'd1) : frame_head[12:0];
+      candidate     <= (commit_slot + 22'(align)) & region_mask;
+      candidate_end <= (commit_slot + 22'(align) + 22'(pick_bursts)) & region_mask;
+    end
+    if (state == CHECK) begin
+      hold_q       <= hold;
+      low_ok_q     <= &low_ok;
+      high_ok_q    <= &high_ok;
+      overlap_q    <= overlap;
+      horizon_ok_q <= horizon_ok;
+    end
+  end
+
+  assign commit_point   = commit_slot;
+  assign copy_ready     = commit_now && job_copy;
+  assign copy_new_start = candidate;
+  assign ev_passover    = passed_over;
+
+  // ==========================================================================
+  // Run emitter
+  // ==========================================================================
+  // Runs leave highest channel first, so every run reaches its slice the
+  // same number of cycles after the commit.
+  logic [21:0]        run_base;
+  logic [2:0]         run_channel;
+  logic [7:0]         run_bursts;
+  logic               run_reloc;
+  logic [2:0]         run_pick;
+
+  always_comb begin
+    run_pick = 3'd0;
+    for (int c = 0; c < 8; c++) begin
+      if (run_mask[c]) begin
+        run_pick = 3'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_mask     <= 8'd0;
+      dw_run_valid <= 1'b0;
+    end else begin
+      dw_run_valid <= (run_mask != 8'd0);
+      if (commit_now) begin
+        run_mask <= hold_q;
+      end else if (run_mask != 8'd0) begin
+        run_mask[run_pick] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] position;
+    position = run_pick - run_channel;
+    if (commit_now) begin
+      run_base    <= candidate;
+      run_channel <= job_channel;
+      run_bursts  <= job_bursts;
+      run_reloc   <= job_copy;
+    end
+    dw_run_channel <= run_pick;
+    dw_run_slot    <= 19'(((run_base + 22'(position)) & region_mask) >> 3);
+    dw_run_count   <= 5'(run_bursts[7:3]) + 5'(position < run_bursts[2:0]);
+    dw_run_reloc   <= run_reloc;
+  end
+
+  // ==========================================================================
+  // Commits waiting for completion
+  // ==========================================================================
+  logic               pending_waiting;
+  logic [47:0]        pending_head;
+  logic [$clog2(PENDING_DEPTH+1)-1:0] pending_count;
+  logic               pending_pop;
+  logic [21:0]        head_end;
+  logic               head_copy;
+  logic [12:0]        head_field;
+  logic [7:0]         head_bursts;
+  logic [2:0]         head_start;
+  logic               check_valid;
+  logic               check_pass;
+  logic [3:0]         reserved;
+  logic               complete;
+
+  // The entry is written a cycle after the commit, from its own register,
+  // to keep the queue's fan-out off the commit path.
+  logic               pending_push;
+  logic [47:0]        pending_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_push <= 1'b0;
+    end else begin
+      pending_push <= commit_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_now) begin
+      pending_entry <= {candidate_end, job_copy, job_length, job_id};
+    end
+  end
+
+  dmc_fifo #(
+    .WIDTH (48),
+    .DEPTH (PENDING_DEPTH)
+  ) u_pending_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (pending_push),
+    .push_data (pending_entry),
+    .pop       (pending_pop),
+    .not_empty (pending_waiting),
+    .head_data (pending_head),
+    .count     (pending_count)
+  );
+
+  assign pending_full = (pending_count >= $bits(pending_count)'(PENDING_DEPTH - 1));
+  assign head_end     = pending_head[47:26];
+  assign head_copy    = pending_head[25];
+  assign head_field   = pending_head[24:12];
+  assign head_bursts  = head_copy ? head_field[7:0] + 8'd1 : 8'(head_field[12:6]) + 8'd1;
+  assign head_start   = head_end[2:0] - head_bursts[2:0];
+
+  // A frame is complete when every channel holding a burst of it has
+  // decided every slot before its end. The check takes two stages, one for
+  // the head of the queue and one for the slot compares.
+  logic               head_valid;
+  logic [21:0]        head_end_q;
+  logic [7:0]         head_hold;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      head_hold[c] <= (head_bursts >= 8'd8) || ((3'(c) - head_start) < head_bursts[2:0]);
+    end
+    head_end_q <= head_end;
+  end
+
+  always_ff @(posedge clk) begin
+    logic pass;
+    pass = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      if (head_hold[c] && (((next_global[c] - head_end_q) & region_top) != 22'd0)) begin
+        pass = 1'b0;
+      end
+    end
+    check_pass <= pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      check_valid <= 1'b0;
+    end else begin
+      head_valid  <= pending_waiting && !pending_pop;
+      check_valid <= head_valid && !pending_pop;
+    end
+  end
+
+  assign complete    = check_valid && check_pass
+                    && (head_copy || (!upd_valid && (reserved < 4'(RESERVE_LIMIT))));
+  assign pending_pop = complete;
+
+  // ==========================================================================
+  // Descriptor commit and OK completion
+  // ==========================================================================
+  // The OK completion waits for the descriptor write, so a read that follows
+  // it finds the frame.
+  logic               cpl_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid     <= 1'b0;
+      copy_complete <= 1'b0;
+    end else begin
+      copy_complete <= complete && head_copy;
+      if (complete && !head_copy) begin
+        upd_valid <= 1'b1;
+      end else if (upd_ready) begin
+        upd_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete && !head_copy) begin
+      upd_id     <= pending_head[11:0];
+      upd_start  <= (head_end - 22'(head_bursts)) & region_mask;
+      upd_length <= head_field;
+    end
+  end
+
+  assign upd_op = OP_COMMIT;
+
+  dmc_fifo #(
+    .WIDTH (12),
+    .DEPTH (RESERVE_LIMIT)
+  ) u_cpl_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (upd_done_valid && (upd_done_source == SOURCE_DIST)),
+    .push_data (upd_done_id),
+    .pop       (cpl_valid),
+    .not_empty (cpl_waiting),
+    .head_data (cpl_id),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .count     ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  assign cpl_valid = cpl_waiting && cpl_ready;
+  assign ev_stored = cpl_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 4'd0;
+    end else begin
+      reserved <= reserved + 4'(complete && !head_copy) - 4'(cpl_valid);
+    end
+  end
+
+  // ==========================================================================
+  // Live bursts and idle state
+  // ==========================================================================
+  // The change of each cycle is registered first, so the count takes one
+  // adder a cycle. job_bursts still holds the committed frame in the cycle
+  // after its commit.
+  logic [8:0]         live_change;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_change <= 9'd0;
+      live_bursts <= 23'd0;
+      admit       <= 1'b0;
+      wr_idle     <= 1'b1;
+    end else begin
+      live_change <= (commit_new_q ? 9'(job_bursts) : 9'd0) - (freed_valid ? 9'(freed_bursts) : 9'd0);
+      live_bursts <= live_bursts + {{14{live_change[8]}}, live_change};
+      admit       <= (({1'b0, live_bursts} + 24'd128) <= {1'b0, cfg_live_limit});
+      wr_idle     <= (frames_open == 4'd0)
+                  && !wb_valid
+                  && !delay_valid
+                  && !dw_valid
+                  && (state == PICK)
+                  && (run_mask == 8'd0)
+                  && !pending_push
+                  && !pending_waiting
+                  && (reserved == 4'd0);
+    end
+  end
+
+endmodule

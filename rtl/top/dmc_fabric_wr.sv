@@ -1,0 +1,254 @@
+// ============================================================================
+// dmc_fabric_wr.sv : fabric write port, CRC-32 check, completions
+// ============================================================================
+module dmc_fabric_wr (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // fabric write port
+  input  logic          fw_valid,             // beat valid
+  output logic          fw_ready,             // beat accepted
+  input  logic [511:0]  fw_data,              // frame bytes
+  input  logic [11:0]   fw_id,                // frame ID, first beat
+  input  logic          fw_last,              // last beat
+  input  logic [6:0]    fw_bytes,             // bytes in the beat
+  output logic          fw_cpl_valid,         // completion pulse
+  output logic [11:0]   fw_cpl_id,            // completion frame ID
+  output logic [1:0]    fw_cpl_status,        // OK, CRC or length error
+
+  // beats to the distributor, one cycle after fw_, never held
+  output logic          wb_valid,             // beat pulse
+  input  logic          wb_ready,             // room for a beat taken now
+  input  logic          wb_ready_first,       // a new frame may start now
+  output logic          wb_first,             // first beat of a frame
+  output logic          wb_last,              // last beat passed on
+  output logic [11:0]   wb_id,                // frame ID
+  output logic [511:0]  wb_data,              // beat data
+
+  // frame verdict
+  output logic          fv_valid,             // verdict pulse
+  output logic          fv_good,              // CRC and length good
+  output logic [11:0]   fv_id,                // frame ID
+  output logic [12:0]   fv_bytes_m1,          // frame length less one
+
+  // OK completions from the distributor
+  input  logic          cpl_valid,            // completion pulse
+  input  logic [11:0]   cpl_id,               // frame ID
+  output logic          cpl_ready,            // room to pass an OK completion
+
+  // events
+  output logic          ev_write_error        // one error completion
+);
+
+  localparam logic [1:0] STATUS_OK     = 2'd0;
+  localparam logic [1:0] STATUS_CRC    = 2'd1;
+  localparam logic [1:0] STATUS_LENGTH = 2'd2;
+
+  // ==========================================================================
+  // Port acceptance
+  // ==========================================================================
+  // Beats past the 128th of a frame are taken and dropped, so they need no
+  // FIFO room.
+  logic          in_frame;
+  logic          dropping;
+  logic [7:0]    beats_taken;
+  logic [7:0]    beat_index;
+  logic          take;
+
+  assign fw_ready   = in_frame ? (dropping || wb_ready) : wb_ready_first;
+  assign take       = fw_valid && fw_ready;
+  assign beat_index = in_frame ? beats_taken : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame    <= 1'b0;
+      dropping    <= 1'b0;
+      beats_taken <= 8'd0;
+    end else if (take) begin
+      in_frame    <= !fw_last;
+      dropping    <= !fw_last && (beat_index >= 8'd127);
+      beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Beat register
+  // ==========================================================================
+  logic          beat_valid;
+  logic          beat_first;
+  logic          beat_last;
+  logic          beat_passed;
+  logic [6:0]    beat_bytes;
+  logic [7:0]    beat_number;
+  logic [11:0]   frame_id;
+  logic [511:0]  beat_data;
+
+  // The data register loads in every cycle and is qualified by beat_valid,
+  // which keeps the path from the pins free of logic.
+  always_ff @(posedge clk) begin
+    beat_data <= fw_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_first  <= !in_frame;
+      beat_last   <= fw_last;
+      beat_passed <= !dropping;
+      beat_bytes  <= fw_bytes;
+      beat_number <= dropping ? 8'd128 : beat_index;
+    end
+    if (take && !in_frame) begin
+      frame_id <= fw_id;
+    end
+  end
+
+  // beats to the distributor
+  assign wb_valid = beat_valid && beat_passed;
+  assign wb_first = beat_first;
+  assign wb_last  = beat_last || (beat_number == 8'd127);
+  assign wb_id    = frame_id;
+  assign wb_data  = beat_data;
+
+  // ==========================================================================
+  // CRC-32 check
+  // ==========================================================================
+  logic          crc_valid;
+  logic          crc_good;
+
+  dmc_crc32 u_crc32 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .beat_valid  (beat_valid),
+    .beat_first  (beat_first),
+    .beat_last   (beat_last),
+    .beat_bytes  (beat_bytes),
+    .beat_data   (beat_data),
+    .check_valid (crc_valid),
+    .check_good  (crc_good)
+  );
+
+  // ==========================================================================
+  // Length check, in step with the CRC pipeline
+  // ==========================================================================
+  logic          beat_bad;
+  logic          length_error;
+  logic          length_error_q;
+  logic [11:0]   frame_id_q;
+  logic [12:0]   bytes_m1_q;
+  logic          verdict_length_error;
+
+  assign beat_bad = (beat_number >= 8'd128)
+                 || (!beat_last && (beat_bytes != 7'd64))
+                 || (beat_last && ((beat_bytes == 7'd0) || (beat_bytes > 7'd64)))
+                 || (beat_last && (beat_number == 8'd0) && (beat_bytes < 7'd64));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_error <= 1'b0;
+    end else if (beat_valid) begin
+      length_error <= (!beat_first && length_error) || beat_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid && beat_last) begin
+      length_error_q <= (!beat_first && length_error) || beat_bad;
+      frame_id_q     <= frame_id;
+      bytes_m1_q     <= {beat_number[6:0], 6'd0} + 13'(beat_bytes) - 13'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Frame verdict
+  // ==========================================================================
+  logic          last_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_pending <= 1'b0;
+    end else begin
+      last_pending <= beat_valid && beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_pending) begin
+      verdict_length_error <= length_error_q;
+      fv_id                <= frame_id_q;
+      fv_bytes_m1          <= bytes_m1_q;
+    end
+  end
+
+  assign fv_valid = crc_valid;
+  assign fv_good  = crc_good && !verdict_length_error;
+
+  // ==========================================================================
+  // Completions
+  // ==========================================================================
+  // An error completion goes out in the cycle after its verdict. An OK
+  // completion that meets one, or finds older ones waiting, is queued, and
+  // cpl_ready holds the distributor back while three or more wait.
+  logic          error_now;
+  logic          ok_push;
+  logic          ok_pop;
+  logic          ok_waiting;
+  logic [11:0]   ok_head;
+  logic [2:0]    ok_count;
+  logic [2:0]    ok_count_next;
+
+  assign error_now = fv_valid && !fv_good;
+  assign ok_push   = cpl_valid && (error_now || ok_waiting);
+  assign ok_pop    = ok_waiting && !error_now;
+
+  dmc_fifo #(
+    .WIDTH (12),
+    .DEPTH (4)
+  ) u_ok_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (ok_push),
+    .push_data (cpl_id),
+    .pop       (ok_pop),
+    .not_empty (ok_waiting),
+    .head_data (ok_head),
+    .count     (ok_count)
+  );
+
+  assign ok_count_next = ok_count + 3'(ok_push) - 3'(ok_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_ready      <= 1'b0;
+      fw_cpl_valid   <= 1'b0;
+      ev_write_error <= 1'b0;
+    end else begin
+      cpl_ready      <= (ok_count_next < 3'd3);
+      fw_cpl_valid   <= error_now || ok_waiting || cpl_valid;
+      ev_write_error <= error_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_now) begin
+      fw_cpl_id     <= fv_id;
+      fw_cpl_status <= verdict_length_error ? STATUS_LENGTH : STATUS_CRC;
+    end else if (ok_waiting) begin
+      fw_cpl_id     <= ok_head;
+      fw_cpl_status <= STATUS_OK;
+    end else if (cpl_valid) begin
+      fw_cpl_id     <= cpl_id;
+      fw_cpl_status <= STATUS_OK;
+    end
+  end
+
+endmodule
