@@ -1,0 +1,669 @@
+// ============================================================================
+// dmc_fabric_rd.sv : read requests, lookups, jobs, reassembly, responses
+// ============================================================================
+module dmc_fabric_rd (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clearing,              // table clear running
+
+  // fabric read port
+  input  logic               fr_req_valid,          // request valid
+  output logic               fr_req_ready,          // request accepted
+  input  logic [11:0]        fr_req_id,             // frame ID
+  input  logic               fr_req_release,        // release after the read
+  output logic               fr_rsp_valid,          // response beat valid
+  input  logic               fr_rsp_ready,          // response beat accepted
+  output logic [511:0]       fr_rsp_data,           // frame bytes
+  output logic [11:0]        fr_rsp_id,             // frame ID
+  output logic               fr_rsp_last,           // last beat
+  output logic [6:0]         fr_rsp_bytes,          // bytes in the beat
+  output logic [1:0]         fr_rsp_status,         // status on the last beat
+
+  // descriptor lookup
+  output logic               look_valid,            // lookup request
+  input  logic               look_ready,            // lookup cycle now
+  output logic [11:0]        look_id,               // frame ID
+  input  logic [35:0]        look_desc,             // start, length and valid, two cycles after the transfer
+
+  // descriptor release, op RELEASE
+  output logic               upd_valid,             // update request
+  input  logic               upd_ready,             // update taken
+  output logic [11:0]        upd_id,                // frame ID
+  output logic [21:0]        upd_start,             // start read by the lookup
+
+  // reads in flight
+  output logic [7:0]         obst_valid,            // read in flight
+  output logic [7:0][21:0]   obst_start,            // its start slot
+  output logic [7:0][7:0]    obst_bursts,           // its bursts
+
+  // read jobs, to the spine registers
+  output logic [7:0]         rq_valid,              // job for channel c
+  input  logic [7:0]         rq_ready,              // job taken
+  output logic [7:0][18:0]   rq_slot,               // first channel slot
+  output logic [7:0][4:0]    rq_count,              // bursts, 1 to 16
+
+  // north read chain
+  input  logic               rb_valid,              // burst valid
+  input  logic [2:0]         rb_channel,            // channel of the burst
+  input  logic [511:0]       rb_data,               // burst data
+  input  logic               rb_poison,             // burst poisoned
+  output logic [7:0]         rb_credit,             // one burst taken, channel c
+
+  // state and events
+  output logic               rd_idle,               // no read in flight
+  output logic               ev_read_ok,            // response frame OK
+  output logic               ev_read_crc            // response frame CRC_ERROR
+);
+
+  // ==========================================================================
+  // CRC-32 matrices
+  // ==========================================================================
+  // Reflected CRC-32 over one 64-byte beat, bit 0 of byte 0 first. The
+  // register after a whole frame including its FCS holds RESIDUE.
+  localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam logic [31:0] RESIDUE    = 32'hDEBB20E3;
+
+  localparam logic [1:0] STATUS_OK            = 2'd0;
+  localparam logic [1:0] STATUS_CRC_ERROR     = 2'd1;
+  localparam logic [1:0] STATUS_UNCORRECTABLE = 2'd2;
+  localparam logic [1:0] STATUS_NOT_FOUND     = 2'd3;
+
+  function automatic logic [31:0] crc_shift(logic [31:0] state);
+    return state[0] ? ((state >> 1) ^ POLYNOMIAL) : (state >> 1);
+  endfunction
+
+  // data bit j of a beat to register bit i
+  function automatic logic [31:0][511:0] data_matrix();
+    logic [31:0][511:0] matrix;
+    logic [31:0]        column;
+    column = POLYNOMIAL;
+    for (int j = 511; j >= 0; j--) begin
+      for (int i = 0; i < 32; i++) begin
+        matrix[i][j] = column[i];
+      end
+      column = crc_shift(column);
+    end
+    return matrix;
+  endfunction
+
+  // register bit b before a beat to register bit i after it
+  function automatic logic [31:0][31:0] state_matrix();
+    logic [31:0][31:0] matrix;
+    logic [31:0]       column;
+    for (int b = 0; b < 32; b++) begin
+      column = 32'd1 << b;
+      for (int n = 0; n < 512; n++) begin
+        column = crc_shift(column);
+      end
+      for (int i = 0; i < 32; i++) begin
+        matrix[i][b] = column[i];
+      end
+    end
+    return matrix;
+  endfunction
+
+  // The last beat is zero-filled above its k bytes, which moves a good
+  // frame's register from RESIDUE to this value for k - 1.
+  function automatic logic [63:0][31:0] expected_table();
+    logic [63:0][31:0] values;
+    logic [31:0]       state;
+    for (int k = 1; k <= 64; k++) begin
+      state = RESIDUE;
+      for (int n = 0; n < 8 * (64 - k); n++) begin
+        state = crc_shift(state);
+      end
+      values[k - 1] = state;
+    end
+    return values;
+  endfunction
+
+  localparam logic [31:0][511:0] DATA_MATRIX  = data_matrix();
+  localparam logic [31:0][31:0]  STATE_MATRIX = state_matrix();
+  localparam logic [63:0][31:0]  EXPECTED     = expected_table();
+
+  // ==========================================================================
+  // Reads in flight
+  // ==========================================================================
+  logic [7:0]        entry_busy;
+  logic [7:0]        entry_looked;
+  logic [7:0]        entry_found;
+  logic [7:0][11:0]  entry_id;
+  logic [7:0][21:0]  entry_start;
+  logic [7:0][7:0]   entry_bursts;
+  logic [7:0][6:0]   entry_last_bytes;
+
+  logic [2:0]        alloc_pointer;
+  logic [2:0]        retire_pointer;
+  logic [3:0]        entry_count;
+  logic              accept;
+  logic              retire;
+
+  assign fr_req_ready = !clearing && !request_valid && (entry_count != 4'd8);
+  assign accept       = fr_req_valid && fr_req_ready;
+  assign retire       = fr_rsp_valid && fr_rsp_ready && fr_rsp_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_pointer  <= '0;
+      retire_pointer <= '0;
+      entry_count    <= '0;
+    end else begin
+      if (accept) begin
+        alloc_pointer <= alloc_pointer + 3'd1;
+      end
+      if (retire) begin
+        retire_pointer <= retire_pointer + 3'd1;
+      end
+      if (accept && !retire) begin
+        entry_count <= entry_count + 4'd1;
+      end else if (!accept && retire) begin
+        entry_count <= entry_count - 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Request and lookup
+  // ==========================================================================
+  logic              request_valid;
+  logic [11:0]       request_id;
+  logic              request_release;
+  logic [2:0]        request_index;
+
+  logic              look_take;
+  logic              lookup1_valid;
+  logic [2:0]        lookup1_index;
+  logic              lookup1_release;
+  logic [11:0]       lookup1_id;
+  logic              lookup2_valid;
+  logic [2:0]        lookup2_index;
+  logic              lookup2_release;
+  logic [11:0]       lookup2_id;
+
+  logic              held_valid;
+  logic              jobs_free;
+  logic              look_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (accept) begin
+      request_valid <= 1'b1;
+    end else if (look_take) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_id      <= fr_req_id;
+      request_release <= fr_req_release;
+      request_index   <= alloc_pointer;
+    end
+  end
+
+  // A lookup starts only when its jobs are sure to find the job registers
+  // free or the parked jobs gone two cycles later.
+  assign look_valid = request_valid
+                   && !held_valid
+                   && !lookup1_valid
+                   && !(lookup2_valid && !jobs_free)
+                   && !upd_valid;
+  assign look_id    = request_id;
+  assign look_take  = look_valid && look_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup1_valid <= 1'b0;
+      lookup2_valid <= 1'b0;
+    end else begin
+      lookup1_valid <= look_take;
+      lookup2_valid <= lookup1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_take) begin
+      lookup1_index   <= request_index;
+      lookup1_release <= request_release;
+      lookup1_id      <= request_id;
+    end
+    if (lookup1_valid) begin
+      lookup2_index   <= lookup1_index;
+      lookup2_release <= lookup1_release;
+      lookup2_id      <= lookup1_id;
+    end
+  end
+
+  assign look_found = look_desc[35];
+
+  // ==========================================================================
+  // Entry table
+  // ==========================================================================
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_busy[e]   <= 1'b0;
+        entry_looked[e] <= 1'b0;
+      end else begin
+        if (accept && (alloc_pointer == 3'(e))) begin
+          entry_busy[e]   <= 1'b1;
+          entry_looked[e] <= 1'b0;
+        end else if (retire && (retire_pointer == 3'(e))) begin
+          entry_busy[e] <= 1'b0;
+        end
+        if (lookup2_valid && (lookup2_index == 3'(e))) begin
+          entry_looked[e] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept && (alloc_pointer == 3'(e))) begin
+        entry_id[e] <= fr_req_id;
+      end
+      if (lookup2_valid && (lookup2_index == 3'(e))) begin
+        entry_found[e]      <= look_found;
+        entry_start[e]      <= look_desc[21:0];
+        entry_bursts[e]     <= {1'b0, look_desc[34:28]} + 8'd1;
+        entry_last_bytes[e] <= {1'b0, look_desc[27:22]} + 7'd1;
+      end
+    end
+
+    assign obst_valid[e]  = entry_busy[e] && entry_looked[e] && entry_found[e];
+    assign obst_start[e]  = entry_start[e];
+    assign obst_bursts[e] = entry_bursts[e];
+  end
+
+  assign rd_idle = (entry_count == 4'd0) && !request_valid;
+
+  // ==========================================================================
+  // Release
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else if (lookup2_valid && look_found && lookup2_release) begin
+      upd_valid <= 1'b1;
+    end else if (upd_ready) begin
+      upd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup2_valid && look_found && lookup2_release) begin
+      upd_id    <= lookup2_id;
+      upd_start <= look_desc[21:0];
+    end
+  end
+
+  // ==========================================================================
+  // Read jobs
+  // ==========================================================================
+  // Jobs are computed once from the descriptor. When the job registers are
+  // still busy, the computed jobs wait in a second set of registers.
+  logic [21:0]       job_start;
+  logic [6:0]        job_bursts_m1;
+  logic [18:0]       job_slot_low;
+  logic [18:0]       job_slot_high;
+  logic              job_from_lookup;
+  logic              job_direct;
+  logic              job_park;
+
+  logic [7:0]        fresh_valid;
+  logic [7:0][18:0]  fresh_slot;
+  logic [7:0][4:0]   fresh_count;
+
+  logic [7:0]        held_job_valid;
+  logic [7:0][18:0]  held_job_slot;
+  logic [7:0][4:0]   held_job_count;
+
+  logic [7:0]        job_valid;
+  logic [7:0][18:0]  job_slot;
+  logic [7:0][4:0]   job_count;
+
+  assign jobs_free       = !(|job_valid);
+  assign job_from_lookup = lookup2_valid && look_found;
+  assign job_direct      = job_from_lookup && jobs_free;
+  assign job_park        = job_from_lookup && !jobs_free;
+  assign job_start       = look_desc[21:0];
+  assign job_bursts_m1   = look_desc[34:28];
+  assign job_slot_low    = job_start[21:3];
+  assign job_slot_high   = job_start[21:3] + 19'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (job_park) begin
+      held_valid <= 1'b1;
+    end else if (jobs_free) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Channel c holds bursts j with (start + j) mod 8 = c, the first at
+  // distance d = (c - start) mod 8, so it has (B + 7 - d) / 8 of them.
+  for (genvar c = 0; c < 8; c++) begin : g_job
+    logic [2:0] distance;
+    logic       wraps;
+
+    assign distance       = 3'(c) - job_start[2:0];
+    assign fresh_count[c] = 5'(({1'b0, job_bursts_m1} + 8'd8 - {5'd0, distance}) >> 3);
+    assign fresh_valid[c] = fresh_count[c] != 5'd0;
+    assign fresh_slot[c]  = wraps ? job_slot_high : job_slot_low;
+
+    if (c == 7) begin : g_last
+      assign wraps = 1'b0;
+    end else begin : g_other
+      assign wraps = 3'(c) < job_start[2:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        job_valid[c] <= 1'b0;
+      end else if (job_direct) begin
+        job_valid[c] <= fresh_valid[c];
+      end else if (held_valid && jobs_free) begin
+        job_valid[c] <= held_job_valid[c];
+      end else if (rq_ready[c]) begin
+        job_valid[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_direct) begin
+        job_slot[c]  <= fresh_slot[c];
+        job_count[c] <= fresh_count[c];
+      end else if (held_valid && jobs_free) begin
+        job_slot[c]  <= held_job_slot[c];
+        job_count[c] <= held_job_count[c];
+      end
+      if (job_park) begin
+        held_job_valid[c] <= fresh_valid[c];
+        held_job_slot[c]  <= fresh_slot[c];
+        held_job_count[c] <= fresh_count[c];
+      end
+    end
+  end
+
+  assign rq_valid = job_valid;
+  assign rq_slot  = job_slot;
+  assign rq_count = job_count;
+
+  // ==========================================================================
+  // Holding entries, two per channel
+  // ==========================================================================
+  logic [7:0][1:0][511:0] hold_data;
+  logic [7:0][1:0]        hold_poison;
+  logic [7:0]             hold_write_pointer;
+  logic [7:0]             hold_read_pointer;
+  logic [7:0][1:0]        hold_count;
+  logic [7:0]             hold_available;
+  logic [7:0]             hold_pop;
+
+  for (genvar c = 0; c < 8; c++) begin : g_hold
+    logic hold_push;
+
+    assign hold_push = rb_valid && (rb_channel == 3'(c));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_write_pointer[c] <= 1'b0;
+        hold_read_pointer[c]  <= 1'b0;
+        hold_count[c]         <= '0;
+        hold_available[c]     <= 1'b0;
+      end else begin
+        if (hold_push) begin
+          hold_write_pointer[c] <= !hold_write_pointer[c];
+        end
+        if (hold_pop[c]) begin
+          hold_read_pointer[c] <= !hold_read_pointer[c];
+        end
+        if (hold_push && !hold_pop[c]) begin
+          hold_count[c]     <= hold_count[c] + 2'd1;
+          hold_available[c] <= 1'b1;
+        end else if (!hold_push && hold_pop[c]) begin
+          hold_count[c]     <= hold_count[c] - 2'd1;
+          hold_available[c] <= hold_count[c] == 2'd2;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hold_push) begin
+        hold_data[c][hold_write_pointer[c]]   <= rb_data;
+        hold_poison[c][hold_write_pointer[c]] <= rb_poison;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rb_credit <= '0;
+    end else begin
+      rb_credit <= hold_pop;
+    end
+  end
+
+  // ==========================================================================
+  // Beat issue
+  // ==========================================================================
+  logic        advance;
+  logic        issue_loaded;
+  logic [2:0]  issue_pointer;
+  logic        issue_found;
+  logic [2:0]  issue_channel;
+  logic [7:0]  issue_left;
+  logic        issue_first;
+  logic [11:0] issue_id;
+  logic [6:0]  issue_last_bytes;
+  logic        issue_last;
+  logic        issue_take;
+
+  assign advance    = !fr_rsp_valid || fr_rsp_ready;
+  assign issue_last = !issue_found || (issue_left == 8'd1);
+  assign issue_take = advance
+                   && issue_loaded
+                   && (!issue_found || hold_available[issue_channel]);
+
+  for (genvar c = 0; c < 8; c++) begin : g_pop
+    assign hold_pop[c] = issue_take && issue_found && (issue_channel == 3'(c));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_loaded  <= 1'b0;
+      issue_pointer <= '0;
+    end else if (!issue_loaded) begin
+      issue_loaded <= entry_busy[issue_pointer] && entry_looked[issue_pointer];
+    end else if (issue_take && issue_last) begin
+      issue_loaded  <= 1'b0;
+      issue_pointer <= issue_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!issue_loaded) begin
+      issue_found      <= entry_found[issue_pointer];
+      issue_channel    <= entry_start[issue_pointer][2:0];
+      issue_left       <= entry_bursts[issue_pointer];
+      issue_first      <= 1'b1;
+      issue_id         <= entry_id[issue_pointer];
+      issue_last_bytes <= entry_last_bytes[issue_pointer];
+    end else if (issue_take) begin
+      issue_channel <= issue_channel + 3'd1;
+      issue_left    <= issue_left - 8'd1;
+      issue_first   <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Response pipeline
+  // ==========================================================================
+  // Stage A holds the chosen beat, stage B its masked data and CRC partial
+  // sums, and the output register the beat with its status. All three move
+  // together whenever the output is free or taken.
+  logic         a_valid;
+  logic [511:0] a_data;
+  logic         a_poison;
+  logic         a_first;
+  logic         a_last;
+  logic         a_not_found;
+  logic [6:0]   a_bytes;
+  logic [63:0]  a_keep;
+  logic [511:0] a_masked;
+  logic [11:0]  a_id;
+  logic [6:0]   issue_bytes;
+
+  always_comb begin
+    if (!issue_found) begin
+      issue_bytes = 7'd0;
+    end else if (issue_left == 8'd1) begin
+      issue_bytes = issue_last_bytes;
+    end else begin
+      issue_bytes = 7'd64;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (advance) begin
+      a_valid <= issue_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a_data      <= hold_data[issue_channel][hold_read_pointer[issue_channel]];
+      a_poison    <= issue_found && hold_poison[issue_channel][hold_read_pointer[issue_channel]];
+      a_first     <= issue_first;
+      a_last      <= issue_last;
+      a_not_found <= !issue_found;
+      a_id        <= issue_id;
+      a_bytes     <= issue_bytes;
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_keep
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        a_keep[i] <= 7'(i) < issue_bytes;
+      end
+    end
+
+    assign a_masked[8*i +: 8] = a_data[8*i +: 8] & {8{a_keep[i]}};
+  end
+
+  // stage B
+  logic              b_valid;
+  logic [511:0]      b_data;
+  logic              b_poison;
+  logic              b_first;
+  logic              b_last;
+  logic              b_not_found;
+  logic [6:0]        b_bytes;
+  logic [11:0]       b_id;
+  logic [7:0][31:0]  b_partial;
+  logic [31:0]       b_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+    end else if (advance) begin
+      b_valid <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      b_data      <= a_masked;
+      b_poison    <= a_poison;
+      b_first     <= a_first;
+      b_last      <= a_last;
+      b_not_found <= a_not_found;
+      b_bytes     <= a_bytes;
+      b_id        <= a_id;
+      b_expected  <= EXPECTED[a_bytes[5:0] - 6'd1];
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_partial
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          b_partial[g][i] <= ^(a_masked[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
+        end
+      end
+    end
+  end
+
+  // output stage
+  logic [31:0] crc_state;
+  logic [31:0] crc_in;
+  logic [31:0] crc_next;
+  logic [31:0] data_term;
+  logic        poison_seen;
+  logic        frame_poison;
+  logic        crc_good;
+
+  assign crc_in = b_first ? 32'hFFFFFFFF : crc_state;
+
+  always_comb begin
+    data_term = '0;
+    for (int g = 0; g < 8; g++) begin
+      data_term = data_term ^ b_partial[g];
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc
+    assign crc_next[i] = data_term[i] ^ (^(crc_in & STATE_MATRIX[i]));
+  end
+
+  assign frame_poison = b_poison || (!b_first && poison_seen);
+  assign crc_good     = crc_next == b_expected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fr_rsp_valid <= 1'b0;
+    end else if (advance) begin
+      fr_rsp_valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && b_valid) begin
+      crc_state    <= crc_next;
+      poison_seen  <= frame_poison;
+      fr_rsp_data  <= b_data;
+      fr_rsp_id    <= b_id;
+      fr_rsp_last  <= b_last;
+      fr_rsp_bytes <= b_bytes;
+      if (b_not_found) begin
+        fr_rsp_status <= STATUS_NOT_FOUND;
+      end else if (!b_last) begin
+        fr_rsp_status <= STATUS_OK;
+      end else if (frame_poison) begin
+        fr_rsp_status <= STATUS_UNCORRECTABLE;
+      end else if (!crc_good) begin
+        fr_rsp_status <= STATUS_CRC_ERROR;
+      end else begin
+        fr_rsp_status <= STATUS_OK;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_read_ok  <= 1'b0;
+      ev_read_crc <= 1'b0;
+    end else begin
+      ev_read_ok  <= retire && (fr_rsp_status == STATUS_OK);
+      ev_read_crc <= retire && (fr_rsp_status == STATUS_CRC_ERROR);
+    end
+  end
+
+endmodule
