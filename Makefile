@@ -1,0 +1,216 @@
+# ============================================================================
+# Makefile : synthesis, layout, lint and simulation of Geelbek-DMC
+# ============================================================================
+
+SHELL     := /bin/bash
+DMC_ROOT  := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+export DMC_ROOT FLOW_HOME
+
+include flow/common.mk
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+
+RTL_LIB      := $(sort $(wildcard rtl/lib/*.sv))
+RTL_CHAN     := $(sort $(wildcard rtl/chan/*.sv))
+RTL_TOP      := $(sort $(wildcard rtl/top/*.sv))
+CHAN_RTL     := $(call packages_first,$(RTL_LIB) $(RTL_CHAN))
+TOP_RTL      := $(call packages_first,$(RTL_LIB) $(RTL_CHAN) $(RTL_TOP))
+MODEL_FILES  := $(sort $(wildcard model/sram/*.sv model/cells/*.sv))
+
+CHAN_SDC     ?= constraints/dmc_channel_func.sdc
+TOP_SDC      ?= constraints/geelbek_dmc_func.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_NAMES   := fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64
+SRAM_LEFS    := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+SRAM_LIBS    := $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
+
+# ============================================================================
+# Build folders
+# ============================================================================
+CHAN_BUILD   := build/dmc_channel
+TOP_BUILD    := build/geelbek_dmc
+CHAN_RESULTS := $(CHAN_BUILD)/results/asap7/dmc_channel/base
+TOP_RESULTS  := $(TOP_BUILD)/results/asap7/geelbek_dmc/base
+CHAN_REPORTS := $(CHAN_BUILD)/reports/asap7/dmc_channel/base
+TOP_REPORTS  := $(TOP_BUILD)/reports/asap7/geelbek_dmc/base
+
+CHAN_NETLIST := $(CHAN_BUILD)/synth/dmc_channel.v
+TOP_NETLIST  := $(TOP_BUILD)/synth/geelbek_dmc.v
+CHAN_LEF     := $(CHAN_BUILD)/abstract/dmc_channel.lef
+CHAN_LIB     := $(CHAN_BUILD)/abstract/dmc_channel_slow.lib
+
+CHAN_FLOW    := flow/common.mk flow/dmc_channel/config.mk
+TOP_FLOW     := flow/common.mk flow/geelbek_dmc/config.mk
+CHAN_VARS    := DMC_CHAN_SDC=$(abspath $(CHAN_SDC))
+TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_LEF)) \
+                DMC_CHAN_LIB=$(abspath $(CHAN_LIB))
+
+# Each stage of the flow saves its database, and make restarts from the
+# first stage whose inputs changed.
+# layout_stages RESULTS,CONFIG,BUILD,VARIABLES,NETLIST,SDC,FLOORPLAN_DEPS,MACRO_DEPS,GRID_DEPS
+define layout_stages
+$(1)/2_1_floorplan.odb: $(5) $(6) flow/common.mk $(2) $(7)
+	mkdir -p $(1)
+	cp $(5) $(1)/1_2_yosys.v
+	cp $(6) $(1)/1_2_yosys.sdc
+	$$(call run_flow,$(2),$(3),do-1_synth do-2_1_floorplan,$(4))
+
+$(1)/2_2_floorplan_macro.odb: $(1)/2_1_floorplan.odb $(8)
+	$$(call run_flow,$(2),$(3),do-2_2_floorplan_macro,$(4))
+
+$(1)/2_3_floorplan_tapcell.odb: $(1)/2_2_floorplan_macro.odb
+	$$(call run_flow,$(2),$(3),do-2_3_floorplan_tapcell,$(4))
+
+$(1)/2_floorplan.odb: $(1)/2_3_floorplan_tapcell.odb $(9)
+	$$(call run_flow,$(2),$(3),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc,$(4))
+
+$(1)/3_1_place_gp_skip_io.odb: $(1)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$$(call run_flow,$(2),$(3),do-3_1_place_gp_skip_io,$(4))
+
+$(1)/3_place.odb: $(1)/3_1_place_gp_skip_io.odb
+	$$(call run_flow,$(2),$(3),do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc,$(4))
+endef
+
+.PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
+        abstract-chan lint sim check-floorplan check-floorplan-cases clean-chan clean-top
+
+all: place-top
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth-chan: $(CHAN_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(CHAN_NETLIST): $(CHAN_RTL) $(CHAN_SDC) tools/synth.tcl tools/tools.mk flow/common.mk
+	$(call run_synth,dmc_channel,$(CHAN_BUILD)/synth,$(abspath $(CHAN_SDC)),$(abspath $(CHAN_RTL)),,)
+	@cat $(CHAN_BUILD)/synth/cell_counts.rpt
+
+# The partition is a black box here, timed by its placed view.
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/common.mk $(CHAN_LIB)
+	$(call run_synth,geelbek_dmc,$(TOP_BUILD)/synth,$(abspath $(TOP_SDC)),$(abspath $(TOP_RTL)),$(SRAM_LIBS) $(abspath $(CHAN_LIB)),dmc_channel)
+	@cat $(TOP_BUILD)/synth/cell_counts.rpt
+
+# ============================================================================
+# Partition layout
+# ============================================================================
+floorplan-chan: $(CHAN_RESULTS)/2_floorplan.odb
+place-chan: $(CHAN_REPORTS)/place_summary.rpt $(CHAN_BUILD)/dmc_channel_place.png
+abstract-chan: $(CHAN_LEF)
+
+$(eval $(call layout_stages,$(CHAN_RESULTS),flow/dmc_channel/config.mk,$(CHAN_BUILD),$(CHAN_VARS),\
+  $(CHAN_NETLIST),$(CHAN_SDC),\
+  flow/scripts/floorplan_channel.tcl flow/scripts/pins_channel.tcl flow/scripts/edge_pins.tcl \
+  flow/scripts/scan_swap.tcl,,flow/scripts/pdn_channel.tcl))
+
+$(CHAN_REPORTS)/place_summary.rpt: $(CHAN_RESULTS)/3_place.odb flow/scripts/report_place.tcl
+	$(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+	@cat $@
+
+$(CHAN_BUILD)/dmc_channel_place.png: $(CHAN_REPORTS)/place_summary.rpt flow/scripts/picture.tcl
+	$(call run_picture,$(abspath $(CHAN_RESULTS)/3_place.def),$(CELL_LEFS),$(abspath $@))
+
+$(CHAN_LEF) $(CHAN_LIB) &: $(CHAN_RESULTS)/3_place.odb flow/scripts/abstract_channel.tcl $(CHAN_SDC)
+	$(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/abstract_channel.tcl RUN_LOG_NAME_STEM=3_abstract)
+	mkdir -p $(dir $(CHAN_LEF))
+	cp $(CHAN_RESULTS)/dmc_channel.lef $(CHAN_LEF)
+	cp $(CHAN_RESULTS)/dmc_channel_slow.lib $(CHAN_LIB)
+
+# ============================================================================
+# Top layout
+# ============================================================================
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_REPORTS)/place_summary.rpt $(TOP_BUILD)/geelbek_dmc_place.png
+
+$(eval $(call layout_stages,$(TOP_RESULTS),flow/geelbek_dmc/config.mk,$(TOP_BUILD),$(TOP_VARS),\
+  $(TOP_NETLIST),$(TOP_SDC),\
+  $(CHAN_LEF) $(CHAN_LIB) flow/scripts/floorplan_top.tcl flow/scripts/top_plan.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/layer_rc_top.tcl,\
+  flow/scripts/macro_place_top.tcl flow/scripts/pins_top.tcl flow/scripts/edge_pins.tcl,\
+  flow/scripts/pdn_top.tcl))
+
+$(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
+	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+	@cat $@
+
+$(TOP_BUILD)/geelbek_dmc_place.png: $(TOP_REPORTS)/place_summary.rpt flow/scripts/picture.tcl
+	$(call run_picture,$(abspath $(TOP_RESULTS)/3_place.def),$(CELL_LEFS) $(SRAM_LEFS) $(abspath $(CHAN_LEF)),$(abspath $@))
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+CHECK_SCRIPT := scripts/check_floorplan.tcl
+
+check-floorplan: $(CHAN_REPORTS)/place_summary.rpt $(TOP_REPORTS)/place_summary.rpt
+	CHECK_LEVEL=channel CHECK_DEF=$(CHAN_RESULTS)/3_place.def CHECK_LEFS='$(CELL_LEFS)' \
+	CHECK_CONFIG='$(CHAN_FLOW)' $(call run_check,$(CHECK_SCRIPT),$(CHAN_BUILD)/check_floorplan.log) \
+	  || { cat $(CHAN_BUILD)/check_floorplan.log; exit 1; }
+	@tail -1 $(CHAN_BUILD)/check_floorplan.log
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_RESULTS)/3_place.def \
+	CHECK_LEFS='$(CELL_LEFS) $(SRAM_LEFS) $(CHAN_LEF)' \
+	CHECK_CONFIG='$(TOP_FLOW)' $(call run_check,$(CHECK_SCRIPT),$(TOP_BUILD)/check_floorplan.log) \
+	  || { cat $(TOP_BUILD)/check_floorplan.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/check_floorplan.log
+
+# Each bad case must fail the check on some item, after a complete run. A
+# case's name tells its level.
+check-floorplan-cases:
+	mkdir -p build/check_cases
+	@for case in tests/cases/check_floorplan_*; do \
+	  name=$$(basename $$case); log=build/check_cases/$$name.log; \
+	  level=top; case $$name in *_channel_*) level=channel;; esac; \
+	  if CHECK_LEVEL=$$level CHECK_DEF=$$case/layout.def \
+	     CHECK_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $$(ls $$case/*.lef 2>/dev/null)" \
+	     CHECK_CONFIG=$$case/config.mk $(call run_check,$(CHECK_SCRIPT),$$log); then \
+	    echo "$$name: passed, but must fail"; exit 1; \
+	  elif ! grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $$log; then \
+	    echo "$$name: the check did not finish"; tail -3 $$log; exit 1; \
+	  else \
+	    echo "$$name: fails as it must ($$(grep -c '^FAIL' $$log) items)"; \
+	  fi; \
+	done
+
+# ============================================================================
+# Lint and simulation
+# ============================================================================
+lint:
+	$(LINT_CMD) --top-module geelbek_dmc $(TOP_RTL) $(MODEL_FILES)
+
+# The bench's file list, where tb/ has one, else its packages and modules
+# after the RTL and the models of the SRAMs and the clock gate.
+SIM_LIST     ?= $(firstword $(wildcard tb/*.f))
+SIM_FILES    ?= $(call packages_first,$(wildcard model/*_pkg.sv) $(TOP_RTL) $(MODEL_FILES) \
+                  $(sort $(wildcard tb/*.sv)))
+SIM_TOP      ?= dmc_tb
+SIM_ARGS     ?=
+
+sim:
+	mkdir -p build/sim
+	$(SIM_CMD) $(if $(SIM_LIST),-f $(SIM_LIST),$(SIM_FILES)) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	  $(SIM_ARGS) 2>&1 | tee build/sim/sim.log; exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Clean
+# ============================================================================
+clean-chan:
+	rm -rf $(CHAN_BUILD)
+
+clean-top:
+	rm -rf $(TOP_BUILD)
+
+-include mk/*.mk

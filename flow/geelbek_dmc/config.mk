@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : layout settings of the geelbek_dmc top
+# ============================================================================
+
+include $(DMC_ROOT)/flow/common.mk
+
+export DESIGN_NAME       = geelbek_dmc
+export DESIGN_NICKNAME   = geelbek_dmc
+export FLOW_VARIANT      = base
+export SDC_FILE          = $(DMC_TOP_SDC)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+SRAM_NAMES               = fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
+                           $(DMC_CHAN_LEF)
+export ADDITIONAL_LIBS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib) \
+                           $(DMC_CHAN_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows from the partition's view, the SRAMs and the cells at
+# CORE_UTILIZATION (floorplan_top.tcl).
+export CORE_UTILIZATION  = 45
+export CORE_MARGIN       = 2.16
+export DMC_MAX_ASPECT    = 1.4
+
+export DMC_CHANNEL_GAP     = 10
+export DMC_EAST_STRIP      = 5
+export DMC_SOUTH_GAP       = 2.16
+export DMC_MACRO_GAP       = 4
+export DMC_BAND_HEIGHT     = 40
+export DMC_MIN_SPINE_LOGIC = 20
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO  = 1 1
+
+export MAX_ROUTING_LAYER = M7
+
+# Units of the band and the slice of each channel, by their registers'
+# names, which size the band and the spine
+export DMC_BAND_UNITS    = u_fabric_wr u_fabric_rd u_distributor u_desc_table u_reloc \
+                           u_apb_regs u_clock_reset
+export DMC_SLICE_UNIT    = g_spine[%d]
+
+export PRE_FLOORPLAN_TCL   = $(DMC_ROOT)/flow/scripts/floorplan_top.tcl
+export POST_FLOORPLAN_TCL  = $(DMC_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DMC_ROOT)/flow/scripts/macro_place_top.tcl
+export POST_MACRO_PLACE_TCL = $(DMC_ROOT)/flow/scripts/pins_top.tcl
+export PDN_TCL             = $(DMC_ROOT)/flow/scripts/pdn_top.tcl
+export LAYER_PARASITICS_FILE = $(DMC_ROOT)/flow/scripts/layer_rc_top.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY_LB_ADDON = 0.20
