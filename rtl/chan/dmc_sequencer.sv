@@ -318,13 +318,25 @@ module dmc_sequencer (
   // --------------------------------------------------------------------------
   // Eligibility is registered two cycles before the activate it serves. A
   // timer that reads 3 or less then reads 1 or less at the activate, which
-  // puts the activate at least its load value after the previous one.
+  // puts the activate at least its load value after the previous one. The
+  // bank rule depends on the coming read slot: this group's write banks are
+  // free once their write recovery has run out, and the next group's must
+  // still see tRC before their write activates.
   logic [31:0] eligible;
-  logic [1:0]  read_bank_first;
-  logic [1:0]  read_bank_second;
+  logic [2:0]  read_index;
+  logic [1:0]  next_write_bank_address;
 
-  assign read_bank_first  = write_bank_address + 2'd2;
-  assign read_bank_second = write_bank_address + 2'd3;
+  assign next_write_bank_address = write_bank_address + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= '0;
+    end else if (group_start) begin
+      read_index <= '0;
+    end else if (read_act) begin
+      read_index <= read_index + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,9 +344,10 @@ module dmc_sequencer (
     end else begin
       for (int b = 0; b < 32; b++) begin
         eligible[b] <= running
-                       && ((2'(b >> 3) == read_bank_first) || (2'(b >> 3) == read_bank_second))
                        && !used[b]
-                       && (timer[b] <= 7'd3);
+                       && (timer[b] <= 7'd3)
+                       && ((2'(b >> 3) != write_bank_address) || (4'(b & 7) + 4'd3 <= 4'(read_index)))
+                       && ((2'(b >> 3) != next_write_bank_address) || (3'(b & 7) >= read_index));
       end
     end
   end
