@@ -1,7 +1,10 @@
 // ============================================================================
 // dmc_chan_slice.sv : channel FIFOs, burst supply and read assembly
 // ============================================================================
-module dmc_chan_slice (
+module dmc_chan_slice #(
+  parameter bit SOUTH_STAGE = 1'b1,           // register the write chain here
+  parameter bit NORTH_STAGE = 1'b1            // register the read chain here
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -77,39 +80,54 @@ module dmc_chan_slice (
   // ==========================================================================
   // South write chain stage
   // ==========================================================================
-  logic          chain_clk;
+  // Every second slice registers the chain, which keeps each wire between
+  // registers within two partitions.
+  if (SOUTH_STAGE) begin : g_south_stage
+    logic chain_clk;
 
-  dmc_clock_gate u_chain_gate (
-    .clk         (clk),
-    .enable      (dw_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (chain_clk)
-  );
+    dmc_clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (dw_in_valid),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
 
-  always_ff @(posedge chain_clk) begin
-    dw_out_data <= dw_in_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dw_out_valid     <= 1'b0;
-      dw_out_mark      <= 1'b0;
-      dw_out_rewind    <= 1'b0;
-      dw_out_run_valid <= 1'b0;
-    end else begin
-      dw_out_valid     <= dw_in_valid;
-      dw_out_mark      <= dw_in_mark;
-      dw_out_rewind    <= dw_in_rewind;
-      dw_out_run_valid <= dw_in_run_valid;
+    always_ff @(posedge chain_clk) begin
+      dw_out_data <= dw_in_data;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    dw_out_channel     <= dw_in_channel;
-    dw_out_run_channel <= dw_in_run_channel;
-    dw_out_run_slot    <= dw_in_run_slot;
-    dw_out_run_count   <= dw_in_run_count;
-    dw_out_run_reloc   <= dw_in_run_reloc;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        dw_out_valid     <= 1'b0;
+        dw_out_mark      <= 1'b0;
+        dw_out_rewind    <= 1'b0;
+        dw_out_run_valid <= 1'b0;
+      end else begin
+        dw_out_valid     <= dw_in_valid;
+        dw_out_mark      <= dw_in_mark;
+        dw_out_rewind    <= dw_in_rewind;
+        dw_out_run_valid <= dw_in_run_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      dw_out_channel     <= dw_in_channel;
+      dw_out_run_channel <= dw_in_run_channel;
+      dw_out_run_slot    <= dw_in_run_slot;
+      dw_out_run_count   <= dw_in_run_count;
+      dw_out_run_reloc   <= dw_in_run_reloc;
+    end
+  end else begin : g_south_wire
+    assign dw_out_valid       = dw_in_valid;
+    assign dw_out_channel     = dw_in_channel;
+    assign dw_out_data        = dw_in_data;
+    assign dw_out_mark        = dw_in_mark;
+    assign dw_out_rewind      = dw_in_rewind;
+    assign dw_out_run_valid   = dw_in_run_valid;
+    assign dw_out_run_channel = dw_in_run_channel;
+    assign dw_out_run_slot    = dw_in_run_slot;
+    assign dw_out_run_count   = dw_in_run_count;
+    assign dw_out_run_reloc   = dw_in_run_reloc;
   end
 
   // ==========================================================================
@@ -158,10 +176,11 @@ module dmc_chan_slice (
   // ==========================================================================
   // Write FIFO assembly register
   // ==========================================================================
-  // A burst is written as four 128-bit rows in the four cycles after it
-  // arrives. The distributor spaces bursts of one channel by at least four
-  // cycles, so the register is free again when the next one comes.
-  logic [511:0]  assembly_data;
+  // A burst is written as four 128-bit rows, row 0 straight from the chain
+  // in the cycle it arrives and rows 1 to 3 from this register in the three
+  // cycles after. The distributor spaces bursts of one channel by at least
+  // four cycles, so the write port is free again when the next one comes.
+  logic [383:0]  assembly_data;
   logic [4:0]    assembly_slot;
   logic [1:0]    assembly_row;
   logic          assembly_busy;
@@ -175,7 +194,7 @@ module dmc_chan_slice (
   );
 
   always_ff @(posedge assembly_clk) begin
-    assembly_data <= dw_in_data;
+    assembly_data <= dw_in_data[511:128];
     assembly_slot <= rewound_ptr[4:0];
   end
 
@@ -185,7 +204,7 @@ module dmc_chan_slice (
       assembly_row  <= 2'd0;
     end else if (burst_here) begin
       assembly_busy <= 1'b1;
-      assembly_row  <= 2'd0;
+      assembly_row  <= 2'd1;
     end else if (assembly_busy) begin
       assembly_busy <= (assembly_row != 2'd3);
       assembly_row  <= assembly_row + 2'd1;
@@ -255,8 +274,27 @@ module dmc_chan_slice (
   logic [6:0]    fifo_read_address;
   logic          fifo_read_enable;
 
-  assign fifo_row           = assembly_data[128*assembly_row +: 128];
-  assign fifo_write_address = {assembly_slot, assembly_row};
+  logic          fifo_write_enable;
+
+  always_comb begin
+    case (assembly_row)
+      2'd1: begin
+        fifo_row = assembly_data[127:0];
+      end
+      2'd2: begin
+        fifo_row = assembly_data[255:128];
+      end
+      default: begin
+        fifo_row = assembly_data[383:256];
+      end
+    endcase
+    if (burst_here) begin
+      fifo_row = dw_in_data[127:0];
+    end
+  end
+
+  assign fifo_write_enable  = burst_here || assembly_busy;
+  assign fifo_write_address = burst_here ? {rewound_ptr[4:0], 2'd0} : {assembly_slot, assembly_row};
   assign fifo_read_address  = {read_burst, read_row};
   assign fifo_read_enable   = read_busy && !read_reloc;
 
@@ -265,7 +303,7 @@ module dmc_chan_slice (
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address),
     .read_data     (fifo_read_data[63:0]),
-    .write_enable  (assembly_busy),
+    .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
     .write_data    (fifo_row[63:0])
   );
@@ -275,7 +313,7 @@ module dmc_chan_slice (
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address),
     .read_data     (fifo_read_data[127:64]),
-    .write_enable  (assembly_busy),
+    .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
     .write_data    (fifo_row[127:64])
   );
@@ -352,28 +390,57 @@ module dmc_chan_slice (
     end
   end
 
+  // qualified by wq_data_valid
   always_ff @(posedge clk) begin
-    if (read_busy_q) begin
-      wq_data        <= read_reloc_q ? reloc_read_data : fifo_read_data;
-      wq_data_poison <= read_poison_q;
+    wq_data        <= read_reloc_q ? reloc_read_data : fifo_read_data;
+    wq_data_poison <= read_poison_q;
+  end
+
+  // ==========================================================================
+  // Return register
+  // ==========================================================================
+  // Beats are registered beside the partition before they reach the
+  // assembly register. rr_ready falls after a burst's last beat is taken and
+  // rises after the burst has left on the chain.
+  logic          port_take;
+  logic          return_valid;
+  logic [127:0]  return_data;
+  logic          return_last;
+  logic          return_poison;
+
+  assign port_take = rr_valid && rr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= port_take;
     end
+  end
+
+  // qualified by return_valid
+  always_ff @(posedge clk) begin
+    return_data   <= rr_data;
+    return_last   <= rr_last;
+    return_poison <= rr_poison;
   end
 
   // ==========================================================================
   // Read assembly
   // ==========================================================================
-  logic          gather_take;
   logic [1:0]    gather_beat;
   logic          gather_full;
   logic          gather_full_next;
   logic          gather_poison;
   logic [511:0]  gather_data;
-  logic [1:0]    credits;
+  logic          claimed;
+  logic          claimed_next;
+  logic          credit;
   logic          insert;
 
-  assign gather_take      = rr_valid && rr_ready;
-  assign insert           = gather_full && !rb_in_valid && (credits != 2'd0);
-  assign gather_full_next = (gather_full && !insert) || (gather_take && rr_last);
+  assign insert           = gather_full && !rb_in_valid && credit;
+  assign gather_full_next = (gather_full && !insert) || (return_valid && return_last);
+  assign claimed_next     = (claimed && !insert) || (port_take && rr_last);
 
   for (genvar n = 0; n < 4; n++) begin : g_gather
     logic          segment_clk;
@@ -381,13 +448,13 @@ module dmc_chan_slice (
 
     dmc_clock_gate u_segment_gate (
       .clk         (clk),
-      .enable      (gather_take && (gather_beat == 2'(n))),
+      .enable      (return_valid && (gather_beat == 2'(n))),
       .test_enable (scan_en),
       .gated_clk   (segment_clk)
     );
 
     always_ff @(posedge segment_clk) begin
-      segment <= rr_data;
+      segment <= return_data;
     end
 
     assign gather_data[128*n +: 128] = segment;
@@ -398,13 +465,15 @@ module dmc_chan_slice (
       gather_beat   <= 2'd0;
       gather_full   <= 1'b0;
       gather_poison <= 1'b0;
+      claimed       <= 1'b0;
       rr_ready      <= 1'b0;
     end else begin
       gather_full <= gather_full_next;
-      rr_ready    <= !gather_full_next;
-      if (gather_take) begin
-        gather_beat   <= rr_last ? 2'd0 : gather_beat + 2'd1;
-        gather_poison <= ((gather_beat != 2'd0) && gather_poison) || rr_poison;
+      claimed     <= claimed_next;
+      rr_ready    <= !claimed_next;
+      if (return_valid) begin
+        gather_beat   <= return_last ? 2'd0 : gather_beat + 2'd1;
+        gather_poison <= ((gather_beat != 2'd0) && gather_poison) || return_poison;
       end
     end
   end
@@ -412,31 +481,44 @@ module dmc_chan_slice (
   // ==========================================================================
   // North read chain stage
   // ==========================================================================
-  // The chain from the south has priority. Each slice holds at most two
-  // bursts on the chain or in the read unit, so none is starved for long.
-  logic          read_chain_clk;
-
-  dmc_clock_gate u_read_chain_gate (
-    .clk         (clk),
-    .enable      (rb_in_valid || insert),
-    .test_enable (scan_en),
-    .gated_clk   (read_chain_clk)
-  );
-
-  always_ff @(posedge read_chain_clk) begin
-    rb_out_data    <= rb_in_valid ? rb_in_data : gather_data;
-    rb_out_channel <= rb_in_valid ? rb_in_channel : cfg_channel;
-    rb_out_poison  <= rb_in_valid ? rb_in_poison : gather_poison;
-  end
-
+  // The chain from the south has priority. Each slice holds one credit, so
+  // at most one of its bursts is on the chain or in the read unit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rb_out_valid <= 1'b0;
-      credits      <= 2'd2;
+      credit <= 1'b1;
     end else begin
-      rb_out_valid <= rb_in_valid || insert;
-      credits      <= credits - 2'(insert) + 2'(rb_credit);
+      credit <= (credit && !insert) || rb_credit;
     end
+  end
+
+  if (NORTH_STAGE) begin : g_north_stage
+    logic read_chain_clk;
+
+    dmc_clock_gate u_read_chain_gate (
+      .clk         (clk),
+      .enable      (rb_in_valid || insert),
+      .test_enable (scan_en),
+      .gated_clk   (read_chain_clk)
+    );
+
+    always_ff @(posedge read_chain_clk) begin
+      rb_out_data    <= rb_in_valid ? rb_in_data : gather_data;
+      rb_out_channel <= rb_in_valid ? rb_in_channel : cfg_channel;
+      rb_out_poison  <= rb_in_valid ? rb_in_poison : gather_poison;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rb_out_valid <= 1'b0;
+      end else begin
+        rb_out_valid <= rb_in_valid || insert;
+      end
+    end
+  end else begin : g_north_wire
+    assign rb_out_valid   = rb_in_valid || insert;
+    assign rb_out_data    = rb_in_valid ? rb_in_data : gather_data;
+    assign rb_out_channel = rb_in_valid ? rb_in_channel : cfg_channel;
+    assign rb_out_poison  = rb_in_valid ? rb_in_poison : gather_poison;
   end
 
 endmodule

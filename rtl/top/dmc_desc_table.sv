@@ -4,6 +4,7 @@
 module dmc_desc_table (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // lookup from the read unit
   input  logic               look_valid,            // lookup request
@@ -203,10 +204,22 @@ module dmc_desc_table (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (queue_push[m]) begin
-        queue_entry[m][queue_write_pointer[m]] <= queue_new[m];
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic   entry_clk;
+      entry_t entry;
+
+      dmc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (queue_push[m] && (queue_write_pointer[m] == 3'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= queue_new[m];
       end
+
+      assign queue_entry[m][e] = entry;
     end
 
     assign queue_head[m] = queue_entry[m][queue_read_pointer[m]];

@@ -100,8 +100,8 @@ module dmc_distributor (
   // ==========================================================================
   // The lowest commit distance is 3 channel slots instead of 2. A run for
   // channel 7 passes the input register, the commit pipeline, the run
-  // emitter and eight chain stages, which is more than the 12 cycles that a
-  // distance of 2 leaves before the partition decides the slot.
+  // emitter and three chain stages, which can be more than the 12 cycles
+  // that a distance of 2 leaves before the partition decides the slot.
   localparam int          JIT_MIN_SLOTS  = 3;
   localparam int          JIT_MAX_SLOTS  = 23;
   localparam logic [21:0] JIT_LOW        = 22'(8 * JIT_MIN_SLOTS - 7);
@@ -115,7 +115,8 @@ module dmc_distributor (
   typedef enum logic [1:0] {
     PICK,
     CHECK,
-    DECIDE
+    DECIDE,
+    JUMP
   } engine_state_t;
 
   // ==========================================================================
@@ -335,7 +336,13 @@ module dmc_distributor (
   assign verdict_beats = verdict_head[7:0];
   assign drop_frame    = fv_valid && !fv_good;
 
-  // good frames waiting for their commit
+  // Good frames waiting for their commit. The head is held in a register
+  // of its own, so the commit engine starts from a register.
+  logic               queued_waiting;
+  logic [35:0]        queued_head;
+  logic               queued_pop;
+  logic               frame_clk;
+
   dmc_fifo #(
     .WIDTH (36),
     .DEPTH (8)
@@ -345,13 +352,34 @@ module dmc_distributor (
     .scan_en   (scan_en),
     .push      (fv_valid && fv_good),
     .push_data ({8'(fv_bytes_m1[12:6]) + 8'd1, fv_id, verdict_start, fv_bytes_m1}),
-    .pop       (commit_new),
-    .not_empty (frame_waiting),
-    .head_data (frame_head),
+    .pop       (queued_pop),
+    .not_empty (queued_waiting),
+    .head_data (queued_head),
     /* verilator lint_off PINCONNECTEMPTY */
     .count     ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  assign queued_pop = queued_waiting && (!frame_waiting || commit_new);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_waiting <= 1'b0;
+    end else if (!frame_waiting || commit_new) begin
+      frame_waiting <= queued_waiting;
+    end
+  end
+
+  dmc_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (queued_pop),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_head <= queued_head;
+  end
 
   // closed frames are counted a cycle late, which errs on the safe side
   logic               commit_new_q;
@@ -525,10 +553,13 @@ module dmc_distributor (
   logic               passed_over;
   logic               commit_now;
   logic [21:0]        jump_slot;
+  logic [21:0]        jump_slot_q;
   logic               jump_ahead;
 
-  // An obstacle can change between the check and the jump. The jump is then
-  // made only if it goes forward, and the next check finds the rest.
+  // A pass-over moves C in a cycle of its own, from the end of the first
+  // obstacle found, which is registered in DECIDE. An obstacle can change
+  // between the check and the jump. The jump is then made only if it goes
+  // forward, and the next check finds the rest.
   always_comb begin
     logic [21:0] start;
     logic [7:0]  bursts;
@@ -543,7 +574,7 @@ module dmc_distributor (
     jump_slot = (start + 22'(bursts)) & region_mask;
   end
 
-  assign jump_ahead  = (((jump_slot - commit_slot) & region_top) == 22'd0);
+  assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
   assign passed_over = (state == DECIDE) && (overlap_q != 16'd0);
   assign commit_now  = (state == DECIDE) && (overlap_q == 16'd0) && low_ok_q && high_ok_q
                     && horizon_ok_q && !pending_full;
@@ -565,13 +596,9 @@ module dmc_distributor (
         CHECK: begin
           state <= DECIDE;
         end
-        default: begin
-          state <= PICK;
-          if (passed_over) begin
-            if (jump_ahead) begin
-              commit_slot <= jump_slot;
-            end
-          end else if (!low_ok_q) begin
+        DECIDE: begin
+          state <= passed_over ? JUMP : PICK;
+          if (!passed_over && !low_ok_q) begin
             if (floor_ahead) begin
               commit_slot <= floor_slot;
             end
@@ -579,7 +606,19 @@ module dmc_distributor (
             commit_slot <= candidate_end;
           end
         end
+        default: begin
+          state <= PICK;
+          if (jump_ahead) begin
+            commit_slot <= jump_slot_q;
+          end
+        end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (passed_over) begin
+      jump_slot_q <= jump_slot;
     end
   end
 
@@ -692,6 +731,15 @@ module dmc_distributor (
     end
   end
 
+  // The head of the queue is held in a register of its own, so the
+  // completion check starts from a register and not from the queue's
+  // read multiplexer.
+  logic               stored_waiting;
+  logic [47:0]        stored_head;
+  logic [$clog2(PENDING_DEPTH+1)-1:0] stored_count;
+  logic               stored_pop;
+  logic               head_clk;
+
   dmc_fifo #(
     .WIDTH (48),
     .DEPTH (PENDING_DEPTH)
@@ -701,13 +749,35 @@ module dmc_distributor (
     .scan_en   (scan_en),
     .push      (pending_push),
     .push_data (pending_entry),
-    .pop       (pending_pop),
-    .not_empty (pending_waiting),
-    .head_data (pending_head),
-    .count     (pending_count)
+    .pop       (stored_pop),
+    .not_empty (stored_waiting),
+    .head_data (stored_head),
+    .count     (stored_count)
   );
 
-  assign pending_full = (pending_count >= $bits(pending_count)'(PENDING_DEPTH - 1));
+  assign stored_pop = stored_waiting && (!pending_waiting || pending_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_waiting <= 1'b0;
+    end else if (!pending_waiting || pending_pop) begin
+      pending_waiting <= stored_waiting;
+    end
+  end
+
+  dmc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (stored_pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    pending_head <= stored_head;
+  end
+
+  assign pending_count = stored_count + $bits(pending_count)'(pending_waiting);
+  assign pending_full  = (pending_count >= $bits(pending_count)'(PENDING_DEPTH - 1));
   assign head_end     = pending_head[47:26];
   assign head_copy    = pending_head[25];
   assign head_field   = pending_head[24:12];

@@ -4,6 +4,7 @@
 module dmc_fabric_rd (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clearing,              // table clear running
 
   // fabric read port
@@ -194,8 +195,10 @@ module dmc_fabric_rd (
     end
   end
 
+  // The request fields load while no request waits, so the port drives no
+  // enable. They are read only while request_valid is set.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!request_valid) begin
       request_id      <= fr_req_id;
       request_release <= fr_req_release;
       request_index   <= alloc_pointer;
@@ -259,8 +262,8 @@ module dmc_fabric_rd (
     end
 
     always_ff @(posedge clk) begin
-      if (accept && (alloc_pointer == 3'(e))) begin
-        entry_id[e] <= fr_req_id;
+      if (look_take && (request_index == 3'(e))) begin
+        entry_id[e] <= request_id;
       end
       if (lookup2_valid && (lookup2_index == 3'(e))) begin
         entry_found[e]      <= look_found;
@@ -391,48 +394,45 @@ module dmc_fabric_rd (
   assign rq_count = job_count;
 
   // ==========================================================================
-  // Holding entries, two per channel
+  // Holding entries, one per channel
   // ==========================================================================
-  logic [7:0][1:0][511:0] hold_data;
-  logic [7:0][1:0]        hold_poison;
-  logic [7:0]             hold_write_pointer;
-  logic [7:0]             hold_read_pointer;
-  logic [7:0][1:0]        hold_count;
-  logic [7:0]             hold_available;
-  logic [7:0]             hold_pop;
+  // A slice puts a burst on the chain only against its single credit, so an
+  // entry is always empty when its burst arrives.
+  logic [7:0][511:0] hold_data;
+  logic [7:0]        hold_poison;
+  logic [7:0]        hold_available;
+  logic [7:0]        hold_pop;
 
   for (genvar c = 0; c < 8; c++) begin : g_hold
-    logic hold_push;
+    logic         hold_push;
+    logic         hold_clk;
+    logic [511:0] burst_data;
+    logic         burst_poison;
 
     assign hold_push = rb_valid && (rb_channel == 3'(c));
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hold_write_pointer[c] <= 1'b0;
-        hold_read_pointer[c]  <= 1'b0;
-        hold_count[c]         <= '0;
-        hold_available[c]     <= 1'b0;
-      end else begin
-        if (hold_push) begin
-          hold_write_pointer[c] <= !hold_write_pointer[c];
-        end
-        if (hold_pop[c]) begin
-          hold_read_pointer[c] <= !hold_read_pointer[c];
-        end
-        if (hold_push && !hold_pop[c]) begin
-          hold_count[c]     <= hold_count[c] + 2'd1;
-          hold_available[c] <= 1'b1;
-        end else if (!hold_push && hold_pop[c]) begin
-          hold_count[c]     <= hold_count[c] - 2'd1;
-          hold_available[c] <= hold_count[c] == 2'd2;
-        end
-      end
+    dmc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_push),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      burst_data   <= rb_data;
+      burst_poison <= rb_poison;
     end
 
+    assign hold_data[c]   = burst_data;
+    assign hold_poison[c] = burst_poison;
+
     always_ff @(posedge clk) begin
-      if (hold_push) begin
-        hold_data[c][hold_write_pointer[c]]   <= rb_data;
-        hold_poison[c][hold_write_pointer[c]] <= rb_poison;
+      if (!rst_n) begin
+        hold_available[c] <= 1'b0;
+      end else if (hold_push) begin
+        hold_available[c] <= 1'b1;
+      end else if (hold_pop[c]) begin
+        hold_available[c] <= 1'b0;
       end
     end
   end
@@ -448,6 +448,8 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Beat issue
   // ==========================================================================
+  // The pipeline behind the output buffer moves whenever the buffer's spare
+  // entry is empty, so fr_rsp_ready reaches only the buffer.
   logic        advance;
   logic        issue_loaded;
   logic [2:0]  issue_pointer;
@@ -459,9 +461,12 @@ module dmc_fabric_rd (
   logic [6:0]  issue_last_bytes;
   logic        issue_last;
   logic        issue_take;
+  logic        spare_valid;
 
-  assign advance    = !fr_rsp_valid || fr_rsp_ready;
-  assign issue_last = !issue_found || (issue_left == 8'd1);
+  logic        issue_single;
+
+  assign advance    = !spare_valid;
+  assign issue_last = !issue_found || issue_single;
   assign issue_take = advance
                    && issue_loaded
                    && (!issue_found || hold_available[issue_channel]);
@@ -487,12 +492,14 @@ module dmc_fabric_rd (
       issue_found      <= entry_found[issue_pointer];
       issue_channel    <= entry_start[issue_pointer][2:0];
       issue_left       <= entry_bursts[issue_pointer];
+      issue_single     <= entry_bursts[issue_pointer] == 8'd1;
       issue_first      <= 1'b1;
       issue_id         <= entry_id[issue_pointer];
       issue_last_bytes <= entry_last_bytes[issue_pointer];
     end else if (issue_take) begin
       issue_channel <= issue_channel + 3'd1;
       issue_left    <= issue_left - 8'd1;
+      issue_single  <= issue_left == 8'd2;
       issue_first   <= 1'b0;
     end
   end
@@ -501,8 +508,8 @@ module dmc_fabric_rd (
   // Response pipeline
   // ==========================================================================
   // Stage A holds the chosen beat, stage B its masked data and CRC partial
-  // sums, and the output register the beat with its status. All three move
-  // together whenever the output is free or taken.
+  // sums. Both move together while the output buffer has room, and a beat
+  // leaves stage B into the buffer with its status.
   logic         a_valid;
   logic [511:0] a_data;
   logic         a_poison;
@@ -514,11 +521,12 @@ module dmc_fabric_rd (
   logic [511:0] a_masked;
   logic [11:0]  a_id;
   logic [6:0]   issue_bytes;
+  logic         a_clk;
 
   always_comb begin
     if (!issue_found) begin
       issue_bytes = 7'd0;
-    end else if (issue_left == 8'd1) begin
+    end else if (issue_single) begin
       issue_bytes = issue_last_bytes;
     end else begin
       issue_bytes = 7'd64;
@@ -533,23 +541,26 @@ module dmc_fabric_rd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      a_data      <= hold_data[issue_channel][hold_read_pointer[issue_channel]];
-      a_poison    <= issue_found && hold_poison[issue_channel][hold_read_pointer[issue_channel]];
-      a_first     <= issue_first;
-      a_last      <= issue_last;
-      a_not_found <= !issue_found;
-      a_id        <= issue_id;
-      a_bytes     <= issue_bytes;
-    end
+  dmc_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (issue_take),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_data      <= hold_data[issue_channel];
+    a_poison    <= issue_found && hold_poison[issue_channel];
+    a_first     <= issue_first;
+    a_last      <= issue_last;
+    a_not_found <= !issue_found;
+    a_id        <= issue_id;
+    a_bytes     <= issue_bytes;
   end
 
   for (genvar i = 0; i < 64; i++) begin : g_keep
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        a_keep[i] <= 7'(i) < issue_bytes;
-      end
+    always_ff @(posedge a_clk) begin
+      a_keep[i] <= issue_found && (!issue_single || (7'(i) < issue_last_bytes));
     end
 
     assign a_masked[8*i +: 8] = a_data[8*i +: 8] & {8{a_keep[i]}};
@@ -566,6 +577,7 @@ module dmc_fabric_rd (
   logic [11:0]       b_id;
   logic [7:0][31:0]  b_partial;
   logic [31:0]       b_expected;
+  logic              b_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -575,30 +587,33 @@ module dmc_fabric_rd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_data      <= a_masked;
-      b_poison    <= a_poison;
-      b_first     <= a_first;
-      b_last      <= a_last;
-      b_not_found <= a_not_found;
-      b_bytes     <= a_bytes;
-      b_id        <= a_id;
-      b_expected  <= EXPECTED[a_bytes[5:0] - 6'd1];
-    end
+  dmc_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (advance && a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_data      <= a_masked;
+    b_poison    <= a_poison;
+    b_first     <= a_first;
+    b_last      <= a_last;
+    b_not_found <= a_not_found;
+    b_bytes     <= a_bytes;
+    b_id        <= a_id;
+    b_expected  <= EXPECTED[a_bytes[5:0] - 6'd1];
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_partial
     for (genvar i = 0; i < 32; i++) begin : g_bit
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          b_partial[g][i] <= ^(a_masked[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
-        end
+      always_ff @(posedge b_clk) begin
+        b_partial[g][i] <= ^(a_masked[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
       end
     end
   end
 
-  // output stage
+  // CRC check and status
   logic [31:0] crc_state;
   logic [31:0] crc_in;
   logic [31:0] crc_next;
@@ -606,8 +621,11 @@ module dmc_fabric_rd (
   logic        poison_seen;
   logic        frame_poison;
   logic        crc_good;
+  logic        b_move;
+  logic [1:0]  b_status;
 
   assign crc_in = b_first ? 32'hFFFFFFFF : crc_state;
+  assign b_move = advance && b_valid;
 
   always_comb begin
     data_term = '0;
@@ -623,34 +641,79 @@ module dmc_fabric_rd (
   assign frame_poison = b_poison || (!b_first && poison_seen);
   assign crc_good     = crc_next == b_expected;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fr_rsp_valid <= 1'b0;
-    end else if (advance) begin
-      fr_rsp_valid <= b_valid;
+  always_comb begin
+    if (b_not_found) begin
+      b_status = STATUS_NOT_FOUND;
+    end else if (!b_last) begin
+      b_status = STATUS_OK;
+    end else if (frame_poison) begin
+      b_status = STATUS_UNCORRECTABLE;
+    end else if (!crc_good) begin
+      b_status = STATUS_CRC_ERROR;
+    end else begin
+      b_status = STATUS_OK;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && b_valid) begin
-      crc_state    <= crc_next;
-      poison_seen  <= frame_poison;
-      fr_rsp_data  <= b_data;
-      fr_rsp_id    <= b_id;
-      fr_rsp_last  <= b_last;
-      fr_rsp_bytes <= b_bytes;
-      if (b_not_found) begin
-        fr_rsp_status <= STATUS_NOT_FOUND;
-      end else if (!b_last) begin
-        fr_rsp_status <= STATUS_OK;
-      end else if (frame_poison) begin
-        fr_rsp_status <= STATUS_UNCORRECTABLE;
-      end else if (!crc_good) begin
-        fr_rsp_status <= STATUS_CRC_ERROR;
-      end else begin
-        fr_rsp_status <= STATUS_OK;
-      end
+    if (b_move) begin
+      crc_state   <= crc_next;
+      poison_seen <= frame_poison;
     end
+  end
+
+  // ==========================================================================
+  // Output buffer
+  // ==========================================================================
+  // The output register and a spare entry. A beat from stage B goes to the
+  // output register when it is free or taken now, else to the spare, which
+  // then holds the pipeline. The output register is clock-gated, so
+  // fr_rsp_ready only drives the gate's enable and the two valid flags.
+  localparam int BEAT_BITS = 512 + 12 + 1 + 7 + 2;
+
+  logic [BEAT_BITS-1:0] b_beat;
+  logic [BEAT_BITS-1:0] spare_beat;
+  logic                 output_free;
+  logic                 output_load;
+  logic                 output_clk;
+  logic                 spare_clk;
+
+  assign b_beat      = {b_data, b_id, b_last, b_bytes, b_status};
+  assign output_free = !fr_rsp_valid || fr_rsp_ready;
+  assign output_load = output_free && (spare_valid || b_move);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fr_rsp_valid <= 1'b0;
+      spare_valid  <= 1'b0;
+    end else if (output_free) begin
+      fr_rsp_valid <= spare_valid || b_move;
+      spare_valid  <= 1'b0;
+    end else if (b_move) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  dmc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {fr_rsp_data, fr_rsp_id, fr_rsp_last, fr_rsp_bytes, fr_rsp_status} <= spare_valid ? spare_beat : b_beat;
+  end
+
+  dmc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (b_move),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_beat <= b_beat;
   end
 
   // ==========================================================================

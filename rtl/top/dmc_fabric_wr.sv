@@ -17,7 +17,7 @@ module dmc_fabric_wr (
   output logic [11:0]   fw_cpl_id,            // completion frame ID
   output logic [1:0]    fw_cpl_status,        // OK, CRC or length error
 
-  // beats to the distributor, one cycle after fw_, never held
+  // beats to the distributor in the cycle they are taken, never held
   output logic          wb_valid,             // beat pulse
   input  logic          wb_ready,             // room for a beat taken now
   input  logic          wb_ready_first,       // a new frame may start now
@@ -46,18 +46,56 @@ module dmc_fabric_wr (
   localparam logic [1:0] STATUS_LENGTH = 2'd2;
 
   // ==========================================================================
-  // Port acceptance
+  // Port registers
+  // ==========================================================================
+  // Every beat is registered at the pins before any decision, and the head
+  // register is taken in the next cycle without condition. fw_ready comes
+  // from registers: the frame state at the port, the drop state of the frame
+  // and the distributor's readiness, which already counts on one beat in
+  // flight.
+  logic          head_valid;
+  logic [511:0]  head_data;
+  logic [11:0]   head_id;
+  logic          head_last;
+  logic [6:0]    head_bytes;
+  logic          port_in_frame;
+  logic          port_take;
+  logic          dropping;
+  logic          take;
+
+  assign fw_ready  = port_in_frame ? (dropping || wb_ready) : wb_ready_first;
+  assign port_take = fw_valid && fw_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_in_frame <= 1'b0;
+      head_valid    <= 1'b0;
+    end else begin
+      head_valid <= port_take;
+      if (port_take) begin
+        port_in_frame <= !fw_last;
+      end
+    end
+  end
+
+  // qualified by head_valid
+  always_ff @(posedge clk) begin
+    head_data  <= fw_data;
+    head_id    <= fw_id;
+    head_last  <= fw_last;
+    head_bytes <= fw_bytes;
+  end
+
+  // ==========================================================================
+  // Beat acceptance
   // ==========================================================================
   // Beats past the 128th of a frame are taken and dropped, so they need no
   // FIFO room.
   logic          in_frame;
-  logic          dropping;
   logic [7:0]    beats_taken;
   logic [7:0]    beat_index;
-  logic          take;
 
-  assign fw_ready   = in_frame ? (dropping || wb_ready) : wb_ready_first;
-  assign take       = fw_valid && fw_ready;
+  assign take       = head_valid;
   assign beat_index = in_frame ? beats_taken : 8'd0;
 
   always_ff @(posedge clk) begin
@@ -66,48 +104,39 @@ module dmc_fabric_wr (
       dropping    <= 1'b0;
       beats_taken <= 8'd0;
     end else if (take) begin
-      in_frame    <= !fw_last;
-      dropping    <= !fw_last && (beat_index >= 8'd127);
+      in_frame    <= !head_last;
+      dropping    <= !head_last && (beat_index >= 8'd127);
       beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
     end
   end
 
   // ==========================================================================
-  // Beat register
+  // Beat taken
   // ==========================================================================
+  // The head register is the beat register, and a beat goes to the
+  // distributor and the CRC check in the cycle it is taken.
   logic          beat_valid;
   logic          beat_first;
   logic          beat_last;
   logic          beat_passed;
   logic [6:0]    beat_bytes;
   logic [7:0]    beat_number;
+  logic [11:0]   beat_id;
   logic [11:0]   frame_id;
   logic [511:0]  beat_data;
 
-  // The data register loads in every cycle and is qualified by beat_valid,
-  // which keeps the path from the pins free of logic.
-  always_ff @(posedge clk) begin
-    beat_data <= fw_data;
-  end
+  assign beat_valid  = take;
+  assign beat_first  = !in_frame;
+  assign beat_last   = head_last;
+  assign beat_passed = !dropping;
+  assign beat_bytes  = head_bytes;
+  assign beat_number = dropping ? 8'd128 : beat_index;
+  assign beat_id     = in_frame ? frame_id : head_id;
+  assign beat_data   = head_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      beat_first  <= !in_frame;
-      beat_last   <= fw_last;
-      beat_passed <= !dropping;
-      beat_bytes  <= fw_bytes;
-      beat_number <= dropping ? 8'd128 : beat_index;
-    end
     if (take && !in_frame) begin
-      frame_id <= fw_id;
+      frame_id <= head_id;
     end
   end
 
@@ -115,7 +144,7 @@ module dmc_fabric_wr (
   assign wb_valid = beat_valid && beat_passed;
   assign wb_first = beat_first;
   assign wb_last  = beat_last || (beat_number == 8'd127);
-  assign wb_id    = frame_id;
+  assign wb_id    = beat_id;
   assign wb_data  = beat_data;
 
   // ==========================================================================
@@ -162,7 +191,7 @@ module dmc_fabric_wr (
   always_ff @(posedge clk) begin
     if (beat_valid && beat_last) begin
       length_error_q <= (!beat_first && length_error) || beat_bad;
-      frame_id_q     <= frame_id;
+      frame_id_q     <= beat_id;
       bytes_m1_q     <= {beat_number[6:0], 6'd0} + 13'(beat_bytes) - 13'd1;
     end
   end

@@ -509,6 +509,7 @@ module geelbek_dmc (
   dmc_desc_table u_desc_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .look_valid      (look_valid),
     .look_ready      (look_ready),
     .look_id         (look_id),
@@ -580,6 +581,7 @@ module geelbek_dmc (
   dmc_fabric_rd u_fabric_rd (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clearing       (clearing),
     .fr_req_valid   (fr_req_valid),
     .fr_req_ready   (fr_req_ready),
@@ -659,6 +661,7 @@ module geelbek_dmc (
   // Channel slices and spine registers
   // ==========================================================================
   // The read chain enters slice 7 empty, and the write chain ends there.
+  // Both chains are registered in the odd slices only.
   logic [546:0] unused_chain_end;
 
   assign unused_chain_end = {dw_valid[8], dw_channel[8], dw_data[8], dw_mark[8], dw_rewind[8],
@@ -671,7 +674,10 @@ module geelbek_dmc (
   assign rb_poison[8]  = 1'b0;
 
   for (genvar c = 0; c < 8; c++) begin : g_spine
-    dmc_chan_slice u_slice (
+    dmc_chan_slice #(
+      .SOUTH_STAGE ((c % 2 == 1) && (c < 7)),
+      .NORTH_STAGE (c % 2 == 1)
+    ) u_slice (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
