@@ -63,7 +63,9 @@ module dmc_distributor (
   input  logic [1:0]         upd_full,              // update queue full per SRAM
   input  logic               upd_done_valid,        // update result pulse
   input  logic [1:0]         upd_done_source,       // requester of the result
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]        upd_done_id,           // frame ID of the result
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic               freed_valid,           // stored frame freed
   input  logic [7:0]         freed_bursts,          // its bursts
 
@@ -827,8 +829,16 @@ module dmc_distributor (
   // Descriptor commit and OK completion
   // ==========================================================================
   // The OK completion waits for the descriptor write, so a read that follows
-  // it finds the frame.
+  // it finds the frame. The two descriptor SRAMs finish their writes in
+  // their own order, so the queue keeps the commit order and counts the
+  // finished writes of each SRAM: results of one SRAM come in its own order.
+  logic               cpl_queued;
   logic               cpl_waiting;
+  logic [3:0]         done_even;
+  logic [3:0]         done_odd;
+  logic               done_even_push;
+  logic               done_odd_push;
+  logic               head_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -861,15 +871,31 @@ module dmc_distributor (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (upd_done_valid && (upd_done_source == SOURCE_DIST)),
-    .push_data (upd_done_id),
+    .push      (complete && !head_copy),
+    .push_data (pending_head[11:0]),
     .pop       (cpl_valid),
-    .not_empty (cpl_waiting),
+    .not_empty (cpl_queued),
     .head_data (cpl_id),
     /* verilator lint_off PINCONNECTEMPTY */
     .count     ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  assign done_even_push = upd_done_valid && (upd_done_source == SOURCE_DIST) && !upd_done_id[0];
+  assign done_odd_push  = upd_done_valid && (upd_done_source == SOURCE_DIST) && upd_done_id[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_even <= 4'd0;
+      done_odd  <= 4'd0;
+    end else begin
+      done_even <= done_even + 4'(done_even_push) - 4'(cpl_valid && !cpl_id[0]);
+      done_odd  <= done_odd + 4'(done_odd_push) - 4'(cpl_valid && cpl_id[0]);
+    end
+  end
+
+  assign head_written = cpl_id[0] ? (done_odd != 4'd0) : (done_even != 4'd0);
+  assign cpl_waiting  = cpl_queued && head_written;
 
   assign cpl_valid = cpl_waiting && cpl_ready;
   assign ev_stored = cpl_valid;
