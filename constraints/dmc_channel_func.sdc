@@ -1,0 +1,120 @@
+# ============================================================================
+# dmc_channel_func.sdc : channel partition, functional mode
+# ============================================================================
+# Units are ps and fF.
+
+# ============================================================================
+# Clocks
+# ============================================================================
+set core_period     952
+set setup_margin    30
+set hold_margin     10
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name dfi_clk  -period $core_period [get_ports dfi_clk]
+
+set_clock_uncertainty -setup $setup_margin [all_clocks]
+set_clock_uncertainty -hold  $hold_margin  [all_clocks]
+
+# PHY window on the crossings
+# dfi_clk reaches the partition's pin with the PHY's latency less the top's
+# tree offset, which is the middle of the PHY window, so it lies within the
+# window's half-width of core_clk. That half-width is added to the
+# uncertainty of the crossings alone. A session without a corner role (the
+# flow's, with both corners loaded) takes the union of the windows.
+set corner_role typical
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+switch -- $corner_role {
+    slow    { set phy_early 120 ; set phy_late 280 }
+    fast    { set phy_early  70 ; set phy_late 170 }
+    default { set phy_early  70 ; set phy_late 280 }
+}
+set phy_spread [expr {($phy_late - $phy_early) / 2.0}]
+foreach {from to} {core_clk dfi_clk dfi_clk core_clk} {
+    set_clock_uncertainty -from $from -to $to -setup [expr {$setup_margin + $phy_spread}]
+    set_clock_uncertainty -from $from -to $to -hold  [expr {$hold_margin + $phy_spread}]
+}
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+# Scan flops take their functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+# The partition's timing views are written without drivers, because the
+# top's own cells drive its pins.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The top interface shares its cycle with the spine register beside the
+# partition, which takes 40% of the period either way. The DFI ports get the
+# top's 500 ps less the 120 ps of port buffers and wires in the east strip.
+source /opt/signoff/sdc.tcl
+
+proc port_budget {reference delay inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay  {*}$reference -max $delay $inputs
+        set_input_delay  {*}$reference -min 0      $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $delay $outputs
+        set_output_delay {*}$reference -min 0      $outputs
+    }
+}
+
+set core_reference [at_mean_arrival core_clk]
+set dfi_reference  [at_mean_arrival dfi_clk]
+
+# Top interface on core_clk
+set interface_budget [expr {0.40 * $core_period}]
+set interface_ports  {rst_n cfg_row_* cfg_col_* st_* wq_* rq_* lk_* rr_*}
+port_budget $core_reference $interface_budget \
+    [get_ports -filter "direction == input"  $interface_ports] \
+    [get_ports -filter "direction == output" $interface_ports]
+
+# DFI ports on dfi_clk
+set dfi_budget       380
+set dfi_ports        {dfi_address_* dfi_cs_* dfi_wrdata* dfi_rddata* dfi_init_*}
+port_budget $dfi_reference $dfi_budget \
+    [get_ports -filter "direction == input"  $dfi_ports] \
+    [get_ports -filter "direction == output" $dfi_ports]
+
+# Scan ports on each chain's clock
+# The chains only hold their state in this mode. Their pins are reached
+# from the top's north edge, so the top keeps 60% of the period and the
+# first and last flops of each chain the rest. Chains 0 to 2 are on core_clk
+# and chain 3 on dfi_clk.
+set scan_budget      [expr {0.60 * $core_period}]
+port_budget $core_reference $scan_budget \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2]}] [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+port_budget $dfi_reference $scan_budget \
+    [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
+
+# ============================================================================
+# Static inputs
+# ============================================================================
+# cfg_channel is tied to the channel's number at the top and never changes,
+# so its paths are bounded to one cycle from the pin instead of timed.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_channel*]
+# No hold check on cfg_channel, which never changes.
+set_false_path -hold -from [get_ports cfg_channel*]
