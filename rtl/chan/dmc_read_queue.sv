@@ -74,6 +74,21 @@ module dmc_read_queue (
   assign occupancy_next  = occupancy - 4'(retire) + 4'(in_valid);
   assign insert_position = occupancy - 4'(retire);
 
+  // A take names the place its job held in the cycle of the choice. When the
+  // head job retired in that cycle, the job has moved one place down since.
+  logic       moved;
+  logic [7:0] take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= retire;
+    end
+  end
+
+  assign take = moved ? {1'b0, job_take[7:1]} : job_take;
+
   // The next values are formed from the registers alone and only selected by
   // the take, which comes late in its cycle.
   logic [18:0] slot_step   [JOBS];
@@ -84,7 +99,7 @@ module dmc_read_queue (
       slot_step[j]   = jobs[j].slot + 19'd1;
       issued_step[j] = jobs[j].issued + 5'd1;
       taken[j]       = jobs[j];
-      if (job_take[j]) begin
+      if (take[j]) begin
         taken[j].slot    = slot_step[j];
         taken[j].issued  = issued_step[j];
         taken[j].pending = (issued_step[j] != jobs[j].count);
@@ -127,7 +142,7 @@ module dmc_read_queue (
     for (int j = 0; j < JOBS; j++) begin
       job_slot[j]    = jobs[j].slot;
       job_pending[j] = jobs[j].pending;
-      if (job_take[j]) begin
+      if (take[j]) begin
         take_id    = take_id | jobs[j].id;
         take_burst = take_burst | jobs[j].issued[3:0];
       end

@@ -436,6 +436,7 @@ module dmc_chan_slice #(
   logic          claimed;
   logic          claimed_next;
   logic          credit;
+  logic [1:0]    credits;
   logic          insert;
 
   assign insert           = gather_full && !rb_in_valid && credit;
@@ -481,15 +482,17 @@ module dmc_chan_slice #(
   // ==========================================================================
   // North read chain stage
   // ==========================================================================
-  // The chain from the south has priority. Each slice holds one credit, so
-  // at most one of its bursts is on the chain or in the read unit.
+  // The chain from the south has priority. Each slice holds two credits,
+  // one for each holding entry of its channel in the read unit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit <= 1'b1;
+      credits <= 2'd2;
     end else begin
-      credit <= (credit && !insert) || rb_credit;
+      credits <= credits - 2'(insert) + 2'(rb_credit);
     end
   end
+
+  assign credit = credits != 2'd0;
 
   if (NORTH_STAGE) begin : g_north_stage
     logic read_chain_clk;

@@ -511,7 +511,12 @@ module dmc_distributor (
   assign pick_channel = copy_waiting ? copy_channel : frame_head[15:13];
   assign pick_bursts  = copy_waiting ? copy_size : frame_head[35:28];
   assign align        = pick_channel - commit_slot[2:0];
-  assign floor_ahead  = (((floor_slot - commit_slot) & region_top) == 22'd0) && (floor_slot != commit_slot);
+  // C follows the floor only while every partition runs. For a few cycles
+  // after a core reset, the spine and the floor registers still carry the
+  // write pointers from before it, and C must not jump ahead to them.
+  assign floor_ahead  = (&st_ready)
+                     && (((floor_slot - commit_slot) & region_top) == 22'd0)
+                     && (floor_slot != commit_slot);
 
   // at most two runs left, so the emitter is empty when DECIDE loads it
   always_comb begin

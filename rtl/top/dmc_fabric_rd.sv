@@ -394,10 +394,10 @@ module dmc_fabric_rd (
   assign rq_count = job_count;
 
   // ==========================================================================
-  // Holding entries, one per channel
+  // Holding entries, two per channel
   // ==========================================================================
-  // A slice puts a burst on the chain only against its single credit, so an
-  // entry is always empty when its burst arrives.
+  // A slice puts a burst on the chain only against one of its two credits,
+  // so a channel's entries never overflow.
   logic [7:0][511:0] hold_data;
   logic [7:0]        hold_poison;
   logic [7:0]        hold_available;
@@ -405,34 +405,52 @@ module dmc_fabric_rd (
 
   for (genvar c = 0; c < 8; c++) begin : g_hold
     logic         hold_push;
-    logic         hold_clk;
-    logic [511:0] burst_data;
-    logic         burst_poison;
+    logic         write_slot;
+    logic         read_slot;
+    logic [1:0]   hold_count;
+    logic [511:0] burst_data   [2];
+    logic [1:0]   burst_poison;
 
     assign hold_push = rb_valid && (rb_channel == 3'(c));
 
-    dmc_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (hold_push),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-    );
+    for (genvar n = 0; n < 2; n++) begin : g_slot
+      logic         slot_clk;
+      logic [511:0] slot_data;
+      logic         slot_poison;
 
-    always_ff @(posedge hold_clk) begin
-      burst_data   <= rb_data;
-      burst_poison <= rb_poison;
+      dmc_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_push && (write_slot == 1'(n))),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_data   <= rb_data;
+        slot_poison <= rb_poison;
+      end
+
+      assign burst_data[n]   = slot_data;
+      assign burst_poison[n] = slot_poison;
     end
 
-    assign hold_data[c]   = burst_data;
-    assign hold_poison[c] = burst_poison;
+    assign hold_data[c]      = burst_data[read_slot];
+    assign hold_poison[c]    = burst_poison[read_slot];
+    assign hold_available[c] = hold_count != 2'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        hold_available[c] <= 1'b0;
-      end else if (hold_push) begin
-        hold_available[c] <= 1'b1;
-      end else if (hold_pop[c]) begin
-        hold_available[c] <= 1'b0;
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+        hold_count <= 2'd0;
+      end else begin
+        if (hold_push) begin
+          write_slot <= !write_slot;
+        end
+        if (hold_pop[c]) begin
+          read_slot <= !read_slot;
+        end
+        hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop[c]);
       end
     end
   end
