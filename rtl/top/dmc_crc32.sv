@@ -12,7 +12,7 @@ module dmc_crc32 (
   input  logic [6:0]    beat_bytes,           // valid low bytes, 1 to 64
   input  logic [511:0]  beat_data,            // frame bytes
 
-  // result, two cycles after the last beat
+  // result in the cycle after the last beat, for the caller's registers
   output logic          check_valid,          // result pulse
   output logic          check_good            // FCS matches
 );
@@ -126,33 +126,29 @@ module dmc_crc32 (
   // ==========================================================================
   // Stage 2: register update and residue compare
   // ==========================================================================
-  logic [31:0] crc_state;
-  logic [31:0] advanced;
+  // The register holds the state already advanced over one beat of zeros,
+  // so the compare starts from a register and the callers can place their
+  // verdict registers near their own loads.
+  logic [31:0] advanced_q;
   logic [31:0] next_state;
+  logic [31:0] advanced;
+
+  assign next_state = (first_q ? INIT_BEAT : advanced_q)
+                    ^ partial_q[0] ^ partial_q[1] ^ partial_q[2] ^ partial_q[3];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      advanced[j] = ^(crc_state & STATE_MASKS[j]);
+      advanced[j] = ^(next_state & STATE_MASKS[j]);
     end
   end
-
-  assign next_state = (first_q ? INIT_BEAT : advanced)
-                    ^ partial_q[0] ^ partial_q[1] ^ partial_q[2] ^ partial_q[3];
 
   always_ff @(posedge clk) begin
     if (valid_q) begin
-      crc_state <= next_state;
+      advanced_q <= advanced;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_valid <= 1'b0;
-      check_good  <= 1'b0;
-    end else begin
-      check_valid <= valid_q && last_q;
-      check_good  <= (next_state == residue_q);
-    end
-  end
+  assign check_valid = valid_q && last_q;
+  assign check_good  = next_state == residue_q;
 
 endmodule

@@ -128,20 +128,33 @@ module dmc_fabric_rd (
   logic [7:0]        entry_busy;
   logic [7:0]        entry_looked;
   logic [7:0]        entry_found;
-  logic [7:0][11:0]  entry_id;
   logic [7:0][21:0]  entry_start;
   logic [7:0][7:0]   entry_bursts;
-  logic [7:0][6:0]   entry_last_bytes;
 
   logic [2:0]        alloc_pointer;
   logic [2:0]        retire_pointer;
   logic [3:0]        entry_count;
   logic              accept;
   logic              retire;
+  logic              accept_q;
+  logic              retire_q;
 
   assign fr_req_ready = !clearing && !request_valid && (entry_count != 4'd8);
   assign accept       = fr_req_valid && fr_req_ready;
   assign retire       = fr_rsp_valid && fr_rsp_ready && fr_rsp_last;
+
+  // The port handshakes are registered before they reach the entry table.
+  // A late allocation is covered by request_valid, and a late retire only
+  // holds an entry and its obstacle one cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= 1'b0;
+      retire_q <= 1'b0;
+    end else begin
+      accept_q <= accept;
+      retire_q <= retire;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,15 +162,15 @@ module dmc_fabric_rd (
       retire_pointer <= '0;
       entry_count    <= '0;
     end else begin
-      if (accept) begin
+      if (accept_q) begin
         alloc_pointer <= alloc_pointer + 3'd1;
       end
-      if (retire) begin
+      if (retire_q) begin
         retire_pointer <= retire_pointer + 3'd1;
       end
-      if (accept && !retire) begin
+      if (accept_q && !retire_q) begin
         entry_count <= entry_count + 4'd1;
-      end else if (!accept && retire) begin
+      end else if (!accept_q && retire_q) begin
         entry_count <= entry_count - 4'd1;
       end
     end
@@ -249,10 +262,10 @@ module dmc_fabric_rd (
         entry_busy[e]   <= 1'b0;
         entry_looked[e] <= 1'b0;
       end else begin
-        if (accept && (alloc_pointer == 3'(e))) begin
+        if (accept_q && (alloc_pointer == 3'(e))) begin
           entry_busy[e]   <= 1'b1;
           entry_looked[e] <= 1'b0;
-        end else if (retire && (retire_pointer == 3'(e))) begin
+        end else if (retire_q && (retire_pointer == 3'(e))) begin
           entry_busy[e] <= 1'b0;
         end
         if (lookup2_valid && (lookup2_index == 3'(e))) begin
@@ -262,14 +275,10 @@ module dmc_fabric_rd (
     end
 
     always_ff @(posedge clk) begin
-      if (look_take && (request_index == 3'(e))) begin
-        entry_id[e] <= request_id;
-      end
       if (lookup2_valid && (lookup2_index == 3'(e))) begin
-        entry_found[e]      <= look_found;
-        entry_start[e]      <= look_desc[21:0];
-        entry_bursts[e]     <= {1'b0, look_desc[34:28]} + 8'd1;
-        entry_last_bytes[e] <= {1'b0, look_desc[27:22]} + 7'd1;
+        entry_found[e]  <= look_found;
+        entry_start[e]  <= look_desc[21:0];
+        entry_bursts[e] <= {1'b0, look_desc[34:28]} + 8'd1;
       end
     end
 
@@ -279,6 +288,75 @@ module dmc_fabric_rd (
   end
 
   assign rd_idle = (entry_count == 4'd0) && !request_valid;
+
+  // ==========================================================================
+  // Issue table
+  // ==========================================================================
+  // The beat issue keeps its own copy of each entry, written one cycle
+  // after the lookup, so that it can be placed beside the holding entries
+  // and away from the descriptor SRAMs.
+  logic              lookup3_valid;
+  logic [2:0]        lookup3_index;
+  logic              lookup3_found;
+  logic [2:0]        lookup3_channel;
+  logic [7:0]        lookup3_bursts;
+  logic              lookup3_single;
+  logic [6:0]        lookup3_last_bytes;
+  logic [11:0]       lookup3_id;
+
+  logic [7:0]        ready_valid;
+  logic [7:0]        ready_found;
+  logic [7:0][2:0]   ready_channel;
+  logic [7:0][7:0]   ready_bursts;
+  logic [7:0]        ready_single;
+  logic [7:0][6:0]   ready_last_bytes;
+  logic [7:0][11:0]  ready_id;
+
+  logic              issue_loaded;
+  logic [2:0]        issue_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup3_valid <= 1'b0;
+    end else begin
+      lookup3_valid <= lookup2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup2_valid) begin
+      lookup3_index      <= lookup2_index;
+      lookup3_found      <= look_found;
+      lookup3_channel    <= look_desc[2:0];
+      lookup3_bursts     <= {1'b0, look_desc[34:28]} + 8'd1;
+      lookup3_single     <= look_desc[34:28] == 7'd0;
+      lookup3_last_bytes <= {1'b0, look_desc[27:22]} + 7'd1;
+      lookup3_id         <= lookup2_id;
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_valid[e] <= 1'b0;
+      end else if (lookup3_valid && (lookup3_index == 3'(e))) begin
+        ready_valid[e] <= 1'b1;
+      end else if (!issue_loaded && (issue_pointer == 3'(e))) begin
+        ready_valid[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup3_valid && (lookup3_index == 3'(e))) begin
+        ready_found[e]      <= lookup3_found;
+        ready_channel[e]    <= lookup3_channel;
+        ready_bursts[e]     <= lookup3_bursts;
+        ready_single[e]     <= lookup3_single;
+        ready_last_bytes[e] <= lookup3_last_bytes;
+        ready_id[e]         <= lookup3_id;
+      end
+    end
+  end
 
   // ==========================================================================
   // Release
@@ -469,8 +547,6 @@ module dmc_fabric_rd (
   // The pipeline behind the output buffer moves whenever the buffer's spare
   // entry is empty, so fr_rsp_ready reaches only the buffer.
   logic        advance;
-  logic        issue_loaded;
-  logic [2:0]  issue_pointer;
   logic        issue_found;
   logic [2:0]  issue_channel;
   logic [7:0]  issue_left;
@@ -498,7 +574,7 @@ module dmc_fabric_rd (
       issue_loaded  <= 1'b0;
       issue_pointer <= '0;
     end else if (!issue_loaded) begin
-      issue_loaded <= entry_busy[issue_pointer] && entry_looked[issue_pointer];
+      issue_loaded <= ready_valid[issue_pointer];
     end else if (issue_take && issue_last) begin
       issue_loaded  <= 1'b0;
       issue_pointer <= issue_pointer + 3'd1;
@@ -507,13 +583,13 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (!issue_loaded) begin
-      issue_found      <= entry_found[issue_pointer];
-      issue_channel    <= entry_start[issue_pointer][2:0];
-      issue_left       <= entry_bursts[issue_pointer];
-      issue_single     <= entry_bursts[issue_pointer] == 8'd1;
+      issue_found      <= ready_found[issue_pointer];
+      issue_channel    <= ready_channel[issue_pointer];
+      issue_left       <= ready_bursts[issue_pointer];
+      issue_single     <= ready_single[issue_pointer];
       issue_first      <= 1'b1;
-      issue_id         <= entry_id[issue_pointer];
-      issue_last_bytes <= entry_last_bytes[issue_pointer];
+      issue_id         <= ready_id[issue_pointer];
+      issue_last_bytes <= ready_last_bytes[issue_pointer];
     end else if (issue_take) begin
       issue_channel <= issue_channel + 3'd1;
       issue_left    <= issue_left - 8'd1;

@@ -58,6 +58,10 @@ module dmc_fabric_wr (
   logic [11:0]   head_id;
   logic          head_last;
   logic [6:0]    head_bytes;
+  logic [5:0]    head_bytes_m1;
+  logic          head_full;
+  logic          head_short;
+  logic          head_bytes_bad;
   logic          port_in_frame;
   logic          port_take;
   logic          dropping;
@@ -78,12 +82,17 @@ module dmc_fabric_wr (
     end
   end
 
-  // qualified by head_valid
+  // Qualified by head_valid. The byte count is decoded here at the pins,
+  // because the length check is placed far from them.
   always_ff @(posedge clk) begin
-    head_data  <= fw_data;
-    head_id    <= fw_id;
-    head_last  <= fw_last;
-    head_bytes <= fw_bytes;
+    head_data      <= fw_data;
+    head_id        <= fw_id;
+    head_last      <= fw_last;
+    head_bytes     <= fw_bytes;
+    head_bytes_m1  <= 6'(fw_bytes - 7'd1);
+    head_full      <= fw_bytes == 7'd64;
+    head_short     <= fw_bytes < 7'd64;
+    head_bytes_bad <= (fw_bytes == 7'd0) || (fw_bytes > 7'd64);
   end
 
   // ==========================================================================
@@ -168,6 +177,9 @@ module dmc_fabric_wr (
   // ==========================================================================
   // Length check, in step with the CRC pipeline
   // ==========================================================================
+  // A dropped beat is past the 128th, and a frame's first beat has beat
+  // number 0. The length is used only for good frames, whose last beat
+  // holds 1 to 64 bytes.
   logic          beat_bad;
   logic          length_error;
   logic          length_error_q;
@@ -175,10 +187,10 @@ module dmc_fabric_wr (
   logic [12:0]   bytes_m1_q;
   logic          verdict_length_error;
 
-  assign beat_bad = (beat_number >= 8'd128)
-                 || (!beat_last && (beat_bytes != 7'd64))
-                 || (beat_last && ((beat_bytes == 7'd0) || (beat_bytes > 7'd64)))
-                 || (beat_last && (beat_number == 8'd0) && (beat_bytes < 7'd64));
+  assign beat_bad = dropping
+                 || (!beat_last && !head_full)
+                 || (beat_last && head_bytes_bad)
+                 || (beat_last && beat_first && head_short);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,14 +204,32 @@ module dmc_fabric_wr (
     if (beat_valid && beat_last) begin
       length_error_q <= (!beat_first && length_error) || beat_bad;
       frame_id_q     <= beat_id;
-      bytes_m1_q     <= {beat_number[6:0], 6'd0} + 13'(beat_bytes) - 13'd1;
+      bytes_m1_q     <= {beat_number[6:0], head_bytes_m1};
     end
   end
 
   // ==========================================================================
   // Frame verdict
   // ==========================================================================
+  // The verdict is registered twice, for the distributor and for the
+  // completions, because the two loads are far apart.
   logic          last_pending;
+  logic          verdict_bad;
+  logic          error_now;
+
+  assign verdict_bad = !crc_good || length_error_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fv_valid  <= 1'b0;
+      fv_good   <= 1'b0;
+      error_now <= 1'b0;
+    end else begin
+      fv_valid  <= crc_valid;
+      fv_good   <= !verdict_bad;
+      error_now <= crc_valid && verdict_bad;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,8 +247,6 @@ module dmc_fabric_wr (
     end
   end
 
-  assign fv_valid = crc_valid;
-  assign fv_good  = crc_good && !verdict_length_error;
 
   // ==========================================================================
   // Completions
@@ -226,7 +254,6 @@ module dmc_fabric_wr (
   // An error completion goes out in the cycle after its verdict. An OK
   // completion that meets one, or finds older ones waiting, is queued, and
   // cpl_ready holds the distributor back while three or more wait.
-  logic          error_now;
   logic          ok_push;
   logic          ok_pop;
   logic          ok_waiting;
@@ -234,7 +261,6 @@ module dmc_fabric_wr (
   logic [2:0]    ok_count;
   logic [2:0]    ok_count_next;
 
-  assign error_now = fv_valid && !fv_good;
   assign ok_push   = cpl_valid && (error_now || ok_waiting);
   assign ok_pop    = ok_waiting && !error_now;
 
