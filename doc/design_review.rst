@@ -1,0 +1,562 @@
+.. ===========================================================================
+.. design_review.rst : Geelbek-DMC design review record
+.. ===========================================================================
+
+###########################
+Geelbek-DMC Design Review
+###########################
+
+1 Review Record
+===============
+
+The plan of Geelbek-DMC was reviewed before design work started and a
+second time later, and the specification (Geelbek-DMC Specification) was
+reviewed as it stands. Each finding below gives a failing case worked
+through the documents, its severity, the fix in the specification or the
+reason for none, and the test or run that covers it. A finding is serious
+when its case loses or corrupts data, breaks a device timing, deadlocks or
+misses a target of the block. Other findings are minor.
+
+Bench runs are named by their ``+test`` name and were run at seed 1 on the
+RTL and testbench that stand with this record. The Murphi models run with
+``make model`` and are described in Geelbek-DMC Descriptor Table Models. A
+run that does not exist or has not produced a result is marked not yet
+run.
+
+2 Review of the Plan
+====================
+
+2.1 Ordinary operation
+----------------------
+
+The findings on ordinary operation are listed below.
+
+.. list-table:: Ordinary operation
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - One write and one read in every 32-clock frame of a single rank. A
+       read must follow a write by CWL + BL/2 + tWTR_L (64 clocks), so no
+       read offset fits in the frame.
+     - Groups of 8 write slots and 8 read slots every 128 cycles (section
+       4.3). The last WR and the first RD are 64 clocks apart, the last RD
+       and the next WR 24 clocks against a tRTW of 14.
+     - Rank model of the bench in every run. No timing error in the 11 runs.
+   * - O2
+     - serious
+     - A 64-byte frame is read about 30 slots after its write. The read
+       activates a bank that the walk opens two slots later, 48 clocks
+       after the read's activate against a tRC of 102.
+     - Bank rule per read slot and 32 bank timers (section 4.4). The rule
+       was derived again from the offsets of 4.3 and holds.
+     - Rank model in every run. read_latency reads 29 to 31 channel slots
+       after the write and passes.
+   * - O3
+     - serious
+     - Frames of 1,536 bytes at random ages, returned in frame order with 3
+       return entries, stall all channels behind one frame whose bank is
+       barred, at about 195 Gb/s.
+     - Per-burst scheduling with the head-job rule and 8 + STAGE_DEPTH
+       return entries (section 7.2). Frames still return in request order
+       (7.1), and the read rate is still short, see S7 and S8.
+     - workload gives read_gbps 149.8 against the 260 Gb/s target.
+   * - O4
+     - serious
+     - A request for channel 7 reaches the read queue 10 to 13 cycles after
+       acceptance, and the choice and the DFI registers add 3 more.
+     - The bound is defined at the DFI pins, lookups have reserved SRAM
+       cycles, and the 10 cycles are counted edge by edge for channel 7
+       (sections 6.6 and 7.3).
+     - read_latency passes with no miss. workload counts 12 misses, see S8.
+   * - O5
+     - serious
+     - An 8 KB frame relocated late is committed across its own old start,
+       and for about 160 cycles the descriptor points to slots that new
+       bursts already overwrite.
+     - The old frame is an obstacle from its entry until 16 cycles after
+       the switch, the copy switches only when complete, and a late frame is
+       passed over (sections 6.2 and 6.3).
+     - relocation passes (9 relocations, 8 pass-overs). Protocol model
+       passes.
+   * - O6
+     - minor
+     - 64-byte frames with mostly even IDs need 1.52 G descriptor accesses a
+       second from one SRAM that makes 1.05 G.
+     - Section 6.6 gives the access plan and the shortest frame that keeps
+       line rate. Its figures are off by a factor of two, see S9.
+     - A run of short frames with even IDs is not yet run.
+   * - O7
+     - minor
+     - JESD79-5 has no DDR5-4200 speed bin.
+     - DDR5-4400 parts at tCK 0.476 ns, timings rounded up to clocks
+       (section 3.1). Every entry of the table was recomputed and matches.
+     - Rank model in every run.
+
+2.2 Limits, errors and mode changes
+-----------------------------------
+
+The findings on limits, errors and mode changes are listed below.
+
+.. list-table:: Limits, errors and mode changes
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - serious
+     - The same fault as O1, found from the rank turnaround.
+     - As O1.
+     - As O1.
+   * - L2
+     - serious
+     - A read of frame 5 while it moves returns bursts of another frame. A
+       release of 5 and a new frame 5 at the same start during the move
+       make the switch point ID 5 at the old data, and the new frame is
+       lost.
+     - Moving mark in the descriptor. Release and commit clear it, and the
+       switch needs valid, moving and the old start in one read-modify-write
+       (sections 6.2, 6.6 and 10). The obstacle of the moving frame also
+       keeps its old start from reuse until the switch.
+     - Protocol model and pipeline model pass. relocation passes with reads,
+       releases and new writes of moving frames.
+   * - L3
+     - serious
+     - A region full of live frames gives relocation every read slot, so
+       reads and releases starve. Two 8 KB frames back to back need 17
+       relocation FIFO entries a channel when new frames are committed 32
+       bursts ahead.
+     - Just-in-time commitment (4.5), copies first (5.2), a window measured
+       from the commit point (6.1), admission (5.4), at most 4 relocation
+       reads a group (7.2), credits and pass-over (6.2, 6.3). The credit
+       rule bounds the relocation FIFO by construction (a frame has at most
+       16 bursts a channel), so the models do not count FIFO entries.
+     - full_buffer passes (admission held at 541 live bursts). relocation
+       passes. See S14 for a region change.
+   * - L4
+     - serious
+     - A core reset between an activate and its column command leaves banks
+       open, and stale read data shifts later reads after the reset.
+     - Reset exit sequence of section 4.6, with read data dropped until the
+       first group.
+     - core_reset passes (6 group offsets, an access in the first cycle
+       after each reset). See S16.
+   * - L5
+     - serious
+     - A short core reset while an APB write waits in the bridge. The core
+       side performs the write after the reset though the APB side answered
+       PSLVERR, and the late acknowledge completes the next transfer.
+     - The bridge carries each side's reset in its handshake (8.3). The
+       interface specification states the outcome of a core reset during an
+       access (section 4).
+     - apb_reset fails. After two-cycle core resets 2 and 5 APB cycles into a
+       write, transfers are taken one cycle into the reset and completions
+       are lost or reordered.
+   * - L6
+     - minor
+     - A double-bit error in a relocation read is written again with fresh
+       check bits and later shows only as a CRC error.
+     - Poison travels with the burst and is written with check bits 0 and 1
+       of every beat inverted, and both error kinds are counted (3.4).
+     - relocation passes (double error in a relocation read read back as
+       UNCORRECTABLE). ecc_errors passes.
+
+2.3 Budgets
+-----------
+
+The findings on area, pins and timing budgets are listed below.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - serious
+     - The 166.6 um descriptor SRAMs do not fit the 84 um north band, and
+       upright beside the spine they leave about 6 um for slice logic and
+       buses.
+     - The descriptor SRAMs stand upright in their own column west of the
+       spine at its north end (9.2). The die is 337 x 452 um.
+     - Floorplan check passes. Placement runs 1 and 2.
+   * - B2
+     - serious
+     - The same fault as O4, found from the budgets.
+     - As O4.
+     - As O4.
+   * - B3
+     - serious
+     - In shift mode the dfi_clk registers lead core_clk by the whole tree
+       offset. At FF this leaves about 100 ps of hold to fix on 163
+       read-direction crossings and takes the partition's hold fix to about
+       7%.
+     - scan_clk reaches each dfi_clk root through a delay equal to the
+       offset (8.2). See S17 for where that root stands.
+     - Shift-mode timing and hold-fix area script, not yet run (no clock
+       tree yet).
+   * - B4
+     - serious
+     - Top registers clocked at about 300 ps and partition registers at
+       about 450 ps give 150 ps of skew and about 7,000 hold cells on the
+       top-to-partition inputs, 12% of the top's cell area.
+     - core_clk arrives at about 450 ps at every register of both levels,
+       with 120 ps of skew over both, and SRAM clock pins up to 80 ps early
+       (9.3).
+     - Flat timing script and hold-fix area script, not yet run.
+   * - B5
+     - minor
+     - 359 DFI pins on a 29 um partition edge fill M4 at two-track spacing.
+     - Pins on M4 and M6 (9.1). The partition is 35.6 um tall.
+     - Floorplan check passes (358 of 358 east pins on M4 and M6).
+   * - B6
+     - minor
+     - Partitions flush with the east core edge leave no rows for the port
+       buffers that sign-off needs at every switching port.
+     - A 5 um strip of top rows east of the partitions (9.2).
+     - Floorplan check passes (5.03 um). Electrical sign-off at the top, not
+       yet run.
+
+3 Second Review of the Plan
+===========================
+
+The second review of the plan found the cases below. Each is given with its
+outcome against the specification as it stands.
+
+.. list-table:: Second review of the plan
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Outcome
+     - Covered by
+   * - P1
+     - serious
+     - A read whose lookup takes the cycle before a switch is written gets
+       the old start. The old slots are free after the switch, the commit
+       point fills them, and the read, still waiting for its bursts, returns
+       another frame's data. A read with release fails the same way once its
+       own release frees the frame.
+     - Handled. A read in flight is an obstacle from its lookup until its
+       last beat leaves, and a switched entry stays an obstacle 16 cycles
+       (6.3).
+     - Pipeline model passes, and fails with a tail of 1 cycle. Protocol
+       model passes. relocation passes.
+   * - P2
+     - serious
+     - Relocation bursts share the fabric read return, so a stalled
+       fr_rsp_ready stops relocation, the walk reaches live frames and
+       overwrites them.
+     - Handled. Relocation bursts leave on their own port, which is never
+       held, and late frames are passed over (7.2, 6.3).
+     - relocation passes (response port held off 1,500 cycles while moved
+       frames are read). backpressure passes.
+   * - P3
+     - serious
+     - Channels that serve frames in different orders fill their return
+       entries with bursts the other channels wait for, and the read return
+       deadlocks.
+     - Handled. The head job always has entries reserved (7.2).
+     - backpressure and workload pass without a hang.
+   * - P4
+     - serious
+     - Placing a whole frame in one read group limits reads to about
+       202 Gb/s and cannot place an 8 KB frame, which has 16 bursts in a
+       channel.
+     - Handled. Bursts are scheduled one by one (7.2).
+     - anylength passes with frames up to 8,192 bytes (read rate see S7).
+   * - P5
+     - serious
+     - The relocation FIFO (16 bursts) is smaller than the plan's bound, and
+       relocation falls behind.
+     - Handled. Relocation reads need credits and a frame has at most 16
+       bursts a channel, which fit the FIFO. Pass-over keeps a late frame.
+     - relocation and full_buffer pass.
+   * - P6
+     - serious
+     - The reset exit precharges while a write cut by the reset is still in
+       write recovery, 53 cycles after its WR.
+     - Handled. The sequence waits 56 cycles before PREab (4.6).
+     - core_reset passes. The rank model checks tWR before the PREab.
+
+4 Review of the Specification
+=============================
+
+4.1 Relocation and horizon
+--------------------------
+
+The findings on the scan, the horizon and relocation are listed below. C is
+the commit point and W the write pointer.
+
+.. list-table:: Relocation and horizon
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Frames written at 260 Gb/s with nothing to relocate. The horizon set
+       at the end of a scan is C0 + 6,144, where C0 is C at the start of that
+       scan, and it holds for the whole next scan. C is already about
+       C0 + 4,100 when it is set and needs about C0 + 8,300 by the next one,
+       so C meets the horizon about 4,000 cycles into every scan and nothing
+       is committed until the scan ends. The write rate falls to about half.
+     - Open. D_WIN must exceed two scan advances plus the just-in-time
+       distance and a longest frame (2 x 4,096 + 2 x 192 + 128 = 8,704 slots,
+       for example 9,216). With R >= 2 x D_WIN + 4,096 the smallest region
+       becomes 2^15 slots (r + c >= 7). A faster scan is the other way.
+     - workload with its window after 12,500 cycles gives write_gbps 141.0
+       (fw_ready low in 5,903 of 8,000 cycles). The default window ends at
+       cycle 10,000, before the first stall, and shows 260.0.
+   * - S2
+     - serious
+     - W passes the horizon (S1, or a frame noted for a full table holds C
+       while the walk goes on). C is kept at the first just-in-time slot,
+       past the horizon. Taken as (H - C) mod R, the horizon then looks
+       almost a region ahead, and C commits over stored frames that the
+       table does not hold.
+     - Open. Compare against the horizon as a signed distance, so that a
+       commit point past the horizon commits nothing until the next one (for
+       example (H - C' - B) mod R below R / 2). Count a frame that reaches
+       past C as inside the window, with the horizon at C when it is noted.
+     - Protocol model with the horizon (make model-faults) ends in a write
+       over a stored frame. A full_buffer case with more than 8 candidates
+       when W passes the horizon is not yet run.
+   * - S3
+     - serious
+     - The passed-over entry must clear its moving mark (6.3), but the ops of
+       section 10 have no plain mark clear. A frame left moving is skipped
+       by the scan, which takes only frames not moving, is never noted, and
+       is overwritten once the horizon moves past it.
+     - Open. Add an op that clears the mark when the descriptor is valid,
+       moving and at the entry's start. State that an entry passed over
+       before its copy is committed gives up the copy.
+     - Protocol model passes with such an op. relocation passes with 8
+       pass-overs.
+   * - S4
+     - minor
+     - 6.1 enters and marks a frame in one step. If the entry became an
+       obstacle only when SET_MOVING is done, a frame noted in the previous
+       scan and entered near the end of this one is neither noted nor an
+       obstacle when the horizon moves past it, and C, waiting at its start,
+       commits over it while the mark is still in the queue.
+     - Open. The entry is an obstacle from the scan read that decides to
+       enter it.
+     - Protocol model (entry from the scan read) passes.
+   * - S5
+     - minor
+     - 6.5 gives at most 4 groups to relocate the largest frame. The 16
+       bursts of one channel at channel slots 32n to 32n + 15, handed over
+       in a group with m = 2 mod 4, take 5 groups under the bank rule of 4.4,
+       because only one of them can be read in the fourth group.
+     - Open. The figure is 5 groups. The lead of 29 groups still covers it.
+     - relocation passes.
+   * - S6
+     - minor
+     - The 16-cycle tail covers lookups in the pipeline only if a read's
+       obstacle reaches the commit point within that time, and the
+       specification gives no figure for that path.
+     - Open. State the bound. With the obstacle at the distributor three
+       edges after the SRAM read (7.3 and one register), a tail of 2 cycles
+       is enough and 16 leaves 14 cycles.
+     - Pipeline model passes, and fails with a tail of 1 cycle.
+
+4.2 Read path
+-------------
+
+The findings on the read path are listed below.
+
+.. list-table:: Read path
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S7
+     - serious
+     - The workload's frames average 12.5 bursts, and 260 Gb/s is 0.484
+       bursts a cycle, so 8 reads in flight (7.1) need a mean time in flight
+       of at most 207 cycles. The wait for a read slot whose group admits
+       the frame's banks, the read path and the frame's beats take longer.
+       A sketch of the slot schedule and the bank rule, with frames in
+       request order and no other limit, gives 0.33 bursts a cycle with 8
+       reads in flight, 0.45 with 16 and 0.49 with 32.
+     - Open. Allow about 32 reads in flight, each an obstacle, or return
+       frames in any order, which the interface specification already
+       allows.
+     - workload gives read_gbps 149.8, anylength 98.4.
+   * - S8
+     - serious
+     - A head frame waits for its bank while other channels fill their read
+       returns with later frames' bursts until 3 entries are free. The next
+       read's first burst then finds its slot unused and its bank allowed,
+       but no entries (7.2), and 7.3 counts it as a miss though the response
+       port was never held off.
+     - Open. Count a slot refused for return entries like a slot taken by
+       another read, or return frames in any order so that the entries
+       drain.
+     - workload gives read_bound_misses 12, where the exit criterion allows
+       none. read_latency passes with an idle buffer.
+
+4.3 Descriptor table
+--------------------
+
+The findings on the descriptor table are listed below.
+
+.. list-table:: Descriptor table
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S9
+     - minor
+     - One read-modify-write every 8 cycles per SRAM (read in cycle 3,
+       write in cycle 7) completes a frame every 16 cycles. 256-byte frames
+       with even IDs need a commit and a release every 8.3 cycles, twice what
+       the SRAM serves, though 6.6 names 256 bytes as line rate for that case.
+     - Open. The shortest line-rate frame is 512 bytes with all IDs in one
+       SRAM and 256 bytes spread evenly, before the two updates of each
+       relocation.
+     - A run of short frames with even IDs is not yet run.
+   * - S10
+     - minor
+     - Eight reads with release of even IDs accepted within 16 cycles, and
+       two even-ID frames completing meanwhile, put 10 updates in front of a
+       queue of 8 that serves one every 8 cycles. Only new frames are held
+       (fw_ready), so the specification says nothing of where the other
+       updates wait.
+     - Open. State that every requester holds its update until the queue
+       has room, that a read's last beat waits for its release to be queued,
+       and that a new frame's commit has its place reserved at its first
+       beat.
+     - Both models assume holding requesters and pass. A run of releases at
+       the lookup rate is not yet run.
+   * - S11
+     - minor
+     - fw_ready falls while the update queue of the frame's SRAM is full
+       (6.6), but that SRAM follows from fw_id of the same beat, and 5.1
+       lets fw_ready depend only on registered state.
+     - Open. Hold the first beat while either queue lacks room.
+     - backpressure passes. A case with one queue full is not yet run.
+   * - S12
+     - serious
+     - A release written in the lookup's own slot pair, as an earlier text
+       of 7.1 had it, can land between the read and the write of an update.
+       The update then writes back what it read, so a released frame
+       returns or a replaced frame is freed twice.
+     - Fixed. 7.1 sends the release through the update queue.
+     - Pipeline model passes.
+   * - S13
+     - minor
+     - An earlier text of 6.1 read one descriptor of each SRAM every eight
+       cycles, which takes 16,384 cycles a scan and leaves the window shorter
+       than the scan's advance.
+     - Fixed. Two descriptors of each SRAM every eight cycles.
+     - Specification text.
+
+4.4 Region change and resets
+----------------------------
+
+The findings on a region change and on resets are listed below.
+
+.. list-table:: Region change and resets
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S14
+     - minor
+     - After a REGION write to 2^14 slots, LIVE_LIMIT keeps its reset value
+       of 2^21, above the whole region, so admission never holds. The region
+       fills, copies find no room, every frame met is passed over, and C
+       stops at the horizon with fw_ready low.
+     - Open. State the largest useful LIVE_LIMIT for a region (relocation
+       takes at most half the read slots) and check or clamp it on REGION
+       writes.
+     - full_buffer (LIVE_LIMIT 600) passes. The region change with the reset
+       LIVE_LIMIT is not yet run.
+   * - S15
+     - minor
+     - 4.5 takes the just-in-time distance modulo 2^19, while 3.2 wraps the
+       write pointer at the region size. In a region of 2^14 slots the write
+       pointer wraps after 2,048 channel slots while the slot counters run
+       on, and the distance modulo 2^19 never falls within 3 to 23 again.
+     - Open. Take the distance modulo R / 8, or let the write pointer run
+       free.
+     - relocation (r + c = 6, 53,328 cycles, more than one lap) passes.
+   * - S16
+     - minor
+     - A core reset alone leaves the PHY initialized with init_complete at
+       1. Step 1 of 4.6 sees it at once and drops init_start before the PHY
+       has reacted, so the PREab can come while the PHY is still
+       initializing.
+     - Open. Wait for init_complete to fall after init_start and rise again,
+       or state how soon the PHY drops it.
+     - core_reset with init_complete held at 1 through the reset is not yet
+       run.
+
+4.5 Clocks and scan
+-------------------
+
+The findings on clocks and scan shift are listed below.
+
+.. list-table:: Clocks and scan
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S17
+     - serious
+     - The unit list puts the scan clock muxes in dmc_clock_reset, and 9.2
+       puts scan and reset logic at the north edge. Channel 7's dfi_clk
+       enters about 330 um south of the band, so through its mux it runs
+       about 650 um north and back before its tree. That removes the 200 ps
+       lead of dfi_clk at the crossings (8.1) by a different amount in each
+       channel.
+     - Open. Each dfi_clk mux and its shift delay stand at that clock's root
+       beside its pins.
+     - Sign-off timing of the crossings at SS and FF and the flat timing
+       script, not yet run (no clock tree yet).
+   * - S18
+     - minor
+     - 8.2 says every register runs on scan_clk in shift mode, but not that
+       every clock gate passes each edge. A register bank behind a gate
+       whose enable is 0 holds its value, and its chain shifts nothing
+       through it.
+     - Open. The test enable of every clock gate is scan_en.
+     - Scan shift simulation through every chain, not yet run. The shift
+       constraints already assume it.
