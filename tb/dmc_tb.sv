@@ -1,0 +1,1506 @@
+// ============================================================================
+// dmc_tb.sv : self-checking top-level testbench of Geelbek-DMC
+// ============================================================================
+`timescale 1ns / 1ps
+
+module dmc_tb;
+
+  import dmc_ref_pkg::*;
+  import dmc_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real APB_PHASE_NS  = 3.137;
+  localparam real RATE_GBPS     = 260.0;
+
+  logic       core_clk   = 0;
+  logic [7:0] dfi_clk    = '0;
+  logic       apb_clk    = 0;
+  logic       core_rst_n = 0;
+  logic       apb_rst_n  = 0;
+
+  initial begin
+    real period;
+    period = 0.952;
+    void'($value$plusargs("period_ns=%f", period));
+    forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  // PHY latency of channel c is 70 + 30c ps, spanning the 70 to 280 ps window
+  for (genvar c = 0; c < 8; c++) begin : g_dfi_clock
+    initial begin
+      real period;
+      period = 0.952;
+      void'($value$plusargs("period_ns=%f", period));
+      #(0.200);
+      forever #(period / 2.0) dfi_clk[c] = ~dfi_clk[c];
+    end
+  end
+
+  initial begin
+    #(APB_PHASE_NS);
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic          fw_valid;
+  logic          fw_ready;
+  logic [511:0]  fw_data;
+  logic [11:0]   fw_id;
+  logic          fw_last;
+  logic [6:0]    fw_bytes;
+  logic          fw_cpl_valid;
+  logic [11:0]   fw_cpl_id;
+  logic [1:0]    fw_cpl_status;
+  logic          fr_req_valid;
+  logic          fr_req_ready;
+  logic [11:0]   fr_req_id;
+  logic          fr_req_release;
+  logic          fr_rsp_valid;
+  logic          fr_rsp_ready;
+  logic [511:0]  fr_rsp_data;
+  logic [11:0]   fr_rsp_id;
+  logic          fr_rsp_last;
+  logic [6:0]    fr_rsp_bytes;
+  logic [1:0]    fr_rsp_status;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [7:0]    apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [39:0]   scan_out;
+
+  logic [13:0]   dfi_address_p0     [8];
+  logic [13:0]   dfi_address_p1     [8];
+  logic          dfi_cs_p0          [8];
+  logic          dfi_cs_p1          [8];
+  logic          dfi_wrdata_en_p0   [8];
+  logic          dfi_wrdata_en_p1   [8];
+  logic [79:0]   dfi_wrdata_p0      [8];
+  logic [79:0]   dfi_wrdata_p1      [8];
+  logic          dfi_rddata_en_p0   [8];
+  logic          dfi_rddata_en_p1   [8];
+  logic [79:0]   dfi_rddata_w0      [8];
+  logic [79:0]   dfi_rddata_w1      [8];
+  logic          dfi_rddata_valid_w0[8];
+  logic          dfi_rddata_valid_w1[8];
+  logic          dfi_init_start     [8];
+  logic          dfi_init_complete  [8];
+
+  geelbek_dmc dut (
+    .core_clk             (core_clk),
+    .dfi_clk0             (dfi_clk[0]),
+    .dfi_clk1             (dfi_clk[1]),
+    .dfi_clk2             (dfi_clk[2]),
+    .dfi_clk3             (dfi_clk[3]),
+    .dfi_clk4             (dfi_clk[4]),
+    .dfi_clk5             (dfi_clk[5]),
+    .dfi_clk6             (dfi_clk[6]),
+    .dfi_clk7             (dfi_clk[7]),
+    .apb_clk              (apb_clk),
+    .scan_clk             (1'b0),
+    .core_rst_n           (core_rst_n),
+    .apb_rst_n            (apb_rst_n),
+    .test_mode            (1'b0),
+    .scan_en              (1'b0),
+    .scan_in              (40'd0),
+    .scan_out             (scan_out),
+    .fw_valid             (fw_valid),
+    .fw_ready             (fw_ready),
+    .fw_data              (fw_data),
+    .fw_id                (fw_id),
+    .fw_last              (fw_last),
+    .fw_bytes             (fw_bytes),
+    .fw_cpl_valid         (fw_cpl_valid),
+    .fw_cpl_id            (fw_cpl_id),
+    .fw_cpl_status        (fw_cpl_status),
+    .fr_req_valid         (fr_req_valid),
+    .fr_req_ready         (fr_req_ready),
+    .fr_req_id            (fr_req_id),
+    .fr_req_release       (fr_req_release),
+    .fr_rsp_valid         (fr_rsp_valid),
+    .fr_rsp_ready         (fr_rsp_ready),
+    .fr_rsp_data          (fr_rsp_data),
+    .fr_rsp_id            (fr_rsp_id),
+    .fr_rsp_last          (fr_rsp_last),
+    .fr_rsp_bytes         (fr_rsp_bytes),
+    .fr_rsp_status        (fr_rsp_status),
+    // channel 0
+    .dfi0_address_p0      (dfi_address_p0[0]),
+    .dfi0_address_p1      (dfi_address_p1[0]),
+    .dfi0_cs_p0           (dfi_cs_p0[0]),
+    .dfi0_cs_p1           (dfi_cs_p1[0]),
+    .dfi0_wrdata_en_p0    (dfi_wrdata_en_p0[0]),
+    .dfi0_wrdata_en_p1    (dfi_wrdata_en_p1[0]),
+    .dfi0_wrdata_p0       (dfi_wrdata_p0[0]),
+    .dfi0_wrdata_p1       (dfi_wrdata_p1[0]),
+    .dfi0_rddata_en_p0    (dfi_rddata_en_p0[0]),
+    .dfi0_rddata_en_p1    (dfi_rddata_en_p1[0]),
+    .dfi0_rddata_w0       (dfi_rddata_w0[0]),
+    .dfi0_rddata_w1       (dfi_rddata_w1[0]),
+    .dfi0_rddata_valid_w0 (dfi_rddata_valid_w0[0]),
+    .dfi0_rddata_valid_w1 (dfi_rddata_valid_w1[0]),
+    .dfi0_init_start      (dfi_init_start[0]),
+    .dfi0_init_complete   (dfi_init_complete[0]),
+    // channel 1
+    .dfi1_address_p0      (dfi_address_p0[1]),
+    .dfi1_address_p1      (dfi_address_p1[1]),
+    .dfi1_cs_p0           (dfi_cs_p0[1]),
+    .dfi1_cs_p1           (dfi_cs_p1[1]),
+    .dfi1_wrdata_en_p0    (dfi_wrdata_en_p0[1]),
+    .dfi1_wrdata_en_p1    (dfi_wrdata_en_p1[1]),
+    .dfi1_wrdata_p0       (dfi_wrdata_p0[1]),
+    .dfi1_wrdata_p1       (dfi_wrdata_p1[1]),
+    .dfi1_rddata_en_p0    (dfi_rddata_en_p0[1]),
+    .dfi1_rddata_en_p1    (dfi_rddata_en_p1[1]),
+    .dfi1_rddata_w0       (dfi_rddata_w0[1]),
+    .dfi1_rddata_w1       (dfi_rddata_w1[1]),
+    .dfi1_rddata_valid_w0 (dfi_rddata_valid_w0[1]),
+    .dfi1_rddata_valid_w1 (dfi_rddata_valid_w1[1]),
+    .dfi1_init_start      (dfi_init_start[1]),
+    .dfi1_init_complete   (dfi_init_complete[1]),
+    // channel 2
+    .dfi2_address_p0      (dfi_address_p0[2]),
+    .dfi2_address_p1      (dfi_address_p1[2]),
+    .dfi2_cs_p0           (dfi_cs_p0[2]),
+    .dfi2_cs_p1           (dfi_cs_p1[2]),
+    .dfi2_wrdata_en_p0    (dfi_wrdata_en_p0[2]),
+    .dfi2_wrdata_en_p1    (dfi_wrdata_en_p1[2]),
+    .dfi2_wrdata_p0       (dfi_wrdata_p0[2]),
+    .dfi2_wrdata_p1       (dfi_wrdata_p1[2]),
+    .dfi2_rddata_en_p0    (dfi_rddata_en_p0[2]),
+    .dfi2_rddata_en_p1    (dfi_rddata_en_p1[2]),
+    .dfi2_rddata_w0       (dfi_rddata_w0[2]),
+    .dfi2_rddata_w1       (dfi_rddata_w1[2]),
+    .dfi2_rddata_valid_w0 (dfi_rddata_valid_w0[2]),
+    .dfi2_rddata_valid_w1 (dfi_rddata_valid_w1[2]),
+    .dfi2_init_start      (dfi_init_start[2]),
+    .dfi2_init_complete   (dfi_init_complete[2]),
+    // channel 3
+    .dfi3_address_p0      (dfi_address_p0[3]),
+    .dfi3_address_p1      (dfi_address_p1[3]),
+    .dfi3_cs_p0           (dfi_cs_p0[3]),
+    .dfi3_cs_p1           (dfi_cs_p1[3]),
+    .dfi3_wrdata_en_p0    (dfi_wrdata_en_p0[3]),
+    .dfi3_wrdata_en_p1    (dfi_wrdata_en_p1[3]),
+    .dfi3_wrdata_p0       (dfi_wrdata_p0[3]),
+    .dfi3_wrdata_p1       (dfi_wrdata_p1[3]),
+    .dfi3_rddata_en_p0    (dfi_rddata_en_p0[3]),
+    .dfi3_rddata_en_p1    (dfi_rddata_en_p1[3]),
+    .dfi3_rddata_w0       (dfi_rddata_w0[3]),
+    .dfi3_rddata_w1       (dfi_rddata_w1[3]),
+    .dfi3_rddata_valid_w0 (dfi_rddata_valid_w0[3]),
+    .dfi3_rddata_valid_w1 (dfi_rddata_valid_w1[3]),
+    .dfi3_init_start      (dfi_init_start[3]),
+    .dfi3_init_complete   (dfi_init_complete[3]),
+    // channel 4
+    .dfi4_address_p0      (dfi_address_p0[4]),
+    .dfi4_address_p1      (dfi_address_p1[4]),
+    .dfi4_cs_p0           (dfi_cs_p0[4]),
+    .dfi4_cs_p1           (dfi_cs_p1[4]),
+    .dfi4_wrdata_en_p0    (dfi_wrdata_en_p0[4]),
+    .dfi4_wrdata_en_p1    (dfi_wrdata_en_p1[4]),
+    .dfi4_wrdata_p0       (dfi_wrdata_p0[4]),
+    .dfi4_wrdata_p1       (dfi_wrdata_p1[4]),
+    .dfi4_rddata_en_p0    (dfi_rddata_en_p0[4]),
+    .dfi4_rddata_en_p1    (dfi_rddata_en_p1[4]),
+    .dfi4_rddata_w0       (dfi_rddata_w0[4]),
+    .dfi4_rddata_w1       (dfi_rddata_w1[4]),
+    .dfi4_rddata_valid_w0 (dfi_rddata_valid_w0[4]),
+    .dfi4_rddata_valid_w1 (dfi_rddata_valid_w1[4]),
+    .dfi4_init_start      (dfi_init_start[4]),
+    .dfi4_init_complete   (dfi_init_complete[4]),
+    // channel 5
+    .dfi5_address_p0      (dfi_address_p0[5]),
+    .dfi5_address_p1      (dfi_address_p1[5]),
+    .dfi5_cs_p0           (dfi_cs_p0[5]),
+    .dfi5_cs_p1           (dfi_cs_p1[5]),
+    .dfi5_wrdata_en_p0    (dfi_wrdata_en_p0[5]),
+    .dfi5_wrdata_en_p1    (dfi_wrdata_en_p1[5]),
+    .dfi5_wrdata_p0       (dfi_wrdata_p0[5]),
+    .dfi5_wrdata_p1       (dfi_wrdata_p1[5]),
+    .dfi5_rddata_en_p0    (dfi_rddata_en_p0[5]),
+    .dfi5_rddata_en_p1    (dfi_rddata_en_p1[5]),
+    .dfi5_rddata_w0       (dfi_rddata_w0[5]),
+    .dfi5_rddata_w1       (dfi_rddata_w1[5]),
+    .dfi5_rddata_valid_w0 (dfi_rddata_valid_w0[5]),
+    .dfi5_rddata_valid_w1 (dfi_rddata_valid_w1[5]),
+    .dfi5_init_start      (dfi_init_start[5]),
+    .dfi5_init_complete   (dfi_init_complete[5]),
+    // channel 6
+    .dfi6_address_p0      (dfi_address_p0[6]),
+    .dfi6_address_p1      (dfi_address_p1[6]),
+    .dfi6_cs_p0           (dfi_cs_p0[6]),
+    .dfi6_cs_p1           (dfi_cs_p1[6]),
+    .dfi6_wrdata_en_p0    (dfi_wrdata_en_p0[6]),
+    .dfi6_wrdata_en_p1    (dfi_wrdata_en_p1[6]),
+    .dfi6_wrdata_p0       (dfi_wrdata_p0[6]),
+    .dfi6_wrdata_p1       (dfi_wrdata_p1[6]),
+    .dfi6_rddata_en_p0    (dfi_rddata_en_p0[6]),
+    .dfi6_rddata_en_p1    (dfi_rddata_en_p1[6]),
+    .dfi6_rddata_w0       (dfi_rddata_w0[6]),
+    .dfi6_rddata_w1       (dfi_rddata_w1[6]),
+    .dfi6_rddata_valid_w0 (dfi_rddata_valid_w0[6]),
+    .dfi6_rddata_valid_w1 (dfi_rddata_valid_w1[6]),
+    .dfi6_init_start      (dfi_init_start[6]),
+    .dfi6_init_complete   (dfi_init_complete[6]),
+    // channel 7
+    .dfi7_address_p0      (dfi_address_p0[7]),
+    .dfi7_address_p1      (dfi_address_p1[7]),
+    .dfi7_cs_p0           (dfi_cs_p0[7]),
+    .dfi7_cs_p1           (dfi_cs_p1[7]),
+    .dfi7_wrdata_en_p0    (dfi_wrdata_en_p0[7]),
+    .dfi7_wrdata_en_p1    (dfi_wrdata_en_p1[7]),
+    .dfi7_wrdata_p0       (dfi_wrdata_p0[7]),
+    .dfi7_wrdata_p1       (dfi_wrdata_p1[7]),
+    .dfi7_rddata_en_p0    (dfi_rddata_en_p0[7]),
+    .dfi7_rddata_en_p1    (dfi_rddata_en_p1[7]),
+    .dfi7_rddata_w0       (dfi_rddata_w0[7]),
+    .dfi7_rddata_w1       (dfi_rddata_w1[7]),
+    .dfi7_rddata_valid_w0 (dfi_rddata_valid_w0[7]),
+    .dfi7_rddata_valid_w1 (dfi_rddata_valid_w1[7]),
+    .dfi7_init_start      (dfi_init_start[7]),
+    .dfi7_init_complete   (dfi_init_complete[7]),
+    .apb_psel             (apb_psel),
+    .apb_penable          (apb_penable),
+    .apb_pwrite           (apb_pwrite),
+    .apb_paddr            (apb_paddr),
+    .apb_pwdata           (apb_pwdata),
+    .apb_prdata           (apb_prdata),
+    .apb_pready           (apb_pready),
+    .apb_pslverr          (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Rank models, drivers and monitors
+  // ==========================================================================
+  for (genvar c = 0; c < 8; c++) begin : g_rank
+    dmc_dfi_rank u_rank (
+      .dfi_clk         (dfi_clk[c]),
+      .channel         (3'(c)),
+      .core_rst_n      (core_rst_n),
+      .address_p0      (dfi_address_p0[c]),
+      .address_p1      (dfi_address_p1[c]),
+      .cs_p0           (dfi_cs_p0[c]),
+      .cs_p1           (dfi_cs_p1[c]),
+      .wrdata_en_p0    (dfi_wrdata_en_p0[c]),
+      .wrdata_en_p1    (dfi_wrdata_en_p1[c]),
+      .wrdata_p0       (dfi_wrdata_p0[c]),
+      .wrdata_p1       (dfi_wrdata_p1[c]),
+      .rddata_en_p0    (dfi_rddata_en_p0[c]),
+      .rddata_en_p1    (dfi_rddata_en_p1[c]),
+      .rddata_w0       (dfi_rddata_w0[c]),
+      .rddata_w1       (dfi_rddata_w1[c]),
+      .rddata_valid_w0 (dfi_rddata_valid_w0[c]),
+      .rddata_valid_w1 (dfi_rddata_valid_w1[c]),
+      .init_start      (dfi_init_start[c]),
+      .init_complete   (dfi_init_complete[c])
+    );
+  end
+
+  dmc_fabric_driver u_fabric (
+    .core_clk       (core_clk),
+    .fw_valid       (fw_valid),
+    .fw_ready       (fw_ready),
+    .fw_data        (fw_data),
+    .fw_id          (fw_id),
+    .fw_last        (fw_last),
+    .fw_bytes       (fw_bytes),
+    .fw_cpl_valid   (fw_cpl_valid),
+    .fw_cpl_id      (fw_cpl_id),
+    .fw_cpl_status  (fw_cpl_status),
+    .fr_req_valid   (fr_req_valid),
+    .fr_req_ready   (fr_req_ready),
+    .fr_req_id      (fr_req_id),
+    .fr_req_release (fr_req_release),
+    .fr_rsp_valid   (fr_rsp_valid),
+    .fr_rsp_ready   (fr_rsp_ready),
+    .fr_rsp_data    (fr_rsp_data),
+    .fr_rsp_id      (fr_rsp_id),
+    .fr_rsp_last    (fr_rsp_last),
+    .fr_rsp_bytes   (fr_rsp_bytes),
+    .fr_rsp_status  (fr_rsp_status)
+  );
+
+  dmc_apb_master u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Timeouts and watchdog
+  // ==========================================================================
+  longint max_cycles       = 40000;
+  longint completion_limit = 10000;
+  longint response_limit   = 20000;
+
+  always @(posedge core_clk) begin
+    scoreboard::completion_check(cycle);
+    if (ok_order.size() > 0 && frames[ok_order[0]].last_beat_at >= 0 &&
+        cycle - frames[ok_order[0]].last_beat_at > completion_limit) begin
+      fail($sformatf("no completion for frame %0d (ID %0d) %0d cycles after its last beat",
+                     ok_order[0], frames[ok_order[0]].id, completion_limit));
+      void'(ok_order.pop_front());
+    end
+    if (error_wait.size() > 0 && cycle - frames[error_wait[0]].last_beat_at > 16) begin
+      fail($sformatf("no error completion for frame %0d (ID %0d)", error_wait[0],
+                     frames[error_wait[0]].id));
+      void'(error_wait.pop_front());
+    end
+    if (requests.size() > 0 && cycle - requests[0].accepted > response_limit) begin
+      fail($sformatf("no response for the read of ID %0d accepted at %0d", requests[0].id,
+                     requests[0].accepted));
+      void'(requests.pop_front());
+    end
+    if (cycle % 4096 == 0) frame_store::prune(requests.size() > 0 ? requests[0].accepted : cycle);
+    if (cycle > max_cycles) begin
+      error_count++;
+      $display("BENCH ERROR cycle %0d: watchdog after %0d cycles", cycle, max_cycles);
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+  longint apb_done_at;
+
+  // queued at this edge; the setup phase starts in the cycle it begins
+  task automatic apb_transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
+    int ticket;
+    ticket = apb_tickets++;
+    apb_requests.push_back('{ticket, write, address, wdata});
+    while (!apb_results.exists(ticket)) @(posedge apb_clk);
+    rdata   = apb_results[ticket].rdata;
+    error   = apb_results[ticket].error;
+    aborted = apb_results[ticket].aborted;
+    apb_done_at = apb_results[ticket].done_at;
+    apb_results.delete(ticket);
+  endtask
+
+  task automatic apb_read(input logic [7:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_transfer(0, address, '0, data, error, aborted);
+    if (aborted) fail($sformatf("read of %h aborted", address));
+    else if (error) fail($sformatf("PSLVERR on the read of %h", address));
+  endtask
+
+  task automatic apb_write(input logic [7:0] address, input logic [31:0] data);
+    bit          error;
+    bit          aborted;
+    logic [31:0] rdata;
+    longint      limit;
+    if (address == REG_REGION) region_set(data, cycle);
+    limit = longint'(data[22:0]);
+    if (address == REG_LIVE_LIMIT && limit > live_limit) live_limit = limit;
+    apb_transfer(1, address, data, rdata, error, aborted);
+    if (aborted) fail($sformatf("write of %h aborted", address));
+    else if (error) fail($sformatf("PSLVERR on the write of %h to %h", data, address));
+    if (address == REG_LIVE_LIMIT) live_limit = limit;
+  endtask
+
+  task automatic apb_expect(input logic [7:0] address, input logic [31:0] expected,
+                            input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected) fail($sformatf("%s reads %h, expected %h", name, data, expected));
+  endtask
+
+  // a write that must be refused and leave the register as it was
+  task automatic apb_write_refused(input logic [7:0] address, input logic [31:0] data,
+                                   input string name);
+    bit          error;
+    bit          aborted;
+    logic [31:0] rdata;
+    logic [31:0] previous;
+    logic [31:0] after;
+    apb_read(address, previous);
+    apb_transfer(1, address, data, rdata, error, aborted);
+    if (!error) fail($sformatf("%s write of %h completed without PSLVERR", name, data));
+    apb_read(address, after);
+    if (after !== previous) fail($sformatf("refused %s write changed it to %h", name, after));
+  endtask
+
+  logic [31:0] relocations_read;
+  logic [31:0] passovers_read;
+
+  task automatic check_counters();
+    logic [31:0] data;
+    repeat (400) @(posedge core_clk);
+    apb_expect(REG_FRAMES_STORED, 32'(exp_frames_stored), "FRAMES_STORED");
+    apb_expect(REG_FRAMES_READ, 32'(exp_frames_read), "FRAMES_READ");
+    apb_expect(REG_WRITE_ERRORS, 32'(exp_write_errors), "WRITE_ERRORS");
+    apb_expect(REG_READ_CRC_ERR, 32'(exp_read_crc), "READ_CRC_ERR");
+    apb_expect(REG_ECC_CORRECTED, 32'(exp_ecc_corrected), "ECC_CORRECTED");
+    apb_expect(REG_ECC_UNCORR, 32'(exp_ecc_uncorr), "ECC_UNCORR");
+    apb_expect(REG_LIVE_BURSTS, 32'(exp_live_bursts), "LIVE_BURSTS");
+    apb_read(REG_STATUS, data);
+    if (data[0] !== 1'b1 || data[2] !== 1'b0) fail($sformatf("STATUS reads %h when quiet", data));
+    if (data[1] !== 1'b0 && exp_live_bursts != 0) begin
+      fail($sformatf("STATUS.EMPTY is 1 with %0d live bursts", exp_live_bursts));
+    end
+
+    // a dead copy of a released frame may still be moving for a while
+    for (int n = 0; n < 40 && data[1] !== 1'b1 && exp_live_bursts == 0; n++) begin
+      repeat (256) @(posedge core_clk);
+      apb_read(REG_STATUS, data);
+    end
+    if (data[1] !== 1'b1 && exp_live_bursts == 0) fail("STATUS.EMPTY is 0 with no live burst");
+    apb_read(REG_RELOCATIONS, data);
+    relocations_read = data;
+    if (longint'(data) > frame_copies) begin
+      fail($sformatf("RELOCATIONS reads %0d with %0d copies written", data, frame_copies));
+    end
+    apb_read(REG_PASSOVERS, data);
+    passovers_read = data;
+  endtask
+
+  // ==========================================================================
+  // Bring-up and resets
+  // ==========================================================================
+  // Reset edges are driven at the falling edge of core_clk, so no register on
+  // a derived clock can take them in the same step as the rising edge.
+  task automatic assert_core_reset();
+    reset_assert_at = cycle + 1;
+    @(negedge core_clk);
+    core_rst_n = 0;
+  endtask
+
+  // core_rst_n rises at the next edge; drivers may act in that cycle
+  task automatic release_core_reset();
+    scoreboard::core_reset(cycle + 1);
+    reset_release_at = cycle + 2;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    longint      limit;
+    limit = cycle + 12000;
+    status = '0;
+    while (status[0] !== 1'b1) begin
+      if (cycle > limit) begin
+        fail("STATUS.READY not set 12000 cycles after the core reset");
+        return;
+      end
+      repeat (64) @(posedge core_clk);
+      apb_read(REG_STATUS, status);
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (!slots_running[c]) fail($sformatf("STATUS.READY while channel %0d has no slots", c));
+    end
+    for (int c = 1; c < 8; c++) begin
+      if (((group_start[c] - group_start[0] - CHANNEL_PHASE * c) % GROUP_CYCLES + GROUP_CYCLES) %
+          GROUP_CYCLES != 0) begin
+        fail($sformatf("channel %0d groups start at %0d, channel 0 at %0d", c, group_start[c],
+                       group_start[0]));
+      end
+    end
+  endtask
+
+  task automatic bring_up();
+    repeat (3) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    repeat (20) @(posedge core_clk);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  task automatic enable();
+    apb_write(REG_CTRL, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+  task automatic traffic(longint duration);
+    longint end_at;
+    end_at = cycle + duration;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+    end
+  endtask
+
+  // read back and release everything still stored
+  task automatic traffic_drain(longint limit);
+    longint end_at;
+    make_writes = 0;
+    make_reads  = 1;
+    release_percent = 100;
+    foreach (holding[n]) holding[n].ready_at = 0;
+    end_at = cycle + limit;
+    while (writing.size() > 0 || holding.size() > 0 || reading.size() > 0 ||
+           write_queue.size() > 0 || write_in_progress) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+      foreach (holding[n]) holding[n].ready_at = 0;
+      if (cycle > end_at) begin
+        fail($sformatf("traffic not drained: %0d writing, %0d stored, %0d reading",
+                       writing.size(), holding.size(), reading.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(longint limit);
+    longint end_at;
+    end_at = cycle + limit;
+    while (!scoreboard::idle() || write_in_progress) begin
+      @(posedge core_clk);
+      if (cycle > end_at) begin
+        fail($sformatf("not quiet: %0d to write, %0d to read, %0d completions, %0d responses",
+                       write_queue.size(), read_queue.size(), ok_order.size() + error_wait.size(),
+                       requests.size()));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Single frames
+  // ==========================================================================
+  function automatic int send_frame(int id, int length, bit [31:0] fcs_error = 0);
+    int sequence_number;
+    sequence_number = frame_data::create(id, length, fcs_error);
+    write_queue.push_back(sequence_number);
+    return sequence_number;
+  endfunction
+
+  function automatic void request_read(int id, bit with_release, longint not_before = 0,
+                                       bit timed = 0);
+    read_queue.push_back('{id, with_release, not_before, timed});
+  endfunction
+
+  task automatic wait_completed(int sequence_number, longint limit = 5000);
+    longint end_at;
+    end_at = cycle + limit;
+    while (!frames[sequence_number].completed) begin
+      @(posedge core_clk);
+      if (cycle > end_at) begin
+        fail($sformatf("frame %0d not completed", sequence_number));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Figures and verdict
+  // ==========================================================================
+  function automatic real gbps(longint bytes, longint cycles);
+    return 8.0 * real'(bytes) / (real'(cycles) * period_ns);
+  endfunction
+
+  task automatic finish_run();
+    $display("bound: %0d reads resolved, %0d in the first due slot, %0d misses",
+             bound_resolved, bound_hits_first, bound_misses);
+    $display("APB access phase %0d to %0d cycles over %0d transfers", u_apb.shortest_access,
+             u_apb.longest_access, u_apb.transfers);
+    $display("RELOCATIONS %0d, PASSOVERS %0d, frame copies %0d", relocations_read,
+             passovers_read, frame_copies);
+    $display("FIGURE cycles %0d", cycle);
+    foreach (errors_of_kind[kind]) $display("errors of kind '%s': %0d", kind, errors_of_kind[kind]);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload and anylength
+  // ==========================================================================
+  task automatic run_rates(string prefix);
+    longint warmup;
+    longint window;
+    longint write_from;
+    longint read_from;
+    longint stall_from;
+    real    write_rate;
+    real    read_rate;
+    warmup = 2000;
+    window = 8000;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+    bring_up();
+    enable();
+    write_rate_bits = RATE_GBPS * period_ns;
+    read_rate_bits  = RATE_GBPS * period_ns;
+    traffic(warmup);
+    write_from = write_bytes_taken;
+    read_from  = read_bytes_given;
+    stall_from = write_stall_cycles;
+    traffic(window);
+    $display("write port held by fw_ready in %0d of %0d cycles, %0d frames stored at the end",
+             write_stall_cycles - stall_from, window, holding.size());
+    write_rate = gbps(write_bytes_taken - write_from, window);
+    read_rate  = gbps(read_bytes_given - read_from, window);
+
+    // frames still stored stay stored; the counters account for them
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    make_writes = 0;
+    make_reads  = 0;
+    wait_quiet(20000);
+    check_counters();
+    $display("FIGURE %swrite_gbps %0.1f", prefix, write_rate);
+    $display("FIGURE %sread_gbps %0.1f", prefix, read_rate);
+  endtask
+
+  task automatic test_workload();
+    min_length   = 64;
+    max_length   = 1536;
+    whole_bursts = 1;
+    run_rates("");
+    $display("FIGURE read_bound_misses %0d", bound_misses);
+  endtask
+
+  task automatic test_anylength();
+    min_length   = 64;
+    max_length   = 8192;
+    whole_bursts = 0;
+    run_rates("anylength_");
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+  // The first APB access after core_rst_n rises may be refused or answered.
+  // A refused write must leave LIVE_LIMIT as it was; an answered STATUS read
+  // must show the table clearing.
+  task automatic apb_after_core_reset(bit with_write);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit          error;
+    bit          aborted;
+    previous = 32'(live_limit);
+    value    = previous ^ 32'h1;
+    @(posedge core_rst_n);
+    @(posedge apb_clk);
+    if (with_write) begin
+      apb_transfer(1, REG_LIVE_LIMIT, value, data, error, aborted);
+      if (aborted) fail("APB write after a core reset aborted");
+      if (!error) live_limit = longint'(value);
+      note($sformatf("APB write right after a core reset: PSLVERR %b", error));
+    end
+    apb_transfer(0, REG_STATUS, '0, data, error, aborted);
+    if (aborted) fail("APB read after a core reset aborted");
+    else if (!error && (data[0] !== 1'b0 || data[2] !== 1'b1)) begin
+      fail($sformatf("STATUS reads %h right after a core reset", data));
+    end
+    if (with_write) apb_expect(REG_LIVE_LIMIT, 32'(live_limit), "LIVE_LIMIT after a core reset");
+  endtask
+
+  // fabric and APB accesses in the first cycle after the reset ends
+  task automatic core_reset_cycle(int hold, int old_ids [$], bit apb_access = 1);
+    int     id;
+    int     sequence_number;
+    longint released;
+    repeat (hold) @(posedge core_clk);
+    traffic_gen::reset();
+    write_queue.delete();
+    read_queue.delete();
+    id = traffic_gen::take_id();
+    while (id inside {old_ids}) id = traffic_gen::take_id();
+    sequence_number = send_frame(id, 256);
+    foreach (old_ids[n]) request_read(old_ids[n], 0);
+    last_request_at = -1;
+    if (apb_access) begin
+      fork
+        release_core_reset();
+        apb_after_core_reset(1);
+      join
+    end else begin
+      release_core_reset();
+    end
+    released = reset_release_at;
+    wait_completed(sequence_number, 6000);
+    if (frames[sequence_number].first_beat_at - released < CLEAR_CYCLES) begin
+      fail($sformatf("first beat taken %0d cycles after a core reset",
+                     frames[sequence_number].first_beat_at - released));
+    end
+    if (old_ids.size() > 0 && last_request_at >= 0 && last_request_at - released < CLEAR_CYCLES) begin
+      fail($sformatf("read request taken %0d cycles after a core reset", last_request_at - released));
+    end
+    wait_quiet(4000);
+    apb_expect(REG_CTRL, 32'h1, "CTRL after a core reset");
+    apb_expect(REG_FRAMES_STORED, 32'h1, "FRAMES_STORED after a core reset");
+    traffic_gen::reset();
+    holding.push_back('{id, sequence_number, cycle});
+    for (int n = 0; n < id_free.size(); n++) begin
+      if (id_free[n] == id) begin
+        id_free.delete(n);
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int resets;
+    int step;
+    int offset;
+    int old_ids [$];
+    resets = 6;
+    step   = 23;
+    void'($value$plusargs("resets=%d", resets));
+    void'($value$plusargs("step=%d", step));
+    bring_up();
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    min_age = 100;
+    max_age = 800;
+    for (int n = 0; n < resets; n++) begin
+      offset = (step * n) % GROUP_CYCLES;
+      traffic(500);
+      old_ids.delete();
+      foreach (holding[i]) if (old_ids.size() < 3) old_ids.push_back(holding[i].id);
+      while (((cycle + 1 - group_start[0]) % GROUP_CYCLES + GROUP_CYCLES) % GROUP_CYCLES != offset) begin
+        @(posedge core_clk);
+        traffic_gen::step();
+      end
+      assert_core_reset();
+      note($sformatf("core reset at group offset %0d", offset));
+      core_reset_cycle(3 + n % 4, old_ids);
+    end
+    traffic(1000);
+    make_writes = 0;
+    make_reads  = 0;
+    wait_quiet(8000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: apb_reset
+  // ==========================================================================
+  bit traffic_on = 0;
+
+  task automatic background_traffic();
+    while (traffic_on) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+    end
+  endtask
+
+  // three apb_clk cycles, in core cycles
+  localparam int APB_RESET_GRACE = 32;
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+    bit          error;
+    bit          aborted;
+    bit          written;
+    int          phases;
+    int          sequence_number;
+    int          id;
+    longint      write_done_at;
+    phases = 26;
+    void'($value$plusargs("phases=%d", phases));
+    bring_up();
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    min_age = 100;
+    max_age = 1500;
+    traffic_on = 1;
+    fork
+      background_traffic();
+    join_none
+
+    // APB reset at each phase of a write followed by a read
+    previous = 32'h0020_0000;
+    for (int phase = 0; phase < phases; phase++) begin
+      value   = 32'h0010_0000 + 32'(phase);
+      written = 0;
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_transfer(1, REG_LIVE_LIMIT, value, data, error, aborted);
+          if (!aborted) begin
+            if (error) fail("PSLVERR on a LIVE_LIMIT write");
+            else written = 1;
+          end
+          if (!aborted && apb_rst_n) begin
+            apb_transfer(0, REG_REGION, '0, data, error, aborted);
+            if (!aborted && (error || data !== RESET_REGION)) begin
+              fail($sformatf("REGION reads %h (PSLVERR %b) before an APB reset", data, error));
+            end
+          end
+        end
+        begin
+          repeat (phase) @(posedge apb_clk);
+          apb_rst_n <= 0;
+          repeat (2) @(posedge apb_clk);
+          apb_rst_n <= 1;
+        end
+      join
+
+      // access in the first cycle after the reset ends
+      apb_transfer(0, REG_LIVE_LIMIT, '0, data, error, aborted);
+      if (aborted || error) fail($sformatf("first access after an APB reset at phase %0d failed", phase));
+      else if (written && data !== value) begin
+        fail($sformatf("LIVE_LIMIT reads %h after a completed write of %h", data, value));
+      end else if (data !== value && data !== previous) begin
+        fail($sformatf("LIVE_LIMIT reads %h after an APB reset cut its write of %h (was %h)", data,
+                       value, previous));
+      end
+      previous = data;
+      live_limit = longint'(data);
+    end
+    traffic_on = 0;
+    wait_quiet(8000);
+    apb_write(REG_LIVE_LIMIT, RESET_LIVE_LIMIT);
+    check_counters();
+
+    // two-cycle core reset during an APB write
+    for (int delay = 2; delay <= 5; delay += 3) begin
+      value = 32'h0018_0000 + 32'(delay);
+      apb_read(REG_LIVE_LIMIT, previous);
+      id = traffic_gen::take_id();
+      sequence_number = send_frame(id, 1024);
+      wait_completed(sequence_number);
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_transfer(1, REG_LIVE_LIMIT, value, data, error, aborted);
+          write_done_at = apb_done_at;
+        end
+        begin
+          repeat (delay) @(posedge apb_clk);
+          @(posedge core_clk);
+          assert_core_reset();
+          core_reset_cycle(1, '{id}, 0);
+        end
+      join
+      // PSLVERR when the reset came before PREADY; the write may have reached the core side.
+      // A PREADY within the reset's synchronization into apb_clk cannot know of it yet.
+      if (aborted) fail("APB write aborted by a core reset");
+      if (!error && write_done_at > reset_assert_at + APB_RESET_GRACE) begin
+        fail($sformatf("APB write ended %0d cycles after a core reset began, without PSLVERR",
+                       write_done_at - reset_assert_at));
+      end
+      apb_read(REG_LIVE_LIMIT, data);
+      if (data !== previous && data !== value) begin
+        fail($sformatf("write cut by a core reset left LIVE_LIMIT at %h", data));
+      end
+      if (!error && data !== value) fail($sformatf("completed write left LIVE_LIMIT at %h", data));
+      note($sformatf("core reset %0d APB cycles into a write: PSLVERR %b", delay, error));
+      live_limit = longint'(data);
+    end
+    apb_write(REG_LIVE_LIMIT, RESET_LIVE_LIMIT);
+    make_writes = 1;
+    make_reads  = 1;
+    traffic(1000);
+    make_writes = 0;
+    make_reads  = 0;
+    wait_quiet(8000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: relocation
+  // ==========================================================================
+  int old_sequence [int];
+
+  // act on a frame whose relocation read was seen
+  task automatic moving_frame_action(int sequence_number, int action);
+    int id;
+    id = frames[sequence_number].id;
+    case (action % 5)
+      0: request_read(id, 0);
+      1: begin
+        request_read(id, 1);
+        old_sequence.delete(id);
+      end
+      2: old_sequence[id] = send_frame(id, random_range(64, 3000));
+      3: begin
+        request_read(id, 0);
+        request_read(id, 0);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // a double error that a relocation read takes must be written poisoned
+  task automatic poison_check(int poisoned);
+    bit [31:0] key;
+    if (poison_on_read_at < 0) begin
+      fail("no relocation read of the frame to be poisoned");
+      return;
+    end
+    key = dram_access::burst_key(poisoned, 1);
+    for (int n = 0; n < 16; n++) begin
+      if (dram[key][n][39:32] != (dmc_code::encode(dram[key][n][31:0]) ^ POISON_MASK)) begin
+        fail($sformatf("relocated copy of a poisoned burst has beat %0d not poisoned", n));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_relocation();
+    longint      end_at;
+    longint      hold_at;
+    int          actions;
+    int          sequence_number;
+    int          poisoned;
+    read_event_t read_event;
+    bit          acted [int];
+    bit          poison_checked;
+    end_at = 37000;
+    void'($value$plusargs("end_at=%d", end_at));
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h1230, 3, 3));
+    enable();
+    keep_read_events = 1;
+
+    // long-lived frames under IDs 0 to 63, and one under 999 to be poisoned
+    for (int id = 0; id < 64; id++) old_sequence[id] = send_frame(id, random_range(64, 1200));
+    poisoned = send_frame(999, 1500);
+    foreach (old_sequence[id]) wait_completed(old_sequence[id]);
+    wait_completed(poisoned);
+    for (int id = 0; id < 64; id += 8) request_read(id, 0);
+    poison_on_read_sequence = poisoned;
+    poison_on_read_burst    = 1;
+    poison_on_read_beat     = 6;
+    poison_on_read_mask     = 40'h0000_0101;
+    poison_checked = 0;
+
+    // light traffic on the other IDs while the walk comes round
+    id_free.delete();
+    for (int id = 1024; id < 4096; id++) id_free.push_back(id);
+    write_rate_bits = 0.25 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.25 * RATE_GBPS * period_ns;
+    min_age = 200;
+    max_age = 4000;
+    max_length = 2048;
+    whole_bursts = 0;
+    actions = 0;
+    hold_at = -1;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+      while (read_events.size() > 0) begin
+        read_event = read_events.pop_front();
+        sequence_number = read_event.sequence_number;
+        if (read_event.burst != 0 || acted.exists(sequence_number)) continue;
+        if (!old_sequence.exists(frames[sequence_number].id)) continue;
+        if (old_sequence[frames[sequence_number].id] != sequence_number) continue;
+        if (traffic_gen::read_outstanding(frames[sequence_number].id)) continue;
+        acted[sequence_number] = 1;
+        moving_frame_action(sequence_number, actions++);
+
+        // hold the response port once while moved frames are read
+        if (actions == 12) begin
+          hold_at = cycle;
+          rsp_hold = 1;
+        end
+      end
+      if (hold_at >= 0 && cycle - hold_at > 1500) begin
+        rsp_hold = 0;
+        hold_at = -1;
+      end
+      // new frames stop early, because the horizon may hold them for a scan
+      if (cycle == end_at - 8000) make_writes = 0;
+      if (!poison_checked && poison_on_read_at >= 0 &&
+          tag_location[tag_index(poisoned, 0)].written_at > poison_on_read_at + 600) begin
+        poison_check(poisoned);
+        poison_checked = 1;
+        request_read(999, 0);
+      end
+    end
+    rsp_hold = 0;
+    note($sformatf("%0d moving frames acted on", actions));
+    if (!poison_checked) poison_check(poisoned);
+
+    // every long-lived frame reads back; the light traffic's frames stay stored
+    make_writes = 0;
+    make_reads  = 0;
+    foreach (old_sequence[id]) request_read(id, 1);
+    request_read(999, 1);
+    wait_quiet(20000);
+    check_counters();
+    if (relocations_read == 0) fail("RELOCATIONS is zero after a lap");
+    if (actions == 0) fail("no relocation read of a long-lived frame seen");
+  endtask
+
+  // ==========================================================================
+  // Run: full_buffer
+  // ==========================================================================
+  longint fw_held_since = -1;
+
+  always @(posedge core_clk) begin
+    if (fw_valid && !fw_ready) begin
+      if (fw_held_since < 0) fw_held_since = cycle;
+    end else begin
+      fw_held_since = -1;
+    end
+  end
+
+  task automatic test_full_buffer();
+    int     limit;
+    int     stored [$];
+    int     id;
+    int     written;
+    longint end_at;
+    logic [31:0] data;
+    limit = 600;
+    bring_up();
+    apb_write(REG_LIVE_LIMIT, 32'(limit));
+    enable();
+
+    // fill until admission holds the next frame
+    written = 0;
+    end_at = cycle + 30000;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      if (write_queue.size() == 0 && !(fw_held_since >= 0 && !write_in_progress)) begin
+        id = traffic_gen::take_id();
+        stored.push_back(frame_data::create(id, 64 * random_range(8, 24)));
+        write_queue.push_back(stored[$]);
+        written++;
+      end
+      if (fw_held_since >= 0 && cycle - fw_held_since > 1500) break;
+    end
+    if (fw_held_since < 0) fail("admission never held a frame");
+    repeat (20) @(posedge core_clk);
+    if (exp_live_bursts + 128 <= limit) begin
+      fail($sformatf("admission holds a frame with %0d live bursts under LIVE_LIMIT %0d",
+                     exp_live_bursts, limit));
+    end
+    apb_expect(REG_LIVE_BURSTS, 32'(exp_live_bursts), "LIVE_BURSTS while full");
+    apb_read(REG_STATUS, data);
+    if (data[1] !== 1'b0) fail("STATUS.EMPTY while the buffer is full");
+    note($sformatf("admission held after %0d frames with %0d live bursts", written, exp_live_bursts));
+
+    // releases make room, writes go on, then everything is released
+    end_at = cycle + 30000;
+    for (int n = 0; stored.size() > 0 || write_in_progress || write_queue.size() > 0; n++) begin
+      if (stored.size() > 0 && frames[stored[0]].completed) request_read(frames[stored.pop_front()].id, 1);
+      repeat (n < 20 ? 300 : 40) @(posedge core_clk);
+      if (n < 20 && write_queue.size() == 0) begin
+        id = traffic_gen::take_id();
+        stored.push_back(frame_data::create(id, 64 * random_range(8, 24)));
+        write_queue.push_back(stored[$]);
+      end
+      if (cycle > end_at) begin
+        fail($sformatf("%0d frames not released", stored.size()));
+        break;
+      end
+    end
+    wait_quiet(20000);
+    apb_write(REG_LIVE_LIMIT, RESET_LIVE_LIMIT);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: crc_errors
+  // ==========================================================================
+  task automatic test_crc_errors();
+    int good [$];
+    int sequence_number;
+    int index;
+    int length;
+    bring_up();
+    enable();
+
+    // frames stored first, two of them later overwritten by bad frames
+    good.push_back(send_frame(100, 300));
+    good.push_back(send_frame(101, 64));
+    good.push_back(send_frame(102, 8192));
+    good.push_back(send_frame(103, 1000));
+    good.push_back(send_frame(104, 4097));
+    good.push_back(send_frame(105, 640));
+    wait_quiet(10000);
+
+    // bad FCS
+    void'(send_frame(200, 500, 32'h0000_0001));
+    void'(send_frame(100, 700, 32'h8000_0000));
+    void'(send_frame(201, 64, 32'hFFFF_FFFF));
+    void'(send_frame(202, 8192, 32'h0001_0000));
+
+    // bad lengths with a valid FCS
+    void'(send_frame(203, 40));
+    void'(send_frame(204, 63));
+    void'(send_frame(205, 8193));
+    void'(send_frame(101, 9000));
+    sequence_number = frame_data::create(206, 640);
+    frames[sequence_number].odd_beat   = 3;
+    frames[sequence_number].odd_bytes  = 32;
+    frames[sequence_number].expect_cpl = CPL_LENGTH_ERROR;
+    write_queue.push_back(sequence_number);
+
+    // good ones between them
+    good.push_back(send_frame(207, 64));
+    good.push_back(send_frame(208, 8191));
+    wait_quiet(10000);
+
+    // nothing of the bad frames is stored
+    for (int id = 200; id <= 206; id++) request_read(id, 0);
+    foreach (good[n]) request_read(frames[good[n]].id, 0);
+    wait_quiet(10000);
+
+    // corruption that only the CRC sees: a payload byte, an FCS byte, the last byte
+    repeat (200) @(posedge core_clk);
+    foreach (good[n]) begin
+      sequence_number = good[n];
+      length = frames[sequence_number].length;
+      case (n % 3)
+        0: index = 64 * random_range(0, length / 64 - 1) + random_range(8, 63);
+        1: index = length - random_range(1, 4);
+        default: index = length - 1;
+      endcase
+      if (index % 64 < 8 && burst_tagged(length, index / 64)) index += 8;
+      if (index >= length) index = length - 1;
+      dram_access::corrupt_byte(sequence_number, index, 8'(1 << random_range(0, 7)));
+      frames[sequence_number].expect_rsp = RSP_CRC_ERROR;
+    end
+    foreach (good[n]) request_read(frames[good[n]].id, 0);
+    wait_quiet(10000);
+    foreach (good[n]) request_read(frames[good[n]].id, 1);
+    wait_quiet(10000);
+    check_counters();
+    if (exp_write_errors != 9) fail($sformatf("%0d error completions, expected 9", exp_write_errors));
+  endtask
+
+  // ==========================================================================
+  // Run: ecc_errors
+  // ==========================================================================
+  // a stored beat of a frame, away from the tag of a first burst
+  function automatic bit [31:0] ecc_target(int sequence_number, int burst, output int beat);
+    beat = random_range(burst_tagged(frames[sequence_number].length, burst) ? 2 : 0, 15);
+    return dram_access::burst_key(sequence_number, burst);
+  endfunction
+
+  task automatic test_ecc_errors();
+    int          frames_used [$];
+    int          sequence_number;
+    int          beat;
+    int          first_bit;
+    int          second_bit;
+    bit [31:0]   key;
+    bit [39:0]   mask;
+    bring_up();
+    enable();
+    for (int id = 0; id < 16; id++) frames_used.push_back(send_frame(id, random_range(200, 3000)));
+    wait_quiet(10000);
+    repeat (200) @(posedge core_clk);
+
+    // single errors, data and check bits, one to three bursts a frame
+    for (int n = 0; n < 8; n++) begin
+      sequence_number = frames_used[n];
+      for (int burst = 0; burst < bursts_of(frames[sequence_number].length) && burst < 3; burst++) begin
+        key = ecc_target(sequence_number, burst, beat);
+        mask = 40'h1 << random_range(0, 39);
+        if (burst == 0 && n < 2) mask = 40'h1 << (32 + 7 * n);
+        dram_access::flip(key, beat, mask);
+      end
+    end
+
+    // double errors, and one triple error with a syndrome over 38
+    for (int n = 8; n < 12; n++) begin
+      sequence_number = frames_used[n];
+      key = ecc_target(sequence_number, 1, beat);
+      first_bit  = random_range(0, 38);
+      second_bit = random_range(first_bit + 1, 39);
+      dram_access::flip(key, beat, (40'h1 << first_bit) | (40'h1 << second_bit));
+      frames[sequence_number].expect_rsp = RSP_UNCORRECTABLE;
+    end
+    sequence_number = frames_used[12];
+    key = ecc_target(sequence_number, 1, beat);
+    mask = '0;
+    for (int i = 0; i < 32; i++) if (dmc_code::position_of(i) inside {33, 34, 36}) mask[i] = 1;
+    dram_access::flip(key, beat, mask);
+    frames[sequence_number].expect_rsp = RSP_UNCORRECTABLE;
+
+    // every frame read twice, then released
+    for (int n = 0; n < 16; n++) request_read(frames[frames_used[n]].id, 0);
+    wait_quiet(10000);
+    check_counters();
+    for (int n = 0; n < 16; n++) request_read(frames[frames_used[n]].id, 1);
+    wait_quiet(10000);
+    check_counters();
+    if (exp_ecc_corrected == 0 || exp_ecc_uncorr == 0) fail("no ECC event seen");
+  endtask
+
+  // ==========================================================================
+  // Run: apb_regs
+  // ==========================================================================
+  task automatic test_apb_regs();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          sequence_number;
+    logic [7:0]  unmapped [6];
+    unmapped = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hFC};
+
+    // the table is cleared right after the core reset
+    repeat (3) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    repeat (20) @(posedge core_clk);
+    fork
+      release_core_reset();
+      apb_after_core_reset(0);
+    join
+    wait_ready();
+
+    // reset values
+    apb_expect(REG_CTRL, RESET_CTRL, "CTRL");
+    apb_expect(REG_REGION, RESET_REGION, "REGION");
+    apb_expect(REG_LIVE_LIMIT, RESET_LIVE_LIMIT, "LIVE_LIMIT");
+    apb_expect(REG_STATUS, 32'h3, "STATUS");
+    for (logic [7:0] address = REG_LIVE_BURSTS; address <= REG_PASSOVERS; address += 4) begin
+      apb_expect(address, 32'h0, $sformatf("register %h", address));
+    end
+
+    // unmapped addresses, ignored low address bits, read-only registers
+    foreach (unmapped[n]) begin
+      apb_transfer(0, unmapped[n], '0, data, error, aborted);
+      if (!error) fail($sformatf("read of unmapped %h without PSLVERR", unmapped[n]));
+      apb_transfer(1, unmapped[n], 32'hFFFF_FFFF, data, error, aborted);
+      if (!error) fail($sformatf("write to unmapped %h without PSLVERR", unmapped[n]));
+    end
+    apb_expect(8'h07, RESET_REGION, "REGION at 07");
+    for (logic [7:0] address = REG_STATUS; address <= REG_PASSOVERS; address += 4) begin
+      apb_write(address, 32'hFFFF_FFFF);
+    end
+    apb_expect(REG_STATUS, 32'h3, "STATUS after a write");
+    apb_expect(REG_FRAMES_STORED, 32'h0, "FRAMES_STORED after a write");
+
+    // reserved bits
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_expect(REG_CTRL, 32'h0, "CTRL with reserved bits");
+    apb_write(REG_LIVE_LIMIT, 32'hFFFF_FFFF);
+    apb_expect(REG_LIVE_LIMIT, 32'h007F_FFFF, "LIVE_LIMIT with reserved bits");
+    apb_write(REG_LIVE_LIMIT, RESET_LIVE_LIMIT);
+
+    // REGION rules
+    region_try(region_word(0, 9, 0), 0, 1, "REGION with r = 9");
+    region_try(region_word(0, 0, 7), 0, 1, "REGION with c = 7");
+    region_try(region_word(0, 2, 3), 0, 1, "REGION with r + c = 5");
+    region_try(region_word(16'hFF80, 8, 0), 0, 1, "REGION past row 65535");
+    region_try(region_word(16'hFF00, 8, 0) | 32'h8000_0000, 0, 1, "REGION at the top rows");
+    region_try(region_word(16'h2000, 0, 6), 0, 1, "REGION with r = 0");
+    enable();
+    region_try(region_word(0, 8, 6), 1, 1, "REGION while enabled");
+
+    // counters and STATUS.EMPTY with a frame stored
+    sequence_number = send_frame(7, 700);
+    void'(send_frame(8, 300, 32'h4));
+    wait_quiet(8000);
+    apb_expect(REG_STATUS, 32'h1, "STATUS with a frame stored");
+    apb_write(REG_CTRL, 32'h0);
+    region_try(region_word(0, 8, 6), 0, 0, "REGION while a frame is stored");
+    apb_expect(REG_FRAMES_STORED, 32'h1, "FRAMES_STORED");
+    apb_expect(REG_WRITE_ERRORS, 32'h1, "WRITE_ERRORS");
+    apb_expect(REG_LIVE_BURSTS, 32'(bursts_of(700)), "LIVE_BURSTS");
+
+    // reads go on while disabled; the release empties the buffer
+    request_read(7, 0);
+    request_read(7, 1);
+    wait_quiet(8000);
+    request_read(7, 0);
+    wait_quiet(8000);
+    apb_expect(REG_FRAMES_READ, 32'h2, "FRAMES_READ");
+    apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
+    apb_write(REG_REGION, RESET_REGION);
+    apb_expect(REG_REGION, RESET_REGION, "REGION back at reset");
+    enable();
+    void'(send_frame(9, 2000));
+    wait_quiet(8000);
+    request_read(9, 1);
+    wait_quiet(8000);
+    check_counters();
+  endtask
+
+  // a REGION write, accepted or refused as the reference model says
+  task automatic region_try(input logic [31:0] word, input bit enabled, input bit empty,
+                            input string name);
+    if (region_write_ok(word, enabled, empty)) begin
+      apb_write(REG_REGION, word);
+      apb_expect(REG_REGION, word & 32'h007F_FFFF, name);
+    end else begin
+      apb_write_refused(REG_REGION, word, name);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+  task automatic test_backpressure();
+    bring_up();
+    enable();
+    write_gap_percent = 30;
+    rsp_ready_percent = 50;
+    write_rate_bits = RATE_GBPS * period_ns;
+    read_rate_bits  = RATE_GBPS * period_ns;
+    min_length   = 64;
+    max_length   = 2048;
+    whole_bursts = 0;
+    traffic(3000);
+
+    // response port held off while writes go on
+    rsp_hold = 1;
+    traffic(2000);
+    rsp_hold = 0;
+    traffic(1500);
+    rsp_ready_percent = 100;
+    write_gap_percent = 0;
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    wait_quiet(10000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: read_latency
+  // ==========================================================================
+  // write BA of the group of channel c that starts at group_at
+  function automatic int group_bank_address(int channel, longint group_at);
+    longint groups;
+    longint latest_group;
+    latest_group = write_slot_at[channel] - SLOT_STEP * longint'(write_slot[channel] % 8);
+    groups = (group_at - latest_group) / GROUP_CYCLES;
+    return int'((longint'(write_slot[channel]) / 8 + groups) % 4);
+  endfunction
+
+  task automatic test_read_latency();
+    int          channel_seven [$];
+    int          sequence_number;
+    int          id;
+    int          bank;
+    longint      group_at;
+    longint      slot_at;
+    longint      accepted_at;
+    bit          found;
+    int          distance;
+    read_event_t read_event;
+    bring_up();
+    enable();
+    keep_read_events = 1;
+    for (int n = 0; n < 48; n++) void'(send_frame(n, 64));
+    wait_quiet(8000);
+    repeat (300) @(posedge core_clk);
+    foreach (frames[s]) begin
+      if (tag_location.exists(tag_index(s, 0)) && tag_location[tag_index(s, 0)].channel == 7) begin
+        channel_seven.push_back(s);
+      end
+    end
+    if (channel_seven.size() < 4) fail("too few frames on channel 7");
+
+    // a read accepted 11 cycles before a read slot of channel 7 whose bank is free
+    for (int slot = 0; slot < 8 && channel_seven.size() > 0; slot++) begin
+      sequence_number = channel_seven[slot % channel_seven.size()];
+      id   = frames[sequence_number].id;
+      bank = int'(tag_location[tag_index(sequence_number, 0)].key[26:22]);
+      group_at = group_start[7] + ((cycle - group_start[7]) / GROUP_CYCLES + 2) * GROUP_CYCLES;
+      while (!read_bank_allowed(group_bank_address(7, group_at), slot, bank)) group_at += GROUP_CYCLES;
+      slot_at = group_at + read_act_offset(slot);
+      read_events.delete();
+      request_read(id, 0, slot_at - 11, 1);
+      wait_quiet(4000);
+      accepted_at = last_request_at;
+      if (accepted_at != slot_at - 11) begin
+        fail($sformatf("request planned for %0d accepted at %0d", slot_at - 11, accepted_at));
+      end
+      found = 0;
+      foreach (read_events[n]) begin
+        read_event = read_events[n];
+        if (read_event.sequence_number != sequence_number || read_event.burst != 0 ||
+            read_event.act_at < accepted_at) continue;
+        found = 1;
+        if (read_event.act_at != slot_at) begin
+          fail($sformatf("read accepted at %0d: ACT at %0d, read slot %0d at %0d was free",
+                         accepted_at, read_event.act_at, slot, slot_at));
+        end
+        break;
+      end
+      if (!found) fail($sformatf("no ACT seen for the read accepted at %0d", accepted_at));
+    end
+
+    // reads 29 to 31 channel slots after the write
+    for (int n = 0; n < 9; n++) begin
+      distance = 29 + n % 3;
+      id = 100 + n;
+      sequence_number = send_frame(id, 64);
+      while (!tag_location.exists(tag_index(sequence_number, 0))) @(posedge core_clk);
+      while (int'(19'(write_slot[tag_location[tag_index(sequence_number, 0)].channel] -
+                      tag_location[tag_index(sequence_number, 0)].channel_slot)) < distance) begin
+        @(posedge core_clk);
+      end
+      request_read(id, 1);
+      wait_quiet(4000);
+    end
+    for (int n = 0; n < 48; n++) request_read(n, 1);
+    wait_quiet(8000);
+    check_counters();
+    if (bound_misses > 0) fail($sformatf("%0d reads missed the latency bound", bound_misses));
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("read_delay=%d", read_delay));
+    void'($value$plusargs("init_delay=%d", init_delay));
+    max_cycles = test_name == "relocation" ? 55000 : 40000;
+
+    // the horizon may hold new frames for a scan while a lap of frames moves
+    if (test_name == "relocation") completion_limit = 20000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    if (read_delay < 1 || read_delay > 16) begin
+      fail($sformatf("read_delay %0d outside 1 to 16", read_delay));
+      read_delay = 6;
+    end
+    traffic_gen::reset();
+    $display("test %s, seed %0d, period %0.3f ns, read delay %0d", test_name, seed, period_ns,
+             read_delay);
+    case (test_name)
+      "workload":     test_workload();
+      "anylength":    test_anylength();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "relocation":   test_relocation();
+      "full_buffer":  test_full_buffer();
+      "crc_errors":   test_crc_errors();
+      "ecc_errors":   test_ecc_errors();
+      "apb_regs":     test_apb_regs();
+      "backpressure": test_backpressure();
+      "read_latency": test_read_latency();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
