@@ -48,9 +48,9 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 # Mode
 # ============================================================================
-# Clock gates follow their enables.
+# The partition's reset follows rst_n.
 set_case_analysis 0 [get_ports test_mode]
-# Scan flops take their functional data.
+# Scan flops take their functional data, and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================

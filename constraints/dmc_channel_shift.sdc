@@ -29,9 +29,9 @@ set_timing_derate -late  1.05 -net_delay
 # ============================================================================
 # Mode
 # ============================================================================
-# Clock gates pass every edge.
+# The partition's reset is held inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input.
+# Every scan flop takes its scan input, and every clock gate passes each edge.
 set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================

@@ -67,7 +67,7 @@ if {[llength $typical_only]} {
 set_case_analysis 0 [get_ports test_mode]
 # scan_clk is tied low outside test, and its muxes pass no edge of it here.
 set_case_analysis 0 [get_ports scan_clk]
-# Scan flops take their functional data.
+# Scan flops take their functional data, and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================

@@ -35,7 +35,7 @@ if {[llength $typical_only]} {
 # ============================================================================
 # scan_clk at every clock root, and the reset synchronizers held inactive.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input.
+# Every scan flop takes its scan input, and every clock gate passes each edge.
 set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are stopped while the chains shift, and the muxes
 # pass no edge of them here.

@@ -12,8 +12,8 @@
     "rtl/chan/dmc_dfi_if.sv",
     "rtl/chan/dmc_lookahead.sv",
     "rtl/chan/dmc_read_queue.sv",
-    "rtl/chan/dmc_secded_enc.sv",
     "rtl/chan/dmc_secded_dec.sv",
+    "rtl/chan/dmc_secded_enc.sv",
     "rtl/chan/dmc_read_return.sv",
     "rtl/chan/dmc_run_ring.sv",
     "rtl/chan/dmc_sequencer.sv",

@@ -4,6 +4,10 @@
 include = "signoff/geelbek_dmc.limits.toml"
 design  = "designs/geelbek_dmc.json"
 
+# The placed top holds about 140,000 cells besides its eight channels, so
+# every tool gets twice its usual time.
+patience = 2
+
 # Each channel's PHY clock is synchronous to core_clk, with a latency window
 # that the constraints state.
 related_clocks = [
