@@ -272,7 +272,9 @@ outcome against the specification as it stands.
        entries with bursts the other channels wait for, and the read return
        deadlocks.
      - Handled. The head job always has entries reserved (7.2).
-     - backpressure and workload pass without a hang.
+     - backpressure and workload pass without a hang. No directed run of
+       the five-frame case with a channel busy with relocation reads
+       exists yet, so the case itself is still open.
    * - P4
      - serious
      - Placing a whole frame in one read group limits reads to about
@@ -286,7 +288,9 @@ outcome against the specification as it stands.
        relocation falls behind.
      - Handled. Relocation reads need credits and a frame has at most 16
        bursts a channel, which fit the FIFO. Pass-over keeps a late frame.
-     - relocation and full_buffer pass.
+     - relocation and full_buffer pass. No directed run of a long line of
+       adjacent 8,192-byte frames exists yet, so the case itself is still
+       open.
    * - P6
      - serious
      - The reset exit precharges while a write cut by the reset is still in
