@@ -498,7 +498,7 @@ A frame that enters the window during a scan is found within one full
 scan, while C advances at most about 4,096 slots plus the just-in-time
 distance of 192 slots. It is therefore found at least 1,856 slots, about
 3,700 cycles or 29 groups, ahead of C. That is the relocation lead, and a
-relocation of the largest frame takes at most 4 groups when it has its
+relocation of the largest frame takes at most 5 groups when it has its
 share of read slots. A frame is counted as ahead of C only within
 ``D_WIN``, so a frame just behind C is never taken for one ahead. This
 needs ``R >= 2 x D_WIN + 4,096``, and the smallest region allowed is
@@ -513,8 +513,8 @@ read-modify-write for an update in 3 and 7. Updates are commits, releases,
 moving marks, switches and mark clears, served in arrival order from a
 queue of 8 per SRAM. A stored and released frame needs two updates, so
 one SRAM completes a frame every 16 cycles at most. At 260 Gb/s (0.49
-bursts a cycle) the shortest frame that keeps line rate is 4 bursts (256
-bytes) when all IDs fall in one SRAM, and 2 bursts (128 bytes) when they
+bursts a cycle) the shortest frame that keeps line rate is 8 bursts (512
+bytes) when all IDs fall in one SRAM, and 4 bursts (256 bytes) when they
 are spread evenly. Shorter frames are accepted at a lower rate:
 ``fw_ready`` falls while the update queue of the frame's SRAM is full.
 
@@ -745,8 +745,8 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    distributor to fabric_wr     cpl_valid, cpl_id                OK completion of a new frame
    distributor to slices        dw_valid, dw_channel, dw_data,   south write chain: one burst for write FIFO
                                 dw_mark, dw_rewind, dw_run_*     dw_channel, the frame mark and drop, and one run
-                                                                 for partition dw_run_channel; each slice registers
-                                                                 the chain once and passes it on
+                                                                 for partition dw_run_channel; every second slice
+                                                                 registers the chain, the others pass it on
    slice c to distributor       fifo_pop[c]                      one burst left write FIFO c
    slice c to partition c       wq_run_*                         the runs of the chain for channel c, after its data
    partition c to distributor   st_next_slot                     just-in-time window and completion
