@@ -23,6 +23,9 @@ placer's trial route. No run has reached routing, so no DRC count exists.
    1    35517b1   geelbek_dmc  placement  -534.3    -99.2       +32.0     21        not run  175,740     28,483
    2    39cdf68   dmc_channel  placement  +49.6     0           -33.0     756       not run  26,974      5,553
    2    39cdf68   geelbek_dmc  placement  -420.1    -36.6       -8.4      3,064     not run  142,617     23,386
+   3    cbf35d6   dmc_channel  placement  +47.1     0           -33.1     576       not run  not kept    not kept
+   3    cbf35d6   geelbek_dmc  placement  -504.9    -23.0       -8.4      1,367     not run  152,152     25,586
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
-Run records: run01_first_placement.rst, run02_top_timing.rst.
+Run records: run01_first_placement.rst, run02_top_timing.rst,
+run03_fabric_paths.rst.
