@@ -50,7 +50,7 @@ foreach box $blackboxes {
 }
 read_rtl {*}$read_options {*}$rtl_files
 
-# The constraints may source helpers from outside their own folder.
+# The constraints may source Tcl files from outside their own folder.
 if {$sdc_dir ne ""} {
   read_sdc -read_dir $sdc_dir $sdc_file
 } else {
