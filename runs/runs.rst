@@ -27,5 +27,4 @@ placer's trial route. No run has reached routing, so no DRC count exists.
    3    cbf35d6   geelbek_dmc  placement  -504.9    -23.0       -8.4      1,367     not run  152,152     25,586
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
-Run records: run01_first_placement.rst, run02_top_timing.rst,
-run03_fabric_paths.rst.
+Each run has a record in this folder under its number.
