@@ -185,7 +185,9 @@ module dmc_apb_regs (
   end
 
   assign core_ready = request_seen_idle;
-  assign access     = request_sync && request_seen_idle && !acknowledge;
+  // No access is served while the core side is in reset, even when the
+  // reset has not yet cleared request_seen_idle.
+  assign access     = rst_n && request_sync && request_seen_idle && !acknowledge;
 
   // ==========================================================================
   // Event inputs

@@ -139,7 +139,9 @@ module dmc_fabric_rd (
   logic              accept_q;
   logic              retire_q;
 
-  assign fr_req_ready = !clearing && !request_valid && (entry_count != 4'd8);
+  // The synchronized reset gates the port directly. After a two-cycle core
+  // reset the pins are released before clearing has been set again.
+  assign fr_req_ready = rst_n && !clearing && !request_valid && (entry_count != 4'd8);
   assign accept       = fr_req_valid && fr_req_ready;
   assign retire       = fr_rsp_valid && fr_rsp_ready && fr_rsp_last;
 

@@ -50,9 +50,9 @@ module dmc_fabric_wr (
   // ==========================================================================
   // Every beat is registered at the pins before any decision, and the head
   // register is taken in the next cycle without condition. fw_ready comes
-  // from registers: the frame state at the port, the drop state of the frame
-  // and the distributor's readiness, which already counts on one beat in
-  // flight.
+  // from registers: the synchronized reset, the frame state at the port, the
+  // drop state of the frame and the distributor's readiness, which already
+  // counts on one beat in flight.
   logic          head_valid;
   logic [511:0]  head_data;
   logic [11:0]   head_id;
@@ -67,7 +67,9 @@ module dmc_fabric_wr (
   logic          dropping;
   logic          take;
 
-  assign fw_ready  = port_in_frame ? (dropping || wb_ready) : wb_ready_first;
+  // The synchronized reset gates the port directly. After a two-cycle core
+  // reset the pins are released before the ready registers have been reset.
+  assign fw_ready  = rst_n && (port_in_frame ? (dropping || wb_ready) : wb_ready_first);
   assign port_take = fw_valid && fw_ready;
 
   always_ff @(posedge clk) begin
