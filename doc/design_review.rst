@@ -159,9 +159,10 @@ The findings on limits, errors and mode changes are listed below.
      - The bridge carries each side's reset in its handshake (8.3). The
        interface specification states the outcome of a core reset during an
        access (section 4).
-     - apb_reset fails. After two-cycle core resets 2 and 5 APB cycles into a
-       write, transfers are taken one cycle into the reset and completions
-       are lost or reordered.
+     - apb_reset passes since the ports are gated by the synchronized
+       reset. Before that fix it failed: after two-cycle core resets 2 and 5
+       APB cycles into a write, transfers were taken one cycle into the
+       reset and completions were lost or reordered.
    * - L6
      - minor
      - A double-bit error in a relocation read is written again with fresh

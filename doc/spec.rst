@@ -649,9 +649,11 @@ The partitions and the dfi_clk registers take the synchronized core reset
 as a timed signal.
 
 A core reset alone empties the buffer. All ports but APB stop accepting
-at once. When it ends, the descriptor table is cleared (2,048 cycles),
-every partition runs its reset exit sequence, and the ports accept again
-when STATUS.READY is 1. The registers keep their values, and the counters
+from the first edge at which the synchronized reset is low, two edges
+after core_rst_n is first sampled low, and a transfer taken at those two
+edges is lost with the rest of the buffer. When it ends, the descriptor
+table is cleared (2,048 cycles), every partition runs its reset exit
+sequence, and the ports accept again when STATUS.READY is 1. The registers keep their values, and the counters
 are cleared.
 
 An APB reset alone leaves the core side as it is, registers included. The
