@@ -49,18 +49,22 @@ CHAN_NETLIST := $(CHAN_BUILD)/synth/dmc_channel.v
 TOP_NETLIST  := $(TOP_BUILD)/synth/geelbek_dmc.v
 CHAN_LEF     := $(CHAN_BUILD)/abstract/dmc_channel.lef
 CHAN_LIB     := $(CHAN_BUILD)/abstract/dmc_channel_slow.lib
+CHAN_FAST_LIB := $(CHAN_BUILD)/abstract/dmc_channel_fast.lib
+CHAN_VIEWS   := $(foreach corner,slow typical fast,$(CHAN_BUILD)/abstract/dmc_channel_$(corner).lib)
+CHAN_GDS     := $(CHAN_BUILD)/results/asap7/dmc_channel/base/6_final.gds
 
 CHAN_FLOW    := flow/common.mk flow/dmc_channel/config.mk
 TOP_FLOW     := flow/common.mk flow/geelbek_dmc/config.mk
 CHAN_VARS    := DMC_CHAN_SDC=$(abspath $(CHAN_SDC))
 TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_LEF)) \
-                DMC_CHAN_LIB=$(abspath $(CHAN_LIB))
+                DMC_CHAN_LIB=$(abspath $(CHAN_LIB)) DMC_CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
+                DMC_CHAN_GDS=$(abspath $(CHAN_GDS))
 
 # Each stage of the flow saves its database, and make restarts from the
 # first stage whose inputs changed.
-# layout_stages RESULTS,CONFIG,BUILD,VARIABLES,NETLIST,SDC,FLOORPLAN_DEPS,MACRO_DEPS,GRID_DEPS
+# layout_stages RESULTS,CONFIG,BUILD,VARIABLES,NETLIST,SDC,FLOORPLAN_DEPS,MACRO_DEPS,GRID_DEPS,GDS_DEPS
 define layout_stages
-$(1)/2_1_floorplan.odb: $(5) $(6) flow/common.mk $(2) $(7)
+$(1)/2_1_floorplan.odb: $(5) $(6) flow/common.mk flow/stages.mk $(2) $(7)
 	mkdir -p $(1)
 	cp $(5) $(1)/1_2_yosys.v
 	cp $(6) $(1)/1_2_yosys.sdc
@@ -81,10 +85,25 @@ $(1)/3_1_place_gp_skip_io.odb: $(1)/2_floorplan.odb flow/scripts/scan_stitch.tcl
 $(1)/3_place.odb: $(1)/3_1_place_gp_skip_io.odb
 	$$(call run_flow,$(2),$(3),do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc,$(4))
+
+$(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+	$$(call run_flow,$(2),$(3),do-4_1_cts do-4_cts,$(4))
+
+$(1)/5_1_grt.odb: $(1)/4_cts.odb
+	$$(call run_flow,$(2),$(3),do-5_1_grt,$(4))
+
+$(1)/5_route.odb: $(1)/5_1_grt.odb
+	$$(call run_flow,$(2),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(4))
+
+$(1)/6_final.odb: $(1)/5_route.odb
+	$$(call run_flow,$(2),$(3),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(4))
+
+$(1)/6_final.gds: $(1)/6_final.odb $(10)
+	$$(call run_flow,$(2),$(3),do-gds,$(4))
 endef
 
 .PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
-        abstract-chan lint sim check-floorplan check-floorplan-cases clean-chan clean-top
+        abstract-chan route-chan route-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
 
 all: place-top
 
@@ -98,7 +117,7 @@ $(CHAN_NETLIST): $(CHAN_RTL) $(CHAN_SDC) tools/synth.tcl tools/tools.mk flow/com
 	$(call run_synth,dmc_channel,$(CHAN_BUILD)/synth,$(abspath $(CHAN_SDC)),$(abspath $(CHAN_RTL)),,)
 	@cat $(CHAN_BUILD)/synth/cell_counts.rpt
 
-# The partition is a black box here, timed by its placed view.
+# The partition is a black box here, timed by its slow view.
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/common.mk $(CHAN_LIB)
 	$(call run_synth,geelbek_dmc,$(TOP_BUILD)/synth,$(abspath $(TOP_SDC)),$(abspath $(TOP_RTL)),$(SRAM_LIBS) $(abspath $(CHAN_LIB)),dmc_channel)
 	@cat $(TOP_BUILD)/synth/cell_counts.rpt
@@ -109,6 +128,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk flow/common
 floorplan-chan: $(CHAN_RESULTS)/2_floorplan.odb
 place-chan: $(CHAN_REPORTS)/place_summary.rpt $(CHAN_BUILD)/dmc_channel_place.png
 abstract-chan: $(CHAN_LEF)
+route-chan: $(CHAN_GDS) $(CHAN_LEF) $(CHAN_REPORTS)/final_summary.rpt $(CHAN_BUILD)/dmc_channel_final.png
 
 $(eval $(call layout_stages,$(CHAN_RESULTS),flow/dmc_channel/config.mk,$(CHAN_BUILD),$(CHAN_VARS),\
   $(CHAN_NETLIST),$(CHAN_SDC),\
@@ -123,25 +143,45 @@ $(CHAN_REPORTS)/place_summary.rpt: $(CHAN_RESULTS)/3_place.odb flow/scripts/repo
 $(CHAN_BUILD)/dmc_channel_place.png: $(CHAN_REPORTS)/place_summary.rpt flow/scripts/picture.tcl
 	$(call run_picture,$(abspath $(CHAN_RESULTS)/3_place.def),$(CELL_LEFS),$(abspath $@))
 
-$(CHAN_LEF) $(CHAN_LIB) &: $(CHAN_RESULTS)/3_place.odb flow/scripts/abstract_channel.tcl $(CHAN_SDC)
+$(CHAN_REPORTS)/final_summary.rpt: $(CHAN_RESULTS)/6_final.odb flow/scripts/report_final.tcl \
+                                   flow/scripts/cell_counts.tcl
 	$(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
-	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/abstract_channel.tcl RUN_LOG_NAME_STEM=3_abstract)
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary)
+	@cat $@
+
+$(CHAN_BUILD)/dmc_channel_final.png: $(CHAN_RESULTS)/6_final.odb flow/scripts/picture.tcl
+	$(call run_picture,$(abspath $(CHAN_RESULTS)/6_final.def),$(CELL_LEFS),$(abspath $@))
+
+# The top is built on the routed partition's views, one session a corner.
+# CHAN_VIEW_STAGE=3_place gives views of the placement for early top trials.
+CHAN_VIEW_STAGE ?= 6_final
+
+$(CHAN_LEF) $(CHAN_VIEWS) &: $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb flow/scripts/abstract_channel.tcl $(CHAN_SDC)
+	for corner in slow typical fast; do \
+	  $(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
+	    CORNERS=$$corner DMC_VIEW_CORNER=$$corner DMC_VIEW_STAGE=$(CHAN_VIEW_STAGE) \
+	    RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/abstract_channel.tcl \
+	    RUN_LOG_NAME_STEM=$(firstword $(subst _, ,$(CHAN_VIEW_STAGE)))_abstract_$$corner) || exit 1; \
+	done
 	mkdir -p $(dir $(CHAN_LEF))
 	cp $(CHAN_RESULTS)/dmc_channel.lef $(CHAN_LEF)
-	cp $(CHAN_RESULTS)/dmc_channel_slow.lib $(CHAN_LIB)
+	for corner in slow typical fast; do \
+	  cp $(CHAN_RESULTS)/dmc_channel_$$corner.lib $(CHAN_BUILD)/abstract/; \
+	done
 
 # ============================================================================
 # Top layout
 # ============================================================================
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_REPORTS)/place_summary.rpt $(TOP_BUILD)/geelbek_dmc_place.png
+route-top: $(TOP_RESULTS)/6_final.gds $(TOP_REPORTS)/final_summary.rpt $(TOP_BUILD)/geelbek_dmc_final.png
 
 $(eval $(call layout_stages,$(TOP_RESULTS),flow/geelbek_dmc/config.mk,$(TOP_BUILD),$(TOP_VARS),\
   $(TOP_NETLIST),$(TOP_SDC),\
-  $(CHAN_LEF) $(CHAN_LIB) flow/scripts/floorplan_top.tcl flow/scripts/top_plan.tcl \
+  $(CHAN_LEF) $(CHAN_VIEWS) flow/scripts/floorplan_top.tcl flow/scripts/top_plan.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/layer_rc_top.tcl,\
   flow/scripts/macro_place_top.tcl flow/scripts/pins_top.tcl flow/scripts/edge_pins.tcl,\
-  flow/scripts/pdn_top.tcl))
+  flow/scripts/pdn_top.tcl,$(CHAN_GDS)))
 
 $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
@@ -150,6 +190,15 @@ $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report
 
 $(TOP_BUILD)/geelbek_dmc_place.png: $(TOP_REPORTS)/place_summary.rpt flow/scripts/picture.tcl
 	$(call run_picture,$(abspath $(TOP_RESULTS)/3_place.def),$(CELL_LEFS) $(SRAM_LEFS) $(abspath $(CHAN_LEF)),$(abspath $@))
+
+$(TOP_REPORTS)/final_summary.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report_final.tcl \
+                                  flow/scripts/cell_counts.tcl
+	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_final.tcl RUN_LOG_NAME_STEM=6_summary)
+	@cat $@
+
+$(TOP_BUILD)/geelbek_dmc_final.png: $(TOP_RESULTS)/6_final.odb flow/scripts/picture.tcl
+	$(call run_picture,$(abspath $(TOP_RESULTS)/6_final.def),$(CELL_LEFS) $(SRAM_LEFS) $(abspath $(CHAN_LEF)),$(abspath $@))
 
 # ============================================================================
 # Floorplan checks

@@ -51,7 +51,11 @@ set_timing_derate -late  1.05 -net_delay
 # The partition's reset follows rst_n.
 set_case_analysis 0 [get_ports test_mode]
 # Scan flops take their functional data, and clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves scan_en free, so that the chains' shift paths get
+# their hold repair on the same tree.
+if {![info exists ::env(DMC_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Drivers and loads

@@ -68,7 +68,11 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_clk is tied low outside test, and its muxes pass no edge of it here.
 set_case_analysis 0 [get_ports scan_clk]
 # Scan flops take their functional data, and clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow leaves scan_en free, so that the chains' shift paths get
+# their hold repair on the same tree.
+if {![info exists ::env(DMC_SCAN_EN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Drivers and loads

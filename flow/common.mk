@@ -13,7 +13,11 @@ export ASAP7_USE_VT      = RVT LVT SLVT
 # DFFHQx4 has no scan twin, and scan flops only come in by the swap after the
 # floorplan. The platform overwrites DONT_USE_CELLS, so the Makefile passes
 # this list on the flow's command line.
-DMC_DONT_USE             = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform's weak *xp* cells stay barred, but for the HB delay cells,
+# which give hold repair twice the delay of a buffer for two thirds of its
+# area.
+DMC_DONT_USE             = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+                           N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -23,3 +27,4 @@ export GDS_ALLOW_EMPTY       = fake.*
 
 # Register names of a synchronizer's first stage, for the scan stitch
 export DMC_SYNC_FIRST_STAGE  = *stage1*
+

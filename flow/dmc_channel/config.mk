@@ -3,11 +3,13 @@
 # ============================================================================
 
 include $(DMC_ROOT)/flow/common.mk
+include $(DMC_ROOT)/flow/stages.mk
 
 export DESIGN_NAME       = dmc_channel
 export DESIGN_NICKNAME   = dmc_channel
 export FLOW_VARIANT      = base
 export SDC_FILE          = $(DMC_CHAN_SDC)
+export DMC_LEVEL_SDC     = $(DMC_CHAN_SDC)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -41,3 +43,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Registers on port paths must sit within 30 ps of the clock's mean arrival.
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40

@@ -3,11 +3,13 @@
 # ============================================================================
 
 include $(DMC_ROOT)/flow/common.mk
+include $(DMC_ROOT)/flow/stages.mk
 
 export DESIGN_NAME       = geelbek_dmc
 export DESIGN_NICKNAME   = geelbek_dmc
 export FLOW_VARIANT      = base
 export SDC_FILE          = $(DMC_TOP_SDC)
+export DMC_LEVEL_SDC     = $(DMC_TOP_SDC)
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -15,8 +17,13 @@ export SDC_FILE          = $(DMC_TOP_SDC)
 SRAM_NAMES               = fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64
 export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
                            $(DMC_CHAN_LEF)
-export ADDITIONAL_LIBS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib) \
-                           $(DMC_CHAN_LIB)
+SRAM_LIBS                = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(DMC_CHAN_LIB)
+
+# The SRAMs have one view, which serves both corners; the partition has one
+# of its own for each.
+export DMC_SLOW_MACRO_LIBS = $(SRAM_LIBS) $(DMC_CHAN_LIB)
+export DMC_FAST_MACRO_LIBS = $(SRAM_LIBS) $(DMC_CHAN_FAST_LIB)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -64,3 +71,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# The partition's layout goes into the top's GDS.
+export ADDITIONAL_GDS    = $(DMC_CHAN_GDS)

@@ -26,40 +26,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # ----------------------------------------------------------------------------
 # Cells and area
 # ----------------------------------------------------------------------------
-set std_area   0.0
-set macro_area 0.0
-set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 taps 0 buffers 0 macros 0 slvt 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name   [$master getName]
-  set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    dict incr counts macros
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[string match TAPCELL* $name]} {
-    dict incr counts taps
-  } else {
-    dict incr counts cells
-    if {[string match *_SL $name]} {
-      dict incr counts slvt
-    }
-  }
-  set std_area [expr {$std_area + $area}]
-  if {[string match SDF* $name]} {
-    dict incr counts scan_flops
-  } elseif {[string match DFF* $name]} {
-    dict incr counts flops
-  } elseif {[string match ICG* $name]} {
-    dict incr counts clock_gates
-  } elseif {[regexp {^(BUF|HB)} $name]} {
-    dict incr counts buffers
-  }
-}
-set core      [$block getCoreArea]
-set die       [$block getDieArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+source $::env(DMC_ROOT)/flow/scripts/cell_counts.tcl
 
 # ----------------------------------------------------------------------------
 # Congestion after a trial global route
