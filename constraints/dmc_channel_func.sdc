@@ -53,7 +53,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan flops take their functional data, and clock gates follow their enables.
 # The layout flow leaves scan_en free, so that the chains' shift paths get
 # their hold repair on the same tree.
-if {![info exists ::env(DMC_SCAN_EN_FREE)]} {
+set layout_flow [info exists ::env(DMC_LAYOUT_FLOW)]
+if {!$layout_flow} {
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -70,7 +70,8 @@ set_case_analysis 0 [get_ports scan_clk]
 # Scan flops take their functional data, and clock gates follow their enables.
 # The layout flow leaves scan_en free, so that the chains' shift paths get
 # their hold repair on the same tree.
-if {![info exists ::env(DMC_SCAN_EN_FREE)]} {
+set layout_flow [info exists ::env(DMC_LAYOUT_FLOW)]
+if {!$layout_flow} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -112,6 +113,16 @@ for {set channel 0} {$channel < 8} {incr channel} {
     port_budget $dfi_reference($channel) $dfi_budget \
         [get_ports -filter "direction == input"  dfi${channel}_*] \
         [get_ports -filter "direction == output" dfi${channel}_*]
+}
+
+# The DFI inputs end on the partitions' boundary registers, whose mean
+# arrival the top can't see through the partition's timing view: the top
+# has no register on a dfi_clk, so its inputs count from the clock's edge
+# at the pin and their hold reads the partition's whole tree as missing.
+# The partition's own constraints hold these inputs against its registers,
+# so the layout flow leaves their hold to it and adds no delay cells here.
+if {$layout_flow} {
+    set_false_path -hold -from [get_ports -filter "direction == input" dfi*_*]
 }
 
 # APB ports on apb_clk

@@ -35,8 +35,9 @@ export SETUP_SLACK_MARGIN = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ----------------------------------------------------------------------------
-# Scan
+# Constraints
 # ----------------------------------------------------------------------------
-# The flow leaves scan_en free in the functional constraints, so that the
-# chains' shift paths are timed and get hold repair.
-export DMC_SCAN_EN_FREE  = 1
+# The functional constraints leave scan_en free in the flow, so that the
+# chains' shift paths are timed and get hold repair, and the top leaves
+# the DFI inputs' hold to the partitions.
+export DMC_LAYOUT_FLOW   = 1
