@@ -8,11 +8,14 @@ Run Log
 
 Each run below is one build of both levels from a clean build folder, on the
 files of the commit named. Std cells count every placed standard cell,
-taps and repair buffers included. Slack is setup slack at the slow corner (SS,
-0.63 V, 100 C) with 5% derates, 30 ps setup uncertainty and ideal clocks,
-as the placer's timing reports it after placement. Hold is before any clock
-tree. Overflow is the count of global-route cells over capacity in the
-placer's trial route. No run has reached routing, so no DRC count exists.
+taps and repair buffers included, fill aside. Slack is setup slack at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty. At placement the clocks are ideal, hold is before any clock
+tree, and overflow is the count of global-route cells over capacity in
+the placer's trial route. After routing, slack and hold (fast corner) come
+from the flow's final report on extracted wires, overflow is the tracks
+over capacity at the end of global routing, and DRC is the router's count
+of violations.
 
 .. table:: Runs
 
@@ -25,6 +28,10 @@ placer's trial route. No run has reached routing, so no DRC count exists.
    2    39cdf68   geelbek_dmc  placement  -420.1    -36.6       -8.4      3,064     not run  142,617     23,386
    3    cbf35d6   dmc_channel  placement  +47.1     0           -33.1     576       not run  not kept    not kept
    3    cbf35d6   geelbek_dmc  placement  -504.9    -23.0       -8.4      1,367     not run  152,152     25,586
+   4    f985fa5   dmc_channel  routed     +55.4     0           +2.3      0         0        33,083      6,063
+   4    f985fa5   geelbek_dmc  routed     -189.8    -25.5       -20.0     13,063    0        216,983     30,801
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
+
+Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1.
 
 Each run has a record in this folder under its number.
