@@ -127,11 +127,15 @@ foreach clock [dict keys $flops_by_clock] {
 }
 
 # ----------------------------------------------------------------------------
-# Order by place
+# Order by clock branch and place
 # ----------------------------------------------------------------------------
 # A unit is one flop, or a synchronizer's two stages at the second's place.
-# Units are cut into chains along the longer side of their spread, and each
-# chain runs in a snake over bands across it.
+# Flops behind one clock gate share a branch of the tree, while two gated
+# branches can differ by the gate's own subtree, which a shift path from
+# one to the other must then cover with hold cells. So the units of each
+# branch run together, branches in order of their place, each in a snake
+# over bands across the longer side of the spread, and the chains are cut
+# from that one line between units.
 proc instance_centre {inst} {
   global dbu
   set box [$inst getBBox]
@@ -139,8 +143,27 @@ proc instance_centre {inst} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+proc snake {units major minor} {
+  global band_um
+  set bands {}
+  foreach unit $units {
+    set band [expr {int(floor([lindex $unit $major] / $band_um))}]
+    dict lappend bands $band $unit
+  }
+  set order {}
+  set turn 0
+  foreach band [lsort -integer [dict keys $bands]] {
+    set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+    foreach unit [lsort -real $direction -index $minor [dict get $bands $band]] {
+      lappend order [lindex $unit 2]
+    }
+    incr turn
+  }
+  return $order
+}
+
 proc order_chains {insts chain_count} {
-  global partner follower band_um
+  global partner follower
   set units {}
   foreach inst $insts {
     if {[dict exists $follower $inst]} {
@@ -151,7 +174,8 @@ proc order_chains {insts chain_count} {
       set members [list [dict get $partner $inst] $inst]
     }
     lassign [instance_centre $inst] x y
-    lappend units [list $x $y $members]
+    set branch [[[$inst findITerm CLK] getNet] getName]
+    lappend units [list $x $y $members $branch]
   }
 
   set xs [lmap unit $units {lindex $unit 0}]
@@ -161,27 +185,33 @@ proc order_chains {insts chain_count} {
   set major [expr {$spread_x >= $spread_y ? 0 : 1}]
   set minor [expr {1 - $major}]
 
-  set units [lsort -real -index $major $units]
-  set per_chain [expr {double([llength $units]) / $chain_count}]
+  set branches {}
+  foreach unit $units {
+    dict lappend branches [lindex $unit 3] $unit
+  }
+  set ranked {}
+  dict for {branch members} $branches {
+    set sum 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [lindex $unit $major]}]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $branch]
+  }
+  set line {}
+  foreach item [lsort -real -index 0 $ranked] {
+    lappend line {*}[snake [dict get $branches [lindex $item 1]] $major $minor]
+  }
+
+  set per_chain [expr {double([llength $line]) / $chain_count}]
   set chains {}
   for {set c 0} {$c < $chain_count} {incr c} {
     set first [expr {int(round($c * $per_chain))}]
     set last  [expr {int(round(($c + 1) * $per_chain)) - 1}]
-    set bands {}
-    foreach unit [lrange $units $first $last] {
-      set band [expr {int(floor([lindex $unit $major] / $band_um))}]
-      dict lappend bands $band $unit
+    set chain {}
+    foreach members [lrange $line $first $last] {
+      lappend chain {*}$members
     }
-    set order {}
-    set turn 0
-    foreach band [lsort -integer [dict keys $bands]] {
-      set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
-      foreach unit [lsort -real $direction -index $minor [dict get $bands $band]] {
-        lappend order {*}[lindex $unit 2]
-      }
-      incr turn
-    }
-    lappend chains $order
+    lappend chains $chain
   }
   return $chains
 }
