@@ -1,27 +1,30 @@
 // ============================================================================
 // dmc_clock_reset.sv : scan clock muxes and reset synchronizers
 // ============================================================================
-module dmc_clock_reset (
+module dmc_clock_reset #(
+  parameter int LOCAL_RESETS = 1                     // copies of the core reset
+) (
   // clocks in
-  input  logic          core_clk,
-  input  logic [7:0]    dfi_clk,
-  input  logic          apb_clk,
-  input  logic          scan_clk,
-  input  logic          test_mode,
+  input  logic                    core_clk,
+  input  logic [7:0]              dfi_clk,
+  input  logic                    apb_clk,
+  input  logic                    scan_clk,
+  input  logic                    test_mode,
 
   // asynchronous resets in
-  input  logic          core_rst_n,
-  input  logic          apb_rst_n,
+  input  logic                    core_rst_n,
+  input  logic                    apb_rst_n,
 
   // clock roots
-  output logic          core_clk_root,
-  output logic [7:0]    dfi_clk_root,
-  output logic          apb_clk_root,
+  output logic                    core_clk_root,
+  output logic [7:0]              dfi_clk_root,
+  output logic                    apb_clk_root,
 
   // synchronized resets
-  output logic          core_rst_sync_n,        // core reset on core_clk
-  output logic          apb_rst_sync_n,         // APB reset on apb_clk
-  output logic          apb_rst_core_n          // APB reset seen on core_clk
+  output logic                    core_rst_sync_n,   // core reset on core_clk
+  output logic [LOCAL_RESETS-1:0] core_rst_local_n,  // the same a cycle later, one per load
+  output logic                    apb_rst_sync_n,    // APB reset on apb_clk
+  output logic                    apb_rst_core_n     // APB reset seen on core_clk
 );
 
   // ==========================================================================
@@ -78,6 +81,22 @@ module dmc_clock_reset (
   );
 
   assign core_rst_sync_n = core_rst_synced_n || test_mode;
+
+  // ==========================================================================
+  // Local copies of the core reset
+  // ==========================================================================
+  // Each unit and partition takes the core reset from a register of its own,
+  // which is placed beside it, so the synchronizer drives only these
+  // registers and the ports' gates. These are plain pipeline registers on the
+  // synchronized reset and follow it by one cycle; in test mode their
+  // outputs are held inactive like the synchronizer's.
+  logic [LOCAL_RESETS-1:0] core_rst_local_q;
+
+  always_ff @(posedge core_clk_root) begin
+    core_rst_local_q <= {LOCAL_RESETS{core_rst_synced_n}};
+  end
+
+  assign core_rst_local_n = core_rst_local_q | {LOCAL_RESETS{test_mode}};
   assign apb_rst_sync_n  = apb_rst_synced_n || test_mode;
   assign apb_rst_core_n  = apb_rst_on_core_n || test_mode;
 

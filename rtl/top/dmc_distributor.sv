@@ -402,11 +402,21 @@ module dmc_distributor (
   // Write FIFO occupancy
   // ==========================================================================
   // The entries of a dropped frame are given back one cycle after its
-  // verdict, which only holds the port a cycle longer.
+  // verdict, and pops are registered where they arrive, because slice 7 is
+  // the height of the die away. Both only hold the port a cycle longer.
   logic [7:0][5:0]    fifo_count;
   logic [7:0][5:0]    fifo_count_next;
   logic [7:0][4:0]    dropped;
+  logic [7:0]         popped;
   logic               room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 8'd0;
+    end else begin
+      popped <= fifo_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,7 +441,7 @@ module dmc_distributor (
     for (int c = 0; c < 8; c++) begin
       fifo_count_next[c] = fifo_count[c]
                          + 6'(wb_valid && (beat_channel == 3'(c)))
-                         - 6'(fifo_pop[c])
+                         - 6'(popped[c])
                          - (dropped_valid ? 6'(dropped[c]) : 6'd0);
       room = room && (fifo_count_next[c] < 6'd32);
     end
@@ -450,8 +460,11 @@ module dmc_distributor (
   // ==========================================================================
   logic               admit;
 
-  // A beat taken on fw_ reaches wb_ a cycle later and is not yet counted
-  // here, so every FIFO keeps one entry spare for it.
+  // The write port's ready register follows these a cycle later, so two
+  // beats taken on fw_ are not yet counted here when a third is let in.
+  // Consecutive beats go to different FIFOs, so one spare entry in every FIFO
+  // is still enough. A frame can start within those two beats, so new frames
+  // stop one below the limit of open frames.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_ready       <= 1'b0;
@@ -464,7 +477,7 @@ module dmc_distributor (
                      && !clearing
                      && admit
                      && (upd_full == 2'b00)
-                     && (frames_open_next <= 4'(OPEN_LIMIT));
+                     && (frames_open_next < 4'(OPEN_LIMIT));
     end
   end
 

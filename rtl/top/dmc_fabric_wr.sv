@@ -4,6 +4,7 @@
 module dmc_fabric_wr (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,           // synchronized reset, gates the port
   input  logic          scan_en,
 
   // fabric write port
@@ -49,10 +50,7 @@ module dmc_fabric_wr (
   // Port registers
   // ==========================================================================
   // Every beat is registered at the pins before any decision, and the head
-  // register is taken in the next cycle without condition. fw_ready comes
-  // from registers: the synchronized reset, the frame state at the port, the
-  // drop state of the frame and the distributor's readiness, which already
-  // counts on one beat in flight.
+  // register is taken in the next cycle without condition.
   logic          head_valid;
   logic [511:0]  head_data;
   logic [11:0]   head_id;
@@ -64,38 +62,56 @@ module dmc_fabric_wr (
   logic          head_bytes_bad;
   logic          port_in_frame;
   logic          port_take;
+  logic          port_in_frame_next;
   logic          dropping;
+  logic          dropping_next;
+  logic          ready_q;
   logic          take;
 
-  // The synchronized reset gates the port directly. After a two-cycle core
-  // reset the pins are released before the ready registers have been reset.
-  assign fw_ready  = rst_n && (port_in_frame ? (dropping || wb_ready) : wb_ready_first);
-  assign port_take = fw_valid && fw_ready;
+  assign port_take          = fw_valid && fw_ready;
+  assign port_in_frame_next = port_take ? !fw_last : port_in_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_in_frame <= 1'b0;
       head_valid    <= 1'b0;
     end else begin
-      head_valid <= port_take;
-      if (port_take) begin
-        port_in_frame <= !fw_last;
-      end
+      head_valid    <= port_take;
+      port_in_frame <= port_in_frame_next;
     end
   end
 
-  // Qualified by head_valid. The byte count is decoded here at the pins,
-  // because the length check is placed far from them.
+  // qualified by head_valid
   always_ff @(posedge clk) begin
-    head_data      <= fw_data;
-    head_id        <= fw_id;
-    head_last      <= fw_last;
-    head_bytes     <= fw_bytes;
-    head_bytes_m1  <= 6'(fw_bytes - 7'd1);
-    head_full      <= fw_bytes == 7'd64;
-    head_short     <= fw_bytes < 7'd64;
-    head_bytes_bad <= (fw_bytes == 7'd0) || (fw_bytes > 7'd64);
+    head_data  <= fw_data;
+    head_id    <= fw_id;
+    head_last  <= fw_last;
+    head_bytes <= fw_bytes;
   end
+
+  assign head_bytes_m1  = 6'(head_bytes - 7'd1);
+  assign head_full      = head_bytes == 7'd64;
+  assign head_short     = head_bytes < 7'd64;
+  assign head_bytes_bad = (head_bytes == 7'd0) || (head_bytes > 7'd64);
+
+  // ==========================================================================
+  // Port readiness
+  // ==========================================================================
+  // fw_ready comes from a register beside the pin, loaded from the port state
+  // after this edge and from the distributor's readiness. That readiness is a
+  // cycle older here than at the distributor, which therefore counts on two
+  // beats in flight. The synchronized reset gates the pin directly, so the
+  // port refuses from the first edge at which that reset is low, a cycle
+  // before the unit's own reset register follows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= port_in_frame_next ? (dropping_next || wb_ready) : wb_ready_first;
+    end
+  end
+
+  assign fw_ready = port_rst_n && ready_q;
 
   // ==========================================================================
   // Beat acceptance
@@ -109,15 +125,19 @@ module dmc_fabric_wr (
   assign take       = head_valid;
   assign beat_index = in_frame ? beats_taken : 8'd0;
 
+  assign dropping_next = take ? (!head_last && (beat_index >= 8'd127)) : dropping;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame    <= 1'b0;
       dropping    <= 1'b0;
       beats_taken <= 8'd0;
-    end else if (take) begin
-      in_frame    <= !head_last;
-      dropping    <= !head_last && (beat_index >= 8'd127);
-      beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
+    end else begin
+      dropping <= dropping_next;
+      if (take) begin
+        in_frame    <= !head_last;
+        beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
+      end
     end
   end
 
@@ -253,9 +273,13 @@ module dmc_fabric_wr (
   // ==========================================================================
   // Completions
   // ==========================================================================
-  // An error completion goes out in the cycle after its verdict. An OK
-  // completion that meets one, or finds older ones waiting, is queued, and
-  // cpl_ready holds the distributor back while three or more wait.
+  // An error completion goes out in the cycle after its verdict. OK
+  // completions are registered where they arrive from the distributor, and
+  // one that meets an error completion, or finds older ones waiting, is
+  // queued. cpl_ready holds the distributor back while three or more wait,
+  // which leaves room for the one in the input register.
+  logic          ok_valid;
+  logic [11:0]   ok_id;
   logic          ok_push;
   logic          ok_pop;
   logic          ok_waiting;
@@ -263,7 +287,21 @@ module dmc_fabric_wr (
   logic [2:0]    ok_count;
   logic [2:0]    ok_count_next;
 
-  assign ok_push   = cpl_valid && (error_now || ok_waiting);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ok_valid <= 1'b0;
+    end else begin
+      ok_valid <= cpl_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cpl_valid) begin
+      ok_id <= cpl_id;
+    end
+  end
+
+  assign ok_push   = ok_valid && (error_now || ok_waiting);
   assign ok_pop    = ok_waiting && !error_now;
 
   dmc_fifo #(
@@ -274,7 +312,7 @@ module dmc_fabric_wr (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (ok_push),
-    .push_data (cpl_id),
+    .push_data (ok_id),
     .pop       (ok_pop),
     .not_empty (ok_waiting),
     .head_data (ok_head),
@@ -290,7 +328,7 @@ module dmc_fabric_wr (
       ev_write_error <= 1'b0;
     end else begin
       cpl_ready      <= (ok_count_next < 3'd3);
-      fw_cpl_valid   <= error_now || ok_waiting || cpl_valid;
+      fw_cpl_valid   <= error_now || ok_waiting || ok_valid;
       ev_write_error <= error_now;
     end
   end
@@ -302,8 +340,8 @@ module dmc_fabric_wr (
     end else if (ok_waiting) begin
       fw_cpl_id     <= ok_head;
       fw_cpl_status <= STATUS_OK;
-    end else if (cpl_valid) begin
-      fw_cpl_id     <= cpl_id;
+    end else if (ok_valid) begin
+      fw_cpl_id     <= ok_id;
       fw_cpl_status <= STATUS_OK;
     end
   end

@@ -205,30 +205,47 @@ module geelbek_dmc (
   // ==========================================================================
   localparam logic [2:0] OP_RELEASE = 3'd1;
 
+  // local copies of the core reset
+  localparam int RESET_FABRIC_WR   = 0;
+  localparam int RESET_DISTRIBUTOR = 1;
+  localparam int RESET_DESC_TABLE  = 2;
+  localparam int RESET_RELOC       = 3;
+  localparam int RESET_APB_REGS    = 4;
+  localparam int RESET_SLICE       = 5;
+  localparam int RESET_PARTITION   = 13;
+  localparam int LOCAL_RESETS      = 21;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  logic       clk;
-  logic [7:0] dfi_clk;
-  logic       apb_clk_root;
-  logic       rst_n;
-  logic       apb_rst_sync_n;
-  logic       apb_rst_core_n;
+  logic                    clk;
+  logic [7:0]              dfi_clk;
+  logic                    apb_clk_root;
+  logic                    rst_n;
+  logic [LOCAL_RESETS-1:0] local_rst_n;
+  logic                    apb_rst_sync_n;
+  logic                    apb_rst_core_n;
 
-  dmc_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .dfi_clk         ({dfi_clk7, dfi_clk6, dfi_clk5, dfi_clk4, dfi_clk3, dfi_clk2, dfi_clk1, dfi_clk0}),
-    .apb_clk         (apb_clk),
-    .scan_clk        (scan_clk),
-    .test_mode       (test_mode),
-    .core_rst_n      (core_rst_n),
-    .apb_rst_n       (apb_rst_n),
-    .core_clk_root   (clk),
-    .dfi_clk_root    (dfi_clk),
-    .apb_clk_root    (apb_clk_root),
-    .core_rst_sync_n (rst_n),
-    .apb_rst_sync_n  (apb_rst_sync_n),
-    .apb_rst_core_n  (apb_rst_core_n)
+  // rst_n, straight from the synchronizer, gates the fabric ports and resets
+  // the read unit, whose request port it gates inside. Every other unit and
+  // each partition takes a local copy, a cycle later.
+  dmc_clock_reset #(
+    .LOCAL_RESETS (LOCAL_RESETS)
+  ) u_clock_reset (
+    .core_clk         (core_clk),
+    .dfi_clk          ({dfi_clk7, dfi_clk6, dfi_clk5, dfi_clk4, dfi_clk3, dfi_clk2, dfi_clk1, dfi_clk0}),
+    .apb_clk          (apb_clk),
+    .scan_clk         (scan_clk),
+    .test_mode        (test_mode),
+    .core_rst_n       (core_rst_n),
+    .apb_rst_n        (apb_rst_n),
+    .core_clk_root    (clk),
+    .dfi_clk_root     (dfi_clk),
+    .apb_clk_root     (apb_clk_root),
+    .core_rst_sync_n  (rst_n),
+    .core_rst_local_n (local_rst_n),
+    .apb_rst_sync_n   (apb_rst_sync_n),
+    .apb_rst_core_n   (apb_rst_core_n)
   );
 
   // Top chains are stitched in the layout flow, the partitions' own chains
@@ -389,6 +406,11 @@ module geelbek_dmc (
   logic [7:0][7:0]   part_lk_bursts;
   logic [7:0]        lk_credit;
 
+  logic [7:0]        part_rr_valid;
+  logic [7:0]        part_rr_ready;
+  logic [7:0][127:0] part_rr_data;
+  logic [7:0]        part_rr_last;
+  logic [7:0]        part_rr_poison;
   logic [7:0]        rr_valid;
   logic [7:0]        rr_ready;
   logic [7:0][127:0] rr_data;
@@ -404,7 +426,8 @@ module geelbek_dmc (
   // ==========================================================================
   dmc_fabric_wr u_fabric_wr (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n[RESET_FABRIC_WR]),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .fw_valid       (fw_valid),
     .fw_ready       (fw_ready),
@@ -437,7 +460,7 @@ module geelbek_dmc (
   // ==========================================================================
   dmc_distributor u_distributor (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (local_rst_n[RESET_DISTRIBUTOR]),
     .scan_en           (scan_en),
     .cfg_enable        (cfg_enable),
     .cfg_row_bits      (cfg_row_bits),
@@ -508,7 +531,7 @@ module geelbek_dmc (
   // ==========================================================================
   dmc_desc_table u_desc_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n[RESET_DESC_TABLE]),
     .scan_en         (scan_en),
     .look_valid      (look_valid),
     .look_ready      (look_ready),
@@ -540,7 +563,7 @@ module geelbek_dmc (
   // ==========================================================================
   dmc_reloc u_reloc (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n[RESET_RELOC]),
     .cfg_row_bits    (cfg_row_bits),
     .cfg_col_bits    (cfg_col_bits),
     .scan_valid      (scan_valid),
@@ -634,7 +657,7 @@ module geelbek_dmc (
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n[RESET_APB_REGS]),
     .apb_rst_core_n   (apb_rst_core_n),
     .clearing         (clearing),
     .st_ready         (spine_st_ready),
@@ -679,7 +702,7 @@ module geelbek_dmc (
       .NORTH_STAGE (c % 2 == 1)
     ) u_slice (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (local_rst_n[RESET_SLICE + c]),
       .scan_en            (scan_en),
       .cfg_channel        (3'(c)),
       .dw_in_valid        (dw_valid[c]),
@@ -738,7 +761,7 @@ module geelbek_dmc (
       .WIDTH (24)
     ) u_read_job (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (local_rst_n[RESET_SLICE + c]),
       .in_valid  (rq_valid[c]),
       .in_ready  (rq_ready[c]),
       .in_data   ({rq_slot[c], rq_count[c]}),
@@ -747,11 +770,28 @@ module geelbek_dmc (
       .out_data  ({part_rq_slot[c], part_rq_count[c]})
     );
 
+    // Fabric read beats take a stage beside the partition. The slices'
+    // read assembly sits on the north chain, which can run far from the
+    // partition, so the wire from the partition's return port gets a cycle
+    // of its own.
+    dmc_spine_stage #(
+      .WIDTH (130)
+    ) u_read_return (
+      .clk       (clk),
+      .rst_n     (local_rst_n[RESET_SLICE + c]),
+      .in_valid  (part_rr_valid[c]),
+      .in_ready  (part_rr_ready[c]),
+      .in_data   ({part_rr_data[c], part_rr_last[c], part_rr_poison[c]}),
+      .out_valid (rr_valid[c]),
+      .out_ready (rr_ready[c]),
+      .out_data  ({rr_data[c], rr_last[c], rr_poison[c]})
+    );
+
     dmc_spine_stage #(
       .WIDTH (30)
     ) u_reloc_job (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (local_rst_n[RESET_SLICE + c]),
       .in_valid  (lk_valid[c]),
       .in_ready  (lk_ready[c]),
       .in_data   ({lk_start, lk_bursts}),
@@ -762,7 +802,7 @@ module geelbek_dmc (
 
     // status towards the north and configuration towards the partition
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n[RESET_SLICE + c]) begin
         spine_st_ready[c]         <= 1'b0;
         spine_st_ecc_corrected[c] <= 1'b0;
         spine_st_ecc_uncorr[c]    <= 1'b0;
@@ -787,7 +827,7 @@ module geelbek_dmc (
   dmc_channel u_chan0 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[0]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[11:8]),
@@ -818,11 +858,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[0]),
     .lk_bursts           (part_lk_bursts[0]),
     .lk_credit           (lk_credit[0]),
-    .rr_valid            (rr_valid[0]),
-    .rr_ready            (rr_ready[0]),
-    .rr_data             (rr_data[0]),
-    .rr_last             (rr_last[0]),
-    .rr_poison           (rr_poison[0]),
+    .rr_valid            (part_rr_valid[0]),
+    .rr_ready            (part_rr_ready[0]),
+    .rr_data             (part_rr_data[0]),
+    .rr_last             (part_rr_last[0]),
+    .rr_poison           (part_rr_poison[0]),
     .rr_reloc_valid      (rr_reloc_valid[0]),
     .rr_reloc_data       (rr_reloc_data[0]),
     .rr_reloc_last       (rr_reloc_last[0]),
@@ -848,7 +888,7 @@ module geelbek_dmc (
   dmc_channel u_chan1 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[1]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:12]),
@@ -879,11 +919,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[1]),
     .lk_bursts           (part_lk_bursts[1]),
     .lk_credit           (lk_credit[1]),
-    .rr_valid            (rr_valid[1]),
-    .rr_ready            (rr_ready[1]),
-    .rr_data             (rr_data[1]),
-    .rr_last             (rr_last[1]),
-    .rr_poison           (rr_poison[1]),
+    .rr_valid            (part_rr_valid[1]),
+    .rr_ready            (part_rr_ready[1]),
+    .rr_data             (part_rr_data[1]),
+    .rr_last             (part_rr_last[1]),
+    .rr_poison           (part_rr_poison[1]),
     .rr_reloc_valid      (rr_reloc_valid[1]),
     .rr_reloc_data       (rr_reloc_data[1]),
     .rr_reloc_last       (rr_reloc_last[1]),
@@ -909,7 +949,7 @@ module geelbek_dmc (
   dmc_channel u_chan2 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[2]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[19:16]),
@@ -940,11 +980,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[2]),
     .lk_bursts           (part_lk_bursts[2]),
     .lk_credit           (lk_credit[2]),
-    .rr_valid            (rr_valid[2]),
-    .rr_ready            (rr_ready[2]),
-    .rr_data             (rr_data[2]),
-    .rr_last             (rr_last[2]),
-    .rr_poison           (rr_poison[2]),
+    .rr_valid            (part_rr_valid[2]),
+    .rr_ready            (part_rr_ready[2]),
+    .rr_data             (part_rr_data[2]),
+    .rr_last             (part_rr_last[2]),
+    .rr_poison           (part_rr_poison[2]),
     .rr_reloc_valid      (rr_reloc_valid[2]),
     .rr_reloc_data       (rr_reloc_data[2]),
     .rr_reloc_last       (rr_reloc_last[2]),
@@ -970,7 +1010,7 @@ module geelbek_dmc (
   dmc_channel u_chan3 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[3]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:20]),
@@ -1001,11 +1041,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[3]),
     .lk_bursts           (part_lk_bursts[3]),
     .lk_credit           (lk_credit[3]),
-    .rr_valid            (rr_valid[3]),
-    .rr_ready            (rr_ready[3]),
-    .rr_data             (rr_data[3]),
-    .rr_last             (rr_last[3]),
-    .rr_poison           (rr_poison[3]),
+    .rr_valid            (part_rr_valid[3]),
+    .rr_ready            (part_rr_ready[3]),
+    .rr_data             (part_rr_data[3]),
+    .rr_last             (part_rr_last[3]),
+    .rr_poison           (part_rr_poison[3]),
     .rr_reloc_valid      (rr_reloc_valid[3]),
     .rr_reloc_data       (rr_reloc_data[3]),
     .rr_reloc_last       (rr_reloc_last[3]),
@@ -1031,7 +1071,7 @@ module geelbek_dmc (
   dmc_channel u_chan4 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[4]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 4]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[27:24]),
@@ -1062,11 +1102,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[4]),
     .lk_bursts           (part_lk_bursts[4]),
     .lk_credit           (lk_credit[4]),
-    .rr_valid            (rr_valid[4]),
-    .rr_ready            (rr_ready[4]),
-    .rr_data             (rr_data[4]),
-    .rr_last             (rr_last[4]),
-    .rr_poison           (rr_poison[4]),
+    .rr_valid            (part_rr_valid[4]),
+    .rr_ready            (part_rr_ready[4]),
+    .rr_data             (part_rr_data[4]),
+    .rr_last             (part_rr_last[4]),
+    .rr_poison           (part_rr_poison[4]),
     .rr_reloc_valid      (rr_reloc_valid[4]),
     .rr_reloc_data       (rr_reloc_data[4]),
     .rr_reloc_last       (rr_reloc_last[4]),
@@ -1092,7 +1132,7 @@ module geelbek_dmc (
   dmc_channel u_chan5 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[5]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 5]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[31:28]),
@@ -1123,11 +1163,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[5]),
     .lk_bursts           (part_lk_bursts[5]),
     .lk_credit           (lk_credit[5]),
-    .rr_valid            (rr_valid[5]),
-    .rr_ready            (rr_ready[5]),
-    .rr_data             (rr_data[5]),
-    .rr_last             (rr_last[5]),
-    .rr_poison           (rr_poison[5]),
+    .rr_valid            (part_rr_valid[5]),
+    .rr_ready            (part_rr_ready[5]),
+    .rr_data             (part_rr_data[5]),
+    .rr_last             (part_rr_last[5]),
+    .rr_poison           (part_rr_poison[5]),
     .rr_reloc_valid      (rr_reloc_valid[5]),
     .rr_reloc_data       (rr_reloc_data[5]),
     .rr_reloc_last       (rr_reloc_last[5]),
@@ -1153,7 +1193,7 @@ module geelbek_dmc (
   dmc_channel u_chan6 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[6]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 6]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[35:32]),
@@ -1184,11 +1224,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[6]),
     .lk_bursts           (part_lk_bursts[6]),
     .lk_credit           (lk_credit[6]),
-    .rr_valid            (rr_valid[6]),
-    .rr_ready            (rr_ready[6]),
-    .rr_data             (rr_data[6]),
-    .rr_last             (rr_last[6]),
-    .rr_poison           (rr_poison[6]),
+    .rr_valid            (part_rr_valid[6]),
+    .rr_ready            (part_rr_ready[6]),
+    .rr_data             (part_rr_data[6]),
+    .rr_last             (part_rr_last[6]),
+    .rr_poison           (part_rr_poison[6]),
     .rr_reloc_valid      (rr_reloc_valid[6]),
     .rr_reloc_data       (rr_reloc_data[6]),
     .rr_reloc_last       (rr_reloc_last[6]),
@@ -1214,7 +1254,7 @@ module geelbek_dmc (
   dmc_channel u_chan7 (
     .core_clk            (clk),
     .dfi_clk             (dfi_clk[7]),
-    .rst_n               (rst_n),
+    .rst_n               (local_rst_n[RESET_PARTITION + 7]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in[39:36]),
@@ -1245,11 +1285,11 @@ module geelbek_dmc (
     .lk_start            (part_lk_start[7]),
     .lk_bursts           (part_lk_bursts[7]),
     .lk_credit           (lk_credit[7]),
-    .rr_valid            (rr_valid[7]),
-    .rr_ready            (rr_ready[7]),
-    .rr_data             (rr_data[7]),
-    .rr_last             (rr_last[7]),
-    .rr_poison           (rr_poison[7]),
+    .rr_valid            (part_rr_valid[7]),
+    .rr_ready            (part_rr_ready[7]),
+    .rr_data             (part_rr_data[7]),
+    .rr_last             (part_rr_last[7]),
+    .rr_poison           (part_rr_poison[7]),
     .rr_reloc_valid      (rr_reloc_valid[7]),
     .rr_reloc_data       (rr_reloc_data[7]),
     .rr_reloc_last       (rr_reloc_last[7]),
