@@ -75,3 +75,29 @@ endef
 LINT_CMD          = $(PINNED) verilator --lint-only -Wall
 SIM_CMD           = $(PINNED) poppy sim --threads $(THREADS)
 SIM_SEED         ?= 1
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Layout and timing checks run in the router, the four-state start and the
+# scan shift in the simulator. The scan shift takes its cell models from the
+# typical Liberty through Yosys, because the platform's Verilog models cover
+# only the RVT cells. The clock gate keeps the project's own model.
+CHECK_PNR_CMD     = $(PINNED) $(PNR_EXE) -threads $(THREADS) -no_init -exit
+CHECK_SIM_CMD     = $(SIM_CMD) --build-threads $(THREADS) --seed $(SIM_SEED)
+CHECK_MODELS_CMD  = $(PINNED) yosys -q
+
+# run_layout_check SCRIPT,LOG (variables for the script in the environment)
+define run_layout_check
+	$(CHECK_PNR_CMD) $(1) > $(2) 2>&1
+endef
+
+# run_check_sim FILES,TOP,PLUSARGS,LOG
+define run_check_sim
+	$(CHECK_SIM_CMD) --top $(2) $(1) $(3) > $(4) 2>&1
+endef
+
+# run_cell_models LIBS,OUT
+define run_cell_models
+	$(CHECK_MODELS_CMD) -p '$(foreach lib,$(1),read_liberty -ignore_miss_func -ignore_miss_data_latch $(lib);) delete ICG*; write_verilog -noattr $(2)' > $(2).log 2>&1
+endef
