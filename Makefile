@@ -58,6 +58,7 @@ TOP_FLOW     := flow/common.mk flow/geelbek_dmc/config.mk
 CHAN_VARS    := DMC_CHAN_SDC=$(abspath $(CHAN_SDC))
 TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_LEF)) \
                 DMC_CHAN_LIB=$(abspath $(CHAN_LIB)) DMC_CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
+                DMC_CHAN_TYPICAL_LIB=$(abspath $(CHAN_BUILD)/abstract/dmc_channel_typical.lib) \
                 DMC_CHAN_GDS=$(abspath $(CHAN_GDS))
 
 # Each stage of the flow saves its database, and make restarts from the
@@ -103,9 +104,9 @@ $(1)/6_final.gds: $(1)/6_final.odb $(10)
 endef
 
 .PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
-        abstract-chan route-chan route-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
+        abstract-chan route-chan route-top handoff handoff-chan handoff-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
 
-all: place-top
+all: route-top
 
 # ============================================================================
 # Synthesis
@@ -156,18 +157,23 @@ $(CHAN_BUILD)/dmc_channel_final.png: $(CHAN_RESULTS)/6_final.odb flow/scripts/pi
 # CHAN_VIEW_STAGE=3_place gives views of the placement for early top trials.
 CHAN_VIEW_STAGE ?= 6_final
 
-$(CHAN_LEF) $(CHAN_VIEWS) &: $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb flow/scripts/abstract_channel.tcl $(CHAN_SDC)
+# write_views CONFIG,BUILD,VARIABLES,STAGE,RESULTS,DESIGN
+define write_views
 	for corner in slow typical fast; do \
-	  $(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
-	    CORNERS=$$corner DMC_VIEW_CORNER=$$corner DMC_VIEW_STAGE=$(CHAN_VIEW_STAGE) \
-	    RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/abstract_channel.tcl \
-	    RUN_LOG_NAME_STEM=$(firstword $(subst _, ,$(CHAN_VIEW_STAGE)))_abstract_$$corner) || exit 1; \
+	  $(call run_flow,$(1),$(2),run,$(3) \
+	    CORNERS=$$corner DMC_VIEW_CORNER=$$corner DMC_VIEW_STAGE=$(4) \
+	    RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/abstract_level.tcl \
+	    RUN_LOG_NAME_STEM=$(firstword $(subst _, ,$(4)))_abstract_$$corner) || exit 1; \
 	done
-	mkdir -p $(dir $(CHAN_LEF))
-	cp $(CHAN_RESULTS)/dmc_channel.lef $(CHAN_LEF)
+	mkdir -p $(2)/abstract
+	cp $(5)/$(6).lef $(2)/abstract/
 	for corner in slow typical fast; do \
-	  cp $(CHAN_RESULTS)/dmc_channel_$$corner.lib $(CHAN_BUILD)/abstract/; \
+	  cp $(5)/$(6)_$$corner.lib $(2)/abstract/; \
 	done
+endef
+
+$(CHAN_LEF) $(CHAN_VIEWS) &: $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb flow/scripts/abstract_level.tcl $(CHAN_SDC)
+	$(call write_views,flow/dmc_channel/config.mk,$(CHAN_BUILD),$(CHAN_VARS),$(CHAN_VIEW_STAGE),$(CHAN_RESULTS),dmc_channel)
 
 # ============================================================================
 # Top layout
@@ -199,6 +205,41 @@ $(TOP_REPORTS)/final_summary.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report
 
 $(TOP_BUILD)/geelbek_dmc_final.png: $(TOP_RESULTS)/6_final.odb flow/scripts/picture.tcl
 	$(call run_picture,$(abspath $(TOP_RESULTS)/6_final.def),$(CELL_LEFS) $(SRAM_LEFS) $(abspath $(CHAN_LEF)),$(abspath $@))
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Each level's GDS, LEF, Liberty per corner, netlist, SPEF and constraints,
+# and its pins by edge in order, for chip integration.
+HANDOFF      := build/handoff
+TOP_VIEWS    := $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/geelbek_dmc_$(corner).lib)
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb flow/scripts/abstract_level.tcl $(TOP_SDC)
+	$(call write_views,flow/geelbek_dmc/config.mk,$(TOP_BUILD),$(TOP_VARS),6_final,$(TOP_RESULTS),geelbek_dmc)
+
+$(CHAN_BUILD)/dmc_channel_pins.txt: $(CHAN_RESULTS)/6_final.odb flow/scripts/pin_order.tcl
+	$(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
+	  DMC_PIN_ORDER=$(abspath $@) RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pins)
+
+$(TOP_BUILD)/geelbek_dmc_pins.txt: $(TOP_RESULTS)/6_final.odb flow/scripts/pin_order.tcl
+	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
+	  DMC_PIN_ORDER=$(abspath $@) RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pins)
+
+# handoff_files LEVEL,BUILD,RESULTS
+define handoff_files
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(3)/6_final.sdc $(HANDOFF)/$(1)/
+	cp $(2)/abstract/$(1).lef $(2)/abstract/$(1)_*.lib $(2)/$(1)_pins.txt $(HANDOFF)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+endef
+
+handoff-chan: $(CHAN_GDS) $(CHAN_LEF) $(CHAN_VIEWS) $(CHAN_BUILD)/dmc_channel_pins.txt
+	$(call handoff_files,dmc_channel,$(CHAN_BUILD),$(CHAN_RESULTS))
+
+handoff-top: $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) $(TOP_BUILD)/geelbek_dmc_pins.txt
+	$(call handoff_files,geelbek_dmc,$(TOP_BUILD),$(TOP_RESULTS))
+
+handoff: handoff-chan handoff-top
 
 # ============================================================================
 # Floorplan checks

@@ -78,7 +78,11 @@ if {!$layout_flow} {
 # ============================================================================
 # Drivers and loads
 # ============================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because the
+# chip's own cells drive the pins.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # ============================================================================

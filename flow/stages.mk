@@ -11,8 +11,15 @@ export CORNERS           = slow fast
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(DMC_SLOW_MACRO_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(DMC_FAST_MACRO_LIBS)
 
-# A partition's typical view is written in a session of that corner alone.
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+# A level's typical view is written in a session of that corner alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(DMC_TYPICAL_MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Port buffers are plain buffers: the smallest usable one would otherwise be
+# an HB delay cell, now that hold repair may use those.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -89,6 +89,20 @@ modes      = ["shift"]
 output_pct = [0.0, 50.0]
 
 # ============================================================================
+# Structure
+# ============================================================================
+# A run always lies within 23 slots of the write pointer, so the run ring
+# indexes it by the slot number's five low bits; the top sends the whole
+# number, which its other consumers need.
+[[allow]]
+what   = "unread_input"
+names  = ["wq_run_slot[5]", "wq_run_slot[6]", "wq_run_slot[7]", "wq_run_slot[8]", "wq_run_slot[9]",
+          "wq_run_slot[10]", "wq_run_slot[11]", "wq_run_slot[12]", "wq_run_slot[13]",
+          "wq_run_slot[14]", "wq_run_slot[15]", "wq_run_slot[16]", "wq_run_slot[17]",
+          "wq_run_slot[18]"]
+reason = "the run ring takes only the slot number's five low bits, since a run lies within 23 slots of the pointer"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]

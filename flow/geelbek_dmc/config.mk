@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(DMC_CHAN_LIB)
 # of its own for each.
 export DMC_SLOW_MACRO_LIBS = $(SRAM_LIBS) $(DMC_CHAN_LIB)
 export DMC_FAST_MACRO_LIBS = $(SRAM_LIBS) $(DMC_CHAN_FAST_LIB)
+export DMC_TYPICAL_MACRO_LIBS = $(SRAM_LIBS) $(DMC_CHAN_TYPICAL_LIB)
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract_channel.tcl : partition LEF and one corner's timing view
+# abstract_level.tcl : a level's LEF and one corner's timing view
 # ============================================================================
 
 # Each view is written in a session that holds its own corner alone, since
@@ -16,7 +16,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 set ::env(SIGNOFF_ROLE) $view_corner
 set ::abstract_view 1
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
-read_sdc $::env(DMC_CHAN_SDC)
+read_sdc $::env(DMC_LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
@@ -28,9 +28,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# The top's tree drives the clock pins, so no source latency is kept.
+# The tree of the level above drives the clock pins, so no source latency
+# is kept.
+set design $::env(DESIGN_NAME)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $::env(RESULTS_DIR)/dmc_channel_$view_corner.lib
+write_timing_model $::env(RESULTS_DIR)/${design}_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/dmc_channel.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
