@@ -115,6 +115,16 @@ port_budget $core_reference $scan_budget \
 port_budget $dfi_reference $scan_budget \
     [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 
+# The layout flow leaves scan_en free, so the chains' ends are timed on the
+# functional clocks there. In sign-off's func mode scan_en is 0, the gates
+# before scan_out hold the ports low and SI is not captured, so no such path
+# exists; in shift mode the tester's clock times them. The flow repairs
+# their hold but leaves their setup.
+if {$layout_flow} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to   [get_ports scan_out*]
+}
+
 # ============================================================================
 # Static inputs
 # ============================================================================

@@ -348,7 +348,17 @@ if {$level eq "top"} {
 # Scan chains
 # ----------------------------------------------------------------------------
 # Each chain from scan_in[i] through SI pins to scan_out[i], buffers allowed
-# at both ends. Its flops must all trace their clock to one port.
+# at both ends, and the gate before each scan_out port that scan_en opens.
+# Its flops must all trace their clock to one port.
+proc is_scan_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_en"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_ports {net} {
   global clock_memo
   if {[info exists clock_memo($net)]} {
@@ -410,7 +420,8 @@ proc scan_reach {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] ||
+                ([regexp {^AND2} [[$inst getMaster] getName]] && [is_scan_gate $inst])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend queue [$output getNet]

@@ -244,8 +244,10 @@ proc port_net {name} {
   return $net
 }
 
-# The output port loses its old driver (the RTL ties it low) and takes a
-# buffer behind the chain's last flop.
+# The output port loses its old driver (the RTL ties it low) and takes a gate
+# behind the chain's last flop that passes the chain only while scan_en is
+# high. The port then stays low in functional mode, as the RTL has it, and
+# no functional path reaches it.
 proc drive_scan_out {name source_net} {
   global block db
   set bterm [$block findBTerm $name]
@@ -276,11 +278,12 @@ proc drive_scan_out {name source_net} {
       odb::dbNet_destroy $old_net
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${name}_scan_buffer"]
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "${name}_scan_gate"]
   regsub -all {[\[\]]} "${name}_scan" _ net_name
   set out_net [odb::dbNet_create $block $net_name]
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $out_net
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect [$block findNet scan_en]
+  [$gate findITerm Y] connect $out_net
   $bterm connect $out_net
 }
 
