@@ -155,11 +155,13 @@ for {set chain 0} {$chain < 40} {incr chain} {
 # The layout flow leaves scan_en free, so the chains' ends are timed on the
 # functional clocks there. In sign-off's func mode scan_en is 0, the gates
 # before scan_out hold the ports low and SI is not captured, so no such path
-# exists; in shift mode the tester's clock times them. The flow repairs
-# their hold but leaves their setup.
+# exists; in shift mode the tester's clock times them, against registers
+# that all run on scan_clk. The flow leaves these port paths alone: a
+# partition's dfi_clk chain would else read the partition's whole tree as
+# missing hold at its scan_in pin, as the DFI inputs do.
 if {$layout_flow} {
-    set_false_path -setup -from [get_ports scan_in*]
-    set_false_path -setup -to   [get_ports scan_out*]
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ============================================================================
