@@ -145,6 +145,78 @@ foreach inst [sorted_by_name $descriptors] {
   set y [expr {$y - $macro_gap}]
 }
 
+# ----------------------------------------------------------------------------
+# Channels without rows
+# ----------------------------------------------------------------------------
+# The channels between partitions, and the strip below channel 7, get no
+# standard-cell rows as far as the partitions reach. With rows, they fill
+# with registers of the band units (the pending queue and the port's
+# readiness, for two), whose wires then cross the die. The east strip keeps
+# its rows for the port buffers and the dfi_clk roots.
+proc cut_rows_over {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  set x2 [expr {round($x2 * $dbu)}]
+  set y2 [expr {round($y2 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set step    [$row getSpacing]
+    set row_x1  [$box xMin]
+    set row_y   [$box yMin]
+    set sites   [$row getSiteCount]
+    set west    [expr {max(0, ($x1 - $row_x1) / $step)}]
+    set east    [expr {min($sites, ($x2 - $row_x1 + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west $step
+    }
+    if {$east < $sites} {
+      odb::dbRow_create $block ${name}_east $site [expr {$row_x1 + $east * $step}] $row_y $orient \
+        HORIZONTAL [expr {$sites - $east}] $step
+    }
+  }
+}
+
+set channel_x2 [expr {$partition_x + $partition_width}]
+for {set channel 7} {$channel >= 1} {incr channel -1} {
+  set above [expr {$channel - 1}]
+  cut_rows_over $partition_x [expr {[dict get $partition_y $channel] + $partition_height}] \
+    $channel_x2 [dict get $partition_y $above]
+}
+cut_rows_over $partition_x $core_ly $channel_x2 [dict get $partition_y 7]
+
+# ----------------------------------------------------------------------------
+# Read return stages
+# ----------------------------------------------------------------------------
+# The registers of each channel's read return stage are held beside the
+# partition's west edge, next to its return pins. Left free, they follow
+# the slices' read assembly into the band, and the partition's return wires
+# run the height of the die within one cycle.
+set stage_width  14.0
+set stage_height [expr {$partition_height * 2 / 3}]
+for {set channel 0} {$channel < 8} {incr channel} {
+  set y2 [expr {[dict get $partition_y $channel] + $partition_height}]
+  set region [odb::dbRegion_create $block read_return_$channel]
+  odb::dbBox_create $region [expr {round(($partition_x - $stage_width) * $dbu)}] \
+    [expr {round(($y2 - $stage_height) * $dbu)}] [expr {round($partition_x * $dbu)}] \
+    [expr {round($y2 * $dbu)}]
+  set stage($channel) [odb::dbGroup_create $region read_return_$channel]
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_spine\[([0-7])\]\.u_read_return\.} $name -> channel]} {
+    $stage($channel) addInst $inst
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
     error "macro_place_top: [$inst getName] has no place"

@@ -25,6 +25,33 @@ set channel0_top [expr {double([[[dict get $partitions 0] getBBox] yMax]) / $dbu
 set fabric [ports_in_order {core_clk fw_* fr_req_* fr_rsp_*}]
 place_edge_pins east {M4 M6} [lreverse $fabric] [expr {$channel0_top + 2.0}] [expr {$die_uy - 1.0}]
 
+# The write port's first and last registers, and the CRC-32 check that
+# takes every beat from them, are held in a strip beside the fw_ pins. Left
+# free, they follow the port's logic to the west end of the band, several
+# hundred um from the pins that they are timed against.
+set fw_low  $die_uy
+set fw_high 0.0
+foreach bterm [$block getBTerms] {
+  if {[string match fw_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set fw_low  [expr {min($fw_low, double([$box yMin]) / $dbu)}]
+    set fw_high [expr {max($fw_high, double([$box yMax]) / $dbu)}]
+  }
+}
+set core     [$block getCoreArea]
+set core_ux  [expr {double([$core xMax]) / $dbu}]
+set fw_strip 20.0
+set region [odb::dbRegion_create $block write_port]
+odb::dbBox_create $region [expr {round(($core_ux - $fw_strip) * $dbu)}] [expr {round($fw_low * $dbu)}] \
+  [expr {round($core_ux * $dbu)}] [expr {round($fw_high * $dbu)}]
+set group [odb::dbGroup_create $region write_port]
+set pattern {^u_fabric_wr\.(head_(valid|data|id|last|bytes)|ready_q|port_in_frame|port_beats|fw_cpl_|u_crc32\.)}
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+    $group addInst $inst
+  }
+}
+
 # ----------------------------------------------------------------------------
 # East edge, channels: each DFI pin level with its partition's pin
 # ----------------------------------------------------------------------------
