@@ -408,10 +408,16 @@ The findings on the read path are listed below.
        A sketch of the slot schedule and the bank rule, with frames in
        request order and no other limit, gives 0.33 bursts a cycle with 8
        reads in flight, 0.45 with 16 and 0.49 with 32.
-     - Open. Allow about 32 reads in flight, each an obstacle, or return
-       frames in any order, which the interface specification already
-       allows.
-     - workload gives read_gbps 149.8, anylength 98.4.
+     - Fixed in part. Frames leave in the order in which they are read
+       whole, 16 reads are in flight (7.1), and each partition shows the
+       sequencer the oldest job of each bank (7.2). The rate is still below
+       260 Gb/s. In the workload window all 16 reads are in flight in about
+       two thirds of the cycles, a read takes about 400 cycles from
+       acceptance to its last beat, and about 9% of the read slots stay
+       unused because no job of the channel waits or none waits for an
+       allowed bank.
+     - workload gives read_gbps 246.5 (149.8 before), anylength 201.9
+       (97.4 before).
    * - S8
      - serious
      - A head frame waits for its bank while other channels fill their read
@@ -419,11 +425,12 @@ The findings on the read path are listed below.
        read's first burst then finds its slot unused and its bank allowed,
        but no entries (7.2), and 7.3 counts it as a miss though the response
        port was never held off.
-     - Open. Count a slot refused for return entries like a slot taken by
-       another read, or return frames in any order so that the entries
-       drain.
-     - workload gives read_bound_misses 12, where the exit criterion allows
-       none. read_latency passes with an idle buffer.
+     - Fixed. Frames leave in any order, so the entries of a frame drain
+       once it is read whole. The read return has 24 entries, and a burst
+       waits for one only behind the bursts still to read of older jobs
+       (7.2).
+     - workload gives read_bound_misses 0 (18 before). read_latency
+       passes.
 
 4.3 Descriptor table
 --------------------

@@ -93,8 +93,9 @@ frames.
 Every accepted request is answered by exactly one response frame. A frame
 that is not stored, or whose write has not completed, is answered with one
 beat of status NOT_FOUND and zero data. Responses of different requests do
-not interleave. Their order is free: the controller returns them in
-request order, and a user must not rely on it.
+not interleave. Their order is free: the controller returns each frame
+once all its bursts have been read, which is often not the order of the
+requests, so a user must match responses by ID.
 
 2.4 DFI of channel c (c = 0 to 7)
 ---------------------------------
@@ -247,10 +248,15 @@ core_clk except the DFI ports, which are on dfi_clk.
    rq_valid, rq_ready      in/out 1       read job handshake
    rq_slot                 in     19      first channel slot of the job
    rq_count                in     5       bursts of the job, 1 to 16
+   rq_tag                  in     4       tag of the job's read
+   rq_done_valid           out    1       pulse: every burst of a job is in the return entries
+   rq_done_tag             out    4       tag of that job
    lk_valid, lk_ready      in/out 1       relocation job handshake
    lk_start                in     22      global start slot of the frame
    lk_bursts               in     8       bursts of the frame, 1 to 128
    lk_credit               in     1       one-cycle pulse: one relocation FIFO burst freed
+   rr_send_valid           in     1       pulse: send a job on rr_ after those named before
+   rr_send_tag             in     4       tag of that job
    rr_valid, rr_ready      out/in 1       fabric read return beat handshake
    rr_data                 out    128     bytes 16n to 16n+15 of the burst in beat n
    rr_last                 out    1       beat 3 of a burst
@@ -258,14 +264,18 @@ core_clk except the DFI ports, which are on dfi_clk.
    rr_reloc_valid          out    1       relocation return beat, never held
    rr_reloc_data           out    128     as rr_data
    rr_reloc_last           out    1       beat 3 of a burst
-   rr_reloc_poison         out    1       as rr_poison
+   rr_reloc_poison         out    1       uncorrectable burst, from its first uncorrectable beat on
    dfi_*                   both   -       the DFI ports of section 2.4 without the channel prefix
    ======================  =====  ======  =========================================================
 
 A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
 the pull. Pulls of one FIFO are served in FIFO order, one pull at most
-every four cycles. Fabric bursts leave on rr_ in the order of their jobs
-and, within a job, of their slots. Relocation bursts leave on rr_reloc_
-in the order of the relocation jobs and, within a job, of their slots. A
-burst's four beats are consecutive transfers. The partition issues a
+every four cycles. The partition holds at most 16 fabric jobs, one for
+each read in flight, and reports each of them once on ``rq_done_``. A job
+is named on ``rr_send_`` only after its report, and fabric bursts leave on
+``rr_`` in the order in which their jobs were named and, within a job, of
+their slots. Relocation bursts leave on ``rr_reloc_`` in the order of the
+relocation jobs and, within a job, of their slots, and the last beat of a
+burst carries its poison. A burst's four beats are consecutive transfers.
+The partition issues a
 relocation read only against a credit; it starts with 16 after reset.

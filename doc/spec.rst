@@ -67,7 +67,7 @@ The partition holds the units below.
    dmc_lookahead         relocation jobs to relocation reads of this channel
    dmc_read_queue        fabric read jobs, burst addresses, bank readiness
    dmc_write_stage       STAGE_DEPTH x 512-bit write staging
-   dmc_read_return       return entries for bursts in flight and STAGE_DEPTH
+   dmc_read_return       24 return entries, send order, relocation return
    dmc_secded            (40,32) encode and decode, four beats per cycle
    dmc_dfi_if            crossing registers and DFI boundary registers
    ====================  ======================================================
@@ -526,10 +526,12 @@ are spread evenly. Shorter frames are accepted at a lower rate:
 
 A request on ``fr_req_`` carries a frame ID and a release flag. It is
 accepted while the controller is out of reset and not clearing, and while
-fewer than 8 reads are in flight. Its lookup returns the descriptor. A
-frame that is not valid is answered with one beat of status NOT_FOUND.
-Otherwise the read unit sends each channel that holds bursts of the frame
-one read job (first channel slot and burst count). With the release flag,
+fewer than 16 reads are in flight. Each read holds one of 16 tags from its
+acceptance until its last response beat has left. Its lookup returns the
+descriptor. A frame that is not valid is answered with one beat of status
+NOT_FOUND. Otherwise the read unit sends each channel that holds bursts of
+the frame one read job (first channel slot, burst count and tag). With the
+release flag,
 a RELEASE update follows the lookup through the update queue. It clears
 the descriptor, provided that it still holds the start that was read, and
 the live count falls.
@@ -537,30 +539,47 @@ the live count falls.
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
 again. The last beat carries the status: UNCORRECTABLE when any burst was
-poisoned, else CRC_ERROR when the CRC check fails, else OK. The controller
-returns frames in the order of their requests, but the interface leaves
-the order free, so a user must match responses by ID.
+poisoned, else CRC_ERROR when the CRC check fails, else OK.
+
+Frames are returned in the order in which they are read whole, which
+need not be the order of their requests, and responses never interleave,
+so a user must match responses by ID. A channel reports a job read whole when
+all its bursts are in the channel's return entries, and a frame is read
+whole when every channel that holds bursts of it has reported. The read
+unit then names the frame's tag to those channels, one frame a cycle, and
+keeps the tags in that order. Each channel sends its jobs to the top in
+the order named, and the read unit reassembles the frames in the same
+order, so a frame that has started on ``fr_rsp_`` never waits for the
+DRAM. A frame that is not found is read whole at its lookup.
 
 7.2 Read scheduling in the partition
 ------------------------------------
 
-Each partition keeps its read jobs in arrival order. The oldest job that
-still has bursts to return is the head job, and it is the job of the frame
-now leaving on ``fr_rsp_``. In each read slot, the sequencer chooses in one
-cycle the first of these that meets the bank rule of section 4.4 and has
-a return entry under the rule below.
+Each partition keeps its read jobs, at most 16, in arrival order, and a
+job leaves the queue when its last burst has been chosen. The oldest job
+is the head job. Only the oldest job waiting for a bank can be read in a
+slot, so the sequencer sees eight jobs: the head job and the next oldest
+jobs whose next bursts lie in banks that no older job waits for. In each
+read slot, the sequencer chooses in one cycle the first of these that
+meets the bank rule of section 4.4 and has a return entry under the rule
+below.
 
 1. The next burst of the head job.
 2. The next relocation read, while fewer than 4 relocation reads were
    issued in this group and a credit is free.
 3. The next burst of the other jobs, oldest first.
 
-Bursts of one job are read in order. The read return has
-``8 + STAGE_DEPTH`` entries. A relocation read needs one free entry, a
-burst of the head job two, and any other burst three. Relocation bursts
-leave on their own port, which is never held, so a stalled fabric read
-port cannot stop relocation, and the head job always has an entry, so
-channels that serve frames in different orders cannot deadlock.
+Bursts of one job are read in order. The read return has 24 entries for
+fabric bursts. A burst holds its entry from its choice until it has left
+towards the top, and it may be chosen only while the free entries
+outnumber the bursts still to read of every older job in the partition.
+Entries held by older jobs come back when their frames leave, so the
+oldest read in flight always finds an entry for each of its bursts in
+every channel, and channels that read frames in different orders cannot
+deadlock. Relocation bursts need no entry. They leave on their own port,
+which is never held, as they are corrected, with the poison flag set from
+the first uncorrectable beat on, so a stalled fabric read port cannot stop
+relocation.
 
 7.3 Read latency bound
 ----------------------
@@ -591,7 +610,7 @@ counted below in core cycles from the accepting edge.
    3      jobs registered at the read unit
    4      spine register beside the partition
    5      partition input register
-   6      read queue
+   6      read queue, the job already shown to the sequencer
    7      sequencer choice for the slot
    8      command register (core_clk)
    9      DFI boundary register (dfi_clk), the ACT at the pins
@@ -645,8 +664,10 @@ In shift mode the reset synchronizers' outputs are held inactive.
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous, active low. Each has a
 two-stage synchronizer in its own domain, and every register resets
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
-The partitions and the dfi_clk registers take the synchronized core reset
-as a timed signal.
+The synchronized core reset gates the fabric ports and resets the read
+unit. Every other top-level unit and each partition takes it through a
+register of its own, placed beside it, one cycle later, and the partitions
+and the dfi_clk registers take that copy as a timed signal.
 
 A core reset alone empties the buffer. All ports but APB stop accepting
 from the first edge at which the synchronized reset is low, two edges
@@ -757,8 +778,8 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    distributor to reloc         commit_point                     C, for the scan window
    reloc to distributor         obst_valid[8], obst_start[8],    relocation table obstacles
                                 obst_bursts[8]
-   fabric_rd to distributor     obst_valid[8], obst_start[8],    reads in flight
-                                obst_bursts[8]
+   fabric_rd to distributor     obst_valid[16], obst_start[16],  reads in flight
+                                obst_bursts[16]
    reloc to distributor         horizon                          last slot the commit point may fill, plus one
    reloc to distributor         copy_valid, copy_ready,          copy of a relocated frame ready to commit, all its
                                 copy_start, copy_bursts          bursts in the relocation FIFOs; copy_start is the
@@ -780,6 +801,9 @@ the fields of sections 3 to 7. Every interface is on core_clk.
                                                                  transfer
    fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup
    fabric_rd to partition c     rq_*                             read jobs (interface section 5)
+   partition c to fabric_rd     rq_done_valid, rq_done_tag       a job read whole, through a spine register
+   fabric_rd to partition c     rr_send_valid, rr_send_tag       the next job to send on ``rr_``, through a spine
+                                                                 register
    slices to fabric_rd          rb_valid, rb_channel, rb_data,   north read chain: slice 7 feeds slice 6 and so on
                                 rb_poison                        to slice 0, which feeds the read unit; a slice puts
                                                                  its next assembled burst on the chain in a cycle in

@@ -44,6 +44,9 @@ module dmc_channel #(
   output logic          rq_ready,
   input  logic [18:0]   rq_slot,
   input  logic [4:0]    rq_count,
+  input  logic [3:0]    rq_tag,
+  output logic          rq_done_valid,
+  output logic [3:0]    rq_done_tag,
 
   // relocation jobs
   input  logic          lk_valid,
@@ -53,6 +56,8 @@ module dmc_channel #(
   input  logic          lk_credit,
 
   // read return
+  input  logic          rr_send_valid,
+  input  logic [3:0]    rr_send_tag,
   output logic          rr_valid,
   input  logic          rr_ready,
   output logic [127:0]  rr_data,
@@ -145,11 +150,10 @@ module dmc_channel #(
   logic [7:0][18:0]  job_slot;
   logic [7:0]        job_pending;
   logic [7:0]        job_take;
-  logic [2:0]        take_id;
+  logic [3:0]        take_tag;
   logic [3:0]        take_burst;
-  logic              retire;
-  logic [2:0]        head_id;
-  logic [4:0]        head_count;
+  logic              take_last;
+  logic [5:0]        free_entries;
   logic              reloc_ready;
   logic [18:0]       reloc_slot;
   logic              reloc_take;
@@ -158,9 +162,6 @@ module dmc_channel #(
   logic [4:0]        read_bank;
   logic [15:0]       read_row;
   logic [5:0]        read_column_group;
-  logic              free_one;
-  logic              free_two;
-  logic              free_three;
 
   assign st_ready     = running;
   assign st_next_slot = next_slot;
@@ -168,6 +169,9 @@ module dmc_channel #(
   // --------------------------------------------------------------------------
   // Slot schedule
   // --------------------------------------------------------------------------
+  // The read queue folds the return room into job_pending, and relocation
+  // bursts have a buffer of their own, so the free-entry inputs are held
+  // at 1.
   dmc_sequencer u_sequencer (
     .clk                (core_clk),
     .rst_n              (local_rst_n),
@@ -186,9 +190,9 @@ module dmc_channel #(
     .job_pending        (job_pending),
     .reloc_ready        (reloc_ready),
     .reloc_slot         (reloc_slot),
-    .free_one           (free_one),
-    .free_two           (free_two),
-    .free_three         (free_three),
+    .free_one           (1'b1),
+    .free_two           (1'b1),
+    .free_three         (1'b1),
     .job_take           (job_take),
     .reloc_take         (reloc_take),
     .read_take          (read_take),
@@ -260,20 +264,20 @@ module dmc_channel #(
   // Read path
   // --------------------------------------------------------------------------
   dmc_read_queue u_read_queue (
-    .clk         (core_clk),
-    .rst_n       (local_rst_n),
-    .rq_valid    (rq_valid),
-    .rq_ready    (rq_ready),
-    .rq_slot     (rq_slot),
-    .rq_count    (rq_count),
-    .job_slot    (job_slot),
-    .job_pending (job_pending),
-    .job_take    (job_take),
-    .take_id     (take_id),
-    .take_burst  (take_burst),
-    .retire      (retire),
-    .head_id     (head_id),
-    .head_count  (head_count)
+    .clk          (core_clk),
+    .rst_n        (local_rst_n),
+    .rq_valid     (rq_valid),
+    .rq_ready     (rq_ready),
+    .rq_slot      (rq_slot),
+    .rq_count     (rq_count),
+    .rq_tag       (rq_tag),
+    .free_entries (free_entries),
+    .job_slot     (job_slot),
+    .job_pending  (job_pending),
+    .job_take     (job_take),
+    .take_tag     (take_tag),
+    .take_burst   (take_burst),
+    .take_last    (take_last)
   );
 
   dmc_lookahead u_lookahead (
@@ -290,9 +294,7 @@ module dmc_channel #(
     .reloc_take  (reloc_take)
   );
 
-  dmc_read_return #(
-    .STAGE_DEPTH (STAGE_DEPTH)
-  ) u_read_return (
+  dmc_read_return u_read_return (
     .clk              (core_clk),
     .rst_n            (local_rst_n),
     .scan_en          (scan_en),
@@ -302,14 +304,14 @@ module dmc_channel #(
     .read_w1          (read_w1),
     .tag_push         (read_take),
     .tag_reloc        (reloc_take),
-    .tag_id           (take_id),
+    .tag_id           (take_tag),
     .tag_burst        (take_burst),
-    .free_one         (free_one),
-    .free_two         (free_two),
-    .free_three       (free_three),
-    .head_id          (head_id),
-    .head_count       (head_count),
-    .retire           (retire),
+    .tag_last         (take_last),
+    .free_entries     (free_entries),
+    .done_valid       (rq_done_valid),
+    .done_tag         (rq_done_tag),
+    .send_valid       (rr_send_valid),
+    .send_tag         (rr_send_tag),
     .rr_valid         (rr_valid),
     .rr_ready         (rr_ready),
     .rr_data          (rr_data),

@@ -2,7 +2,7 @@
 // dmc_read_return.sv : read data decoding and return entries
 // ============================================================================
 module dmc_read_return #(
-  parameter int STAGE_DEPTH = 3
+  parameter int ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,16 +17,16 @@ module dmc_read_return #(
   // issued reads, in command order
   input  logic         tag_push,
   input  logic         tag_reloc,
-  input  logic [2:0]   tag_id,
+  input  logic [3:0] tag_id,
   input  logic [3:0]   tag_burst,
-  output logic         free_one,
-  output logic         free_two,
-  output logic         free_three,
+  input  logic         tag_last,
+  output logic [5:0]   free_entries,
 
-  // head job
-  input  logic [2:0]   head_id,
-  input  logic [4:0]   head_count,
-  output logic         retire,
+  // jobs read whole, and the order in which they leave
+  output logic         done_valid,
+  output logic [3:0] done_tag,
+  input  logic         send_valid,
+  input  logic [3:0] send_tag,
 
   // fabric return
   output logic         rr_valid,
@@ -46,8 +46,8 @@ module dmc_read_return #(
   output logic         st_ecc_uncorr
 );
 
-  localparam int ENTRIES = 8 + STAGE_DEPTH;
-  localparam int TAGS    = 16;
+  localparam int TAGS  = 16;
+  localparam int SENDS = 16;
 
   // --------------------------------------------------------------------------
   // Syndrome
@@ -161,12 +161,13 @@ module dmc_read_return #(
   // --------------------------------------------------------------------------
   // Read tags
   // --------------------------------------------------------------------------
-  // Every read in flight holds a reserved entry, so the tags never outnumber
-  // the entries.
+  // Reads are a read slot apart and return within about 60 cycles, so far
+  // fewer than TAGS are ever in flight.
   typedef struct packed {
     logic       reloc;
-    logic [2:0] id;
+    logic [3:0] id;
     logic [3:0] burst;
+    logic       last;
   } tag_t;
 
   tag_t       tags [TAGS];
@@ -177,7 +178,7 @@ module dmc_read_return #(
 
   always_ff @(posedge clk) begin
     if (tag_push) begin
-      tags[tag_write] <= '{reloc: tag_reloc, id: tag_id, burst: tag_burst};
+      tags[tag_write] <= '{reloc: tag_reloc, id: tag_id, burst: tag_burst, last: tag_last};
     end
   end
 
@@ -200,12 +201,15 @@ module dmc_read_return #(
   // --------------------------------------------------------------------------
   // Fill
   // --------------------------------------------------------------------------
+  // A fabric burst takes the first free entry at its first beat. Every fabric
+  // read holds a reserved entry from its choice on, so one is always free.
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] fill_select;
   logic [1:0]         fill_beat;
   logic               fill_fixed;
   logic               fill_bad;
+  logic               fill_fabric;
   logic               burst_fixed;
   logic               burst_bad;
 
@@ -219,6 +223,7 @@ module dmc_read_return #(
     end
   end
 
+  assign fill_fabric = fill_valid && !tag_head.reloc;
   assign burst_done  = fill_valid && (fill_beat == 2'd3);
   assign burst_fixed = fill_fixed || fill_beat_fixed;
   assign burst_bad   = fill_bad || fill_beat_bad;
@@ -235,7 +240,7 @@ module dmc_read_return #(
       if (fill_valid) begin
         fill_beat <= fill_beat + 2'd1;
         if (fill_beat == 2'd0) begin
-          fill_select <= first_free;
+          fill_select <= tag_head.reloc ? '0 : first_free;
           fill_fixed  <= fill_beat_fixed;
           fill_bad    <= fill_beat_bad;
         end else begin
@@ -251,10 +256,11 @@ module dmc_read_return #(
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  logic [127:0]       entry_data [ENTRIES][4];
+  logic [127:0]       entry_data  [ENTRIES][4];
   logic [ENTRIES-1:0] entry_ready;
   logic [ENTRIES-1:0] entry_poison;
-  logic [2:0]         entry_id    [ENTRIES];
+  logic [ENTRIES-1:0] entry_last;
+  logic [3:0]         entry_id   [ENTRIES];
   logic [3:0]         entry_burst [ENTRIES];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -264,9 +270,9 @@ module dmc_read_return #(
       logic [127:0] beat_q;
 
       if (n == 0) begin : g_first
-        assign beat_write = fill_valid && (fill_beat == 2'd0) && first_free[e];
+        assign beat_write = fill_fabric && (fill_beat == 2'd0) && first_free[e];
       end else begin : g_next
-        assign beat_write = fill_valid && (fill_beat == 2'(n)) && fill_select[e];
+        assign beat_write = fill_fabric && (fill_beat == 2'(n)) && fill_select[e];
       end
 
       dmc_clock_gate u_beat_gate (
@@ -288,85 +294,145 @@ module dmc_read_return #(
     for (int e = 0; e < ENTRIES; e++) begin
       if (burst_done && fill_select[e]) begin
         entry_poison[e] <= burst_bad;
+        entry_last[e]   <= tag_head.last;
         entry_id[e]     <= tag_head.id;
         entry_burst[e]  <= tag_head.burst;
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Relocation sender
-  // --------------------------------------------------------------------------
-  // A relocation burst leaves as soon as it is complete and is never held.
-  logic               reloc_active;
-  logic [ENTRIES-1:0] reloc_select;
-  logic [1:0]         reloc_beat;
-  logic               reloc_poison;
-  logic               reloc_release;
-  logic               reloc_clk;
-  logic [127:0]       reloc_data;
+  // A job is read whole when its last burst is in, because the bursts of a
+  // job are read in order and return in command order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= burst_done && !tag_head.reloc && tag_head.last;
+    end
+  end
 
-  assign reloc_release = reloc_active && (reloc_beat == 2'd3);
+  always_ff @(posedge clk) begin
+    if (burst_done) begin
+      done_tag <= tag_head.id;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Relocation return
+  // --------------------------------------------------------------------------
+  // Relocation beats leave as they are corrected and are never held. The
+  // poison flag is set from the first uncorrectable beat on, so the last
+  // beat carries the outcome of the whole burst.
+  logic reloc_beat;
+  logic reloc_clk;
+
+  assign reloc_beat = fill_valid && tag_head.reloc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reloc_active    <= 1'b0;
-      reloc_select    <= '0;
-      reloc_beat      <= '0;
-      reloc_poison    <= 1'b0;
       rr_reloc_valid  <= 1'b0;
       rr_reloc_last   <= 1'b0;
       rr_reloc_poison <= 1'b0;
     end else begin
-      if (burst_done && tag_head.reloc) begin
-        reloc_active <= 1'b1;
-        reloc_select <= fill_select;
-        reloc_beat   <= '0;
-        reloc_poison <= burst_bad;
-      end else if (reloc_active) begin
-        reloc_beat <= reloc_beat + 2'd1;
-        if (reloc_release) begin
-          reloc_active <= 1'b0;
-        end
-      end
-      rr_reloc_valid  <= reloc_active;
-      rr_reloc_last   <= reloc_release;
-      rr_reloc_poison <= reloc_active && reloc_poison;
-    end
-  end
-
-  always_comb begin
-    reloc_data = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      for (int n = 0; n < 4; n++) begin
-        reloc_data = reloc_data | (entry_data[e][n] & {128{reloc_select[e] && (reloc_beat == 2'(n))}});
-      end
+      rr_reloc_valid  <= reloc_beat;
+      rr_reloc_last   <= reloc_beat && (fill_beat == 2'd3);
+      rr_reloc_poison <= reloc_beat && (fill_beat_bad || ((fill_beat != 2'd0) && fill_bad));
     end
   end
 
   dmc_clock_gate u_reloc_gate (
     .clk         (clk),
-    .enable      (reloc_active),
+    .enable      (reloc_beat),
     .test_enable (scan_en),
     .gated_clk   (reloc_clk)
   );
 
   always_ff @(posedge reloc_clk) begin
-    rr_reloc_data <= reloc_data;
+    rr_reloc_data <= fill_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Send order
+  // --------------------------------------------------------------------------
+  // The read unit names each job to send once every channel of its frame has
+  // read its part, in the order of the response port. At most one job per
+  // read in flight is waiting, so SENDS places never overflow.
+  logic [3:0] send_order [SENDS];
+  logic [3:0] send_write;
+  logic [3:0] send_read;
+  logic [4:0] send_count;
+  logic       send_in;
+  logic [3:0] send_in_tag;
+  logic       send_pop;
+  logic [3:0] send_head;
+  logic       head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_in <= 1'b0;
+    end else begin
+      send_in <= send_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_in_tag <= send_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_in) begin
+      send_order[send_write] <= send_in_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_write <= '0;
+      send_read  <= '0;
+      send_count <= '0;
+    end else begin
+      if (send_in) begin
+        send_write <= send_write + 1'b1;
+      end
+      if (send_pop) begin
+        send_read <= send_read + 1'b1;
+      end
+      send_count <= send_count + 5'(send_in) - 5'(send_pop);
+    end
+  end
+
+  // The head is registered and follows a pop two cycles later. In the cycle
+  // between, the search finds nothing, because no burst of the job that has
+  // left is ready any more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (send_count != '0) && !send_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    send_head <= send_order[send_read];
   end
 
   // --------------------------------------------------------------------------
   // Fabric sender
   // --------------------------------------------------------------------------
-  // Bursts leave in job order and, within a job, in slot order. The sender
-  // looks for the head job's next burst, sends its four beats, and retires
-  // the head job after its last burst. The search pauses in the cycle the
-  // queue moves, when the head number is not yet updated.
+  // The sender finds the next burst of the job at the head of the send order,
+  // sends its four beats and moves to the next job after the job's last
+  // burst. The search result is registered and is used only once the flags
+  // of the burst sent before have settled, two cycles after its last beat.
   logic               fabric_active;
   logic [ENTRIES-1:0] fabric_select;
+  logic               fabric_last;
   logic [1:0]         fabric_beat;
-  logic [3:0]         returned;
+  logic [3:0]         sent;
   logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] match_q;
+  logic               found;
+  logic               settled;
+  logic               freed_q;
   logic               fabric_load;
   logic               fabric_release;
   logic               fabric_clk;
@@ -375,9 +441,23 @@ module dmc_read_return #(
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match[e] = entry_ready[e] && (entry_id[e] == head_id) && (entry_burst[e] == returned);
+      match[e] = head_valid && entry_ready[e] && (entry_id[e] == send_head) && (entry_burst[e] == sent);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= '0;
+      found   <= 1'b0;
+      freed_q <= 1'b0;
+    end else begin
+      match_q <= match;
+      found   <= match != '0;
+      freed_q <= fabric_freed;
+    end
+  end
+
+  assign settled = !fabric_freed && !freed_q;
 
   assign fabric_load    = fabric_active && (!rr_valid || rr_ready);
   assign fabric_release = fabric_load && (fabric_beat == 2'd3);
@@ -386,30 +466,27 @@ module dmc_read_return #(
     if (!rst_n) begin
       fabric_active <= 1'b0;
       fabric_select <= '0;
+      fabric_last   <= 1'b0;
       fabric_beat   <= '0;
-      returned      <= '0;
-      retire        <= 1'b0;
+      sent          <= '0;
+      send_pop      <= 1'b0;
       rr_valid      <= 1'b0;
       rr_last       <= 1'b0;
       rr_poison     <= 1'b0;
     end else begin
-      retire <= 1'b0;
-      if (!fabric_active && !retire && (match != '0)) begin
+      if (!fabric_active && settled && found) begin
         fabric_active <= 1'b1;
-        fabric_select <= match;
+        fabric_select <= match_q;
+        fabric_last   <= (match_q & entry_last) != '0;
         fabric_beat   <= '0;
       end else if (fabric_load) begin
         fabric_beat <= fabric_beat + 2'd1;
         if (fabric_release) begin
           fabric_active <= 1'b0;
-          if ({1'b0, returned} + 5'd1 == head_count) begin
-            returned <= '0;
-            retire   <= 1'b1;
-          end else begin
-            returned <= returned + 4'd1;
-          end
+          sent          <= fabric_last ? 4'd0 : sent + 4'd1;
         end
       end
+      send_pop <= fabric_release && fabric_last;
       if (fabric_load) begin
         rr_valid  <= 1'b1;
         rr_last   <= (fabric_beat == 2'd3);
@@ -445,46 +522,38 @@ module dmc_read_return #(
   // --------------------------------------------------------------------------
   // Entry state
   // --------------------------------------------------------------------------
-  // An entry is reserved when its read is chosen, taken by the first beat
-  // and freed when its last beat has left. The choice sees the free count
-  // against the thresholds of its three kinds of read. Releases reach the
-  // count a cycle late, which keeps rr_ready out of the count's arithmetic.
-  logic [3:0] reserved;
-  logic [3:0] reserved_next;
+  // An entry is reserved when its fabric read is chosen, taken by the first
+  // beat and freed in the cycle after its last beat has left, which keeps
+  // rr_ready away from the entry flags and the count.
+  logic [5:0] reserved;
+  logic [5:0] reserved_next;
   logic       fabric_freed;
-  logic       reloc_freed;
 
-  assign reserved_next = reserved + 4'(tag_push) - 4'(fabric_freed) - 4'(reloc_freed);
+  assign reserved_next = reserved + 6'(tag_push && !tag_reloc) - 6'(fabric_freed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy         <= '0;
       entry_ready  <= '0;
       fabric_freed <= 1'b0;
-      reloc_freed  <= 1'b0;
       reserved     <= '0;
-      free_one     <= 1'b0;
-      free_two     <= 1'b0;
-      free_three   <= 1'b0;
+      free_entries <= 6'(ENTRIES);
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (fill_valid && (fill_beat == 2'd0) && first_free[e]) begin
+        if (fill_fabric && (fill_beat == 2'd0) && first_free[e]) begin
           busy[e] <= 1'b1;
-        end else if ((fabric_release && fabric_select[e]) || (reloc_release && reloc_select[e])) begin
+        end else if (fabric_freed && fabric_select[e]) begin
           busy[e] <= 1'b0;
         end
-        if (burst_done && fill_select[e] && !tag_head.reloc) begin
+        if (burst_done && fill_select[e]) begin
           entry_ready[e] <= 1'b1;
-        end else if (fabric_release && fabric_select[e]) begin
+        end else if (fabric_freed && fabric_select[e]) begin
           entry_ready[e] <= 1'b0;
         end
       end
       fabric_freed <= fabric_release;
-      reloc_freed  <= reloc_release;
       reserved     <= reserved_next;
-      free_one     <= reserved_next <= 4'(ENTRIES - 1);
-      free_two     <= reserved_next <= 4'(ENTRIES - 2);
-      free_three   <= reserved_next <= 4'(ENTRIES - 3);
+      free_entries <= 6'(ENTRIES) - reserved_next;
     end
   end
 

@@ -81,15 +81,17 @@ module dmc_clock_reset #(
   );
 
   assign core_rst_sync_n = core_rst_synced_n || test_mode;
+  assign apb_rst_sync_n  = apb_rst_synced_n || test_mode;
+  assign apb_rst_core_n  = apb_rst_on_core_n || test_mode;
 
   // ==========================================================================
   // Local copies of the core reset
   // ==========================================================================
   // Each unit and partition takes the core reset from a register of its own,
   // which is placed beside it, so the synchronizer drives only these
-  // registers and the ports' gates. These are plain pipeline registers on the
-  // synchronized reset and follow it by one cycle; in test mode their
-  // outputs are held inactive like the synchronizer's.
+  // registers, the read unit and the ports' gates. They are plain pipeline
+  // registers on the synchronized reset and follow it by one cycle, and in
+  // test mode their outputs are held inactive like the synchronizers'.
   logic [LOCAL_RESETS-1:0] core_rst_local_q;
 
   always_ff @(posedge core_clk_root) begin
@@ -97,7 +99,5 @@ module dmc_clock_reset #(
   end
 
   assign core_rst_local_n = core_rst_local_q | {LOCAL_RESETS{test_mode}};
-  assign apb_rst_sync_n  = apb_rst_synced_n || test_mode;
-  assign apb_rst_core_n  = apb_rst_on_core_n || test_mode;
 
 endmodule

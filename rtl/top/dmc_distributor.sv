@@ -76,7 +76,7 @@ module dmc_distributor (
   input  logic [7:0][7:0]    reloc_obst_bursts,     // entry bursts
   input  logic [21:0]        horizon,               // commit limit plus one
   input  logic               copy_valid,            // copy ready to commit
-  output logic               copy_ready,            // copy committed
+  output logic               copy_ready,            // copy committed, registered
   /* verilator lint_off UNUSEDSIGNAL */
   // only the channel of the old start is needed here
   input  logic [21:0]        copy_start,            // old start slot
@@ -86,9 +86,9 @@ module dmc_distributor (
   output logic               copy_complete,         // copy complete pulse
 
   // read unit
-  input  logic [7:0]         read_obst_valid,       // read in flight
-  input  logic [7:0][21:0]   read_obst_start,       // its start slot
-  input  logic [7:0][7:0]    read_obst_bursts,      // its bursts
+  input  logic [15:0]        read_obst_valid,       // read in flight
+  input  logic [15:0][21:0]  read_obst_start,       // its start slot
+  input  logic [15:0][7:0]   read_obst_bursts,      // its bursts
 
   // counts and events
   output logic [22:0]        live_bursts,           // bursts of stored frames
@@ -129,9 +129,10 @@ module dmc_distributor (
   logic [7:0][21:0]   next_global;
   logic [7:0][21:0]   window_low;
   logic [7:0][21:0]   window_high;
-  logic [15:0]        obst_valid;
-  logic [15:0][21:0]  obst_start;
-  logic [15:0][7:0]   obst_bursts;
+  logic [23:0]        obst_valid;
+  logic [23:0][21:0]  obst_start;
+  logic [23:0][7:0]   obst_bursts;
+  logic [23:0][21:0]  obst_end;
   logic [21:0]        horizon_q;
   logic [4:0]         region_bits;
 
@@ -159,7 +160,7 @@ module dmc_distributor (
   // obstacles of both units
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      obst_valid <= 16'd0;
+      obst_valid <= 24'd0;
     end else begin
       obst_valid <= {read_obst_valid, reloc_obst_valid};
     end
@@ -168,6 +169,12 @@ module dmc_distributor (
   always_ff @(posedge clk) begin
     obst_start  <= {read_obst_start, reloc_obst_start};
     obst_bursts <= {read_obst_bursts, reloc_obst_bursts};
+    for (int i = 0; i < 8; i++) begin
+      obst_end[i] <= (reloc_obst_start[i] + 22'(reloc_obst_bursts[i])) & region_mask;
+    end
+    for (int i = 0; i < 16; i++) begin
+      obst_end[8 + i] <= (read_obst_start[i] + 22'(read_obst_bursts[i])) & region_mask;
+    end
   end
 
   // ==========================================================================
@@ -402,19 +409,23 @@ module dmc_distributor (
   // Write FIFO occupancy
   // ==========================================================================
   // The entries of a dropped frame are given back one cycle after its
-  // verdict, and pops are registered where they arrive, because slice 7 is
-  // the height of the die away. Both only hold the port a cycle longer.
+  // verdict, and pops take two registers on their way from the slices,
+  // because slice 7 is the height of the die away. Both only hold the port a
+  // cycle or two longer.
   logic [7:0][5:0]    fifo_count;
   logic [7:0][5:0]    fifo_count_next;
   logic [7:0][4:0]    dropped;
+  logic [7:0]         pop_seen;
   logic [7:0]         popped;
   logic               room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      popped <= 8'd0;
+      pop_seen <= 8'd0;
+      popped   <= 8'd0;
     end else begin
-      popped <= fifo_pop;
+      pop_seen <= fifo_pop;
+      popped   <= pop_seen;
     end
   end
 
@@ -443,7 +454,7 @@ module dmc_distributor (
                          + 6'(wb_valid && (beat_channel == 3'(c)))
                          - 6'(popped[c])
                          - (dropped_valid ? 6'(dropped[c]) : 6'd0);
-      room = room && (fifo_count_next[c] < 6'd32);
+      room = room && (fifo_count[c] < 6'd32);
     end
   end
 
@@ -460,11 +471,12 @@ module dmc_distributor (
   // ==========================================================================
   logic               admit;
 
-  // The write port's ready register follows these a cycle later, so two
-  // beats taken on fw_ are not yet counted here when a third is let in.
-  // Consecutive beats go to different FIFOs, so one spare entry in every FIFO
-  // is still enough. A frame can start within those two beats, so new frames
-  // stop one below the limit of open frames.
+  // Readiness is taken from the registered counts, and the write port's
+  // ready register follows it a cycle later, so three beats are not yet
+  // counted here when a fourth is let in. Consecutive beats go to different
+  // FIFOs, so one spare entry in every FIFO is still enough. Frames can start
+  // within those beats, so new frames stop one below the limit of open
+  // frames, which bounds them as before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_ready       <= 1'b0;
@@ -477,7 +489,7 @@ module dmc_distributor (
                      && !clearing
                      && admit
                      && (upd_full == 2'b00)
-                     && (frames_open_next < 4'(OPEN_LIMIT));
+                     && (frames_open < 4'(OPEN_LIMIT));
     end
   end
 
@@ -501,23 +513,27 @@ module dmc_distributor (
   logic               floor_ahead;
   logic               pending_full;
 
-  // The copy request is registered first. The register drops with
-  // copy_ready, so a committed copy is not picked a second time.
+  // The copy request is registered first. The register drops with the
+  // commit and stays down while copy_ready tells the relocation unit, a
+  // cycle later, so a committed copy is not picked a second time.
+  logic               copy_committed;
   logic               copy_waiting;
   logic [2:0]         copy_channel;
   logic [7:0]         copy_size;
+  logic [12:0]        copy_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_waiting <= 1'b0;
     end else begin
-      copy_waiting <= copy_valid && !copy_ready;
+      copy_waiting <= copy_valid && !copy_committed && !copy_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     copy_channel <= copy_start[2:0];
     copy_size    <= copy_bursts;
+    copy_length  <= 13'(copy_bursts - 8'd1);
   end
 
   assign job_ready    = copy_waiting || frame_waiting;
@@ -545,12 +561,12 @@ module dmc_distributor (
   logic [7:0]         hold;
   logic [7:0]         low_ok;
   logic [7:0]         high_ok;
-  logic [15:0]        overlap;
+  logic [23:0]        overlap;
   logic               horizon_ok;
   logic [7:0]         hold_q;
   logic               low_ok_q;
   logic               high_ok_q;
-  logic [15:0]        overlap_q;
+  logic [23:0]        overlap_q;
   logic               horizon_ok_q;
 
   always_comb begin
@@ -559,7 +575,7 @@ module dmc_distributor (
       low_ok[c]  = !hold[c] || ((((candidate - window_low[c]) & region_top)) == 22'd0);
       high_ok[c] = !hold[c] || ((((window_high[c] - candidate_end) & region_top)) == 22'd0);
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 24; i++) begin
       logic [21:0] ahead;
       logic [21:0] behind;
       ahead      = (obst_start[i] - candidate) & region_mask;
@@ -576,27 +592,24 @@ module dmc_distributor (
   logic [21:0]        jump_slot_q;
   logic               jump_ahead;
 
-  // A pass-over moves C in a cycle of its own, from the end of the first
+  // A pass-over moves C in a cycle of its own, to the end of the first
   // obstacle found, which is registered in DECIDE. An obstacle can change
   // between the check and the jump. The jump is then made only if it goes
   // forward, and the next check finds the rest.
+  logic [23:0]        first_overlap;
+
+  assign first_overlap = overlap_q & (~overlap_q + 24'd1);
+
   always_comb begin
-    logic [21:0] start;
-    logic [7:0]  bursts;
-    start  = obst_start[0];
-    bursts = obst_bursts[0];
-    for (int i = 15; i >= 0; i--) begin
-      if (overlap_q[i]) begin
-        start  = obst_start[i];
-        bursts = obst_bursts[i];
-      end
+    jump_slot = '0;
+    for (int i = 0; i < 24; i++) begin
+      jump_slot = jump_slot | (obst_end[i] & {22{first_overlap[i]}});
     end
-    jump_slot = (start + 22'(bursts)) & region_mask;
   end
 
   assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
-  assign passed_over = (state == DECIDE) && (overlap_q != 16'd0);
-  assign commit_now  = (state == DECIDE) && (overlap_q == 16'd0) && low_ok_q && high_ok_q
+  assign passed_over = (state == DECIDE) && (overlap_q != 24'd0);
+  assign commit_now  = (state == DECIDE) && (overlap_q == 24'd0) && low_ok_q && high_ok_q
                     && horizon_ok_q && !pending_full;
   assign commit_new  = commit_now && !job_copy;
 
@@ -648,7 +661,7 @@ module dmc_distributor (
       job_channel   <= pick_channel;
       job_bursts    <= pick_bursts;
       job_id        <= frame_head[27:16];
-      job_length    <= copy_waiting ? 13'(copy_size - 8'd1) : frame_head[12:0];
+      job_length    <= copy_waiting ? copy_length : frame_head[12:0];
       candidate     <= (commit_slot + 22'(align)) & region_mask;
       candidate_end <= (commit_slot + 22'(align) + 22'(pick_bursts)) & region_mask;
     end
@@ -662,8 +675,23 @@ module dmc_distributor (
   end
 
   assign commit_point   = commit_slot;
-  assign copy_ready     = commit_now && job_copy;
-  assign copy_new_start = candidate;
+  // The commit of a copy reaches the relocation unit from registers, so the
+  // commit decision stays inside this unit.
+  assign copy_committed = commit_now && job_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_ready <= 1'b0;
+    end else begin
+      copy_ready <= copy_committed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_committed) begin
+      copy_new_start <= candidate;
+    end
+  end
   assign ev_passover    = passed_over;
 
   // ==========================================================================
@@ -797,7 +825,17 @@ module dmc_distributor (
   end
 
   assign pending_count = stored_count + $bits(pending_count)'(pending_waiting);
-  assign pending_full  = (pending_count >= $bits(pending_count)'(PENDING_DEPTH - 1));
+
+  // Registered: commits are three cycles apart, so the count that the test
+  // sees already holds the previous commit's entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_full <= 1'b0;
+    end else begin
+      pending_full <= (pending_count >= $bits(pending_count)'(PENDING_DEPTH - 1));
+    end
+  end
+
   assign head_end     = pending_head[47:26];
   assign head_copy    = pending_head[25];
   assign head_field   = pending_head[24:12];

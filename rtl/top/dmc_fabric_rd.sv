@@ -33,15 +33,20 @@ module dmc_fabric_rd (
   output logic [21:0]        upd_start,             // start read by the lookup
 
   // reads in flight
-  output logic [7:0]         obst_valid,            // read in flight
-  output logic [7:0][21:0]   obst_start,            // its start slot
-  output logic [7:0][7:0]    obst_bursts,           // its bursts
+  output logic [15:0]        obst_valid,            // read in flight
+  output logic [15:0][21:0]  obst_start,            // its start slot
+  output logic [15:0][7:0]   obst_bursts,           // its bursts
 
   // read jobs, to the spine registers
   output logic [7:0]         rq_valid,              // job for channel c
   input  logic [7:0]         rq_ready,              // job taken
   output logic [7:0][18:0]   rq_slot,               // first channel slot
   output logic [7:0][4:0]    rq_count,              // bursts, 1 to 16
+  output logic [3:0]         rq_tag,                // tag of the read
+  input  logic [7:0]         rq_done_valid,         // job of channel c read whole
+  input  logic [7:0][3:0]    rq_done_tag,           // its tag
+  output logic [7:0]         rr_send_valid,         // channel c sends its job
+  output logic [3:0]         rr_send_tag,           // of this tag
 
   // north read chain
   input  logic               rb_valid,              // burst valid
@@ -125,23 +130,28 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Reads in flight
   // ==========================================================================
-  logic [7:0]        entry_busy;
-  logic [7:0]        entry_looked;
-  logic [7:0]        entry_found;
-  logic [7:0][21:0]  entry_start;
-  logic [7:0][7:0]   entry_bursts;
+  // Every read holds one of READS tags from its acceptance until its last
+  // beat has left. The tag names its entry here and its jobs in the
+  // partitions, and frames leave in the order in which they were read whole.
+  localparam int READS = 16;
 
-  logic [2:0]        alloc_pointer;
-  logic [2:0]        retire_pointer;
-  logic [3:0]        entry_count;
-  logic              accept;
-  logic              retire;
-  logic              accept_q;
-  logic              retire_q;
+  logic [15:0]        entry_busy;
+  logic [15:0]        entry_looked;
+  logic [15:0]        entry_found;
+  logic [15:0][21:0]  entry_start;
+  logic [15:0][7:0]   entry_bursts;
+
+  logic [3:0] free_tag;
+  logic [3:0] retire_tag;
+  logic [4:0] entry_count;
+  logic       accept;
+  logic       retire;
+  logic       accept_q;
+  logic       retire_q;
 
   // The synchronized reset gates the port directly. After a two-cycle core
   // reset the pins are released before clearing has been set again.
-  assign fr_req_ready = rst_n && !clearing && !request_valid && (entry_count != 4'd8);
+  assign fr_req_ready = rst_n && !clearing && !request_valid && (entry_count != 5'(READS));
   assign accept       = fr_req_valid && fr_req_ready;
   assign retire       = fr_rsp_valid && fr_rsp_ready && fr_rsp_last;
 
@@ -160,20 +170,19 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_pointer  <= '0;
-      retire_pointer <= '0;
-      entry_count    <= '0;
-    end else begin
-      if (accept_q) begin
-        alloc_pointer <= alloc_pointer + 3'd1;
-      end
-      if (retire_q) begin
-        retire_pointer <= retire_pointer + 3'd1;
-      end
-      if (accept_q && !retire_q) begin
-        entry_count <= entry_count + 4'd1;
-      end else if (!accept_q && retire_q) begin
-        entry_count <= entry_count - 4'd1;
+      entry_count <= '0;
+    end else if (accept_q && !retire_q) begin
+      entry_count <= entry_count + 1'b1;
+    end else if (!accept_q && retire_q) begin
+      entry_count <= entry_count - 1'b1;
+    end
+  end
+
+  always_comb begin
+    free_tag = '0;
+    for (int t = READS - 1; t >= 0; t--) begin
+      if (!entry_busy[t]) begin
+        free_tag = 4'(t);
       end
     end
   end
@@ -181,20 +190,20 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Request and lookup
   // ==========================================================================
-  logic              request_valid;
-  logic [11:0]       request_id;
-  logic              request_release;
-  logic [2:0]        request_index;
+  logic        request_valid;
+  logic [11:0] request_id;
+  logic        request_release;
+  logic [3:0]  request_tag;
 
-  logic              look_take;
-  logic              lookup1_valid;
-  logic [2:0]        lookup1_index;
-  logic              lookup1_release;
-  logic [11:0]       lookup1_id;
-  logic              lookup2_valid;
-  logic [2:0]        lookup2_index;
-  logic              lookup2_release;
-  logic [11:0]       lookup2_id;
+  logic        look_take;
+  logic        lookup1_valid;
+  logic [3:0]  lookup1_tag;
+  logic        lookup1_release;
+  logic [11:0] lookup1_id;
+  logic        lookup2_valid;
+  logic [3:0]  lookup2_tag;
+  logic        lookup2_release;
+  logic [11:0] lookup2_id;
 
   logic              held_valid;
   logic              jobs_free;
@@ -211,12 +220,14 @@ module dmc_fabric_rd (
   end
 
   // The request fields load while no request waits, so the port drives no
-  // enable. They are read only while request_valid is set.
+  // enable. They are read only while request_valid is set. The free tag is
+  // taken from the entries as they stand, which already hold the previous
+  // request's tag because a lookup lies between two acceptances.
   always_ff @(posedge clk) begin
     if (!request_valid) begin
       request_id      <= fr_req_id;
       request_release <= fr_req_release;
-      request_index   <= alloc_pointer;
+      request_tag     <= free_tag;
     end
   end
 
@@ -242,12 +253,12 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (look_take) begin
-      lookup1_index   <= request_index;
+      lookup1_tag     <= request_tag;
       lookup1_release <= request_release;
       lookup1_id      <= request_id;
     end
     if (lookup1_valid) begin
-      lookup2_index   <= lookup1_index;
+      lookup2_tag     <= lookup1_tag;
       lookup2_release <= lookup1_release;
       lookup2_id      <= lookup1_id;
     end
@@ -258,107 +269,38 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Entry table
   // ==========================================================================
-  for (genvar e = 0; e < 8; e++) begin : g_entry
+  for (genvar t = 0; t < READS; t++) begin : g_entry
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_busy[e]   <= 1'b0;
-        entry_looked[e] <= 1'b0;
+        entry_busy[t]   <= 1'b0;
+        entry_looked[t] <= 1'b0;
       end else begin
-        if (accept_q && (alloc_pointer == 3'(e))) begin
-          entry_busy[e]   <= 1'b1;
-          entry_looked[e] <= 1'b0;
-        end else if (retire_q && (retire_pointer == 3'(e))) begin
-          entry_busy[e] <= 1'b0;
+        if (accept_q && (request_tag == 4'(t))) begin
+          entry_busy[t]   <= 1'b1;
+          entry_looked[t] <= 1'b0;
+        end else if (retire_q && (retire_tag == 4'(t))) begin
+          entry_busy[t] <= 1'b0;
         end
-        if (lookup2_valid && (lookup2_index == 3'(e))) begin
-          entry_looked[e] <= 1'b1;
+        if (lookup2_valid && (lookup2_tag == 4'(t))) begin
+          entry_looked[t] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lookup2_valid && (lookup2_index == 3'(e))) begin
-        entry_found[e]  <= look_found;
-        entry_start[e]  <= look_desc[21:0];
-        entry_bursts[e] <= {1'b0, look_desc[34:28]} + 8'd1;
+      if (lookup2_valid && (lookup2_tag == 4'(t))) begin
+        entry_found[t]  <= look_found;
+        entry_start[t]  <= look_desc[21:0];
+        entry_bursts[t] <= {1'b0, look_desc[34:28]} + 8'd1;
       end
     end
 
-    assign obst_valid[e]  = entry_busy[e] && entry_looked[e] && entry_found[e];
-    assign obst_start[e]  = entry_start[e];
-    assign obst_bursts[e] = entry_bursts[e];
+    assign obst_valid[t]  = entry_busy[t] && entry_looked[t] && entry_found[t];
+    assign obst_start[t]  = entry_start[t];
+    assign obst_bursts[t] = entry_bursts[t];
   end
 
-  assign rd_idle = (entry_count == 4'd0) && !request_valid;
-
-  // ==========================================================================
-  // Issue table
-  // ==========================================================================
-  // The beat issue keeps its own copy of each entry, written one cycle
-  // after the lookup, so that it can be placed beside the holding entries
-  // and away from the descriptor SRAMs.
-  logic              lookup3_valid;
-  logic [2:0]        lookup3_index;
-  logic              lookup3_found;
-  logic [2:0]        lookup3_channel;
-  logic [7:0]        lookup3_bursts;
-  logic              lookup3_single;
-  logic [6:0]        lookup3_last_bytes;
-  logic [11:0]       lookup3_id;
-
-  logic [7:0]        ready_valid;
-  logic [7:0]        ready_found;
-  logic [7:0][2:0]   ready_channel;
-  logic [7:0][7:0]   ready_bursts;
-  logic [7:0]        ready_single;
-  logic [7:0][6:0]   ready_last_bytes;
-  logic [7:0][11:0]  ready_id;
-
-  logic              issue_loaded;
-  logic [2:0]        issue_pointer;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup3_valid <= 1'b0;
-    end else begin
-      lookup3_valid <= lookup2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup2_valid) begin
-      lookup3_index      <= lookup2_index;
-      lookup3_found      <= look_found;
-      lookup3_channel    <= look_desc[2:0];
-      lookup3_bursts     <= {1'b0, look_desc[34:28]} + 8'd1;
-      lookup3_single     <= look_desc[34:28] == 7'd0;
-      lookup3_last_bytes <= {1'b0, look_desc[27:22]} + 7'd1;
-      lookup3_id         <= lookup2_id;
-    end
-  end
-
-  for (genvar e = 0; e < 8; e++) begin : g_ready
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        ready_valid[e] <= 1'b0;
-      end else if (lookup3_valid && (lookup3_index == 3'(e))) begin
-        ready_valid[e] <= 1'b1;
-      end else if (!issue_loaded && (issue_pointer == 3'(e))) begin
-        ready_valid[e] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (lookup3_valid && (lookup3_index == 3'(e))) begin
-        ready_found[e]      <= lookup3_found;
-        ready_channel[e]    <= lookup3_channel;
-        ready_bursts[e]     <= lookup3_bursts;
-        ready_single[e]     <= lookup3_single;
-        ready_last_bytes[e] <= lookup3_last_bytes;
-        ready_id[e]         <= lookup3_id;
-      end
-    end
-  end
+  assign rd_idle = (entry_count == '0) && !request_valid;
 
   // ==========================================================================
   // Release
@@ -384,14 +326,16 @@ module dmc_fabric_rd (
   // Read jobs
   // ==========================================================================
   // Jobs are computed once from the descriptor. When the job registers are
-  // still busy, the computed jobs wait in a second set of registers.
-  logic [21:0]       job_start;
-  logic [6:0]        job_bursts_m1;
-  logic [18:0]       job_slot_low;
-  logic [18:0]       job_slot_high;
-  logic              job_from_lookup;
-  logic              job_direct;
-  logic              job_park;
+  // still busy, the computed jobs wait in a second set of registers. All
+  // valid job registers belong to one read, so they share one tag.
+  logic [21:0] job_start;
+  logic [6:0]  job_bursts_m1;
+  logic [18:0] job_slot_low;
+  logic [18:0] job_slot_high;
+  logic        job_from_lookup;
+  logic        job_direct;
+  logic        job_park;
+  logic [3:0]  held_tag;
 
   logic [7:0]        fresh_valid;
   logic [7:0][18:0]  fresh_slot;
@@ -421,6 +365,17 @@ module dmc_fabric_rd (
       held_valid <= 1'b1;
     end else if (jobs_free) begin
       held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_direct) begin
+      rq_tag <= lookup2_tag;
+    end else if (held_valid && jobs_free) begin
+      rq_tag <= held_tag;
+    end
+    if (job_park) begin
+      held_tag <= lookup2_tag;
     end
   end
 
@@ -472,6 +427,184 @@ module dmc_fabric_rd (
   assign rq_valid = job_valid;
   assign rq_slot  = job_slot;
   assign rq_count = job_count;
+
+  // ==========================================================================
+  // Issue table
+  // ==========================================================================
+  // The beat issue keeps its own copy of each entry, written one cycle
+  // after the lookup, so that it can be placed beside the holding entries
+  // and away from the descriptor SRAMs. The copy also holds the channels
+  // with a job and those that have reported their job read whole.
+  logic        lookup3_valid;
+  logic [3:0]  lookup3_tag;
+  logic        lookup3_found;
+  logic [2:0]  lookup3_channel;
+  logic [7:0]  lookup3_bursts;
+  logic        lookup3_single;
+  logic [6:0]  lookup3_last_bytes;
+  logic [11:0] lookup3_id;
+  logic [7:0]  lookup3_channels;
+
+  logic [15:0]        ready_valid;
+  logic [15:0]        ready_found;
+  logic [15:0][2:0]   ready_channel;
+  logic [15:0][7:0]   ready_bursts;
+  logic [15:0]        ready_single;
+  logic [15:0][6:0]   ready_last_bytes;
+  logic [15:0][11:0]  ready_id;
+  logic [15:0][7:0]   ready_channels;
+  logic [15:0][7:0]   ready_done;
+  logic [15:0]        ready_whole;
+
+  logic [7:0]      done_valid;
+  logic [7:0][3:0] done_tag;
+  logic            pick_valid;
+  logic [3:0]      pick_tag;
+  logic [15:0]     pick;
+  logic [7:0]      send_next;
+  logic            picked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup3_valid <= 1'b0;
+    end else begin
+      lookup3_valid <= lookup2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup2_valid) begin
+      lookup3_tag        <= lookup2_tag;
+      lookup3_found      <= look_found;
+      lookup3_channel    <= look_desc[2:0];
+      lookup3_bursts     <= {1'b0, look_desc[34:28]} + 8'd1;
+      lookup3_single     <= look_desc[34:28] == 7'd0;
+      lookup3_last_bytes <= {1'b0, look_desc[27:22]} + 7'd1;
+      lookup3_id         <= lookup2_id;
+      lookup3_channels   <= fresh_valid & {8{look_found}};
+    end
+  end
+
+  // reports from the spine registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= '0;
+    end else begin
+      done_valid <= rq_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_tag <= rq_done_tag;
+  end
+
+  for (genvar t = 0; t < READS; t++) begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_valid[t] <= 1'b0;
+      end else if (lookup3_valid && (lookup3_tag == 4'(t))) begin
+        ready_valid[t] <= 1'b1;
+      end else if (pick[t]) begin
+        ready_valid[t] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup3_valid && (lookup3_tag == 4'(t))) begin
+        ready_found[t]      <= lookup3_found;
+        ready_channel[t]    <= lookup3_channel;
+        ready_bursts[t]     <= lookup3_bursts;
+        ready_single[t]     <= lookup3_single;
+        ready_last_bytes[t] <= lookup3_last_bytes;
+        ready_id[t]         <= lookup3_id;
+        ready_channels[t]   <= lookup3_channels;
+      end
+    end
+
+    // A channel reports a job only after the job has reached it, long
+    // after the lookup that clears the report bits.
+    for (genvar c = 0; c < 8; c++) begin : g_done
+      always_ff @(posedge clk) begin
+        if (lookup3_valid && (lookup3_tag == 4'(t))) begin
+          ready_done[t][c] <= 1'b0;
+        end else if (done_valid[c] && (done_tag[c] == 4'(t))) begin
+          ready_done[t][c] <= 1'b1;
+        end
+      end
+    end
+
+    assign ready_whole[t] = ready_valid[t] && (ready_done[t] == ready_channels[t]);
+  end
+
+  // ==========================================================================
+  // Send order
+  // ==========================================================================
+  // One frame read whole is picked each cycle. Its channels are told to send
+  // their jobs, and its tag joins the order in which the beat issue takes
+  // frames and the response port retires them.
+  logic [3:0] order [READS];
+  logic [3:0] order_write;
+  logic [3:0] order_issue;
+  logic [3:0] order_retire;
+  logic [4:0] order_waiting;
+  logic [3:0] issue_tag;
+  logic       issue_next;
+
+  always_comb begin
+    pick       = ready_whole & (~ready_whole + 1'b1);
+    pick_valid = ready_whole != '0;
+    pick_tag   = '0;
+    send_next  = '0;
+    for (int t = 0; t < READS; t++) begin
+      if (pick[t]) begin
+        pick_tag  = pick_tag | 4'(t);
+        send_next = send_next | ready_channels[t];
+      end
+    end
+  end
+
+  // The waiting count takes a pick a cycle late, when the tag is already
+  // in the order, so the beat issue never reads an order place before it is
+  // written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rr_send_valid <= '0;
+      picked        <= 1'b0;
+    end else begin
+      rr_send_valid <= send_next;
+      picked        <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      rr_send_tag        <= pick_tag;
+      order[order_write] <= pick_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write   <= '0;
+      order_issue   <= '0;
+      order_retire  <= '0;
+      order_waiting <= '0;
+    end else begin
+      if (pick_valid) begin
+        order_write <= order_write + 1'b1;
+      end
+      if (issue_next) begin
+        order_issue <= order_issue + 1'b1;
+      end
+      if (retire_q) begin
+        order_retire <= order_retire + 1'b1;
+      end
+      order_waiting <= order_waiting + 5'(picked) - 5'(issue_next);
+    end
+  end
+
+  assign issue_tag  = order[order_issue];
+  assign retire_tag = order[order_retire];
 
   // ==========================================================================
   // Holding entries, two per channel
@@ -549,6 +682,7 @@ module dmc_fabric_rd (
   // The pipeline behind the output buffer moves whenever the buffer's spare
   // entry is empty, so fr_rsp_ready reaches only the buffer.
   logic        advance;
+  logic        issue_loaded;
   logic        issue_found;
   logic [2:0]  issue_channel;
   logic [7:0]  issue_left;
@@ -571,27 +705,27 @@ module dmc_fabric_rd (
     assign hold_pop[c] = issue_take && issue_found && (issue_channel == 3'(c));
   end
 
+  assign issue_next = !issue_loaded && (order_waiting != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_loaded  <= 1'b0;
-      issue_pointer <= '0;
+      issue_loaded <= 1'b0;
     end else if (!issue_loaded) begin
-      issue_loaded <= ready_valid[issue_pointer];
+      issue_loaded <= issue_next;
     end else if (issue_take && issue_last) begin
-      issue_loaded  <= 1'b0;
-      issue_pointer <= issue_pointer + 3'd1;
+      issue_loaded <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!issue_loaded) begin
-      issue_found      <= ready_found[issue_pointer];
-      issue_channel    <= ready_channel[issue_pointer];
-      issue_left       <= ready_bursts[issue_pointer];
-      issue_single     <= ready_single[issue_pointer];
+      issue_found      <= ready_found[issue_tag];
+      issue_channel    <= ready_channel[issue_tag];
+      issue_left       <= ready_bursts[issue_tag];
+      issue_single     <= ready_single[issue_tag];
       issue_first      <= 1'b1;
-      issue_id         <= ready_id[issue_pointer];
-      issue_last_bytes <= ready_last_bytes[issue_pointer];
+      issue_id         <= ready_id[issue_tag];
+      issue_last_bytes <= ready_last_bytes[issue_tag];
     end else if (issue_take) begin
       issue_channel <= issue_channel + 3'd1;
       issue_left    <= issue_left - 8'd1;

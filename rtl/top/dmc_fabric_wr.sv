@@ -63,8 +63,13 @@ module dmc_fabric_wr (
   logic          port_in_frame;
   logic          port_take;
   logic          port_in_frame_next;
+  logic [7:0]    port_beats;
+  logic [7:0]    port_beats_more;
+  logic          port_dropping;
+  logic          port_drops_next;
+  logic          ready_taken;
+  logic          ready_held;
   logic          dropping;
-  logic          dropping_next;
   logic          ready_q;
   logic          take;
 
@@ -98,16 +103,29 @@ module dmc_fabric_wr (
   // Port readiness
   // ==========================================================================
   // fw_ready comes from a register beside the pin, loaded from the port state
-  // after this edge and from the distributor's readiness. That readiness is a
-  // cycle older here than at the distributor, which therefore counts on two
-  // beats in flight. The synchronized reset gates the pin directly, so the
-  // port refuses from the first edge at which that reset is low, a cycle
-  // before the unit's own reset register follows.
+  // and from the distributor's readiness. That readiness is a cycle older
+  // here than at the distributor, which counts on the beats still in
+  // flight. Beats past the 128th of a frame are dropped and need no room;
+  // the port counts its own beats for that. Both outcomes of this edge are
+  // prepared from registers, so fw_valid and fw_last only pick one. The
+  // synchronized reset gates the pin directly, so the port refuses from the
+  // first edge at which that reset is low, a cycle before the unit's own
+  // reset register follows.
+  assign port_beats_more = (port_beats == 8'd128) ? port_beats : port_beats + 8'd1;
+  assign port_dropping   = port_in_frame && (port_beats == 8'd128);
+  assign port_drops_next = port_in_frame && (port_beats >= 8'd127);
+  assign ready_taken     = fw_last ? wb_ready_first : (port_drops_next || wb_ready);
+  assign ready_held      = port_in_frame ? (port_dropping || wb_ready) : wb_ready_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      port_beats <= 8'd0;
+      ready_q    <= 1'b0;
     end else begin
-      ready_q <= port_in_frame_next ? (dropping_next || wb_ready) : wb_ready_first;
+      ready_q <= port_take ? ready_taken : ready_held;
+      if (port_take) begin
+        port_beats <= port_in_frame ? port_beats_more : 8'd1;
+      end
     end
   end
 
@@ -125,19 +143,15 @@ module dmc_fabric_wr (
   assign take       = head_valid;
   assign beat_index = in_frame ? beats_taken : 8'd0;
 
-  assign dropping_next = take ? (!head_last && (beat_index >= 8'd127)) : dropping;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_frame    <= 1'b0;
       dropping    <= 1'b0;
       beats_taken <= 8'd0;
-    end else begin
-      dropping <= dropping_next;
-      if (take) begin
-        in_frame    <= !head_last;
-        beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
-      end
+    end else if (take) begin
+      in_frame    <= !head_last;
+      dropping    <= !head_last && (beat_index >= 8'd127);
+      beats_taken <= dropping ? beats_taken : beat_index + 8'd1;
     end
   end
 
@@ -207,7 +221,6 @@ module dmc_fabric_wr (
   logic          length_error_q;
   logic [11:0]   frame_id_q;
   logic [12:0]   bytes_m1_q;
-  logic          verdict_length_error;
 
   assign beat_bad = dropping
                  || (!beat_last && !head_full)
@@ -233,23 +246,22 @@ module dmc_fabric_wr (
   // ==========================================================================
   // Frame verdict
   // ==========================================================================
-  // The verdict is registered twice, for the distributor and for the
-  // completions, because the two loads are far apart.
+  // The verdict is registered for the distributor here and for the
+  // completions in their own stage, because the two loads are far apart.
   logic          last_pending;
   logic          verdict_bad;
   logic          error_now;
 
   assign verdict_bad = !crc_good || length_error_q;
+  assign error_now   = crc_valid && verdict_bad;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fv_valid  <= 1'b0;
-      fv_good   <= 1'b0;
-      error_now <= 1'b0;
+      fv_valid <= 1'b0;
+      fv_good  <= 1'b0;
     end else begin
-      fv_valid  <= crc_valid;
-      fv_good   <= !verdict_bad;
-      error_now <= crc_valid && verdict_bad;
+      fv_valid <= crc_valid;
+      fv_good  <= !verdict_bad;
     end
   end
 
@@ -263,21 +275,24 @@ module dmc_fabric_wr (
 
   always_ff @(posedge clk) begin
     if (last_pending) begin
-      verdict_length_error <= length_error_q;
-      fv_id                <= frame_id_q;
-      fv_bytes_m1          <= bytes_m1_q;
+      fv_id       <= frame_id_q;
+      fv_bytes_m1 <= bytes_m1_q;
     end
   end
-
 
   // ==========================================================================
   // Completions
   // ==========================================================================
-  // An error completion goes out in the cycle after its verdict. OK
-  // completions are registered where they arrive from the distributor, and
-  // one that meets an error completion, or finds older ones waiting, is
-  // queued. cpl_ready holds the distributor back while three or more wait,
-  // which leaves room for the one in the input register.
+  // A completion is chosen in the cycle of the verdict and leaves through
+  // output registers beside the pins, so an error completion still comes
+  // four cycles after the last beat. OK completions are registered where
+  // they arrive from the distributor, and one that meets an error
+  // completion, or finds older ones waiting, is queued. cpl_ready holds the
+  // distributor back while three or more wait, which leaves room for the one
+  // in the input register.
+  logic          cpl_chosen;
+  logic [11:0]   cpl_chosen_id;
+  logic [1:0]    cpl_chosen_status;
   logic          ok_valid;
   logic [11:0]   ok_id;
   logic          ok_push;
@@ -324,26 +339,34 @@ module dmc_fabric_wr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_ready      <= 1'b0;
+      cpl_chosen     <= 1'b0;
       fw_cpl_valid   <= 1'b0;
       ev_write_error <= 1'b0;
     end else begin
       cpl_ready      <= (ok_count_next < 3'd3);
-      fw_cpl_valid   <= error_now || ok_waiting || ok_valid;
+      cpl_chosen     <= error_now || ok_waiting || ok_valid;
+      fw_cpl_valid   <= cpl_chosen;
       ev_write_error <= error_now;
     end
   end
 
   always_ff @(posedge clk) begin
     if (error_now) begin
-      fw_cpl_id     <= fv_id;
-      fw_cpl_status <= verdict_length_error ? STATUS_LENGTH : STATUS_CRC;
+      cpl_chosen_id     <= frame_id_q;
+      cpl_chosen_status <= length_error_q ? STATUS_LENGTH : STATUS_CRC;
     end else if (ok_waiting) begin
-      fw_cpl_id     <= ok_head;
-      fw_cpl_status <= STATUS_OK;
+      cpl_chosen_id     <= ok_head;
+      cpl_chosen_status <= STATUS_OK;
     end else if (ok_valid) begin
-      fw_cpl_id     <= ok_id;
-      fw_cpl_status <= STATUS_OK;
+      cpl_chosen_id     <= ok_id;
+      cpl_chosen_status <= STATUS_OK;
     end
+  end
+
+  // qualified by fw_cpl_valid
+  always_ff @(posedge clk) begin
+    fw_cpl_id     <= cpl_chosen_id;
+    fw_cpl_status <= cpl_chosen_status;
   end
 
 endmodule

@@ -339,9 +339,9 @@ module geelbek_dmc (
   logic [7:0]        reloc_obst_valid;
   logic [7:0][21:0]  reloc_obst_start;
   logic [7:0][7:0]   reloc_obst_bursts;
-  logic [7:0]        read_obst_valid;
-  logic [7:0][21:0]  read_obst_start;
-  logic [7:0][7:0]   read_obst_bursts;
+  logic [15:0]       read_obst_valid;
+  logic [15:0][21:0] read_obst_start;
+  logic [15:0][7:0]  read_obst_bursts;
   logic [21:0]       horizon;
   logic              copy_valid;
   logic              copy_ready;
@@ -360,6 +360,11 @@ module geelbek_dmc (
   logic [7:0]        rq_ready;
   logic [7:0][18:0]  rq_slot;
   logic [7:0][4:0]   rq_count;
+  logic [3:0]        rq_tag;
+  logic [7:0]        rq_done_valid;
+  logic [7:0][3:0]   rq_done_tag;
+  logic [7:0]        rr_send_valid;
+  logic [3:0]        rr_send_tag;
 
   // counts, state and events
   logic [22:0]       live_bursts;
@@ -400,6 +405,11 @@ module geelbek_dmc (
   logic [7:0]        part_rq_ready;
   logic [7:0][18:0]  part_rq_slot;
   logic [7:0][4:0]   part_rq_count;
+  logic [7:0][3:0]   part_rq_tag;
+  logic [7:0]        part_rq_done_valid;
+  logic [7:0][3:0]   part_rq_done_tag;
+  logic [7:0]        part_rr_send_valid;
+  logic [7:0][3:0]   part_rr_send_tag;
   logic [7:0]        part_lk_valid;
   logic [7:0]        part_lk_ready;
   logic [7:0][21:0]  part_lk_start;
@@ -632,6 +642,11 @@ module geelbek_dmc (
     .rq_ready       (rq_ready),
     .rq_slot        (rq_slot),
     .rq_count       (rq_count),
+    .rq_tag         (rq_tag),
+    .rq_done_valid  (rq_done_valid),
+    .rq_done_tag    (rq_done_tag),
+    .rr_send_valid  (rr_send_valid),
+    .rr_send_tag    (rr_send_tag),
     .rb_valid       (rb_valid[0]),
     .rb_channel     (rb_channel[0]),
     .rb_data        (rb_data[0]),
@@ -758,17 +773,34 @@ module geelbek_dmc (
     );
 
     dmc_spine_stage #(
-      .WIDTH (24)
+      .WIDTH (28)
     ) u_read_job (
       .clk       (clk),
       .rst_n     (local_rst_n[RESET_SLICE + c]),
       .in_valid  (rq_valid[c]),
       .in_ready  (rq_ready[c]),
-      .in_data   ({rq_slot[c], rq_count[c]}),
+      .in_data   ({rq_slot[c], rq_count[c], rq_tag}),
       .out_valid (part_rq_valid[c]),
       .out_ready (part_rq_ready[c]),
-      .out_data  ({part_rq_slot[c], part_rq_count[c]})
+      .out_data  ({part_rq_slot[c], part_rq_count[c], part_rq_tag[c]})
     );
+
+    // Read job reports towards the read unit and send orders towards the
+    // partition each take a stage beside the partition.
+    always_ff @(posedge clk) begin
+      if (!local_rst_n[RESET_SLICE + c]) begin
+        rq_done_valid[c]      <= 1'b0;
+        part_rr_send_valid[c] <= 1'b0;
+      end else begin
+        rq_done_valid[c]      <= part_rq_done_valid[c];
+        part_rr_send_valid[c] <= rr_send_valid[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      rq_done_tag[c]      <= part_rq_done_tag[c];
+      part_rr_send_tag[c] <= rr_send_tag;
+    end
 
     // Fabric read beats take a stage beside the partition. The slices'
     // read assembly sits on the north chain, which can run far from the
@@ -853,11 +885,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[0]),
     .rq_slot             (part_rq_slot[0]),
     .rq_count            (part_rq_count[0]),
+    .rq_tag              (part_rq_tag[0]),
+    .rq_done_valid       (part_rq_done_valid[0]),
+    .rq_done_tag         (part_rq_done_tag[0]),
     .lk_valid            (part_lk_valid[0]),
     .lk_ready            (part_lk_ready[0]),
     .lk_start            (part_lk_start[0]),
     .lk_bursts           (part_lk_bursts[0]),
     .lk_credit           (lk_credit[0]),
+    .rr_send_valid       (part_rr_send_valid[0]),
+    .rr_send_tag         (part_rr_send_tag[0]),
     .rr_valid            (part_rr_valid[0]),
     .rr_ready            (part_rr_ready[0]),
     .rr_data             (part_rr_data[0]),
@@ -914,11 +951,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[1]),
     .rq_slot             (part_rq_slot[1]),
     .rq_count            (part_rq_count[1]),
+    .rq_tag              (part_rq_tag[1]),
+    .rq_done_valid       (part_rq_done_valid[1]),
+    .rq_done_tag         (part_rq_done_tag[1]),
     .lk_valid            (part_lk_valid[1]),
     .lk_ready            (part_lk_ready[1]),
     .lk_start            (part_lk_start[1]),
     .lk_bursts           (part_lk_bursts[1]),
     .lk_credit           (lk_credit[1]),
+    .rr_send_valid       (part_rr_send_valid[1]),
+    .rr_send_tag         (part_rr_send_tag[1]),
     .rr_valid            (part_rr_valid[1]),
     .rr_ready            (part_rr_ready[1]),
     .rr_data             (part_rr_data[1]),
@@ -975,11 +1017,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[2]),
     .rq_slot             (part_rq_slot[2]),
     .rq_count            (part_rq_count[2]),
+    .rq_tag              (part_rq_tag[2]),
+    .rq_done_valid       (part_rq_done_valid[2]),
+    .rq_done_tag         (part_rq_done_tag[2]),
     .lk_valid            (part_lk_valid[2]),
     .lk_ready            (part_lk_ready[2]),
     .lk_start            (part_lk_start[2]),
     .lk_bursts           (part_lk_bursts[2]),
     .lk_credit           (lk_credit[2]),
+    .rr_send_valid       (part_rr_send_valid[2]),
+    .rr_send_tag         (part_rr_send_tag[2]),
     .rr_valid            (part_rr_valid[2]),
     .rr_ready            (part_rr_ready[2]),
     .rr_data             (part_rr_data[2]),
@@ -1036,11 +1083,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[3]),
     .rq_slot             (part_rq_slot[3]),
     .rq_count            (part_rq_count[3]),
+    .rq_tag              (part_rq_tag[3]),
+    .rq_done_valid       (part_rq_done_valid[3]),
+    .rq_done_tag         (part_rq_done_tag[3]),
     .lk_valid            (part_lk_valid[3]),
     .lk_ready            (part_lk_ready[3]),
     .lk_start            (part_lk_start[3]),
     .lk_bursts           (part_lk_bursts[3]),
     .lk_credit           (lk_credit[3]),
+    .rr_send_valid       (part_rr_send_valid[3]),
+    .rr_send_tag         (part_rr_send_tag[3]),
     .rr_valid            (part_rr_valid[3]),
     .rr_ready            (part_rr_ready[3]),
     .rr_data             (part_rr_data[3]),
@@ -1097,11 +1149,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[4]),
     .rq_slot             (part_rq_slot[4]),
     .rq_count            (part_rq_count[4]),
+    .rq_tag              (part_rq_tag[4]),
+    .rq_done_valid       (part_rq_done_valid[4]),
+    .rq_done_tag         (part_rq_done_tag[4]),
     .lk_valid            (part_lk_valid[4]),
     .lk_ready            (part_lk_ready[4]),
     .lk_start            (part_lk_start[4]),
     .lk_bursts           (part_lk_bursts[4]),
     .lk_credit           (lk_credit[4]),
+    .rr_send_valid       (part_rr_send_valid[4]),
+    .rr_send_tag         (part_rr_send_tag[4]),
     .rr_valid            (part_rr_valid[4]),
     .rr_ready            (part_rr_ready[4]),
     .rr_data             (part_rr_data[4]),
@@ -1158,11 +1215,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[5]),
     .rq_slot             (part_rq_slot[5]),
     .rq_count            (part_rq_count[5]),
+    .rq_tag              (part_rq_tag[5]),
+    .rq_done_valid       (part_rq_done_valid[5]),
+    .rq_done_tag         (part_rq_done_tag[5]),
     .lk_valid            (part_lk_valid[5]),
     .lk_ready            (part_lk_ready[5]),
     .lk_start            (part_lk_start[5]),
     .lk_bursts           (part_lk_bursts[5]),
     .lk_credit           (lk_credit[5]),
+    .rr_send_valid       (part_rr_send_valid[5]),
+    .rr_send_tag         (part_rr_send_tag[5]),
     .rr_valid            (part_rr_valid[5]),
     .rr_ready            (part_rr_ready[5]),
     .rr_data             (part_rr_data[5]),
@@ -1219,11 +1281,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[6]),
     .rq_slot             (part_rq_slot[6]),
     .rq_count            (part_rq_count[6]),
+    .rq_tag              (part_rq_tag[6]),
+    .rq_done_valid       (part_rq_done_valid[6]),
+    .rq_done_tag         (part_rq_done_tag[6]),
     .lk_valid            (part_lk_valid[6]),
     .lk_ready            (part_lk_ready[6]),
     .lk_start            (part_lk_start[6]),
     .lk_bursts           (part_lk_bursts[6]),
     .lk_credit           (lk_credit[6]),
+    .rr_send_valid       (part_rr_send_valid[6]),
+    .rr_send_tag         (part_rr_send_tag[6]),
     .rr_valid            (part_rr_valid[6]),
     .rr_ready            (part_rr_ready[6]),
     .rr_data             (part_rr_data[6]),
@@ -1280,11 +1347,16 @@ module geelbek_dmc (
     .rq_ready            (part_rq_ready[7]),
     .rq_slot             (part_rq_slot[7]),
     .rq_count            (part_rq_count[7]),
+    .rq_tag              (part_rq_tag[7]),
+    .rq_done_valid       (part_rq_done_valid[7]),
+    .rq_done_tag         (part_rq_done_tag[7]),
     .lk_valid            (part_lk_valid[7]),
     .lk_ready            (part_lk_ready[7]),
     .lk_start            (part_lk_start[7]),
     .lk_bursts           (part_lk_bursts[7]),
     .lk_credit           (lk_credit[7]),
+    .rr_send_valid       (part_rr_send_valid[7]),
+    .rr_send_tag         (part_rr_send_tag[7]),
     .rr_valid            (part_rr_valid[7]),
     .rr_ready            (part_rr_ready[7]),
     .rr_data             (part_rr_data[7]),
