@@ -276,6 +276,7 @@ is named on ``rr_send_`` only after its report, and fabric bursts leave on
 ``rr_`` in the order in which their jobs were named and, within a job, of
 their slots. Relocation bursts leave on ``rr_reloc_`` in the order of the
 relocation jobs and, within a job, of their slots, and the last beat of a
-burst carries its poison. A burst's four beats are consecutive transfers.
-The partition issues a
-relocation read only against a credit; it starts with 16 after reset.
+burst carries its poison. A relocation burst's four beats are consecutive
+transfers. A fabric burst's four beats leave in order, and rr_ready may
+hold them apart. The partition issues a relocation read only against a
+credit; it starts with 16 after reset.
