@@ -216,7 +216,7 @@ slot or resource.
 =================
 
 The partition ``dmc_channel`` has no parameter override at its instances.
-Its sizing parameter is STAGE_DEPTH (1 to 3). Every port below is timed on
+Its sizing parameter is STAGE_DEPTH (1 to 3), set to 1. Every port below is timed on
 core_clk except the DFI ports, which are on dfi_clk.
 
 .. table:: Partition ports

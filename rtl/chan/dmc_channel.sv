@@ -2,7 +2,9 @@
 // dmc_channel.sv : hardened DDR5 subchannel partition
 // ============================================================================
 module dmc_channel #(
-  parameter int STAGE_DEPTH = 3
+  // Write staging entries, 1 to 3: one gives the cell count nearest the
+  // partition's estimate and keeps every bench figure
+  parameter int STAGE_DEPTH = 1
 ) (
   // clocks, reset and scan
   input  logic          core_clk,
