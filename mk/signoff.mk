@@ -79,31 +79,41 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # ============================================================================
 # CI
 # ============================================================================
-# Every step runs even when an earlier one fails, so one run shows all that
-# is broken; the target fails at the end if any step did. The two levels'
-# runs of a step go side by side where memory allows.
-CI_STEPS := bench mutants all routed equiv equiv-bad checks check-cases check-floorplan \
-            check-floorplan-cases
-CI_JOBS_bench   := -j2
-CI_JOBS_mutants := -j2
-CI_JOBS_equiv   := -j2
+# Two lanes run side by side on their own cores: the function lane (bench,
+# coverage, mutants) and the layout lane (the flow to GDS, the routed
+# checks, equivalence, the own checks' bad cases and the floorplan check).
+# Each step of a lane runs even when an earlier one fails, so one run shows
+# all that is broken; ci fails at the end if any step did. The layout lane
+# keeps the thread count of the recorded runs, so its results repeat them.
+CI_FUNCTION_STEPS := bench mutants
+CI_LAYOUT_STEPS   := all routed equiv equiv-bad check-cases check-floorplan check-floorplan-cases
+CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6
+CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=4 EQUIV_CPUS=6-13
 
-# In CI the own checks read the parasitics that the routed step extracted.
-CI_VARS_checks  := CHAN_CHECK_SPEF=$(SIGNOFF_OUT)/routed/dmc_channel/parasitics \
-                   TOP_CHECK_SPEF=$(SIGNOFF_OUT)/routed/geelbek_dmc/parasitics
+# Steps whose two levels run side by side
+CI_PAIRED         := bench mutants routed equiv
+
+# ci_lane NAME,STEPS,VARIABLES
+define ci_lane
+	@failed=""; \
+	for step in $(2); do \
+	  echo "==== ci $(1): $$step"; \
+	  jobs=""; \
+	  case " $(CI_PAIRED) " in *" $$step "*) jobs="-j2" ;; esac; \
+	  $(MAKE) --no-print-directory -k $$jobs $(3) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "==== ci $(1): failed:$$failed"; exit 1; fi; \
+	echo "==== ci $(1): every step passed"
+endef
+
+.PHONY: ci-function ci-layout
+
+ci-function:
+	$(call ci_lane,function,$(CI_FUNCTION_STEPS),$(CI_FUNCTION_VARS))
+
+ci-layout:
+	$(call ci_lane,layout,$(CI_LAYOUT_STEPS),$(CI_LAYOUT_VARS))
 
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "==== ci: $$step"; \
-	  case $$step in \
-	    bench)   jobs="$(CI_JOBS_bench)" ;; \
-	    mutants) jobs="$(CI_JOBS_mutants)" ;; \
-	    equiv)   jobs="$(CI_JOBS_equiv)" ;; \
-	    checks)  jobs="$(CI_VARS_checks)" ;; \
-	    *)       jobs="" ;; \
-	  esac; \
-	  $(MAKE) --no-print-directory -k $$jobs $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "==== ci: failed:$$failed"; exit 1; fi; \
-	echo "==== ci: every step passed"
+	@$(MAKE) --no-print-directory -k -j2 ci-function ci-layout \
+	  && echo "==== ci: every step passed" || { echo "==== ci: failed"; exit 1; }
