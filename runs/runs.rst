@@ -30,8 +30,14 @@ of violations.
    3    cbf35d6   geelbek_dmc  placement  -504.9    -23.0       -8.4      1,367     not run  152,152     25,586
    4    f985fa5   dmc_channel  routed     +55.4     0           +2.3      0         0        33,083      6,063
    4    f985fa5   geelbek_dmc  routed     -189.8    -25.5       -20.0     13,063    0        216,983     30,801
+   5    05cc095   dmc_channel  routed     +38.3     0           +6.8      0         0        29,559      5,837
+   5    05cc095   geelbek_dmc  routed     -301.3    -73.6       +8.4      13,375    0        199,947     29,621
+   6    d7fb4e9   dmc_channel  routed     +96.2     0           +4.7      0         0        29,284      not kept
+   6    d7fb4e9   geelbek_dmc  routed     -388.1    -203.8      -3.5      1,421     0        183,173     28,506
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
-Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1.
+Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
+took the top floorplan scripts of commit 5719f10 and the reset unit of
+commit ff0b6f9 before they were committed; its record names the files.
 
 Each run has a record in this folder under its number.
