@@ -106,9 +106,11 @@ module dmc_fabric_driver (
     if (fw_cpl_valid) begin
       if (in_reset(edge_now - 1) && edge_now - reset_assert_at > 6) begin
         fail($sformatf("completion of ID %0d during a core reset", fw_cpl_id));
-      end else begin
+      end else if (reset_release_at >= 0) begin
         scoreboard::completion(int'(fw_cpl_id), fw_cpl_status, edge_now);
       end
+      // Before the first reset release, the outputs in the first cycles of
+      // the reset show the registers' power-up state: nothing is scored.
     end
 
     // rate limiter
