@@ -79,6 +79,15 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The top's repairs on global-route estimates added 107,056 buffers on
+# 88,986 nets in run 7, most for wires the estimates called long, which
+# took the top past what sign-off can time in memory. Setup and hold are
+# repaired once, after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # The partition's layout goes into the top's GDS.
