@@ -87,7 +87,8 @@ $(1)/3_place.odb: $(1)/3_1_place_gp_skip_io.odb
 	$$(call run_flow,$(2),$(3),do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc,$(4))
 
-$(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+$(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                  flow/scripts/port_buffers.tcl
 	$$(call run_flow,$(2),$(3),do-4_1_cts do-4_cts,$(4))
 
 $(1)/5_1_grt.odb: $(1)/4_cts.odb

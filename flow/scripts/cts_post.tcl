@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(DMC_LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+source $::env(DMC_ROOT)/flow/scripts/port_buffers.tcl
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
