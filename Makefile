@@ -190,6 +190,8 @@ $(eval $(call layout_stages,$(TOP_RESULTS),flow/geelbek_dmc/config.mk,$(TOP_BUIL
   flow/scripts/macro_place_top.tcl flow/scripts/pins_top.tcl flow/scripts/edge_pins.tcl,\
   flow/scripts/pdn_top.tcl,$(CHAN_GDS)))
 
+$(TOP_RESULTS)/3_place.odb: flow/scripts/east_strip.tcl flow/scripts/east_strip_release.tcl
+
 $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report)

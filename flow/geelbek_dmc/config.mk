@@ -73,6 +73,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# The ports are buffered ahead of the placer, so that the DFI port buffers
+# can be fenced into the east strip beside the partitions.
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL  = $(DMC_ROOT)/flow/scripts/east_strip.tcl
+export POST_GLOBAL_PLACE_TCL = $(DMC_ROOT)/flow/scripts/east_strip_release.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
