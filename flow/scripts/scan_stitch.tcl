@@ -278,8 +278,9 @@ proc drive_scan_out {name source_net} {
       odb::dbNet_destroy $old_net
     }
   }
-  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "${name}_scan_gate"]
+  regsub -all {[\[\]]} "${name}_scan_gate" _ gate_name
   regsub -all {[\[\]]} "${name}_scan" _ net_name
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] $gate_name]
   set out_net [odb::dbNet_create $block $net_name]
   [$gate findITerm A] connect $source_net
   [$gate findITerm B] connect [$block findNet scan_en]
