@@ -116,14 +116,12 @@ port_budget $dfi_reference $scan_budget \
     [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
 
 # The layout flow leaves scan_en free, so the chains' ends are timed on the
-# functional clocks there. In sign-off's func mode scan_en is 0, the gates
-# before scan_out hold the ports low and SI is not captured, so no such path
-# exists; in shift mode the tester's clock times them, against registers
-# that all run on scan_clk. The flow leaves these port paths alone: a
-# partition's dfi_clk chain would else read the partition's whole tree as
-# missing hold at its scan_in pin, as the DFI inputs do.
+# functional clocks there. In sign-off's func mode scan_en is 0 and the
+# gates before scan_out hold the ports low, but the hold of SI is still
+# checked, so the flow repairs the scan_in paths' hold and leaves only the
+# setup of both ends, which the tester's clock times in shift mode.
 if {$layout_flow} {
-    set_false_path -from [get_ports scan_in*]
+    set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }
 

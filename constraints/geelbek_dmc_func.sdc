@@ -153,14 +153,19 @@ for {set chain 0} {$chain < 40} {incr chain} {
 }
 
 # The layout flow leaves scan_en free, so the chains' ends are timed on the
-# functional clocks there. In sign-off's func mode scan_en is 0, the gates
-# before scan_out hold the ports low and SI is not captured, so no such path
-# exists; in shift mode the tester's clock times them, against registers
-# that all run on scan_clk. The flow leaves these port paths alone: a
-# partition's dfi_clk chain would else read the partition's whole tree as
-# missing hold at its scan_in pin, as the DFI inputs do.
+# functional clocks there. In sign-off's func mode scan_en is 0 and the
+# gates before scan_out hold the ports low, but the hold of SI is still
+# checked, so the flow repairs the hold of the top chains' scan_in paths and
+# leaves only the setup of both ends, which the tester's clock times in
+# shift mode. The partitions' scan_in paths are left whole: the flow would
+# else read a partition's whole tree as missing hold at its scan_in pin, as
+# at the DFI inputs.
 if {$layout_flow} {
-    set_false_path -from [get_ports scan_in*]
+    set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    for {set chain 8} {$chain < 40} {incr chain} {
+        set_false_path -from [get_ports "scan_in\[$chain\]"]
+    }
     set_false_path -setup -to [get_ports scan_out*]
 }
 
