@@ -1222,7 +1222,7 @@ module dmc_tb;
       end
     end
 
-    // double errors, and one triple error with a syndrome over 38
+    // double errors, and triple errors with a syndrome over 38
     for (int n = 8; n < 12; n++) begin
       sequence_number = frames_used[n];
       key = ecc_target(sequence_number, 1, beat);
@@ -1231,12 +1231,18 @@ module dmc_tb;
       dram_access::flip(key, beat, (40'h1 << first_bit) | (40'h1 << second_bit));
       frames[sequence_number].expect_rsp = RSP_UNCORRECTABLE;
     end
-    sequence_number = frames_used[12];
-    key = ecc_target(sequence_number, 1, beat);
     mask = '0;
     for (int i = 0; i < 32; i++) if (dmc_code::position_of(i) inside {33, 34, 36}) mask[i] = 1;
-    dram_access::flip(key, beat, mask);
-    frames[sequence_number].expect_rsp = RSP_UNCORRECTABLE;
+
+    // The four beats of a DFI cycle are decoded side by side, so the triple
+    // error goes in each beat position once.
+    for (int lane = 0; lane < 4; lane++) begin
+      sequence_number = frames_used[12 + lane];
+      key  = dram_access::burst_key(sequence_number, 1);
+      beat = 4 * random_range(1, 3) + lane;
+      dram_access::flip(key, beat, mask);
+      frames[sequence_number].expect_rsp = RSP_UNCORRECTABLE;
+    end
 
     // every frame read twice, then released
     for (int n = 0; n < 16; n++) request_read(frames[frames_used[n]].id, 0);
@@ -1327,6 +1333,17 @@ module dmc_tb;
     request_read(7, 0);
     wait_quiet(8000);
     apb_expect(REG_FRAMES_READ, 32'h2, "FRAMES_READ");
+
+    // The walk of this region reaches column groups 32 to 63 after 1,024
+    // channel slots, and a frame written there must be read from there.
+    enable();
+    while (!upper_column_groups()) @(posedge core_clk);
+    void'(send_frame(10, 2000));
+    wait_quiet(8000);
+    request_read(10, 1);
+    wait_quiet(8000);
+    apb_write(REG_CTRL, 32'h0);
+    apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ in the upper column groups");
     apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
     apb_write(REG_REGION, RESET_REGION);
     apb_expect(REG_REGION, RESET_REGION, "REGION back at reset");
@@ -1337,6 +1354,17 @@ module dmc_tb;
     wait_quiet(8000);
     check_counters();
   endtask
+
+  // every channel's write pointer, and the next 32 slots, in column groups 32 to 63
+  function automatic bit upper_column_groups();
+    for (int c = 0; c < 8; c++) begin
+      if (!slot_address(write_slot[c], row_base, row_bits, col_bits).column_group[5] ||
+          !slot_address(write_slot[c] + 19'd32, row_base, row_bits, col_bits).column_group[5]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // a REGION write, accepted or refused as the reference model says
   task automatic region_try(input logic [31:0] word, input bit enabled, input bit empty,
@@ -1390,6 +1418,84 @@ module dmc_tb;
     return int'((longint'(write_slot[channel]) / 8 + groups) % 4);
   endfunction
 
+  // start of a group of a channel, at least two groups on
+  function automatic longint group_ahead(int channel);
+    return group_start[channel] + ((cycle - group_start[channel]) / GROUP_CYCLES + 2) * GROUP_CYCLES;
+  endfunction
+
+  // bank of a tagged burst, and its first burst in a channel
+  function automatic int burst_bank(int sequence_number, int burst);
+    return int'(tag_location[tag_index(sequence_number, burst)].key[26:22]);
+  endfunction
+
+  function automatic int channel_burst(int sequence_number, int channel);
+    for (int burst = 0; burst < tagged_bursts(frames[sequence_number].length); burst++) begin
+      if (tag_location.exists(tag_index(sequence_number, burst)) &&
+          tag_location[tag_index(sequence_number, burst)].channel == channel) return burst;
+    end
+    fail($sformatf("frame %0d has no burst in channel %0d", sequence_number, channel));
+    return 0;
+  endfunction
+
+  // the first ACT of a burst at or after from must be at slot_at
+  function automatic void expect_act(int sequence_number, int burst, longint from, longint slot_at,
+                                     int slot);
+    foreach (read_events[n]) begin
+      if (read_events[n].sequence_number != sequence_number || read_events[n].burst != burst ||
+          read_events[n].act_at < from) continue;
+      if (read_events[n].act_at != slot_at) begin
+        fail($sformatf("read requested for %0d: ACT at %0d, read slot %0d at %0d was free", from,
+                       read_events[n].act_at, slot, slot_at));
+      end
+      return;
+    end
+    fail($sformatf("no ACT seen for the read requested for %0d", from));
+  endfunction
+
+  // Reads of one channel queued behind reads whose banks are in the write BA
+  // of the group, which no read slot 0 allows. The last read's burst in the
+  // channel is in a bank that slot 0 allows, and must take it.
+  task automatic queued_reads(int channel, int bank_address, int blockers [$], int target);
+    longint group_at;
+    longint slot_at;
+    int     burst;
+    int     reads [int];
+    int     seen;
+    group_at = group_ahead(channel);
+    while (group_bank_address(channel, group_at) != bank_address) group_at += GROUP_CYCLES;
+    slot_at = group_at + read_act_offset(0);
+    burst = channel_burst(target, channel);
+    if (burst_bank(target, burst) / 8 == bank_address) fail("last queued read in a barred bank");
+
+    // after read slot 7 of the group before
+    read_events.delete();
+    foreach (blockers[n]) request_read(frames[blockers[n]].id, 0, group_at - 11);
+    request_read(frames[target].id, 0, group_at - 11);
+    wait_quiet(8000);
+    if (last_request_at > slot_at - 10) begin
+      fail($sformatf("read queued %0d deep accepted at %0d, after its slot at %0d",
+                     blockers.size(), last_request_at, slot_at));
+    end
+    expect_act(target, burst, group_at - 11, slot_at, 0);
+
+    // every burst read once for each read of its frame
+    foreach (blockers[n]) reads[blockers[n]] = 0;
+    foreach (blockers[n]) reads[blockers[n]]++;
+    reads[target] = 1;
+    foreach (reads[sequence_number]) begin
+      for (int b = 0; b < tagged_bursts(frames[sequence_number].length); b++) begin
+        seen = 0;
+        foreach (read_events[n]) begin
+          if (read_events[n].sequence_number == sequence_number && read_events[n].burst == b) seen++;
+        end
+        if (seen != reads[sequence_number]) begin
+          fail($sformatf("burst %0d of frame %0d read %0d times for %0d reads", b, sequence_number,
+                         seen, reads[sequence_number]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_read_latency();
     int          channel_seven [$];
     int          sequence_number;
@@ -1398,9 +1504,18 @@ module dmc_tb;
     longint      group_at;
     longint      slot_at;
     longint      accepted_at;
-    bit          found;
     int          distance;
-    read_event_t read_event;
+    int          batch [$];
+    int          bank_frame [32];
+    int          channel;
+    bit [31:0]   banks;
+    bit [31:0]   tested;
+    int          tested_frames [$];
+    longint      tested_at [$];
+    int          long_frame;
+    int          large_frame;
+    int          bank_address;
+    int          blockers [$];
     bring_up();
     enable();
     keep_read_events = 1;
@@ -1418,8 +1533,8 @@ module dmc_tb;
     for (int slot = 0; slot < 8 && channel_seven.size() > 0; slot++) begin
       sequence_number = channel_seven[slot % channel_seven.size()];
       id   = frames[sequence_number].id;
-      bank = int'(tag_location[tag_index(sequence_number, 0)].key[26:22]);
-      group_at = group_start[7] + ((cycle - group_start[7]) / GROUP_CYCLES + 2) * GROUP_CYCLES;
+      bank = burst_bank(sequence_number, 0);
+      group_at = group_ahead(7);
       while (!read_bank_allowed(group_bank_address(7, group_at), slot, bank)) group_at += GROUP_CYCLES;
       slot_at = group_at + read_act_offset(slot);
       read_events.delete();
@@ -1429,19 +1544,7 @@ module dmc_tb;
       if (accepted_at != slot_at - 11) begin
         fail($sformatf("request planned for %0d accepted at %0d", slot_at - 11, accepted_at));
       end
-      found = 0;
-      foreach (read_events[n]) begin
-        read_event = read_events[n];
-        if (read_event.sequence_number != sequence_number || read_event.burst != 0 ||
-            read_event.act_at < accepted_at) continue;
-        found = 1;
-        if (read_event.act_at != slot_at) begin
-          fail($sformatf("read accepted at %0d: ACT at %0d, read slot %0d at %0d was free",
-                         accepted_at, read_event.act_at, slot, slot_at));
-        end
-        break;
-      end
-      if (!found) fail($sformatf("no ACT seen for the read accepted at %0d", accepted_at));
+      expect_act(sequence_number, 0, accepted_at, slot_at, slot);
     end
 
     // reads 29 to 31 channel slots after the write
@@ -1457,6 +1560,68 @@ module dmc_tb;
       request_read(id, 1);
       wait_quiet(4000);
     end
+
+    // Frames of 8 bursts written back to back take consecutive slots, so
+    // they start in one channel and in each of its 32 banks.
+    for (int n = 0; n < 40; n++) batch.push_back(send_frame(200 + n, 512));
+    long_frame  = send_frame(300, 1024);
+    large_frame = send_frame(301, 8192);
+    wait_quiet(8000);
+    channel = tag_location[tag_index(batch[0], 0)].channel;
+    banks = '0;
+    foreach (batch[n]) begin
+      if (tag_location[tag_index(batch[n], 0)].channel == channel) begin
+        bank_frame[burst_bank(batch[n], 0)] = batch[n];
+        banks[burst_bank(batch[n], 0)] = 1;
+      end
+    end
+    if (banks != '1) fail($sformatf("frames start in %0d of the 32 banks of channel %0d",
+                                    $countones(banks), channel));
+
+    // each bank read in read slot 7 is free again in read slot 0 of the next group
+    tested = '0;
+    read_events.delete();
+    group_at = group_ahead(channel);
+    for (int turn = 0; turn < 64 && tested != '1; turn++) begin
+      for (int b = 0; b < 32; b++) begin
+        if (tested[b] || !read_bank_allowed(group_bank_address(channel, group_at), 7, b) ||
+            !read_bank_allowed(group_bank_address(channel, group_at + GROUP_CYCLES), 0, b)) begin
+          continue;
+        end
+        slot_at = group_at + read_act_offset(7);
+        request_read(frames[bank_frame[b]].id, 0, slot_at - 11, 1);
+        request_read(frames[bank_frame[b]].id, 0, slot_at + GROUP_CYCLES - SLOT_STEP * 7 - 11, 1);
+        tested_frames.push_back(bank_frame[b]);
+        tested_at.push_back(slot_at);
+        tested[b] = 1;
+        break;
+      end
+      group_at += GROUP_CYCLES;
+    end
+    if (tested != '1) fail($sformatf("read timers of banks %h not tested", ~tested));
+    wait_quiet(8000);
+    foreach (tested_frames[n]) begin
+      slot_at = tested_at[n];
+      expect_act(tested_frames[n], 0, slot_at - 11, slot_at, 7);
+      slot_at += GROUP_CYCLES - SLOT_STEP * 7;
+      expect_act(tested_frames[n], 0, slot_at - 11, slot_at, 0);
+    end
+
+    // queued 10 deep behind 4 banks, 13 deep behind 5 and 14 deep behind 5
+    bank_address = (burst_bank(long_frame, channel_burst(long_frame, channel)) / 8 + 2) % 4;
+    for (int n = 0; n < 10; n++) blockers.push_back(bank_frame[8 * bank_address + 3 + n % 4]);
+    queued_reads(channel, bank_address, blockers, bank_frame[8 * ((bank_address + 2) % 4)]);
+    blockers.delete();
+    for (int n = 0; n < 13; n++) blockers.push_back(bank_frame[8 * bank_address + 3 + n % 5]);
+    queued_reads(channel, bank_address, blockers, bank_frame[8 * ((bank_address + 2) % 4)]);
+    blockers.push_back(bank_frame[8 * bank_address + 6]);
+    queued_reads(channel, bank_address, blockers, long_frame);
+
+    // behind two reads of 16 bursts each in the channel
+    bank_address = burst_bank(large_frame, channel_burst(large_frame, channel)) / 8;
+    blockers = '{large_frame, large_frame};
+    queued_reads(channel, bank_address, blockers, bank_frame[8 * ((bank_address + 2) % 4)]);
+
     for (int n = 0; n < 48; n++) request_read(n, 1);
     wait_quiet(8000);
     check_counters();
