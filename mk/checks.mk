@@ -222,13 +222,13 @@ TOP_TT_LIBS       = $(call cell_libs,TT) $(CHECK_SRAM_LIBS) $(CHAN_CHECK_VIEW)
 
 check-holdtt-chan:
 	$(foreach mode,func shift,$(call run_holdtt,dmc_channel,$(CHAN_CHECK_DB),$(CHAN_TT_LIBS),\
-	  constraints/dmc_channel_$(mode).sdc,$(mode),$(call spef_of,$(CHAN_CHECK_SPEF),typical),\
+	  constraints/dmc_channel_$(mode).sdc,$(mode),$(call spef_of,$(CHAN_CHECK_SPEF),TT),\
 	  $(CHAN_CHECKS)/hold_tt_$(mode).rpt,$(CHAN_CHECKS)/hold_tt_$(mode).log,$(CHECK_TREE))$(check_newline))
 	$(call check_verdict,$(CHAN_CHECKS)/hold_tt_func.rpt $(CHAN_CHECKS)/hold_tt_shift.rpt)
 
 check-holdtt-top:
 	$(foreach mode,func shift,$(call run_holdtt,geelbek_dmc,$(TOP_CHECK_DB),$(TOP_TT_LIBS),\
-	  constraints/geelbek_dmc_$(mode).sdc,$(mode),$(call spef_of,$(TOP_CHECK_SPEF),typical),\
+	  constraints/geelbek_dmc_$(mode).sdc,$(mode),$(call spef_of,$(TOP_CHECK_SPEF),TT),\
 	  $(TOP_CHECKS)/hold_tt_$(mode).rpt,$(TOP_CHECKS)/hold_tt_$(mode).log,$(CHECK_TREE))$(check_newline))
 	$(call check_verdict,$(TOP_CHECKS)/hold_tt_func.rpt $(TOP_CHECKS)/hold_tt_shift.rpt)
 
@@ -302,8 +302,8 @@ define run_flat
 	rm -f $(strip $(4))
 	-CHECK_CORNER=$(strip $(1)) CHECK_LIBS='$(call cell_libs,$(strip $(2))) $(CHECK_SRAM_LIBS)' \
 	CHECK_TOP_NETLIST=$(strip $(3)) CHECK_CHAN_NETLIST=$(CHAN_CHECK_NETLIST) \
-	CHECK_TOP_SPEF=$(call flat_spef_of,$(TOP_CHECK_SPEF),$(strip $(1))) \
-	CHECK_CHAN_SPEF=$(call flat_spef_of,$(CHAN_CHECK_SPEF),$(strip $(1))) \
+	CHECK_TOP_SPEF=$(call flat_spef_of,$(TOP_CHECK_SPEF),$(strip $(2))) \
+	CHECK_CHAN_SPEF=$(call flat_spef_of,$(CHAN_CHECK_SPEF),$(strip $(2))) \
 	CHECK_SDC=constraints/geelbek_dmc_func.sdc CHECK_TREE=$(CHECK_TREE) CHECK_REPORT=$(strip $(4)) \
 	$(call run_layout_check,scripts/check_flat.tcl,$(strip $(5)))
 endef
