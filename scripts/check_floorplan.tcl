@@ -352,9 +352,45 @@ if {$level eq "top"} {
 # Its flops must all trace their clock to one port.
 proc is_scan_gate {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_en"} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_scan_en [$iterm getNet]]} {
       return 1
     }
+  }
+  return 0
+}
+
+# The scan_en net, or one behind buffers or an even count of inverters from it
+proc from_scan_en {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq "scan_en"} {
+      return [expr {!$inverted}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net $input
   }
   return 0
 }
