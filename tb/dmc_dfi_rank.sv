@@ -510,6 +510,12 @@ module dmc_dfi_rank (
       open_error($sformatf("burst of frame %0d, which has a bad FCS or length, written to DRAM",
                            sequence_number));
     end
+
+    // Only a burst read uncorrectable is written poisoned, by its relocation.
+    if (poisoned == 16 && frames[sequence_number].expect_rsp != RSP_UNCORRECTABLE) begin
+      open_error($sformatf("burst %0d of frame %0d written poisoned, with no uncorrectable error",
+                           burst_index, sequence_number));
+    end
     if (!tag_location.exists(tag_index(sequence_number, burst_index))) begin
       frames[sequence_number].tags_written++;
     end else if (burst_index == 0) begin
