@@ -18,8 +18,13 @@ early_input_geelbek_dmc = $(firstword $(wildcard build/geelbek_dmc/results/asap7
 
 # The checks of a routed layout that CI runs: legal placement and macros,
 # connected supplies, routing without opens, shorts or rule violations, and
-# constraints and slack on extracted wires in both modes.
-ROUTED_CHECKS    := placement,macros,grid,routing,sdc,constrained,exceptions,slack
+# constraints and slack on extracted wires in both modes. At the top, the
+# constraint checks of a whole run trace each of its 4,100 ports in both
+# modes, which takes over two hours, so CI holds the top's constraints to
+# their limits by the early checks on its placed layout, and the whole run
+# judges them on the routed one.
+ROUTED_CHECKS_dmc_channel := placement,macros,grid,routing,sdc,constrained,exceptions,slack
+ROUTED_CHECKS_geelbek_dmc := placement,macros,grid,routing,slack
 
 .PHONY: bench early mutants routed signoff ci $(addprefix bench-,$(SIGNOFF_LEVELS)) \
         $(addprefix early-,$(SIGNOFF_LEVELS)) $(addprefix mutants-,$(SIGNOFF_LEVELS)) \
@@ -50,7 +55,7 @@ $(addprefix early-,$(SIGNOFF_LEVELS)): early-%:
 routed: $(addprefix routed-,$(SIGNOFF_LEVELS))
 
 $(addprefix routed-,$(SIGNOFF_LEVELS)): routed-%:
-	$(SIGNOFF_PINNED) $(SIGNOFF) run signoff/$*.toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
+	$(SIGNOFF_PINNED) $(SIGNOFF) run signoff/$*.toml --only $(ROUTED_CHECKS_$*) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/routed/$*
 
 # ============================================================================
@@ -81,14 +86,19 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # ============================================================================
 # Two lanes run side by side on their own cores: the function lane (bench,
 # coverage, mutants) and the layout lane (the flow to GDS, the routed
-# checks, equivalence, the own checks' bad cases and the floorplan check).
+# checks, the top's early checks, equivalence, the own checks' bad cases
+# and the floorplan check).
 # Each step of a lane runs even when an earlier one fails, so one run shows
 # all that is broken; ci fails at the end if any step did. The layout lane
 # keeps the thread count of the recorded runs, so its results repeat them.
+# Two sign-off sessions at a time in the layout lane: at the top each timing
+# session holds about 4.5 GB and the command itself 6 GB, and four at a
+# time beside other runs took the machine past its memory.
 CI_FUNCTION_STEPS := bench mutants
-CI_LAYOUT_STEPS   := all routed equiv equiv-bad check-cases check-floorplan check-floorplan-cases
+CI_LAYOUT_STEPS   := all routed early-geelbek_dmc equiv equiv-bad check-cases check-floorplan \
+                     check-floorplan-cases
 CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6
-CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=4 EQUIV_CPUS=6-13
+CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=2 EQUIV_CPUS=6-13
 
 # Steps whose two levels run side by side
 CI_PAIRED         := bench mutants routed equiv
