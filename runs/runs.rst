@@ -34,10 +34,24 @@ of violations.
    5    05cc095   geelbek_dmc  routed     -301.3    -73.6       +8.4      13,375    0        199,947     29,621
    6    d7fb4e9   dmc_channel  routed     +96.2     0           +4.7      0         0        29,284      not kept
    6    d7fb4e9   geelbek_dmc  routed     -388.1    -203.8      -3.5      1,421     0        183,173     28,506
+   7    e380547   dmc_channel  routed     +34.3     0           +6.0      0         0        44,964      not kept
+   7    e380547   geelbek_dmc  stopped    not kept  not kept    not kept  not kept  not run  not kept    not kept
+   8    1279623   dmc_channel  routed     +12.8     0           +7.1      0         0        44,014      9,196
+   8    1279623   geelbek_dmc  global     not kept  not kept    not kept  1,447     not run  not kept    not kept
+   9    d414c65   geelbek_dmc  global     not kept  not kept    not kept  8,216     not run  not kept    not kept
+   10   eaf0619   dmc_channel  routed     +30.3     0           +5.8      0         0        43,713      9,154
+   10   eaf0619   geelbek_dmc  routed     -262.1    -82.1       -15.9     1,133     0        182,424     29,171
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
 took the top floorplan scripts of commit 5719f10 and the reset unit of
 commit ff0b6f9 before they were committed; its record names the files.
+
+Run 7's top was stopped in global routing, where repair ran away (its
+record). Run 8's top stopped with an error in global routing, and run 9
+repeated the top's placement and global route on run 8's partition. From
+run 8 on, overflow counts the tracks over the router's adjusted capacity,
+where gcell edges may still have free tracks; run 8 had 133 edges short
+of tracks and the others none.
 
 Each run has a record in this folder under its number.
