@@ -207,8 +207,10 @@ The findings on area, pins and timing budgets are listed below.
        7%.
      - scan_clk reaches each dfi_clk root through a delay equal to the
        offset (8.2). See S17 for where that root stands.
-     - Shift-mode timing and hold-fix area script, not yet run (no clock
-       tree yet).
+     - Run 10 (sign-off in shift mode and the hold-fix area check). The
+       partition's hold-fix cells are 2.12% of its cell area, and its
+       read-direction crossings pass hold in both modes. The DFI outputs
+       miss shift-mode hold by 7.5 ps at FF, which stays open.
    * - B4
      - serious
      - Top registers clocked at about 300 ps and partition registers at
@@ -217,7 +219,11 @@ The findings on area, pins and timing budgets are listed below.
      - core_clk arrives at about 450 ps at every register of both levels,
        with 120 ps of skew over both, and SRAM clock pins up to 80 ps early
        (9.3).
-     - Flat timing script and hold-fix area script, not yet run.
+     - Run 10 (flat timing and hold-fix area checks). core_clk skew over
+       both levels is 115.4 ps at SS, the top's hold-fix cells are 3.55%
+       of its cell area, and hold passes flat at SS. The tree's insertion
+       is 777.1 ps at most against 650, and hold misses by 32.7 ps flat at
+       FF, both open.
    * - B5
      - minor
      - 359 DFI pins on a 29 um partition edge fill M4 at two-track spacing.
@@ -228,8 +234,9 @@ The findings on area, pins and timing budgets are listed below.
      - Partitions flush with the east core edge leave no rows for the port
        buffers that sign-off needs at every switching port.
      - A 5 um strip of top rows east of the partitions (9.2).
-     - Floorplan check passes (5.03 um). Electrical sign-off at the top, not
-       yet run.
+     - Floorplan check passes (5.03 um). Run 10: the DFI port buffers are
+       fenced into the strip, and every port has its buffer in the
+       top's electrical sign-off.
 
 3 Second Review of the Plan
 ===========================
@@ -416,8 +423,9 @@ The findings on the read path are listed below.
        acceptance to its last beat, and about 9% of the read slots stay
        unused because no job of the channel waits or none waits for an
        allowed bank.
-     - workload gives read_gbps 246.5 (149.8 before), anylength 201.9
-       (97.4 before).
+     - workload gives read_gbps 240.7 (149.8 before), anylength 208.7
+       (97.4 before), on the RTL of STAGE_DEPTH 1 and the bench that
+       stands with this record.
    * - S8
      - serious
      - A head frame waits for its bank while other channels fill their read
