@@ -95,7 +95,18 @@ while its constraint checks traced each of the top's 4,100 ports in both
 modes and other runs shared the machine. Its DRC, clock, constraint,
 level and record checks did not report, and were not run again. The
 early checks of the top's constraints passed on its placed layout in
-9.5 minutes.
+9.5 minutes. Run again on their own, placement, grid and slack gave the
+figures above, and the routing check found rule markers that the router
+had not counted, 459 in the strips it had read when it was stopped after
+25 minutes:
+
+::
+
+   violation type: Lef58EolKeepOut        259
+   violation type: Metal Spacing           66
+   violation type: Lef58SpacingEndOfLine   54
+   violation type: Corner Spacing          43
+   violation type: Min Width               37
 
 The run record of either level was not written, because neither level
 passes. The top's power and IR drop count the SRAMs at the power that the
