@@ -96,12 +96,15 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # keeps the thread count of the recorded runs, so its results repeat them.
 # Two sign-off sessions at a time in the layout lane: at the top each timing
 # session holds about 4.5 GB and the command itself 6 GB, and four at a
-# time beside other runs took the machine past its memory.
+# time beside other runs took the machine past its memory. The own checks
+# read the parasitics that the lane's routed checks extracted.
 CI_FUNCTION_STEPS := bench mutants
 CI_LAYOUT_STEPS   := all routed early-geelbek_dmc equiv equiv-bad check-cases check-floorplan \
                      check-floorplan-cases
 CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6
-CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=2 EQUIV_CPUS=6-13
+CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=2 EQUIV_CPUS=6-13 \
+                     CHAN_CHECK_SPEF=$(SIGNOFF_OUT)/routed/dmc_channel/parasitics \
+                     TOP_CHECK_SPEF=$(SIGNOFF_OUT)/routed/geelbek_dmc/parasitics
 
 # Steps whose two levels run side by side
 CI_PAIRED         := bench mutants routed equiv
