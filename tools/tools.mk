@@ -47,6 +47,9 @@ define run_flow
 	  DONT_USE_CELLS='$(DMC_DONT_USE)' $(4) $(3)
 endef
 
+# The hold repair of the routed ECO stage, sourced by flow/scripts/eco_hold.tcl
+export DMC_ECO_REPAIR = $(DMC_ROOT)/tools/eco_hold_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
