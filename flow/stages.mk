@@ -41,6 +41,10 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# The ECOs after routing pad only the ends whose hold on the extracted wires
+# misses the same margin as before routing.
+export DMC_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------

@@ -39,14 +39,19 @@ source $::env(DMC_ROOT)/flow/scripts/cell_counts.tcl
 # Router violations
 # ----------------------------------------------------------------------------
 # Each violation of the router's report starts with a line naming its type.
+# The ECOs' routing is counted apart, since it routes only their own nets.
 set violations 0
-set channel [open $reports/5_route_drc.rpt]
-foreach line [split [read $channel] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
+set eco_violations 0
+foreach {report count} {5_route_drc.rpt violations 5_4_eco_func_drc.rpt eco_violations
+                         5_5_eco_shift_drc.rpt eco_violations} {
+  set channel [open $reports/$report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr $count
+    }
   }
+  close $channel
 }
-close $channel
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -70,4 +75,5 @@ foreach corner $::env(CORNERS) {
 }
 puts $summary [format "setup_tns_ps       %.1f" [total_negative_slack -max]]
 puts $summary [format "router_violations  %d" $violations]
+puts $summary [format "eco_violations     %d" $eco_violations]
 close $summary

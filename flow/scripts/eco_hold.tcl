@@ -1,0 +1,100 @@
+# ============================================================================
+# eco_hold.tcl : hold repair of one mode on the routed level
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(DMC_ECO_INPUT).odb 5_1_grt.sdc
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(DMC_ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/$::env(DMC_ECO_INPUT).spef
+}
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Fill leaves for the repair and comes back after it.
+remove_fillers
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+source $::env(DMC_ECO_REPAIR)
+
+# ----------------------------------------------------------------------------
+# Legal places for new and resized cells
+# ----------------------------------------------------------------------------
+# Every other placed cell is locked while the new ones are legalized, so no
+# routed wire of another net moves.
+set changed [list]
+set locked  [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]
+      || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+detailed_placement
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the changed cells
+# ----------------------------------------------------------------------------
+set eco_nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set eco_nets [$net getName] $net
+  }
+}
+
+foreach net [dict values $eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $eco_nets] nets routed again"
+
+global_route -end_incremental
+
+detailed_route -output_drc $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and save
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+
+orfs_write_db $results/$::env(DMC_ECO_OUTPUT).odb
