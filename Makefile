@@ -98,14 +98,15 @@ $(1)/5_3_fillcell.odb: $(1)/5_1_grt.odb
 	$$(call run_flow,$(2),$(3),do-5_2_route do-5_3_fillcell,$(4))
 
 # Hold is repaired once more on the extracted wires of the routed level, in
-# each mode, since the flow before routing repairs only the functional one.
+# each mode that the level's DMC_ECO_MODES names, since the flow before
+# routing repairs only the functional one.
 $(1)/5_3_fillcell.spef: $(1)/5_3_fillcell.odb flow/scripts/eco_extract.tcl
 	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_3_fillcell \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
 
 $(1)/5_4_eco_func.odb: $(1)/5_3_fillcell.spef flow/scripts/eco_hold.tcl $(DMC_ECO_REPAIR)
 	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_3_fillcell DMC_ECO_OUTPUT=5_4_eco_func \
-	  DMC_ECO_SDC=$(abspath $(6)) \
+	  DMC_ECO_MODE=func DMC_ECO_SDC=$(abspath $(6)) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_func)
 
 $(1)/5_4_eco_func.spef: $(1)/5_4_eco_func.odb
@@ -114,7 +115,7 @@ $(1)/5_4_eco_func.spef: $(1)/5_4_eco_func.odb
 
 $(1)/5_5_eco_shift.odb: $(1)/5_4_eco_func.spef $(subst _func,_shift,$(6))
 	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_4_eco_func DMC_ECO_OUTPUT=5_5_eco_shift \
-	  DMC_ECO_SDC=$(abspath $(subst _func,_shift,$(6))) \
+	  DMC_ECO_MODE=shift DMC_ECO_SDC=$(abspath $(subst _func,_shift,$(6))) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_shift)
 
 $(1)/5_route.odb: $(1)/5_5_eco_shift.odb

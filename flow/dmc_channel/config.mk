@@ -49,3 +49,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # ----------------------------------------------------------------------------
 # Registers on port paths must sit within 30 ps of the clock's mean arrival.
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# In shift mode scan_clk reaches both clock pins at once, so the DFI
+# registers on the shorter dfi_clk tree launch ahead of the mean arrival
+# that the output budgets count from, and need hold cells in that mode too.
+export DMC_ECO_MODES     = func shift

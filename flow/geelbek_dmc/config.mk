@@ -94,6 +94,15 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+# The top's shift-mode hold misses come from clock roots built apart (the
+# APB root, and the DFI registers behind the partitions' views). Padding
+# them would slow the func paths to the DFI ports, so the top repairs func
+# mode only until its roots are balanced in shift mode.
+export DMC_ECO_MODES     = func
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # The partition's layout goes into the top's GDS.

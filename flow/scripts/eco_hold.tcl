@@ -3,17 +3,36 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(DMC_ECO_INPUT).odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set block   [ord::get_db_block]
+
+read_db $results/$::env(DMC_ECO_INPUT).odb
+set block [ord::get_db_block]
+
+# A level repairs only the modes that its settings name.
+if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
+  puts "eco: $::env(DMC_ECO_MODE) mode is not repaired at this level"
+  set channel [open $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt w]
+  close $channel
+  orfs_write_db $results/$::env(DMC_ECO_OUTPUT).odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
+# Only the mode's own constraints are read, since the saved ones are those
+# of the functional mode.
 set ::clock_tree_built 1
 read_sdc $::env(DMC_ECO_SDC)
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/$::env(DMC_ECO_INPUT).spef
