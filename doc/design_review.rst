@@ -531,9 +531,12 @@ The findings on a region change and on resets are listed below.
        write pointer at the region size. In a region of 2^14 slots the write
        pointer wraps after 2,048 channel slots while the slot counters run
        on, and the distance modulo 2^19 never falls within 3 to 23 again.
-     - Open. Take the distance modulo R / 8, or let the write pointer run
-       free.
-     - relocation (r + c = 6, 53,328 cycles, more than one lap) passes.
+     - Fixed. 4.5 takes the distance modulo R / 8. The RTL already did so
+       (the partition's write pointer runs free and the distributor compares
+       slots modulo the region), so only the text changed.
+     - relocation (r + c = 6, 52,782 cycles, more than one lap) passes. The
+       same run with the distributor's window taken modulo 2^19 channel
+       slots stops committing after the first lap and ends at its watchdog.
    * - S16
      - minor
      - A core reset alone leaves the PHY initialized with init_complete at

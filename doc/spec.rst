@@ -335,9 +335,16 @@ whether the slot is written. It writes the slot when the top has
 committed a burst to it (section 6.2). Otherwise the slot is empty and
 gets a PREpb. The partition reports the next undecided write slot as
 ``st_next_slot``. The top commits a burst to channel slot k only when
-``k - st_next_slot`` is from 3 to 23 (modulo 2^19), so every commitment
-reaches the partition before its decision and the burst supply stays
-just in time.
+``k - st_next_slot`` is from 3 to 23 modulo R / 8, the region's size in
+channel slots, so every commitment reaches the partition before its
+decision and the burst supply stays just in time.
+
+The distance must be taken modulo R / 8 and not modulo 2^19, because
+only a counter's value modulo R / 8 selects a slot. Two counters that name
+the same slot can differ by a multiple of R / 8, whether they wrap at the
+region size or run free at 19 bits. Taken modulo 2^19, a write pointer that
+wraps after 2,048 channel slots (R = 2^14) would meet the window of a
+free-running commit point again only after 256 laps.
 
 4.6 Reset exit
 --------------
