@@ -354,7 +354,8 @@ data has not been sent. The data of that burst is then undefined, which
 does not matter because a core reset empties the buffer. After rst_n
 rises, each partition runs this sequence before its first slot.
 
-1. Drive ``init_start`` = 1 until ``init_complete`` = 1 is seen, then 0.
+1. Drive ``init_start`` = 1. Wait until ``init_complete`` has been seen at
+   0 and after that at 1, then drive ``init_start`` = 0.
 2. Wait 56 cycles. This covers the longest of tRAS (34 cycles), a write's
    CWL + BL/2 + tWR (53 cycles) and a read's tRTP to precharge (26
    cycles), all counted from the last command before the reset.
@@ -365,6 +366,15 @@ rises, each partition runs this sequence before its first slot.
 
 Read data that returns during the sequence (``rddata_valid`` from reads
 issued before the reset) is dropped. ``st_ready`` rises at the first group.
+
+A PHY that is reset with the core holds ``init_complete`` at 0, and step 1
+then waits only for the rise. A core reset alone can leave the PHY
+initialized, with ``init_complete`` still at 1. The PHY must answer
+``init_start`` by dropping ``init_complete`` and raise it again when it has
+initialized. Step 1 waits for that fall, so it never takes the 1 of an
+earlier initialization for the end of this one, and it does not depend on
+how soon the PHY answers. A PHY that never drops ``init_complete`` holds
+the channel in step 1, and STATUS.READY stays 0.
 
 5 Write Path
 ============
