@@ -543,10 +543,14 @@ The findings on a region change and on resets are listed below.
        1. Step 1 of 4.6 sees it at once and drops init_start before the PHY
        has reacted, so the PREab can come while the PHY is still
        initializing.
-     - Open. Wait for init_complete to fall after init_start and rise again,
-       or state how soon the PHY drops it.
-     - core_reset with init_complete held at 1 through the reset is not yet
-       run.
+     - Fixed. Step 1 of 4.6 waits for init_complete to fall after
+       init_start and to rise again, and the PHY must drop it in answer to
+       init_start.
+     - core_reset and apb_reset pass. Both were also run with a rank model
+       that keeps init_complete at 1 through each core reset and drops it 4
+       cycles after init_start. They pass, and the earlier sequence fails
+       them (init_start dropped at once, PREab before init_complete in
+       every channel). The bench does not hold such a run yet.
 
 4.5 Clocks and scan
 -------------------

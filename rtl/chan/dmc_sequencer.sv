@@ -70,7 +70,8 @@ module dmc_sequencer (
   // Reset exit
   // --------------------------------------------------------------------------
   typedef enum logic [2:0] {
-    S_INIT,
+    S_INIT_FALL,
+    S_INIT_RISE,
     S_WAIT,
     S_PREAB,
     S_TRP,
@@ -82,17 +83,25 @@ module dmc_sequencer (
   logic [5:0] wait_count;
   logic       precharge_all;
 
-  assign init_start    = (state == S_INIT);
+  assign init_start    = (state == S_INIT_FALL) || (state == S_INIT_RISE);
   assign precharge_all = (state == S_PREAB);
 
+  // A PHY that kept its state through a core reset still shows the
+  // init_complete of its last initialization. The sequence waits for the
+  // PHY to drop it in answer to init_start before it takes a 1 as done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= S_INIT;
+      state      <= S_INIT_FALL;
       wait_count <= '0;
       running    <= 1'b0;
     end else begin
       case (state)
-        S_INIT: begin
+        S_INIT_FALL: begin
+          if (!init_complete) begin
+            state <= S_INIT_RISE;
+          end
+        end
+        S_INIT_RISE: begin
           if (init_complete) begin
             state      <= S_WAIT;
             wait_count <= 6'(WAIT_CYCLES - 1);
