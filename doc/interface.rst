@@ -178,6 +178,11 @@ ROW_BITS is at most 8, COL_BITS at most 6, ROW_BITS + COL_BITS at least 6
 and ROW_BASE + 2^ROW_BITS at most 65,536. Otherwise the write returns
 PSLVERR and has no effect.
 
+A REGION write that is taken also sets LIVE_LIMIT to half the new region,
+2^(7 + ROW_BITS + COL_BITS) bursts, when LIVE_LIMIT is larger, and leaves
+it as it is otherwise. LIVE_LIMIT must not be written above half the
+region in use, because relocation cannot move more live bursts in a lap.
+
 STATUS.READY is 1 when the core is out of reset, the descriptor table is
 cleared and every channel has started its slots. STATUS.EMPTY is 1 when no
 frame is stored, being written, read or moved. STATUS.CLEARING is 1 while

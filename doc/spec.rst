@@ -441,8 +441,35 @@ return the old frame.
 
 The distributor counts the live bursts: those of committed frames that are
 not yet released or replaced. A new frame is held at its first beat while
-``live + 128 > LIVE_LIMIT``. The reset value of LIVE_LIMIT is half the
-largest region.
+``live + 128 > LIVE_LIMIT``.
+
+A burst that stays live for a lap is met once by the commit point and must
+be read and written again (section 6). A lap has R / 64 groups in each
+channel, and relocation reads take at most 4 of the 8 read slots of a
+group, so the eight channels can move at most R / 2 bursts a lap. The
+largest useful LIVE_LIMIT is therefore R / 2 = 2^(7+r+c) bursts. Above it,
+long-lived frames outgrow what relocation can move and are passed over,
+and the region fills until the commit point stops at the horizon with
+``fw_ready`` low. At the bound itself, relocation of long-lived frames takes
+half of every channel's read slots and half of its write slots.
+
+The bound for some region sizes is given below.
+
+.. table:: Largest useful LIVE_LIMIT
+
+   =====  ===================  ==================
+   r + c  R (global slots)     LIVE_LIMIT bursts
+   =====  ===================  ==================
+   6      16,384               8,192
+   10     262,144              131,072
+   14     4,194,304            2,097,152
+   =====  ===================  ==================
+
+A REGION write lowers LIVE_LIMIT to R / 2 of the new region when it is
+larger, so a smaller region never keeps the limit of a larger one. A write
+to a larger region leaves LIVE_LIMIT as it is. The reset value, 2^21, is
+R / 2 of the largest region. LIVE_LIMIT must not be written above R / 2 of
+the region in use.
 
 6 Relocation
 ============
@@ -706,7 +733,8 @@ PSLVERR and has no effect.
 
 REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1.
 The new mapping takes effect at once, and because the buffer is empty no
-data is at risk.
+data is at risk. The same write lowers LIVE_LIMIT to half the new region
+when it is larger (section 5.4).
 
 9 Floorplan and Budgets
 =======================
