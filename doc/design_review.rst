@@ -520,11 +520,16 @@ The findings on a region change and on resets are listed below.
        of 2^21, above the whole region, so admission never holds. The region
        fills, copies find no room, every frame met is passed over, and C
        stops at the horizon with fw_ready low.
-     - Open. State the largest useful LIVE_LIMIT for a region (relocation
-       takes at most half the read slots) and check or clamp it on REGION
-       writes.
-     - full_buffer (LIVE_LIMIT 600) passes. The region change with the reset
-       LIVE_LIMIT is not yet run.
+     - Fixed. 5.4 gives the largest useful LIVE_LIMIT as R / 2 =
+       2^(7+r+c) bursts (8,192 at r + c = 6), and a REGION write lowers
+       LIVE_LIMIT to it.
+     - full_buffer (LIVE_LIMIT 600) and apb_regs pass. A probe run changed
+       REGION to r + c = 6 with the reset LIVE_LIMIT and offered frames of 4
+       to 8 KB, never released, for 80,000 cycles. LIVE_LIMIT read 8,192,
+       admission held at 8,238 live bursts, and every frame completed and
+       read back. Without the change LIVE_LIMIT stayed at 2^21, 11,433
+       bursts were admitted, and two frames waited over 20,000 cycles for
+       their completion. The bench does not hold such a run yet.
    * - S15
      - minor
      - 4.5 takes the just-in-time distance modulo 2^19, while 3.2 wraps the

@@ -289,6 +289,7 @@ module dmc_apb_regs (
   // ==========================================================================
   logic [16:0] region_end;
   logic        region_allowed;
+  logic [22:0] region_half;
   logic        configuration_reset;
 
   assign region_end = {1'b0, request_data[15:0]} + (17'd1 << request_data[19:16]);
@@ -299,6 +300,10 @@ module dmc_apb_regs (
                        && (request_data[22:20] <= 3'd6)
                        && ({1'b0, request_data[19:16]} + {2'b00, request_data[22:20]} >= 5'd6)
                        && (region_end <= 17'h10000);
+
+  // Relocation moves at most half the region in a lap, so a live limit above
+  // half the new region is lowered with the REGION write.
+  assign region_half = 23'd1 << (5'd7 + {1'b0, request_data[19:16]} + {2'b00, request_data[22:20]});
 
   // The configuration takes its reset values only when both sides are in
   // reset, because either reset alone keeps the registers.
@@ -321,6 +326,9 @@ module dmc_apb_regs (
             cfg_row_base <= request_data[15:0];
             cfg_row_bits <= request_data[19:16];
             cfg_col_bits <= request_data[22:20];
+            if (cfg_live_limit > region_half) begin
+              cfg_live_limit <= region_half;
+            end
           end
         end
         ADDR_LIVE_LIMIT: begin
