@@ -101,7 +101,10 @@ requests, so a user must match responses by ID.
 ---------------------------------
 
 Every DFI port of channel c is timed against dfi_clkc. Section 4 of the
-specification gives the command encoding and data timing.
+specification gives the command encoding and data timing, and its section
+4.6 the initialization handshake after a core reset. The PHY must answer
+``init_start`` by dropping ``init_complete`` and raise it again when it has
+initialized.
 
 .. table:: DFI ports of channel c
 
