@@ -520,30 +520,42 @@ The findings on a region change and on resets are listed below.
        of 2^21, above the whole region, so admission never holds. The region
        fills, copies find no room, every frame met is passed over, and C
        stops at the horizon with fw_ready low.
-     - Open. State the largest useful LIVE_LIMIT for a region (relocation
-       takes at most half the read slots) and check or clamp it on REGION
-       writes.
-     - full_buffer (LIVE_LIMIT 600) passes. The region change with the reset
-       LIVE_LIMIT is not yet run.
+     - Fixed. 5.4 gives the largest useful LIVE_LIMIT as R / 2 =
+       2^(7+r+c) bursts (8,192 at r + c = 6), and a REGION write lowers
+       LIVE_LIMIT to it.
+     - full_buffer (LIVE_LIMIT 600) and apb_regs pass. A probe run changed
+       REGION to r + c = 6 with the reset LIVE_LIMIT and offered frames of 4
+       to 8 KB, never released, for 80,000 cycles. LIVE_LIMIT read 8,192,
+       admission held at 8,238 live bursts, and every frame completed and
+       read back. Without the change LIVE_LIMIT stayed at 2^21, 11,433
+       bursts were admitted, and two frames waited over 20,000 cycles for
+       their completion. The bench does not hold such a run yet.
    * - S15
      - minor
      - 4.5 takes the just-in-time distance modulo 2^19, while 3.2 wraps the
        write pointer at the region size. In a region of 2^14 slots the write
        pointer wraps after 2,048 channel slots while the slot counters run
        on, and the distance modulo 2^19 never falls within 3 to 23 again.
-     - Open. Take the distance modulo R / 8, or let the write pointer run
-       free.
-     - relocation (r + c = 6, 53,328 cycles, more than one lap) passes.
+     - Fixed. 4.5 takes the distance modulo R / 8. The RTL already did so
+       (the partition's write pointer runs free and the distributor compares
+       slots modulo the region), so only the text changed.
+     - relocation (r + c = 6, 52,782 cycles, more than one lap) passes. The
+       same run with the distributor's window taken modulo 2^19 channel
+       slots stops committing after the first lap and ends at its watchdog.
    * - S16
      - minor
      - A core reset alone leaves the PHY initialized with init_complete at
        1. Step 1 of 4.6 sees it at once and drops init_start before the PHY
        has reacted, so the PREab can come while the PHY is still
        initializing.
-     - Open. Wait for init_complete to fall after init_start and rise again,
-       or state how soon the PHY drops it.
-     - core_reset with init_complete held at 1 through the reset is not yet
-       run.
+     - Fixed. Step 1 of 4.6 waits for init_complete to fall after
+       init_start and to rise again, and the PHY must drop it in answer to
+       init_start.
+     - core_reset and apb_reset pass. Both were also run with a rank model
+       that keeps init_complete at 1 through each core reset and drops it 4
+       cycles after init_start. They pass, and the earlier sequence fails
+       them (init_start dropped at once, PREab before init_complete in
+       every channel). The bench does not hold such a run yet.
 
 4.5 Clocks and scan
 -------------------

@@ -101,7 +101,10 @@ requests, so a user must match responses by ID.
 ---------------------------------
 
 Every DFI port of channel c is timed against dfi_clkc. Section 4 of the
-specification gives the command encoding and data timing.
+specification gives the command encoding and data timing, and its section
+4.6 the initialization handshake after a core reset. The PHY must answer
+``init_start`` by dropping ``init_complete`` and raise it again when it has
+initialized.
 
 .. table:: DFI ports of channel c
 
@@ -177,6 +180,11 @@ REGION is written only when CTRL.ENABLE is 0, STATUS.EMPTY is 1,
 ROW_BITS is at most 8, COL_BITS at most 6, ROW_BITS + COL_BITS at least 6
 and ROW_BASE + 2^ROW_BITS at most 65,536. Otherwise the write returns
 PSLVERR and has no effect.
+
+A REGION write that is taken also sets LIVE_LIMIT to half the new region,
+2^(7 + ROW_BITS + COL_BITS) bursts, when LIVE_LIMIT is larger, and leaves
+it as it is otherwise. LIVE_LIMIT must not be written above half the
+region in use, because relocation cannot move more live bursts in a lap.
 
 STATUS.READY is 1 when the core is out of reset, the descriptor table is
 cleared and every channel has started its slots. STATUS.EMPTY is 1 when no

@@ -335,9 +335,16 @@ whether the slot is written. It writes the slot when the top has
 committed a burst to it (section 6.2). Otherwise the slot is empty and
 gets a PREpb. The partition reports the next undecided write slot as
 ``st_next_slot``. The top commits a burst to channel slot k only when
-``k - st_next_slot`` is from 3 to 23 (modulo 2^19), so every commitment
-reaches the partition before its decision and the burst supply stays
-just in time.
+``k - st_next_slot`` is from 3 to 23 modulo R / 8, the region's size in
+channel slots, so every commitment reaches the partition before its
+decision and the burst supply stays just in time.
+
+The distance must be taken modulo R / 8 and not modulo 2^19, because
+only a counter's value modulo R / 8 selects a slot. Two counters that name
+the same slot can differ by a multiple of R / 8, whether they wrap at the
+region size or run free at 19 bits. Taken modulo 2^19, a write pointer that
+wraps after 2,048 channel slots (R = 2^14) would meet the window of a
+free-running commit point again only after 256 laps.
 
 4.6 Reset exit
 --------------
@@ -347,7 +354,8 @@ data has not been sent. The data of that burst is then undefined, which
 does not matter because a core reset empties the buffer. After rst_n
 rises, each partition runs this sequence before its first slot.
 
-1. Drive ``init_start`` = 1 until ``init_complete`` = 1 is seen, then 0.
+1. Drive ``init_start`` = 1. Wait until ``init_complete`` has been seen at
+   0 and after that at 1, then drive ``init_start`` = 0.
 2. Wait 56 cycles. This covers the longest of tRAS (34 cycles), a write's
    CWL + BL/2 + tWR (53 cycles) and a read's tRTP to precharge (26
    cycles), all counted from the last command before the reset.
@@ -358,6 +366,15 @@ rises, each partition runs this sequence before its first slot.
 
 Read data that returns during the sequence (``rddata_valid`` from reads
 issued before the reset) is dropped. ``st_ready`` rises at the first group.
+
+A PHY that is reset with the core holds ``init_complete`` at 0, and step 1
+then waits only for the rise. A core reset alone can leave the PHY
+initialized, with ``init_complete`` still at 1. The PHY must answer
+``init_start`` by dropping ``init_complete`` and raise it again when it has
+initialized. Step 1 waits for that fall, so it never takes the 1 of an
+earlier initialization for the end of this one, and it does not depend on
+how soon the PHY answers. A PHY that never drops ``init_complete`` holds
+the channel in step 1, and STATUS.READY stays 0.
 
 5 Write Path
 ============
@@ -424,8 +441,35 @@ return the old frame.
 
 The distributor counts the live bursts: those of committed frames that are
 not yet released or replaced. A new frame is held at its first beat while
-``live + 128 > LIVE_LIMIT``. The reset value of LIVE_LIMIT is half the
-largest region.
+``live + 128 > LIVE_LIMIT``.
+
+A burst that stays live for a lap is met once by the commit point and must
+be read and written again (section 6). A lap has R / 64 groups in each
+channel, and relocation reads take at most 4 of the 8 read slots of a
+group, so the eight channels can move at most R / 2 bursts a lap. The
+largest useful LIVE_LIMIT is therefore R / 2 = 2^(7+r+c) bursts. Above it,
+long-lived frames outgrow what relocation can move and are passed over,
+and the region fills until the commit point stops at the horizon with
+``fw_ready`` low. At the bound itself, relocation of long-lived frames takes
+half of every channel's read slots and half of its write slots.
+
+The bound for some region sizes is given below.
+
+.. table:: Largest useful LIVE_LIMIT
+
+   =====  ===================  ==================
+   r + c  R (global slots)     LIVE_LIMIT bursts
+   =====  ===================  ==================
+   6      16,384               8,192
+   10     262,144              131,072
+   14     4,194,304            2,097,152
+   =====  ===================  ==================
+
+A REGION write lowers LIVE_LIMIT to R / 2 of the new region when it is
+larger, so a smaller region never keeps the limit of a larger one. A write
+to a larger region leaves LIVE_LIMIT as it is. The reset value, 2^21, is
+R / 2 of the largest region. LIVE_LIMIT must not be written above R / 2 of
+the region in use.
 
 6 Relocation
 ============
@@ -689,7 +733,8 @@ PSLVERR and has no effect.
 
 REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1.
 The new mapping takes effect at once, and because the buffer is empty no
-data is at risk.
+data is at risk. The same write lowers LIVE_LIMIT to half the new region
+when it is larger (section 5.4).
 
 9 Floorplan and Budgets
 =======================
