@@ -404,6 +404,23 @@ The slots between C and C' stay empty. When no frame is waiting, C is kept
 at least at the first just-in-time slot, so it never falls behind the
 write pointer. Relocation copies are committed ahead of new frames.
 
+The distributor tests one candidate C' in four cycles. The first forms C'
+and ``C' + B``. The checks of conditions 2 to 4 take the next two cycles,
+because a 22-bit compare with its fan-out does not fit one cycle: the
+first cycle compares the high bits and keeps the borrow of the low bits,
+and the second completes the window and horizon compares. In the fourth
+cycle the frame is committed, or C moves past the obstacle found or up to
+the just-in-time floor. A decision therefore rests on the obstacles,
+``st_next_slot`` and the horizon as they stood two cycles earlier. An
+obstacle or window that has since moved ahead only delays a commit. The
+one that can appear in that time, a read's obstacle after its lookup, is
+covered by the tail of section 6.3. The extra cycle is also taken from the
+margin that the lowest just-in-time distance of section 4.5 leaves for a
+run to reach channel 7 before its slot is decided. The split compares need a
+region of at least 2^12 global slots, which the REGION rule gives. At one
+commit in four cycles the engine is not the limit for frames of two bursts
+or more, and section 6.6 sets a higher floor on frame length.
+
 A commit sends each channel that holds bursts of the frame one run: its
 first channel slot, the burst count and the source FIFO.
 
@@ -467,7 +484,10 @@ are two kinds.
 
 1. Every relocation table entry, from its entry until 16 cycles after its
    switch, or until it is dropped. The 16 cycles cover the lookups still
-   in the descriptor pipeline when the switch is written.
+   in the descriptor pipeline when the switch is written. Those need 3
+   cycles, because a read's obstacle reaches the distributor three edges
+   after its SRAM read and a commit decision rests on obstacles two cycles
+   old (section 5.2).
 2. Every frame whose read is in flight in the read unit (section 7.1),
    from its lookup until its last response beat has left.
 

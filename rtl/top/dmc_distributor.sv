@@ -114,9 +114,10 @@ module dmc_distributor (
   localparam logic [2:0]  OP_COMMIT      = 3'd0;
   localparam logic [1:0]  SOURCE_DIST    = 2'd0;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PICK,
     CHECK,
+    COMPARE,
     DECIDE,
     JUMP
   } engine_state_t;
@@ -558,31 +559,85 @@ module dmc_distributor (
   end
 
   // checks of the candidate
+  // The checks take two cycles. CHECK splits each signed compare at bit 11
+  // and keeps the low half's borrow with the high half's sign for either
+  // borrow, and COMPARE picks one. The split needs a region of 2^12 slots or
+  // more, which the REGION rule gives. The overlaps compare the high bits
+  // for equality with the candidate's, or with one more or one less, so no
+  // carry runs through them, and finish in CHECK.
+  typedef struct packed {
+    logic borrow;
+    logic sign_same;
+    logic sign_borrow;
+  } sign_parts_t;
+
+  function automatic sign_parts_t sign_split(input logic [21:0] a, input logic [21:0] b,
+                                             input logic [10:0] top_high);
+    logic [10:0] high;
+    logic [10:0] high_less;
+    sign_parts_t parts;
+    high              = a[21:11] - b[21:11];
+    high_less         = a[21:11] + ~b[21:11];
+    parts.borrow      = a[10:0] < b[10:0];
+    parts.sign_same   = |(high & top_high);
+    parts.sign_borrow = |(high_less & top_high);
+    return parts;
+  endfunction
+
+  function automatic logic sign_of(input sign_parts_t parts);
+    return parts.borrow ? parts.sign_borrow : parts.sign_same;
+  endfunction
+
+  // (point - base) mod R below length, for a length of at most 128. With a
+  // borrow from the low bits, the high bits of point must be one more than
+  // those of base, which the caller gives as a pair that must be equal.
+  function automatic logic near(input logic [21:0] point, input logic [21:0] base,
+                                input logic [14:0] next_point, input logic [14:0] next_base,
+                                input logic [7:0] length, input logic [14:0] mask_high);
+    logic [7:0] low;
+    logic       same;
+    logic       next;
+    low  = {1'b0, point[6:0]} - {1'b0, base[6:0]};
+    same = ((point[21:7] ^ base[21:7]) & mask_high) == 15'd0;
+    next = ((next_point ^ next_base) & mask_high) == 15'd0;
+    return ({1'b0, low[6:0]} < length) && (low[7] ? next : same);
+  endfunction
+
   logic [7:0]         hold;
-  logic [7:0]         low_ok;
-  logic [7:0]         high_ok;
+  logic [14:0]        candidate_up;
+  logic [14:0]        candidate_down;
   logic [23:0]        overlap;
-  logic               horizon_ok;
+  sign_parts_t [7:0]  low_parts;
+  sign_parts_t [7:0]  high_parts;
+  sign_parts_t        horizon_parts;
   logic [7:0]         hold_q;
+  sign_parts_t [7:0]  low_parts_q;
+  sign_parts_t [7:0]  high_parts_q;
+  sign_parts_t        horizon_parts_q;
   logic               low_ok_q;
   logic               high_ok_q;
   logic [23:0]        overlap_q;
   logic               horizon_ok_q;
 
+  assign candidate_up   = candidate[21:7] + 15'd1;
+  assign candidate_down = candidate[21:7] - 15'd1;
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      hold[c]    = (job_bursts >= 8'd8) || ((3'(c) - job_channel) < job_bursts[2:0]);
-      low_ok[c]  = !hold[c] || ((((candidate - window_low[c]) & region_top)) == 22'd0);
-      high_ok[c] = !hold[c] || ((((window_high[c] - candidate_end) & region_top)) == 22'd0);
+      hold[c]       = (job_bursts >= 8'd8) || ((3'(c) - job_channel) < job_bursts[2:0]);
+      low_parts[c]  = sign_split(candidate, window_low[c], region_top[21:11]);
+      high_parts[c] = sign_split(window_high[c], candidate_end, region_top[21:11]);
     end
+    // An obstacle overlaps when its start lies in the candidate, or the
+    // candidate's start lies in the obstacle.
     for (int i = 0; i < 24; i++) begin
-      logic [21:0] ahead;
-      logic [21:0] behind;
-      ahead      = (obst_start[i] - candidate) & region_mask;
-      behind     = (candidate - obst_start[i]) & region_mask;
-      overlap[i] = obst_valid[i] && ((ahead < 22'(job_bursts)) || (behind < 22'(obst_bursts[i])));
+      overlap[i] = obst_valid[i]
+                && (near(obst_start[i], candidate, obst_start[i][21:7], candidate_up,
+                         job_bursts, region_mask[21:7])
+                 || near(candidate, obst_start[i], candidate_down, obst_start[i][21:7],
+                         obst_bursts[i], region_mask[21:7]));
     end
-    horizon_ok = (((horizon_q - candidate_end) & region_top) == 22'd0);
+    horizon_parts = sign_split(horizon_q, candidate_end, region_top[21:11]);
   end
 
   // decision
@@ -627,6 +682,9 @@ module dmc_distributor (
           end
         end
         CHECK: begin
+          state <= COMPARE;
+        end
+        COMPARE: begin
           state <= DECIDE;
         end
         DECIDE: begin
@@ -666,11 +724,24 @@ module dmc_distributor (
       candidate_end <= (commit_slot + 22'(align) + 22'(pick_bursts)) & region_mask;
     end
     if (state == CHECK) begin
-      hold_q       <= hold;
-      low_ok_q     <= &low_ok;
-      high_ok_q    <= &high_ok;
-      overlap_q    <= overlap;
-      horizon_ok_q <= horizon_ok;
+      hold_q          <= hold;
+      low_parts_q     <= low_parts;
+      high_parts_q    <= high_parts;
+      horizon_parts_q <= horizon_parts;
+      overlap_q       <= overlap;
+    end
+    if (state == COMPARE) begin
+      low_ok_q     <= 1'b1;
+      high_ok_q    <= 1'b1;
+      for (int c = 0; c < 8; c++) begin
+        if (hold_q[c] && sign_of(low_parts_q[c])) begin
+          low_ok_q <= 1'b0;
+        end
+        if (hold_q[c] && sign_of(high_parts_q[c])) begin
+          high_ok_q <= 1'b0;
+        end
+      end
+      horizon_ok_q <= !sign_of(horizon_parts_q);
     end
   end
 
