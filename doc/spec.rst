@@ -149,8 +149,11 @@ Here r = REGION.ROW_BITS (0 to 8) and c = REGION.COL_BITS (0 to 6). The
 region therefore holds ``R = 2^(8+r+c)`` global slots, a power of two, and
 slot numbers are compared modulo R. Slot counters run free at 22 and 19
 bits, and every distance between two slots is taken as
-``(a - b) mod R``. The smallest region has r + c = 6 (16,384 global
-slots), for the reason given in section 6.5.
+``(a - b) mod R``. Where a slot can lie on either side of another, as in
+the just-in-time window and the horizon (sections 4.5 and 6.4), the
+distance is signed, and it is negative when ``(a - b) mod R`` is R / 2 or
+more. The smallest region has r + c = 6 (16,384 global slots), for the
+reason given in section 6.5.
 
 The write pointer of a channel advances by one channel slot in each write
 slot, empty or not, and wraps at the region size. A lap takes
@@ -398,7 +401,8 @@ of these conditions, and C then becomes ``C' + B``.
 2. Every burst is just in time for its channel (section 4.5).
 3. ``[C', C' + B)`` overlaps no obstacle (section 6.3). When it does, C
    moves to the end of that obstacle and the search goes on.
-4. ``C' + B`` lies within the horizon of section 6.4.
+4. ``C' + B`` is not past the horizon of section 6.4, as a signed
+   distance.
 
 The slots between C and C' stay empty. When no frame is waiting, C is kept
 at least at the first just-in-time slot, so it never falls behind the
@@ -453,10 +457,13 @@ largest region.
 The relocation unit reads the descriptor table in ID order, two
 descriptors of each SRAM every eight cycles, so a full scan takes 8,192
 cycles. During that time the write pointer advances about 4,096 global
-slots. A valid frame that is not moving and whose start lies within
-``D_WIN = 6,144`` slots ahead of C is entered in the relocation table (8
-entries) and marked moving. When the table is full, the frame is not
-entered.
+slots. A valid frame that is not in the relocation table is in the window
+when its start lies less than D_WIN slots ahead of C, or when it starts
+behind C and reaches past it. D_WIN is 9,216 slots, and 6,144 in a region
+of 2^14 slots (section 6.5). A frame in the window that is not moving is
+entered in the table (8 entries) and marked moving. A frame in the window
+that is moving, or that finds the table full, is noted for the horizon
+(section 6.4).
 
 6.2 Move and switch
 -------------------
@@ -494,35 +501,68 @@ are two kinds.
 When the commit point meets an obstacle, it moves past it, and the slots
 of the obstacle are left empty. The frame there keeps its data, and the
 walk refreshes its rows. This is how a frame whose relocation is late, or
-that is being read, keeps its data. A passed-over frame is counted in
-PASSOVERS and is found again by the scan in the next lap. An entry that
-was passed over and not switched is dropped when its job has left the
-relocation FIFOs, and its moving mark is cleared.
+that is being read, keeps its data. Each pass-over is counted in
+PASSOVERS.
+
+A relocation entry that is passed over keeps its job. Its bursts are still
+read, because the pass-over kept them, its copy is committed at C ahead of
+new frames and switched as in section 6.2, and its obstacle holds until
+then. The copy lands a full lap ahead of the walk, as any copy does. Every
+entry therefore ends with its mark clear, by its own switch or by the
+release or new commit that made the switch fail, and no other update is
+needed to clear a mark. A frame that is passed over while it is read, and
+is not in the table, lies behind C afterwards and is found again by the
+scan in the next lap.
 
 6.4 Horizon
 -----------
 
 The table holds every obstacle of the first kind only if it never
-overflowed. At the start of each full scan, the unit notes C as C0. When a
-frame in the window cannot be entered, the nearest such start is noted.
-At the end of the scan, the horizon becomes ``C0 + D_WIN``, or that
-nearest start when one was noted. The commit point never commits beyond
-the horizon, so a live frame that is not in the table is never
+overflowed. At the start of each full scan, the unit notes C as C0. For
+each frame in the window that it does not enter, it notes the frame's
+start, or C itself when the frame starts behind C, and it keeps the
+nearest note. At the end of the scan the horizon H becomes
+``C0 + D_WIN``, or the nearest note when there is one, and it holds until
+the next scan ends. A commit needs ``C' + B`` at or before H as a signed
+distance, that is ``(H - C' - B) mod R`` below R / 2. When the walk has
+pushed C past H, the distance is negative and nothing is committed until
+a later horizon lies ahead of C. The distributor marks H as passed once C
+lies past it and keeps the mark until H changes, because the walk can
+push C on for up to two scans, which in a region of 2^14 slots is more
+than R / 2. A live frame that is not in the table is therefore never
 overwritten. Until the first scan after a reset or a region change ends,
-the buffer is empty and the horizon is ``C + D_WIN``.
+the buffer is empty and H is ``C + D_WIN``.
 
 6.5 Window, lead and smallest region
 ------------------------------------
 
+The horizon set at the end of a scan bounds C until the next scan ends,
+so D_WIN must cover two scans of the walk. C can run the just-in-time
+distance (192 slots) ahead of the write pointer at both ends of that
+time, and a frame of 128 bursts must still fit under H. A steady write
+rate therefore needs D_WIN of at least 2 x 4,096 + 2 x 192 + 128 = 8,704
+slots, and D_WIN = 9,216 leaves 512 slots to spare. With a shorter window
+the horizon stops C for part of every scan, and the write rate falls to
+about half.
+
 A frame that enters the window during a scan is found within one full
-scan, while C advances at most about 4,096 slots plus the just-in-time
-distance of 192 slots. It is therefore found at least 1,856 slots, about
-3,700 cycles or 29 groups, ahead of C. That is the relocation lead, and a
-relocation of the largest frame takes at most 5 groups when it has its
-share of read slots. A frame is counted as ahead of C only within
-``D_WIN``, so a frame just behind C is never taken for one ahead. This
-needs ``R >= 2 x D_WIN + 4,096``, and the smallest region allowed is
-2^14 global slots (r + c = 6). REGION writes with r + c < 6 are rejected.
+scan, while C advances at most 4,096 + 192 slots. It is therefore found
+at least 4,928 slots, about 9,900 cycles or 77 groups, ahead of C. That
+is the relocation lead, and a relocation of the largest frame takes at
+most 5 groups when it has its share of read slots.
+
+A frame is counted as ahead of C only within D_WIN, and the horizon
+compare is signed, so both D_WIN and the farthest that C lies past a new
+horizon must stay below R / 2. When a horizon is set, C lies past it by at
+most a scan's advance, the just-in-time distance and a frame, 4,416
+slots, and from then on the passed mark of section 6.4 holds. The rule
+``R >= 2 x D_WIN + 4,096`` covers both, so D_WIN = 9,216 needs a region of
+2^15 slots (r + c >= 7). In the smallest region allowed, 2^14 global
+slots (r + c = 6), D_WIN is 6,144, the largest multiple of 1,024 that
+meets the rule. Its lead of 1,856 slots (29 groups) still covers the
+largest frame, but the horizon stops C as described above, so the write
+rate of 260 Gb/s holds only in regions of 2^15 slots or more. REGION
+writes with r + c < 6 are rejected.
 
 6.6 Descriptor bandwidth
 ------------------------
@@ -530,8 +570,8 @@ needs ``R >= 2 x D_WIN + 4,096``, and the smallest region allowed is
 Each descriptor SRAM makes one access a cycle, in a fixed cycle of eight:
 lookups in cycles 0, 2, 4 and 6, scan reads in 1 and 5, and one
 read-modify-write for an update in 3 and 7. Updates are commits, releases,
-moving marks, switches and mark clears, served in arrival order from a
-queue of 8 per SRAM. A stored and released frame needs two updates, so
+moving marks and switches, served in arrival order from a queue of 8 per
+SRAM. A stored and released frame needs two updates, so
 one SRAM completes a frame every 16 cycles at most. At 260 Gb/s (0.49
 bursts a cycle) the shortest frame that keeps line rate is 8 bursts (512
 bytes) when all IDs fall in one SRAM, and 4 bursts (256 bytes) when they
