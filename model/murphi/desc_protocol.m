@@ -19,16 +19,29 @@ const
   -- With HORIZON_CHECK true the scan notes C0 and the nearest start it could
   -- not enter, and the horizon of each scan bounds the commit point. With it
   -- false a commit never overlaps a stored frame, which is the guarantee that
-  -- the horizon is meant to give. The horizon run sets REGION 8 and WINDOW 3.
+  -- the horizon is meant to give. The horizon runs set REGION 14, WINDOW 3
+  -- and a walk of one slot a scan, so that half the region exceeds both the
+  -- window and the farthest the walk can push C past the horizon, and they
+  -- leave out reads to stay small.
   HORIZON_CHECK      : false;
   WALK_PER_SCAN      : 2;
+  READS              : true;
 
   -- progress (liveness) check, run with NUM_TAGS 3 to stay small
   CHECK_PROGRESS     : false;
 
-  -- changes of the horizon rule, off by default
+  -- The horizon compare is signed, and a frame that reaches past C is in
+  -- the window. False in both reproduces finding S2, and HORIZON_FROM_BASE
+  -- takes the distances from the scan's C0 instead of signing them.
+  HORIZON_SIGNED     : true;
+  WINDOW_COVERS_TAIL : true;
   HORIZON_FROM_BASE  : false;
-  WINDOW_COVERS_TAIL : false;
+
+  -- A passed-over entry keeps its job and ends with its switch. With
+  -- PASSOVER_DROPS it gives up its copy instead, and clears its mark with an
+  -- update of its own only if MARK_CLEAR is true (finding S3 when false).
+  PASSOVER_DROPS     : false;
+  MARK_CLEAR         : true;
 
 type
   id_t      : 0..NUM_IDS-1;
@@ -180,7 +193,7 @@ end;
 
 function copy_waiting() : boolean;
 begin
-  return entry.state = ENTRY_READY & !entry.passed;
+  return entry.state = ENTRY_READY & !(PASSOVER_DROPS & entry.passed);
 end;
 
 function waiting_bursts() : count_t;
@@ -231,6 +244,8 @@ begin
     return bursts <= WINDOW;
   elsif HORIZON_FROM_BASE then
     return ahead(commit_point, horizon_base) + bursts <= ahead(horizon, horizon_base);
+  elsif HORIZON_SIGNED then
+    return ahead(horizon, plus(commit_point, bursts)) < REGION / 2;
   else
     return bursts <= ahead(horizon, commit_point);
   endif;
@@ -709,22 +724,33 @@ rule "relocation read"
 begin
   entry.copy[entry.fetched] := mem[plus(entry.start, entry.fetched)];
   entry.fetched := entry.fetched + 1;
-  if entry.fetched = entry.bursts & !entry.passed then
+  if entry.fetched = entry.bursts & !(PASSOVER_DROPS & entry.passed) then
     entry.state := ENTRY_READY;
   endif;
 end;
 
--- A passed-over entry whose copy is not committed gives up the copy. Its
--- mark is cleared once the job has left the relocation FIFOs.
+-- Only with PASSOVER_DROPS: a passed-over entry whose copy is not committed
+-- gives up the copy once the job has left the relocation FIFOs.
+procedure drop_entry();
+begin
+  if MARK_CLEAR then
+    enqueue(OP_CLEAR, entry.id, entry.start, 0, 1, entry.tag);
+    entry.state := ENTRY_CLEARING;
+    undefine entry.copy;
+    entry.fetched := 0;
+  else
+    undefine entry;
+    entry.state := ENTRY_FREE;
+  endif;
+end;
+
 rule "drop passed-over entry"
+  PASSOVER_DROPS & queue_count < QUEUE_DEPTH &
   ((entry.state = ENTRY_MOVING & entry.fetched = entry.bursts) | entry.state = ENTRY_READY) &
-  entry.passed & queue_count < QUEUE_DEPTH
+  entry.passed
 ==>
 begin
-  enqueue(OP_CLEAR, entry.id, entry.start, 0, 1, entry.tag);
-  entry.state := ENTRY_CLEARING;
-  undefine entry.copy;
-  entry.fetched := 0;
+  drop_entry();
   collect_garbage();
 end;
 
@@ -743,7 +769,7 @@ end;
 
 ruleset r : read_t; id : id_t; release : boolean do
   rule "read request"
-    reads[r].state = READ_IDLE
+    READS & reads[r].state = READ_IDLE
   ==>
   begin
     reads[r].state := READ_LOOKUP;
@@ -836,9 +862,8 @@ begin
   if !ok then
     undefine entry;
     entry.state := ENTRY_FREE;
-  elsif entry.passed then
-    enqueue(OP_CLEAR, entry.id, entry.start, 0, 1, entry.tag);
-    entry.state := ENTRY_CLEARING;
+  elsif PASSOVER_DROPS & entry.passed then
+    drop_entry();
   else
     entry.state := ENTRY_MOVING;
   endif;
@@ -1021,17 +1046,18 @@ liveness "every relocation entry ends"
 liveness "every commit completes and every update is applied"
   !CHECK_PROGRESS | (pending_count = 0 & queue_count = 0);
 
+-- A run without reads takes the covers of reads as met.
 cover "a read holds the old copy after the switch"
-  exists r : read_t do
+  !READS | exists r : read_t do
     reads[r].state = READ_ACTIVE & desc[reads[r].id].valid &
     desc[reads[r].id].tag = reads[r].tag & desc[reads[r].id].start != reads[r].start
   end;
 
 cover "a read of a moving frame"
-  exists r : read_t do reads[r].state = READ_ACTIVE & desc[reads[r].id].moving end;
+  !READS | exists r : read_t do reads[r].state = READ_ACTIVE & desc[reads[r].id].moving end;
 
 cover "a switch queued behind a release"
-  queue_count = 2 & queue[0].op = OP_RELEASE & queue[1].op = OP_SWITCH;
+  !READS | (queue_count = 2 & queue[0].op = OP_RELEASE & queue[1].op = OP_SWITCH);
 
 cover "a switch queued behind a commit"
   queue_count = 2 & queue[0].op = OP_COMMIT & queue[1].op = OP_SWITCH;
@@ -1039,8 +1065,8 @@ cover "a switch queued behind a commit"
 cover "a moving mark queued behind a commit"
   queue_count = 2 & queue[0].op = OP_COMMIT & queue[1].op = OP_SET_MOVING;
 
-cover "a passed-over entry clears its mark"
-  entry.state = ENTRY_CLEARING;
+cover "a passed-over entry commits its copy"
+  entry.state = ENTRY_COMMITTED & entry.passed;
 
 cover "a copy committed while the frame is read"
-  entry.state = ENTRY_COMMITTED & exists r : read_t do reads[r].state = READ_ACTIVE end;
+  !READS | (entry.state = ENTRY_COMMITTED & exists r : read_t do reads[r].state = READ_ACTIVE end);
