@@ -640,6 +640,30 @@ module dmc_distributor (
     horizon_parts = sign_split(horizon_q, candidate_end, region_top[21:11]);
   end
 
+  // horizon passed
+  // The walk can push C past H for up to two scans before H moves, which in
+  // a region of 2^14 slots is more than R / 2, where the signed compare
+  // would take H for ahead again. Once C is seen past H, commits stay off
+  // until H changes.
+  logic [21:0]        horizon_seen;
+  logic               horizon_behind;
+  logic               horizon_passed;
+
+  always_ff @(posedge clk) begin
+    horizon_seen   <= horizon_q;
+    horizon_behind <= ((horizon_q - commit_slot) & region_top) != 22'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      horizon_passed <= 1'b0;
+    end else if (horizon_q != horizon_seen) begin
+      horizon_passed <= 1'b0;
+    end else if (horizon_behind) begin
+      horizon_passed <= 1'b1;
+    end
+  end
+
   // decision
   logic               passed_over;
   logic               commit_now;
@@ -665,7 +689,7 @@ module dmc_distributor (
   assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
   assign passed_over = (state == DECIDE) && (overlap_q != 24'd0);
   assign commit_now  = (state == DECIDE) && (overlap_q == 24'd0) && low_ok_q && high_ok_q
-                    && horizon_ok_q && !pending_full;
+                    && horizon_ok_q && !horizon_passed && !pending_full;
   assign commit_new  = commit_now && !job_copy;
 
   always_ff @(posedge clk) begin

@@ -61,7 +61,8 @@ module dmc_reloc (
   localparam logic [2:0]  OP_SET_MOVING = 3'd2;
   localparam logic [2:0]  OP_SWITCH     = 3'd3;
   localparam logic [1:0]  SOURCE_RELOC  = 2'd1;
-  localparam logic [21:0] D_WIN         = 22'd6144;
+  localparam logic [21:0] D_WIN         = 22'd9216;
+  localparam logic [21:0] D_WIN_SMALL   = 22'd6144;
   localparam logic [4:0]  HOLD_CYCLES   = 5'd16;
 
   typedef enum logic [2:0] {
@@ -81,18 +82,23 @@ module dmc_reloc (
   logic [2:0]  region_col_bits;
   logic        region_changed;
   logic [21:0] region_mask;
+  logic [21:0] window;
 
+  // The window must stay below half the region less 2,048 slots, so the
+  // smallest region, 2^14 slots, keeps the shorter window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_row_bits <= cfg_row_bits;
       region_col_bits <= cfg_col_bits;
       region_changed  <= 1'b1;
       region_mask     <= '1;
+      window          <= D_WIN;
     end else begin
       region_row_bits <= cfg_row_bits;
       region_col_bits <= cfg_col_bits;
       region_changed  <= (region_row_bits != cfg_row_bits) || (region_col_bits != cfg_col_bits);
       region_mask     <= 22'((23'd1 << (5'd8 + {1'b0, region_row_bits} + {2'b00, region_col_bits})) - 23'd1);
+      window          <= (({1'b0, region_row_bits} + {2'b00, region_col_bits}) >= 5'd7) ? D_WIN : D_WIN_SMALL;
     end
   end
 
@@ -160,7 +166,11 @@ module dmc_reloc (
   logic        s1_final;
 
   logic [21:0] scan_distance;
+  logic [21:0] scan_behind;
+  logic        scan_straddles;
   logic [21:0] scan_base0;
+  logic [21:0] start_distance0;
+  logic [21:0] commit_distance0;
   logic [21:0] c0;
   logic [21:0] commit_point_seen;
   logic [7:0]  scan_hits;
@@ -171,8 +181,14 @@ module dmc_reloc (
     commit_point_seen <= commit_point;
   end
 
-  assign scan_distance = (s0_start - commit_point_seen) & region_mask;
-  assign scan_base0    = (s0_id == 12'd0) ? commit_point_seen : c0;
+  // A frame that starts behind C but reaches past it is in the window too.
+  // If it is noted, the horizon stops at C, as nothing past C is free.
+  assign scan_distance    = (s0_start - commit_point_seen) & region_mask;
+  assign scan_behind      = (commit_point_seen - s0_start) & region_mask;
+  assign scan_straddles   = scan_behind <= 22'(s0_bursts_m1);
+  assign scan_base0       = (s0_id == 12'd0) ? commit_point_seen : c0;
+  assign start_distance0  = (s0_start - scan_base0) & region_mask;
+  assign commit_distance0 = (commit_point_seen - scan_base0) & region_mask;
 
   for (genvar e = 0; e < 8; e++) begin : g_hit
     assign scan_hits[e] = !entry_free[e] && (entry_id[e] == s0_id);
@@ -193,9 +209,9 @@ module dmc_reloc (
       s1_bursts    <= {1'b0, s0_bursts_m1} + 8'd1;
       s1_stored    <= s0_stored;
       s1_moving    <= s0_moving;
-      s1_in_window <= scan_distance < D_WIN;
+      s1_in_window <= (scan_distance < window) || scan_straddles;
       s1_in_table  <= |scan_hits;
-      s1_distance0 <= (s0_start - scan_base0) & region_mask;
+      s1_distance0 <= scan_straddles ? commit_distance0 : start_distance0;
       s1_first     <= s0_id == 12'd0;
       s1_final     <= s0_id == 12'd4095;
     end
@@ -275,9 +291,9 @@ module dmc_reloc (
 
   always_ff @(posedge clk) begin
     if (horizon_follows && !scan_finished) begin
-      horizon <= commit_point + D_WIN;
+      horizon <= commit_point + window;
     end else if (scan_finished) begin
-      horizon <= c0 + (note_valid ? note_distance : D_WIN);
+      horizon <= c0 + (note_valid ? note_distance : window);
     end
   end
 
