@@ -332,13 +332,18 @@ the commit point and W the write pointer.
        C0 + 4,100 when it is set and needs about C0 + 8,300 by the next one,
        so C meets the horizon about 4,000 cycles into every scan and nothing
        is committed until the scan ends. The write rate falls to about half.
-     - Open. D_WIN must exceed two scan advances plus the just-in-time
-       distance and a longest frame (2 x 4,096 + 2 x 192 + 128 = 8,704 slots,
-       for example 9,216). With R >= 2 x D_WIN + 4,096 the smallest region
-       becomes 2^15 slots (r + c >= 7). A faster scan is the other way.
-     - workload with its window after 12,500 cycles gives write_gbps 141.0
-       (fw_ready low in 5,903 of 8,000 cycles). The default window ends at
-       cycle 10,000, before the first stall, and shows 260.0.
+     - Fixed. D_WIN is 9,216 slots, above two scan advances plus the
+       just-in-time distance at both ends and a longest frame
+       (2 x 4,096 + 2 x 192 + 128 = 8,704), see 6.5. The signed horizon
+       compare needs R >= 2 x D_WIN + 4,096, so a region of 2^14 slots
+       keeps D_WIN at 6,144 and its write rate still falls as before, and
+       260 Gb/s holds from 2^15 slots on. The scan cannot run faster,
+       because every cycle of the access plan (6.6) is taken.
+     - workload with ``+warmup=12500`` gives write_gbps 260.0 with fw_ready
+       never low (139.8 before, low in 5,921 of 8,000 cycles), and with
+       ``+warmup=30000 +window=24000`` 260.0 (134.9 before, low in 17,978 of
+       24,000 cycles), in the reset region of 2^22 slots. A run at steady
+       state in a region of 2^15 slots is not yet run.
    * - S2
      - serious
      - W passes the horizon (S1, or a frame noted for a full table holds C
@@ -346,24 +351,33 @@ the commit point and W the write pointer.
        past the horizon. Taken as (H - C) mod R, the horizon then looks
        almost a region ahead, and C commits over stored frames that the
        table does not hold.
-     - Open. Compare against the horizon as a signed distance, so that a
-       commit point past the horizon commits nothing until the next one (for
-       example (H - C' - B) mod R below R / 2). Count a frame that reaches
-       past C as inside the window, with the horizon at C when it is noted.
-     - Protocol model with the horizon (make model-faults) ends in a write
-       over a stored frame. A full_buffer case with more than 8 candidates
-       when W passes the horizon is not yet run.
+     - Fixed. The horizon compare is signed, ``(H - C' - B) mod R`` below
+       R / 2 (3.2, 5.2, 6.4), as the distributor already had it, and a
+       horizon once passed stays passed until it changes, because C can run
+       two scans past it. A frame that starts behind C and reaches past it
+       is in the window, and when it is noted the horizon stops at C (6.1,
+       6.4).
+     - protocol_horizon passes (region 14, window 3, one slot a scan, no
+       reads). In ``make model-faults`` protocol_horizon_unsigned (both
+       rules as they stood) and protocol_horizon_no_tail (signed compare
+       alone) end in a write over a stored frame. A full_buffer case with
+       more than 8 candidates when W passes the horizon is not yet run.
    * - S3
      - serious
      - The passed-over entry must clear its moving mark (6.3), but the ops of
        section 10 have no plain mark clear. A frame left moving is skipped
        by the scan, which takes only frames not moving, is never noted, and
        is overwritten once the horizon moves past it.
-     - Open. Add an op that clears the mark when the descriptor is valid,
-       moving and at the entry's start. State that an entry passed over
-       before its copy is committed gives up the copy.
-     - Protocol model passes with such an op. relocation passes with 8
-       pass-overs.
+     - Fixed without a new op. A passed-over entry keeps its job, and its
+       copy is committed and switched like any other, so every entry ends
+       with its mark clear (6.3). The relocation unit already worked this
+       way, and the text now says so.
+     - protocol passes with passed-over entries that keep their copy (the
+       cover of a passed-over copy commit is hit). protocol_passover_drop,
+       where a passed-over entry gives up its copy and nothing clears its
+       mark, ends in a failed invariant (a moving frame without its entry).
+       relocation passes (8 relocations, 2 pass-overs). No run yet reads a
+       passed-over frame back a lap later.
    * - S4
      - minor
      - 6.1 enters and marks a frame in one step. If the entry became an
