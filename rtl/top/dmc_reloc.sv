@@ -82,6 +82,7 @@ module dmc_reloc (
   logic [2:0]  region_col_bits;
   logic        region_changed;
   logic [21:0] region_mask;
+  logic        region_small;
   logic [21:0] window;
 
   // The window must stay below half the region less 2,048 slots, so the
@@ -92,15 +93,17 @@ module dmc_reloc (
       region_col_bits <= cfg_col_bits;
       region_changed  <= 1'b1;
       region_mask     <= '1;
-      window          <= D_WIN;
+      region_small    <= 1'b0;
     end else begin
       region_row_bits <= cfg_row_bits;
       region_col_bits <= cfg_col_bits;
       region_changed  <= (region_row_bits != cfg_row_bits) || (region_col_bits != cfg_col_bits);
       region_mask     <= 22'((23'd1 << (5'd8 + {1'b0, region_row_bits} + {2'b00, region_col_bits})) - 23'd1);
-      window          <= (({1'b0, region_row_bits} + {2'b00, region_col_bits}) >= 5'd7) ? D_WIN : D_WIN_SMALL;
+      region_small    <= ({1'b0, region_row_bits} + {2'b00, region_col_bits}) < 5'd7;
     end
   end
+
+  assign window = region_small ? D_WIN_SMALL : D_WIN;
 
   // ==========================================================================
   // Table entries
