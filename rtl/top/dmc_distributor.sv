@@ -921,7 +921,7 @@ module dmc_distributor (
 
   assign pending_count = stored_count + $bits(pending_count)'(pending_waiting);
 
-  // Registered: commits are three cycles apart, so the count that the test
+  // Registered: commits are four cycles apart, so the count that the test
   // sees already holds the previous commit's entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
