@@ -418,12 +418,16 @@ the just-in-time floor. A decision therefore rests on the obstacles,
 ``st_next_slot`` and the horizon as they stood two cycles earlier. An
 obstacle or window that has since moved ahead only delays a commit. The
 one that can appear in that time, a read's obstacle after its lookup, is
-covered by the tail of section 6.3. The extra cycle is also taken from the
-margin that the lowest just-in-time distance of section 4.5 leaves for a
-run to reach channel 7 before its slot is decided. The split compares need a
-region of at least 2^12 global slots, which the REGION rule gives. At one
-commit in four cycles the engine is not the limit for frames of two bursts
-or more, and section 6.6 sets a higher floor on frame length.
+covered by the tail of section 6.3. The extra cycle also comes out of the
+margin that the lowest just-in-time distance of section 4.5 leaves.
+Counted for channel 7 from the edge at which its partition moves
+``st_next_slot`` on from n, a run that was checked against n sets its slot
+flag in the partition 12 cycles later at most, and slot n + 3 reads its
+flag no sooner than 17 cycles later, so 5 cycles are left where a
+one-cycle check left 6. The split compares need a region of at least
+2^12 global slots, which the REGION rule gives. At one commit in four
+cycles the engine is not the limit for frames of two bursts or more, and
+section 6.6 sets a higher floor on frame length.
 
 A commit sends each channel that holds bursts of the frame one run: its
 first channel slot, the burst count and the source FIFO.
