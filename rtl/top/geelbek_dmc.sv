@@ -421,11 +421,6 @@ module geelbek_dmc (
   logic [7:0][127:0] part_rr_data;
   logic [7:0]        part_rr_last;
   logic [7:0]        part_rr_poison;
-  logic [7:0]        rr_valid;
-  logic [7:0]        rr_ready;
-  logic [7:0][127:0] rr_data;
-  logic [7:0]        rr_last;
-  logic [7:0]        rr_poison;
   logic [7:0]        rr_reloc_valid;
   logic [7:0][127:0] rr_reloc_data;
   logic [7:0]        rr_reloc_last;
@@ -756,11 +751,11 @@ module geelbek_dmc (
       .rr_reloc_poison    (rr_reloc_poison[c]),
       .reloc_arrived      (reloc_arrived[c]),
       .lk_credit          (lk_credit[c]),
-      .rr_valid           (rr_valid[c]),
-      .rr_ready           (rr_ready[c]),
-      .rr_data            (rr_data[c]),
-      .rr_last            (rr_last[c]),
-      .rr_poison          (rr_poison[c]),
+      .rr_valid           (part_rr_valid[c]),
+      .rr_ready           (part_rr_ready[c]),
+      .rr_data            (part_rr_data[c]),
+      .rr_last            (part_rr_last[c]),
+      .rr_poison          (part_rr_poison[c]),
       .rb_in_valid        (rb_valid[c+1]),
       .rb_in_channel      (rb_channel[c+1]),
       .rb_in_data         (rb_data[c+1]),
@@ -801,23 +796,6 @@ module geelbek_dmc (
       rq_done_tag[c]      <= part_rq_done_tag[c];
       part_rr_send_tag[c] <= rr_send_tag;
     end
-
-    // Fabric read beats take a stage beside the partition. The slices'
-    // read assembly sits on the north chain, which can run far from the
-    // partition, so the wire from the partition's return port gets a cycle
-    // of its own.
-    dmc_spine_stage #(
-      .WIDTH (130)
-    ) u_read_return (
-      .clk       (clk),
-      .rst_n     (local_rst_n[RESET_SLICE + c]),
-      .in_valid  (part_rr_valid[c]),
-      .in_ready  (part_rr_ready[c]),
-      .in_data   ({part_rr_data[c], part_rr_last[c], part_rr_poison[c]}),
-      .out_valid (rr_valid[c]),
-      .out_ready (rr_ready[c]),
-      .out_data  ({rr_data[c], rr_last[c], rr_poison[c]})
-    );
 
     dmc_spine_stage #(
       .WIDTH (30)
