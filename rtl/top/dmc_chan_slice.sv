@@ -436,7 +436,6 @@ module dmc_chan_slice #(
   logic          claimed;
   logic          claimed_next;
   logic          credit;
-  logic [1:0]    credits;
   logic          insert;
 
   assign insert           = gather_full && !rb_in_valid && credit;
@@ -482,17 +481,15 @@ module dmc_chan_slice #(
   // ==========================================================================
   // North read chain stage
   // ==========================================================================
-  // The chain from the south has priority. Each slice holds two credits,
-  // one for each holding entry of its channel in the read unit.
+  // The chain from the south has priority. Each slice holds one credit,
+  // for the holding entry of its channel in the read unit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 2'd2;
+      credit <= 1'b1;
     end else begin
-      credits <= credits - 2'(insert) + 2'(rb_credit);
+      credit <= (credit && !insert) || rb_credit;
     end
   end
-
-  assign credit = credits != 2'd0;
 
   if (NORTH_STAGE) begin : g_north_stage
     logic read_chain_clk;

@@ -607,10 +607,10 @@ module dmc_fabric_rd (
   assign retire_tag = order[order_retire];
 
   // ==========================================================================
-  // Holding entries, two per channel
+  // Holding entries, one per channel
   // ==========================================================================
-  // A slice puts a burst on the chain only against one of its two credits,
-  // so a channel's entries never overflow.
+  // A slice puts a burst on the chain only against its one credit, so a
+  // channel's entry is always empty when its next burst arrives.
   logic [7:0][511:0] hold_data;
   logic [7:0]        hold_poison;
   logic [7:0]        hold_available;
@@ -618,52 +618,32 @@ module dmc_fabric_rd (
 
   for (genvar c = 0; c < 8; c++) begin : g_hold
     logic         hold_push;
-    logic         write_slot;
-    logic         read_slot;
-    logic [1:0]   hold_count;
-    logic [511:0] burst_data   [2];
-    logic [1:0]   burst_poison;
+    logic         hold_clk;
+    logic [511:0] entry_data;
+    logic         entry_poison;
 
     assign hold_push = rb_valid && (rb_channel == 3'(c));
 
-    for (genvar n = 0; n < 2; n++) begin : g_slot
-      logic         slot_clk;
-      logic [511:0] slot_data;
-      logic         slot_poison;
+    dmc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_push),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
 
-      dmc_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (hold_push && (write_slot == 1'(n))),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        slot_data   <= rb_data;
-        slot_poison <= rb_poison;
-      end
-
-      assign burst_data[n]   = slot_data;
-      assign burst_poison[n] = slot_poison;
+    always_ff @(posedge hold_clk) begin
+      entry_data   <= rb_data;
+      entry_poison <= rb_poison;
     end
 
-    assign hold_data[c]      = burst_data[read_slot];
-    assign hold_poison[c]    = burst_poison[read_slot];
-    assign hold_available[c] = hold_count != 2'd0;
+    assign hold_data[c]   = entry_data;
+    assign hold_poison[c] = entry_poison;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_slot <= 1'b0;
-        read_slot  <= 1'b0;
-        hold_count <= 2'd0;
+        hold_available[c] <= 1'b0;
       end else begin
-        if (hold_push) begin
-          write_slot <= !write_slot;
-        end
-        if (hold_pop[c]) begin
-          read_slot <= !read_slot;
-        end
-        hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop[c]);
+        hold_available[c] <= hold_push || (hold_available[c] && !hold_pop[c]);
       end
     end
   end
@@ -737,21 +717,12 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Response pipeline
   // ==========================================================================
-  // Stage A holds the chosen beat, stage B its masked data and CRC partial
-  // sums. Both move together while the output buffer has room, and a beat
-  // leaves stage B into the buffer with its status.
-  logic         a_valid;
-  logic [511:0] a_data;
-  logic         a_poison;
-  logic         a_first;
-  logic         a_last;
-  logic         a_not_found;
-  logic [6:0]   a_bytes;
-  logic [63:0]  a_keep;
-  logic [511:0] a_masked;
-  logic [11:0]  a_id;
-  logic [6:0]   issue_bytes;
-  logic         a_clk;
+  // The chosen beat is masked and summed into CRC partials straight from its
+  // holding entry, and stage B takes the result when the beat is issued. A
+  // beat leaves stage B into the output buffer with its status.
+  logic [63:0]       chosen_keep;
+  logic [511:0]      chosen_data;
+  logic [6:0]        issue_bytes;
 
   always_comb begin
     if (!issue_found) begin
@@ -763,37 +734,9 @@ module dmc_fabric_rd (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_valid <= 1'b0;
-    end else if (advance) begin
-      a_valid <= issue_take;
-    end
-  end
-
-  dmc_clock_gate u_a_gate (
-    .clk         (clk),
-    .enable      (issue_take),
-    .test_enable (scan_en),
-    .gated_clk   (a_clk)
-  );
-
-  always_ff @(posedge a_clk) begin
-    a_data      <= hold_data[issue_channel];
-    a_poison    <= issue_found && hold_poison[issue_channel];
-    a_first     <= issue_first;
-    a_last      <= issue_last;
-    a_not_found <= !issue_found;
-    a_id        <= issue_id;
-    a_bytes     <= issue_bytes;
-  end
-
   for (genvar i = 0; i < 64; i++) begin : g_keep
-    always_ff @(posedge a_clk) begin
-      a_keep[i] <= issue_found && (!issue_single || (7'(i) < issue_last_bytes));
-    end
-
-    assign a_masked[8*i +: 8] = a_data[8*i +: 8] & {8{a_keep[i]}};
+    assign chosen_keep[i]        = issue_found && (!issue_single || (7'(i) < issue_last_bytes));
+    assign chosen_data[8*i +: 8] = hold_data[issue_channel][8*i +: 8] & {8{chosen_keep[i]}};
   end
 
   // stage B
@@ -813,32 +756,32 @@ module dmc_fabric_rd (
     if (!rst_n) begin
       b_valid <= 1'b0;
     end else if (advance) begin
-      b_valid <= a_valid;
+      b_valid <= issue_take;
     end
   end
 
   dmc_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (advance && a_valid),
+    .enable      (issue_take),
     .test_enable (scan_en),
     .gated_clk   (b_clk)
   );
 
   always_ff @(posedge b_clk) begin
-    b_data      <= a_masked;
-    b_poison    <= a_poison;
-    b_first     <= a_first;
-    b_last      <= a_last;
-    b_not_found <= a_not_found;
-    b_bytes     <= a_bytes;
-    b_id        <= a_id;
-    b_expected  <= EXPECTED[a_bytes[5:0] - 6'd1];
+    b_data      <= chosen_data;
+    b_poison    <= issue_found && hold_poison[issue_channel];
+    b_first     <= issue_first;
+    b_last      <= issue_last;
+    b_not_found <= !issue_found;
+    b_bytes     <= issue_bytes;
+    b_id        <= issue_id;
+    b_expected  <= EXPECTED[issue_bytes[5:0] - 6'd1];
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_partial
     for (genvar i = 0; i < 32; i++) begin : g_bit
       always_ff @(posedge b_clk) begin
-        b_partial[g][i] <= ^(a_masked[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
+        b_partial[g][i] <= ^(chosen_data[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
       end
     end
   end
