@@ -18,33 +18,24 @@ module dmc_spine_stage #(
   output logic [WIDTH-1:0] out_data               // registered
 );
 
-  // A second entry catches the word that arrives while the output is held,
-  // so in_ready can come from a register.
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             output_free;
-
-  assign in_ready    = !spare_valid;
-  assign output_free = !out_valid || out_ready;
+  // One entry, taken only while empty, so in_ready comes from a register.
+  // A word can pass at most every second cycle, which is faster than the
+  // jobs that use the stage are made.
+  assign in_ready = !out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (output_free) begin
-      out_valid   <= spare_valid || in_valid;
-      spare_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (in_valid && in_ready) begin
-      spare_valid <= 1'b1;
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (!output_free && in_valid && in_ready) begin
-      spare_data <= in_data;
+    if (in_ready) begin
+      out_data <= in_data;
     end
   end
 
