@@ -397,50 +397,23 @@ module dmc_chan_slice #(
   end
 
   // ==========================================================================
-  // Return register
-  // ==========================================================================
-  // Beats are registered beside the partition before they reach the
-  // assembly register. rr_ready falls after a burst's last beat is taken and
-  // rises after the burst has left on the chain.
-  logic          port_take;
-  logic          return_valid;
-  logic [127:0]  return_data;
-  logic          return_last;
-  logic          return_poison;
-
-  assign port_take = rr_valid && rr_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= 1'b0;
-    end else begin
-      return_valid <= port_take;
-    end
-  end
-
-  // qualified by return_valid
-  always_ff @(posedge clk) begin
-    return_data   <= rr_data;
-    return_last   <= rr_last;
-    return_poison <= rr_poison;
-  end
-
-  // ==========================================================================
   // Read assembly
   // ==========================================================================
+  // Beats from the partition go straight into the assembly register beside
+  // it. rr_ready falls after a burst's last beat is taken and rises after
+  // the burst has left on the chain.
+  logic          port_take;
   logic [1:0]    gather_beat;
   logic          gather_full;
   logic          gather_full_next;
   logic          gather_poison;
   logic [511:0]  gather_data;
-  logic          claimed;
-  logic          claimed_next;
   logic          credit;
   logic          insert;
 
+  assign port_take        = rr_valid && rr_ready;
   assign insert           = gather_full && !rb_in_valid && credit;
-  assign gather_full_next = (gather_full && !insert) || (return_valid && return_last);
-  assign claimed_next     = (claimed && !insert) || (port_take && rr_last);
+  assign gather_full_next = (gather_full && !insert) || (port_take && rr_last);
 
   for (genvar n = 0; n < 4; n++) begin : g_gather
     logic          segment_clk;
@@ -448,13 +421,13 @@ module dmc_chan_slice #(
 
     dmc_clock_gate u_segment_gate (
       .clk         (clk),
-      .enable      (return_valid && (gather_beat == 2'(n))),
+      .enable      (port_take && (gather_beat == 2'(n))),
       .test_enable (scan_en),
       .gated_clk   (segment_clk)
     );
 
     always_ff @(posedge segment_clk) begin
-      segment <= return_data;
+      segment <= rr_data;
     end
 
     assign gather_data[128*n +: 128] = segment;
@@ -465,15 +438,13 @@ module dmc_chan_slice #(
       gather_beat   <= 2'd0;
       gather_full   <= 1'b0;
       gather_poison <= 1'b0;
-      claimed       <= 1'b0;
       rr_ready      <= 1'b0;
     end else begin
       gather_full <= gather_full_next;
-      claimed     <= claimed_next;
-      rr_ready    <= !claimed_next;
-      if (return_valid) begin
-        gather_beat   <= return_last ? 2'd0 : gather_beat + 2'd1;
-        gather_poison <= ((gather_beat != 2'd0) && gather_poison) || return_poison;
+      rr_ready    <= !gather_full_next;
+      if (port_take) begin
+        gather_beat   <= rr_last ? 2'd0 : gather_beat + 2'd1;
+        gather_poison <= ((gather_beat != 2'd0) && gather_poison) || rr_poison;
       end
     end
   end
