@@ -431,25 +431,17 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Issue table
   // ==========================================================================
-  // The beat issue keeps its own copy of each entry, written one cycle
-  // after the lookup, so that it can be placed beside the holding entries
-  // and away from the descriptor SRAMs. The copy also holds the channels
-  // with a job and those that have reported their job read whole.
+  // The beat issue keeps the ID, the last beat's length and the channels of
+  // each read, written one cycle after the lookup, and the channels that
+  // have reported their job read whole. It takes the start channel and the
+  // burst count from the entry table when it loads a frame.
   logic        lookup3_valid;
   logic [3:0]  lookup3_tag;
-  logic        lookup3_found;
-  logic [2:0]  lookup3_channel;
-  logic [7:0]  lookup3_bursts;
-  logic        lookup3_single;
   logic [6:0]  lookup3_last_bytes;
   logic [11:0] lookup3_id;
   logic [7:0]  lookup3_channels;
 
   logic [15:0]        ready_valid;
-  logic [15:0]        ready_found;
-  logic [15:0][2:0]   ready_channel;
-  logic [15:0][7:0]   ready_bursts;
-  logic [15:0]        ready_single;
   logic [15:0][6:0]   ready_last_bytes;
   logic [15:0][11:0]  ready_id;
   logic [15:0][7:0]   ready_channels;
@@ -475,10 +467,6 @@ module dmc_fabric_rd (
   always_ff @(posedge clk) begin
     if (lookup2_valid) begin
       lookup3_tag        <= lookup2_tag;
-      lookup3_found      <= look_found;
-      lookup3_channel    <= look_desc[2:0];
-      lookup3_bursts     <= {1'b0, look_desc[34:28]} + 8'd1;
-      lookup3_single     <= look_desc[34:28] == 7'd0;
       lookup3_last_bytes <= {1'b0, look_desc[27:22]} + 7'd1;
       lookup3_id         <= lookup2_id;
       lookup3_channels   <= fresh_valid & {8{look_found}};
@@ -511,10 +499,6 @@ module dmc_fabric_rd (
 
     always_ff @(posedge clk) begin
       if (lookup3_valid && (lookup3_tag == 4'(t))) begin
-        ready_found[t]      <= lookup3_found;
-        ready_channel[t]    <= lookup3_channel;
-        ready_bursts[t]     <= lookup3_bursts;
-        ready_single[t]     <= lookup3_single;
         ready_last_bytes[t] <= lookup3_last_bytes;
         ready_id[t]         <= lookup3_id;
         ready_channels[t]   <= lookup3_channels;
@@ -699,10 +683,10 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (!issue_loaded) begin
-      issue_found      <= ready_found[issue_tag];
-      issue_channel    <= ready_channel[issue_tag];
-      issue_left       <= ready_bursts[issue_tag];
-      issue_single     <= ready_single[issue_tag];
+      issue_found      <= entry_found[issue_tag];
+      issue_channel    <= entry_start[issue_tag][2:0];
+      issue_left       <= entry_bursts[issue_tag];
+      issue_single     <= entry_bursts[issue_tag] == 8'd1;
       issue_first      <= 1'b1;
       issue_id         <= ready_id[issue_tag];
       issue_last_bytes <= ready_last_bytes[issue_tag];
@@ -749,7 +733,6 @@ module dmc_fabric_rd (
   logic [6:0]        b_bytes;
   logic [11:0]       b_id;
   logic [7:0][31:0]  b_partial;
-  logic [31:0]       b_expected;
   logic              b_clk;
 
   always_ff @(posedge clk) begin
@@ -775,7 +758,6 @@ module dmc_fabric_rd (
     b_not_found <= !issue_found;
     b_bytes     <= issue_bytes;
     b_id        <= issue_id;
-    b_expected  <= EXPECTED[issue_bytes[5:0] - 6'd1];
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_partial
@@ -812,7 +794,7 @@ module dmc_fabric_rd (
   end
 
   assign frame_poison = b_poison || (!b_first && poison_seen);
-  assign crc_good     = crc_next == b_expected;
+  assign crc_good     = crc_next == EXPECTED[b_bytes[5:0] - 6'd1];
 
   always_comb begin
     if (b_not_found) begin
