@@ -4,6 +4,7 @@
 module dmc_crc32 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // beats, driven from registers
   input  logic          beat_valid,           // beat present
@@ -91,6 +92,7 @@ module dmc_crc32 (
   logic                first_q;
   logic                last_q;
   logic [31:0]         residue_q;
+  logic                stage_clk;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -114,13 +116,18 @@ module dmc_crc32 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      partial_q       <= partial;
-      first_q         <= beat_first;
-      last_q          <= beat_last;
-      residue_q       <= RESIDUES[beat_bytes[5:0]];
-    end
+  dmc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    partial_q <= partial;
+    first_q   <= beat_first;
+    last_q    <= beat_last;
+    residue_q <= RESIDUES[beat_bytes[5:0]];
   end
 
   // ==========================================================================

@@ -287,13 +287,27 @@ module dmc_fabric_rd (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup2_valid && (lookup2_tag == 4'(t))) begin
-        entry_found[t]  <= look_found;
-        entry_start[t]  <= look_desc[21:0];
-        entry_bursts[t] <= {1'b0, look_desc[34:28]} + 8'd1;
-      end
+    logic        row_clk;
+    logic        row_found;
+    logic [21:0] row_start;
+    logic [7:0]  row_bursts;
+
+    dmc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (lookup2_valid && (lookup2_tag == 4'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_found  <= look_found;
+      row_start  <= look_desc[21:0];
+      row_bursts <= {1'b0, look_desc[34:28]} + 8'd1;
     end
+
+    assign entry_found[t]  = row_found;
+    assign entry_start[t]  = row_start;
+    assign entry_bursts[t] = row_bursts;
 
     assign obst_valid[t]  = entry_busy[t] && entry_looked[t] && entry_found[t];
     assign obst_start[t]  = entry_start[t];
@@ -379,6 +393,15 @@ module dmc_fabric_rd (
     end
   end
 
+  logic held_clk;
+
+  dmc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (job_park),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
   // Channel c holds bursts j with (start + j) mod 8 = c, the first at
   // distance d = (c - start) mod 8, so it has (B + 7 - d) / 8 of them.
   for (genvar c = 0; c < 8; c++) begin : g_job
@@ -416,11 +439,12 @@ module dmc_fabric_rd (
         job_slot[c]  <= held_job_slot[c];
         job_count[c] <= held_job_count[c];
       end
-      if (job_park) begin
-        held_job_valid[c] <= fresh_valid[c];
-        held_job_slot[c]  <= fresh_slot[c];
-        held_job_count[c] <= fresh_count[c];
-      end
+    end
+
+    always_ff @(posedge held_clk) begin
+      held_job_valid[c] <= fresh_valid[c];
+      held_job_slot[c]  <= fresh_slot[c];
+      held_job_count[c] <= fresh_count[c];
     end
   end
 
@@ -497,13 +521,27 @@ module dmc_fabric_rd (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup3_valid && (lookup3_tag == 4'(t))) begin
-        ready_last_bytes[t] <= lookup3_last_bytes;
-        ready_id[t]         <= lookup3_id;
-        ready_channels[t]   <= lookup3_channels;
-      end
+    logic        row_clk;
+    logic [6:0]  row_last_bytes;
+    logic [11:0] row_id;
+    logic [7:0]  row_channels;
+
+    dmc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (lookup3_valid && (lookup3_tag == 4'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_last_bytes <= lookup3_last_bytes;
+      row_id         <= lookup3_id;
+      row_channels   <= lookup3_channels;
     end
+
+    assign ready_last_bytes[t] = row_last_bytes;
+    assign ready_id[t]         = row_id;
+    assign ready_channels[t]   = row_channels;
 
     // A channel reports a job only after the job has reached it, long
     // after the lookup that clears the report bits.

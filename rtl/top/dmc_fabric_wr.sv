@@ -201,6 +201,7 @@ module dmc_fabric_wr (
   dmc_crc32 u_crc32 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
     .beat_last   (beat_last),

@@ -6,6 +6,7 @@ module dmc_spine_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // from the north
   input  logic             in_valid,
@@ -33,10 +34,17 @@ module dmc_spine_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready) begin
-      out_data <= in_data;
-    end
+  logic data_clk;
+
+  dmc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
   end
 
 endmodule

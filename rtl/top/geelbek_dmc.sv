@@ -772,6 +772,7 @@ module geelbek_dmc (
     ) u_read_job (
       .clk       (clk),
       .rst_n     (local_rst_n[RESET_SLICE + c]),
+      .scan_en   (scan_en),
       .in_valid  (rq_valid[c]),
       .in_ready  (rq_ready[c]),
       .in_data   ({rq_slot[c], rq_count[c], rq_tag}),
@@ -802,6 +803,7 @@ module geelbek_dmc (
     ) u_reloc_job (
       .clk       (clk),
       .rst_n     (local_rst_n[RESET_SLICE + c]),
+      .scan_en   (scan_en),
       .in_valid  (lk_valid[c]),
       .in_ready  (lk_ready[c]),
       .in_data   ({lk_start, lk_bursts}),
