@@ -739,12 +739,23 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Response pipeline
   // ==========================================================================
-  // The chosen beat is masked and summed into CRC partials straight from its
-  // holding entry, and stage B takes the result when the beat is issued. A
-  // beat leaves stage B into the output buffer with its status.
-  logic [63:0]       chosen_keep;
-  logic [511:0]      chosen_data;
-  logic [6:0]        issue_bytes;
+  // Stage A holds the chosen beat, masked above the frame's last byte. It
+  // moves while the output buffer's spare entry is empty: its data goes
+  // straight to the output buffer and its CRC partial sums to stage B,
+  // which gives a last beat its status one cycle later.
+  logic         a_valid;
+  logic [511:0] a_data;
+  logic         a_poison;
+  logic         a_first;
+  logic         a_last;
+  logic         a_not_found;
+  logic [6:0]   a_bytes;
+  logic [11:0]  a_id;
+  logic         a_move;
+  logic         a_clk;
+  logic [63:0]  chosen_keep;
+  logic [511:0] chosen_data;
+  logic [6:0]   issue_bytes;
 
   always_comb begin
     if (!issue_found) begin
@@ -761,47 +772,70 @@ module dmc_fabric_rd (
     assign chosen_data[8*i +: 8] = hold_data[issue_channel][8*i +: 8] & {8{chosen_keep[i]}};
   end
 
+  assign a_move = advance && a_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (advance) begin
+      a_valid <= issue_take;
+    end
+  end
+
+  dmc_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (issue_take),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_data      <= chosen_data;
+    a_poison    <= issue_found && hold_poison[issue_channel];
+    a_first     <= issue_first;
+    a_last      <= issue_last;
+    a_not_found <= !issue_found;
+    a_bytes     <= issue_bytes;
+    a_id        <= issue_id;
+  end
+
   // stage B
   logic              b_valid;
-  logic [511:0]      b_data;
   logic              b_poison;
   logic              b_first;
   logic              b_last;
   logic              b_not_found;
-  logic [6:0]        b_bytes;
-  logic [11:0]       b_id;
+  logic [5:0]        b_bytes;
   logic [7:0][31:0]  b_partial;
   logic              b_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-    end else if (advance) begin
-      b_valid <= issue_take;
+    end else begin
+      b_valid <= a_move;
     end
   end
 
   dmc_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (issue_take),
+    .enable      (a_move),
     .test_enable (scan_en),
     .gated_clk   (b_clk)
   );
 
   always_ff @(posedge b_clk) begin
-    b_data      <= chosen_data;
-    b_poison    <= issue_found && hold_poison[issue_channel];
-    b_first     <= issue_first;
-    b_last      <= issue_last;
-    b_not_found <= !issue_found;
-    b_bytes     <= issue_bytes;
-    b_id        <= issue_id;
+    b_poison    <= a_poison;
+    b_first     <= a_first;
+    b_last      <= a_last;
+    b_not_found <= a_not_found;
+    b_bytes     <= a_bytes[5:0];
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_partial
     for (genvar i = 0; i < 32; i++) begin : g_bit
       always_ff @(posedge b_clk) begin
-        b_partial[g][i] <= ^(chosen_data[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
+        b_partial[g][i] <= ^(a_data[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
       end
     end
   end
@@ -814,11 +848,9 @@ module dmc_fabric_rd (
   logic        poison_seen;
   logic        frame_poison;
   logic        crc_good;
-  logic        b_move;
   logic [1:0]  b_status;
 
   assign crc_in = b_first ? 32'hFFFFFFFF : crc_state;
-  assign b_move = advance && b_valid;
 
   always_comb begin
     data_term = '0;
@@ -832,7 +864,7 @@ module dmc_fabric_rd (
   end
 
   assign frame_poison = b_poison || (!b_first && poison_seen);
-  assign crc_good     = crc_next == EXPECTED[b_bytes[5:0] - 6'd1];
+  assign crc_good     = crc_next == EXPECTED[b_bytes - 6'd1];
 
   always_comb begin
     if (b_not_found) begin
@@ -849,7 +881,7 @@ module dmc_fabric_rd (
   end
 
   always_ff @(posedge clk) begin
-    if (b_move) begin
+    if (b_valid) begin
       crc_state   <= crc_next;
       poison_seen <= frame_poison;
     end
@@ -858,32 +890,48 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Output buffer
   // ==========================================================================
-  // The output register and a spare entry. A beat from stage B goes to the
+  // The output register and a spare entry. A beat from stage A goes to the
   // output register when it is free or taken now, else to the spare, which
-  // then holds the pipeline. The output register is clock-gated, so
-  // fr_rsp_ready only drives the gate's enable and the two valid flags.
-  localparam int BEAT_BITS = 512 + 12 + 1 + 7 + 2;
+  // then holds the pipeline. A last beat waits one cycle for its status from
+  // stage B, in the output register (output_pending) or in the spare
+  // (spare_pending). The output register is clock-gated, so fr_rsp_ready
+  // only drives the gate's enable and the flags.
+  localparam int BEAT_BITS = 512 + 12 + 1 + 7;
 
-  logic [BEAT_BITS-1:0] b_beat;
+  logic [BEAT_BITS-1:0] a_beat;
   logic [BEAT_BITS-1:0] spare_beat;
+  logic [1:0]           spare_status;
+  logic                 output_pending;
+  logic                 spare_pending;
   logic                 output_free;
   logic                 output_load;
   logic                 output_clk;
   logic                 spare_clk;
 
-  assign b_beat      = {b_data, b_id, b_last, b_bytes, b_status};
-  assign output_free = !fr_rsp_valid || fr_rsp_ready;
-  assign output_load = output_free && (spare_valid || b_move);
+  assign a_beat      = {a_data, a_id, a_last, a_bytes};
+  assign output_free = (!fr_rsp_valid && !output_pending) || (fr_rsp_valid && fr_rsp_ready);
+  assign output_load = output_free && (spare_valid || a_move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fr_rsp_valid <= 1'b0;
-      spare_valid  <= 1'b0;
-    end else if (output_free) begin
-      fr_rsp_valid <= spare_valid || b_move;
-      spare_valid  <= 1'b0;
-    end else if (b_move) begin
-      spare_valid <= 1'b1;
+      fr_rsp_valid   <= 1'b0;
+      output_pending <= 1'b0;
+      spare_valid    <= 1'b0;
+      spare_pending  <= 1'b0;
+    end else begin
+      if (output_pending) begin
+        fr_rsp_valid   <= 1'b1;
+        output_pending <= 1'b0;
+      end else if (output_free) begin
+        fr_rsp_valid   <= spare_valid || (a_move && !a_last);
+        output_pending <= !spare_valid && a_move && a_last;
+      end
+      if (output_free) begin
+        spare_valid <= 1'b0;
+      end else if (a_move) begin
+        spare_valid <= 1'b1;
+      end
+      spare_pending <= a_move && !output_free && a_last;
     end
   end
 
@@ -895,18 +943,34 @@ module dmc_fabric_rd (
   );
 
   always_ff @(posedge output_clk) begin
-    {fr_rsp_data, fr_rsp_id, fr_rsp_last, fr_rsp_bytes, fr_rsp_status} <= spare_valid ? spare_beat : b_beat;
+    {fr_rsp_data, fr_rsp_id, fr_rsp_last, fr_rsp_bytes} <= spare_valid ? spare_beat : a_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_pending || (output_load && spare_valid && spare_pending)) begin
+      fr_rsp_status <= b_status;
+    end else if (output_load) begin
+      fr_rsp_status <= spare_valid ? spare_status : STATUS_OK;
+    end
   end
 
   dmc_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (b_move),
+    .enable      (a_move),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_beat <= b_beat;
+    spare_beat <= a_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_pending) begin
+      spare_status <= b_status;
+    end else if (a_move) begin
+      spare_status <= STATUS_OK;
+    end
   end
 
   // ==========================================================================
