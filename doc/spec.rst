@@ -853,21 +853,21 @@ about 5,800 cells.
 11.2 Cells and registers by unit
 --------------------------------
 
-Most of the top's registers hold burst data. Each one in flight takes 512
-bits once it is assembled, and a 128-bit beat where it meets an SRAM or a
-partition port. The rates set the widths. Each direction carries up to one
-burst a channel every 16 cycles, 256 bits a cycle in all, and the fabric
-ports take up to one 512-bit beat a cycle, so the spine's write and read
-chains are 512 bits wide. The write FIFOs take 128 bits a cycle, so a burst that
-arrives whole is held for three more cycles (384 bits). A partition
-returns 128 bits a cycle, so a burst is assembled to 512 bits before it
-joins the read chain. The chains are registered at every second slice
-because of their length.
+Most of the top's registers hold burst data. Each burst in flight takes
+512 bits once it is assembled, and a 128-bit beat where it meets an SRAM
+or a partition port. The rates set the widths. Each direction carries up
+to one burst a channel every 16 cycles, 256 bits a cycle in all, and the
+fabric ports take up to one 512-bit beat a cycle, so the spine's write and
+read chains are 512 bits wide. The write FIFOs take 128 bits a cycle, so a
+burst that arrives whole is held for three more cycles (384 bits). A
+partition returns 128 bits a cycle, so a burst is assembled to 512 bits
+before it joins the read chain. The chains are registered at every second
+slice because of their length.
 
 The table gives the cells and registers of each unit of the top against
 the bits that its function holds. Both columns come from the top's
 synthesis with the partition's slow view (``make synth-top``), of the RTL
-before this size work (commit 5506b88) and after it (commit 442f9a4).
+before this size work (commit 5506b88) and after it (commit 0d39524).
 Each logic cell is counted in the unit of the first register that it
 feeds, or, where it feeds only ports, of the register that drives it.
 
@@ -877,45 +877,48 @@ feeds, or, where it feeds only ports, of the register that drives it.
    Unit                  Bits held by the function        Bits    Registers   Registers   Cells       Cells
                                                                   before      after       before      after
    ====================  ===============================  ======  ==========  ==========  ==========  ==========
-   dmc_chan_slice (8)    per slice a burst's rows 1 to 3  12,717  13,765      12,701      28,044      24,852
+   dmc_chan_slice (8)    per slice a burst's rows 1 to 3  12,717  13,765      12,701      28,044      24,849
                          (384), a read burst in assembly
                          (516), a pulled beat (130),
                          pointers, runs and poison flags
                          (96); chain stages in four
                          slices (3,709)
-   spine job stages (8)  one read job (29) and one        480     960         480         3,467       1,267
+   spine job stages (8)  one read job (29) and one        480     960         480         3,467       1,264
                          relocation job (31) per channel
    read return stages    none, the slice's assembly       0       2,096       0           6,332       0
    (8)                   register stands beside the
                          partition
-   dmc_fabric_rd         one holding burst per channel    7,826   12,807      7,826       29,265      19,832
-                         (4,112), stage B, output and
-                         spare beats (1,876), 16 reads
-                         in flight (1,168), jobs (400),
-                         lookups and CRC state (270)
-   dmc_fabric_wr         the beat at the pins (533), CRC  915     915         915         5,974       5,471
+   dmc_fabric_rd         one holding burst per channel    7,839   12,807      7,839       29,265      19,588
+                         (4,112), stage A, partial sums,
+                         output and spare beats (1,874),
+                         16 reads in flight (1,168),
+                         jobs (400), lookups and CRC
+                         state (285)
+   dmc_fabric_wr         the beat at the pins (533), CRC  915     915         915         5,974       5,428
                          partials and state (224),
                          verdicts and completions (158)
-   dmc_distributor       commits waiting to complete      7,287   7,287       7,287       23,412      23,476
+   dmc_distributor       commits waiting to complete      7,287   7,287       7,287       23,412      23,071
                          (3,072), obstacles (1,248), two
                          beat stages before the chain
                          (1,024), commit state
-   dmc_desc_table        update queues, read-modify-      1,669   1,669       1,669       4,420       4,418
+   dmc_desc_table        update queues, read-modify-      1,669   1,669       1,669       4,420       4,490
                          write and clear state
-   dmc_reloc             relocation table (8 entries),    1,065   1,065       1,065       4,674       4,636
+   dmc_reloc             relocation table (8 entries),    1,065   1,065       1,065       4,674       4,632
                          scan and horizon state
-   dmc_apb_regs          registers, counters, bridge      435     435         435         1,842       1,856
-   spine status and      status and configuration         440     440         440         733         738
+   dmc_apb_regs          registers, counters, bridge      435     435         435         1,842       1,847
+   spine status and      status and configuration         440     440         440         733         735
    configuration         copies beside each partition
    dmc_clock_reset       synchronizers and local resets   27      27          27          39          39
-   total                                                  32,861  41,466      32,845      108,219     86,603
+   total                                                  32,874  41,466      32,858      108,219     85,961
    ====================  ===============================  ======  ==========  ==========  ==========  ==========
 
 The totals include 17 cells before and 18 after that feed only ports. The
 distributor, the descriptor table, the relocation unit and the registers
-were not changed here, and their bits are their registers as built. The
-sign-off size check counts 86,414 logic cells after the change (108,055
-before), buffers and tie cells aside.
+were not changed here, and their bits are their registers as built. Their
+cell counts moved by up to 341 cells between the two runs, which shows how
+far a unit's count varies with the logic around it. The sign-off size
+check counts 85,832 logic cells after the change (108,055 before),
+buffers and tie cells aside.
 
 11.3 Buffering removed
 ----------------------
@@ -936,8 +939,9 @@ testbench passes.
    removed, beats enter the slice directly
    one holding entry per channel in the read   -4,136        a slice holds one credit instead of two
    unit
-   response stage A removed, the beat is       -600          one cycle less from issue to the port
-   masked and summed from its holding entry
+   stage B keeps only the CRC partial sums,    -587          a last beat waits one cycle in the output
+   stage A passes the beat to the output                     buffer for its status, other beats reach
+   buffer                                                    the port a cycle earlier
    one entry in the spine job stages           -480          a job can pass every second cycle, faster
                                                              than lookups make them
    slice's 128-bit return register removed     -1,056        one cycle less from the partition to the
@@ -949,9 +953,9 @@ testbench passes.
    ==========================================  ============  ===========================================
 
 The workload's read rate for seed 1, the bench's figure, was 242.6 Gb/s
-before the changes and 244.0 Gb/s after them. Over seeds 1 to 6 it was
-241.6 to 245.4 Gb/s (mean 243.7) before and 240.8 to 248.4 Gb/s (mean
-243.9) after, three seeds lower by 0.8 to 2.8 Gb/s and three higher. The
+before the changes and 245.6 Gb/s after them. Over seeds 1 to 6 it was
+241.6 to 245.4 Gb/s (mean 243.7) before and 241.1 to 246.5 Gb/s (mean
+244.4) after, two seeds lower by 2.3 and 2.1 Gb/s and four higher. The
 write rate stayed at 260.0 Gb/s, and the any-length read rate was the same
 or higher for every seed.
 
