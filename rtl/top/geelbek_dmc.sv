@@ -694,7 +694,9 @@ module geelbek_dmc (
   // Channel slices and spine registers
   // ==========================================================================
   // The read chain enters slice 7 empty, and the write chain ends there.
-  // Both chains are registered in the odd slices only.
+  // Both chains are registered in slices 1, 3 and 5 only. Slice 7 needs no
+  // read chain stage, because its bursts leave straight from its assembly
+  // register.
   logic [546:0] unused_chain_end;
 
   assign unused_chain_end = {dw_valid[8], dw_channel[8], dw_data[8], dw_mark[8], dw_rewind[8],
@@ -709,7 +711,7 @@ module geelbek_dmc (
   for (genvar c = 0; c < 8; c++) begin : g_spine
     dmc_chan_slice #(
       .SOUTH_STAGE ((c % 2 == 1) && (c < 7)),
-      .NORTH_STAGE (c % 2 == 1)
+      .NORTH_STAGE ((c % 2 == 1) && (c < 7))
     ) u_slice (
       .clk                (clk),
       .rst_n              (local_rst_n[RESET_SLICE + c]),
