@@ -341,7 +341,9 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Jobs are computed once from the descriptor. When the job registers are
   // still busy, the computed jobs wait in a second set of registers. All
-  // valid job registers belong to one read, so they share one tag.
+  // valid job registers belong to one read, so they share one tag and two
+  // first slots, start / 8 and the one after it, and each channel keeps
+  // only which of the two is its own.
   logic [21:0] job_start;
   logic [6:0]  job_bursts_m1;
   logic [18:0] job_slot_low;
@@ -352,15 +354,19 @@ module dmc_fabric_rd (
   logic [3:0]  held_tag;
 
   logic [7:0]        fresh_valid;
-  logic [7:0][18:0]  fresh_slot;
+  logic [7:0]        fresh_wraps;
   logic [7:0][4:0]   fresh_count;
 
+  logic [18:0]       held_low;
+  logic [18:0]       held_high;
   logic [7:0]        held_job_valid;
-  logic [7:0][18:0]  held_job_slot;
+  logic [7:0]        held_job_wraps;
   logic [7:0][4:0]   held_job_count;
 
+  logic [18:0]       job_low;
+  logic [18:0]       job_high;
   logic [7:0]        job_valid;
-  logic [7:0][18:0]  job_slot;
+  logic [7:0]        job_wraps;
   logic [7:0][4:0]   job_count;
 
   assign jobs_free       = !(|job_valid);
@@ -393,6 +399,16 @@ module dmc_fabric_rd (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (job_direct) begin
+      job_low  <= job_slot_low;
+      job_high <= job_slot_high;
+    end else if (held_valid && jobs_free) begin
+      job_low  <= held_low;
+      job_high <= held_high;
+    end
+  end
+
   logic held_clk;
 
   dmc_clock_gate u_held_gate (
@@ -406,17 +422,15 @@ module dmc_fabric_rd (
   // distance d = (c - start) mod 8, so it has (B + 7 - d) / 8 of them.
   for (genvar c = 0; c < 8; c++) begin : g_job
     logic [2:0] distance;
-    logic       wraps;
 
     assign distance       = 3'(c) - job_start[2:0];
     assign fresh_count[c] = 5'(({1'b0, job_bursts_m1} + 8'd8 - {5'd0, distance}) >> 3);
     assign fresh_valid[c] = fresh_count[c] != 5'd0;
-    assign fresh_slot[c]  = wraps ? job_slot_high : job_slot_low;
 
     if (c == 7) begin : g_last
-      assign wraps = 1'b0;
+      assign fresh_wraps[c] = 1'b0;
     end else begin : g_other
-      assign wraps = 3'(c) < job_start[2:0];
+      assign fresh_wraps[c] = 3'(c) < job_start[2:0];
     end
 
     always_ff @(posedge clk) begin
@@ -433,23 +447,29 @@ module dmc_fabric_rd (
 
     always_ff @(posedge clk) begin
       if (job_direct) begin
-        job_slot[c]  <= fresh_slot[c];
+        job_wraps[c] <= fresh_wraps[c];
         job_count[c] <= fresh_count[c];
       end else if (held_valid && jobs_free) begin
-        job_slot[c]  <= held_job_slot[c];
+        job_wraps[c] <= held_job_wraps[c];
         job_count[c] <= held_job_count[c];
       end
     end
 
     always_ff @(posedge held_clk) begin
       held_job_valid[c] <= fresh_valid[c];
-      held_job_slot[c]  <= fresh_slot[c];
+      held_job_wraps[c] <= fresh_wraps[c];
       held_job_count[c] <= fresh_count[c];
     end
+
+    assign rq_slot[c] = job_wraps[c] ? job_high : job_low;
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_low  <= job_slot_low;
+    held_high <= job_slot_high;
   end
 
   assign rq_valid = job_valid;
-  assign rq_slot  = job_slot;
   assign rq_count = job_count;
 
   // ==========================================================================
