@@ -867,7 +867,7 @@ registered in slices 1, 3 and 5.
 The table gives the cells and registers of each unit of the top against
 the bits that its function holds. Both columns come from the top's
 synthesis with the partition's slow view (``make synth-top``), of the RTL
-before this size work (commit 5506b88) and after it (commit 1e8885d).
+before this size work (commit 5506b88) and after it (commit adf3cea).
 Each logic cell is counted in the unit of the first register that it
 feeds, or, where it feeds only ports, of the register that drives it.
 
@@ -877,48 +877,48 @@ feeds, or, where it feeds only ports, of the register that drives it.
    Unit                  Bits held by the function        Bits    Registers   Registers   Cells       Cells
                                                                   before      after       before      after
    ====================  ===============================  ======  ==========  ==========  ==========  ==========
-   dmc_chan_slice (8)    per slice a burst's rows 1 to 3  12,200  13,765      12,184      28,044      23,801
+   dmc_chan_slice (8)    per slice a burst's rows 1 to 3  12,200  13,765      12,184      28,044      23,811
                          (384), a read burst in assembly
                          (516), a pulled beat (130),
                          pointers, runs and poison flags
                          (96); write and read chain
                          stages in slices 1, 3 and 5
                          (3,192)
-   spine job stages (8)  one read job (29) and one        480     960         480         3,467       1,266
+   spine job stages (8)  one read job (29) and one        480     960         480         3,467       1,312
                          relocation job (31) per channel
    read return stages    none, the slice's assembly       0       2,096       0           6,332       0
    (8)                   register stands beside the
                          partition
-   dmc_fabric_rd         one holding burst per channel    7,839   12,807      7,839       29,265      19,524
+   dmc_fabric_rd         one holding burst per channel    7,627   12,807      7,627       29,265      18,941
                          (4,112), stage A, partial sums,
                          output and spare beats (1,874),
                          16 reads in flight (1,168),
-                         jobs (400), lookups and CRC
+                         jobs (188), lookups and CRC
                          state (285)
-   dmc_fabric_wr         the beat at the pins (533), CRC  915     915         915         5,974       5,418
+   dmc_fabric_wr         the beat at the pins (533), CRC  915     915         915         5,974       5,493
                          partials and state (224),
                          verdicts and completions (158)
-   dmc_distributor       commits waiting to complete      7,287   7,287       7,287       23,412      23,078
+   dmc_distributor       commits waiting to complete      7,287   7,287       7,287       23,412      22,960
                          (3,072), obstacles (1,248), two
                          beat stages before the chain
                          (1,024), commit state
-   dmc_desc_table        update queues, read-modify-      1,669   1,669       1,669       4,420       4,297
+   dmc_desc_table        update queues, read-modify-      1,669   1,669       1,669       4,420       4,395
                          write and clear state
-   dmc_reloc             relocation table (8 entries),    1,065   1,065       1,065       4,674       4,625
+   dmc_reloc             relocation table (8 entries),    1,065   1,065       1,065       4,674       4,640
                          scan and horizon state
-   dmc_apb_regs          registers, counters, bridge      435     435         435         1,842       1,831
-   spine status and      status and configuration         440     440         440         733         737
+   dmc_apb_regs          registers, counters, bridge      435     435         435         1,842       1,858
+   spine status and      status and configuration         440     440         440         733         733
    configuration         copies beside each partition
    dmc_clock_reset       synchronizers and local resets   27      27          27          39          39
-   total                                                  32,357  41,466      32,341      108,219     84,634
+   total                                                  32,145  41,466      32,129      108,219     84,200
    ====================  ===============================  ======  ==========  ==========  ==========  ==========
 
 The totals include 17 cells before and 18 after that feed only ports. The
 distributor, the descriptor table, the relocation unit and the registers
 were not changed here, and their bits are their registers as built. Their
-cell counts moved by up to 334 cells between the two runs, which shows how
+cell counts moved by up to 452 cells between the two runs, which shows how
 far a unit's count varies with the logic around it. The sign-off size
-check counts 84,552 logic cells after the change (108,055 before),
+check counts 84,089 logic cells after the change (108,055 before),
 buffers and tie cells aside.
 
 11.3 Buffering removed
@@ -952,6 +952,7 @@ testbench passes.
    looked up in stage B
    clock gates on register rows and stages     0             none, the hold multiplexers are gone
    slice 7's read chain stage removed          -517          slice 7's bursts leave a cycle earlier
+   one pair of first slots for a read's jobs   -212          none
    ==========================================  ============  ===========================================
 
 The workload's read rate in the simulator for seed 1, the bench's figure,
@@ -969,7 +970,7 @@ counts none.
 --------------------------------------
 
 The plan's estimate of 30,000 cells for the top is below what the top
-must hold. The registers that the function needs come to about 32,400,
+must hold. The registers that the function needs come to about 32,100,
 about 16,900 of them burst data in the slices and the read unit. Each
 register takes a flip-flop and often an output inverter, and each burst
 register a selection at its input, so the top cannot come near 30,000
