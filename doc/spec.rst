@@ -943,8 +943,8 @@ testbench passes.
    stage B keeps only the CRC partial sums,    -587          a last beat waits one cycle in the output
    stage A passes the beat to the output                     buffer for its status, other beats reach
    buffer                                                    the port a cycle earlier
-   one entry in the spine job stages           -480          a job can pass every second cycle, faster
-                                                             than lookups make them
+   one entry in the spine job stages           -480          a job can pass every second cycle, as
+                                                             often as lookups make them
    slice's 128-bit return register removed     -1,056        one cycle less from the partition to the
                                                              read chain
    issue table reads start, bursts and found   -253          none

@@ -20,8 +20,8 @@ module dmc_spine_stage #(
 );
 
   // One entry, taken only while empty, so in_ready comes from a register.
-  // A word can pass at most every second cycle, which is faster than the
-  // jobs that use the stage are made.
+  // A word can pass every second cycle, as often as lookups make read jobs,
+  // and relocation jobs come more rarely.
   assign in_ready = !out_valid;
 
   always_ff @(posedge clk) begin
