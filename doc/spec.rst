@@ -844,11 +844,10 @@ The top's own logic must stay under 90,000 synthesized logic cells, which
 the sign-off size check allows as 1.5 times the 60,000 planned. The placed
 count matters as well, because one whole sign-off run of this kit fitted
 the machine's memory at about 113,000 placed cells and ran out of it at
-150,000. The DFI boundary registers that move into the east strip will
-add about 2,900 registers. Every register of the top is
-built from a flip-flop with an inverted output, so a register that drives
-a port or a macro pin also takes an inverter, and the strip can add up to
-about 5,800 cells.
+150,000. The DFI boundary registers that move into the east strip will add
+about 2,900 registers. Every register of the top is built from a flip-flop
+with an inverted output, so a register that drives a port or a macro pin
+also takes an inverter, and the strip can add up to about 5,800 cells.
 
 11.2 Cells and registers by unit
 --------------------------------
@@ -919,7 +918,8 @@ were not changed here, and their bits are their registers as built. Their
 cell counts moved by up to 452 cells between the two runs, which shows how
 far a unit's count varies with the logic around it. The sign-off size
 check counts 84,089 logic cells after the change (108,055 before),
-buffers and tie cells aside.
+buffers and tie cells aside. With the strip's registers and an inverter
+for each, the top would come to about 89,900 logic cells.
 
 11.3 Buffering removed
 ----------------------
