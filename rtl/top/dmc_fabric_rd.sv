@@ -287,13 +287,27 @@ module dmc_fabric_rd (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup2_valid && (lookup2_tag == 4'(t))) begin
-        entry_found[t]  <= look_found;
-        entry_start[t]  <= look_desc[21:0];
-        entry_bursts[t] <= {1'b0, look_desc[34:28]} + 8'd1;
-      end
+    logic        row_clk;
+    logic        row_found;
+    logic [21:0] row_start;
+    logic [7:0]  row_bursts;
+
+    dmc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (lookup2_valid && (lookup2_tag == 4'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_found  <= look_found;
+      row_start  <= look_desc[21:0];
+      row_bursts <= {1'b0, look_desc[34:28]} + 8'd1;
     end
+
+    assign entry_found[t]  = row_found;
+    assign entry_start[t]  = row_start;
+    assign entry_bursts[t] = row_bursts;
 
     assign obst_valid[t]  = entry_busy[t] && entry_looked[t] && entry_found[t];
     assign obst_start[t]  = entry_start[t];
@@ -327,7 +341,9 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Jobs are computed once from the descriptor. When the job registers are
   // still busy, the computed jobs wait in a second set of registers. All
-  // valid job registers belong to one read, so they share one tag.
+  // valid job registers belong to one read, so they share one tag and two
+  // first slots, start / 8 and the one after it, and each channel keeps
+  // only which of the two is its own.
   logic [21:0] job_start;
   logic [6:0]  job_bursts_m1;
   logic [18:0] job_slot_low;
@@ -338,15 +354,19 @@ module dmc_fabric_rd (
   logic [3:0]  held_tag;
 
   logic [7:0]        fresh_valid;
-  logic [7:0][18:0]  fresh_slot;
+  logic [7:0]        fresh_wraps;
   logic [7:0][4:0]   fresh_count;
 
+  logic [18:0]       held_low;
+  logic [18:0]       held_high;
   logic [7:0]        held_job_valid;
-  logic [7:0][18:0]  held_job_slot;
+  logic [7:0]        held_job_wraps;
   logic [7:0][4:0]   held_job_count;
 
+  logic [18:0]       job_low;
+  logic [18:0]       job_high;
   logic [7:0]        job_valid;
-  logic [7:0][18:0]  job_slot;
+  logic [7:0]        job_wraps;
   logic [7:0][4:0]   job_count;
 
   assign jobs_free       = !(|job_valid);
@@ -379,21 +399,38 @@ module dmc_fabric_rd (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (job_direct) begin
+      job_low  <= job_slot_low;
+      job_high <= job_slot_high;
+    end else if (held_valid && jobs_free) begin
+      job_low  <= held_low;
+      job_high <= held_high;
+    end
+  end
+
+  logic held_clk;
+
+  dmc_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (job_park),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
   // Channel c holds bursts j with (start + j) mod 8 = c, the first at
   // distance d = (c - start) mod 8, so it has (B + 7 - d) / 8 of them.
   for (genvar c = 0; c < 8; c++) begin : g_job
     logic [2:0] distance;
-    logic       wraps;
 
     assign distance       = 3'(c) - job_start[2:0];
     assign fresh_count[c] = 5'(({1'b0, job_bursts_m1} + 8'd8 - {5'd0, distance}) >> 3);
     assign fresh_valid[c] = fresh_count[c] != 5'd0;
-    assign fresh_slot[c]  = wraps ? job_slot_high : job_slot_low;
 
     if (c == 7) begin : g_last
-      assign wraps = 1'b0;
+      assign fresh_wraps[c] = 1'b0;
     end else begin : g_other
-      assign wraps = 3'(c) < job_start[2:0];
+      assign fresh_wraps[c] = 3'(c) < job_start[2:0];
     end
 
     always_ff @(posedge clk) begin
@@ -410,46 +447,45 @@ module dmc_fabric_rd (
 
     always_ff @(posedge clk) begin
       if (job_direct) begin
-        job_slot[c]  <= fresh_slot[c];
+        job_wraps[c] <= fresh_wraps[c];
         job_count[c] <= fresh_count[c];
       end else if (held_valid && jobs_free) begin
-        job_slot[c]  <= held_job_slot[c];
+        job_wraps[c] <= held_job_wraps[c];
         job_count[c] <= held_job_count[c];
       end
-      if (job_park) begin
-        held_job_valid[c] <= fresh_valid[c];
-        held_job_slot[c]  <= fresh_slot[c];
-        held_job_count[c] <= fresh_count[c];
-      end
     end
+
+    always_ff @(posedge held_clk) begin
+      held_job_valid[c] <= fresh_valid[c];
+      held_job_wraps[c] <= fresh_wraps[c];
+      held_job_count[c] <= fresh_count[c];
+    end
+
+    assign rq_slot[c] = job_wraps[c] ? job_high : job_low;
+  end
+
+  always_ff @(posedge held_clk) begin
+    held_low  <= job_slot_low;
+    held_high <= job_slot_high;
   end
 
   assign rq_valid = job_valid;
-  assign rq_slot  = job_slot;
   assign rq_count = job_count;
 
   // ==========================================================================
   // Issue table
   // ==========================================================================
-  // The beat issue keeps its own copy of each entry, written one cycle
-  // after the lookup, so that it can be placed beside the holding entries
-  // and away from the descriptor SRAMs. The copy also holds the channels
-  // with a job and those that have reported their job read whole.
+  // The beat issue keeps the ID, the last beat's length and the channels of
+  // each read, written one cycle after the lookup, and the channels that
+  // have reported their job read whole. It takes the start channel and the
+  // burst count from the entry table when it loads a frame.
   logic        lookup3_valid;
   logic [3:0]  lookup3_tag;
-  logic        lookup3_found;
-  logic [2:0]  lookup3_channel;
-  logic [7:0]  lookup3_bursts;
-  logic        lookup3_single;
   logic [6:0]  lookup3_last_bytes;
   logic [11:0] lookup3_id;
   logic [7:0]  lookup3_channels;
 
   logic [15:0]        ready_valid;
-  logic [15:0]        ready_found;
-  logic [15:0][2:0]   ready_channel;
-  logic [15:0][7:0]   ready_bursts;
-  logic [15:0]        ready_single;
   logic [15:0][6:0]   ready_last_bytes;
   logic [15:0][11:0]  ready_id;
   logic [15:0][7:0]   ready_channels;
@@ -475,10 +511,6 @@ module dmc_fabric_rd (
   always_ff @(posedge clk) begin
     if (lookup2_valid) begin
       lookup3_tag        <= lookup2_tag;
-      lookup3_found      <= look_found;
-      lookup3_channel    <= look_desc[2:0];
-      lookup3_bursts     <= {1'b0, look_desc[34:28]} + 8'd1;
-      lookup3_single     <= look_desc[34:28] == 7'd0;
       lookup3_last_bytes <= {1'b0, look_desc[27:22]} + 7'd1;
       lookup3_id         <= lookup2_id;
       lookup3_channels   <= fresh_valid & {8{look_found}};
@@ -509,17 +541,27 @@ module dmc_fabric_rd (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup3_valid && (lookup3_tag == 4'(t))) begin
-        ready_found[t]      <= lookup3_found;
-        ready_channel[t]    <= lookup3_channel;
-        ready_bursts[t]     <= lookup3_bursts;
-        ready_single[t]     <= lookup3_single;
-        ready_last_bytes[t] <= lookup3_last_bytes;
-        ready_id[t]         <= lookup3_id;
-        ready_channels[t]   <= lookup3_channels;
-      end
+    logic        row_clk;
+    logic [6:0]  row_last_bytes;
+    logic [11:0] row_id;
+    logic [7:0]  row_channels;
+
+    dmc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (lookup3_valid && (lookup3_tag == 4'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_last_bytes <= lookup3_last_bytes;
+      row_id         <= lookup3_id;
+      row_channels   <= lookup3_channels;
     end
+
+    assign ready_last_bytes[t] = row_last_bytes;
+    assign ready_id[t]         = row_id;
+    assign ready_channels[t]   = row_channels;
 
     // A channel reports a job only after the job has reached it, long
     // after the lookup that clears the report bits.
@@ -607,10 +649,10 @@ module dmc_fabric_rd (
   assign retire_tag = order[order_retire];
 
   // ==========================================================================
-  // Holding entries, two per channel
+  // Holding entries, one per channel
   // ==========================================================================
-  // A slice puts a burst on the chain only against one of its two credits,
-  // so a channel's entries never overflow.
+  // A slice puts a burst on the chain only against its one credit, so a
+  // channel's entry is always empty when its next burst arrives.
   logic [7:0][511:0] hold_data;
   logic [7:0]        hold_poison;
   logic [7:0]        hold_available;
@@ -618,52 +660,32 @@ module dmc_fabric_rd (
 
   for (genvar c = 0; c < 8; c++) begin : g_hold
     logic         hold_push;
-    logic         write_slot;
-    logic         read_slot;
-    logic [1:0]   hold_count;
-    logic [511:0] burst_data   [2];
-    logic [1:0]   burst_poison;
+    logic         hold_clk;
+    logic [511:0] entry_data;
+    logic         entry_poison;
 
     assign hold_push = rb_valid && (rb_channel == 3'(c));
 
-    for (genvar n = 0; n < 2; n++) begin : g_slot
-      logic         slot_clk;
-      logic [511:0] slot_data;
-      logic         slot_poison;
+    dmc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_push),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
 
-      dmc_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      (hold_push && (write_slot == 1'(n))),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        slot_data   <= rb_data;
-        slot_poison <= rb_poison;
-      end
-
-      assign burst_data[n]   = slot_data;
-      assign burst_poison[n] = slot_poison;
+    always_ff @(posedge hold_clk) begin
+      entry_data   <= rb_data;
+      entry_poison <= rb_poison;
     end
 
-    assign hold_data[c]      = burst_data[read_slot];
-    assign hold_poison[c]    = burst_poison[read_slot];
-    assign hold_available[c] = hold_count != 2'd0;
+    assign hold_data[c]   = entry_data;
+    assign hold_poison[c] = entry_poison;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_slot <= 1'b0;
-        read_slot  <= 1'b0;
-        hold_count <= 2'd0;
+        hold_available[c] <= 1'b0;
       end else begin
-        if (hold_push) begin
-          write_slot <= !write_slot;
-        end
-        if (hold_pop[c]) begin
-          read_slot <= !read_slot;
-        end
-        hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop[c]);
+        hold_available[c] <= hold_push || (hold_available[c] && !hold_pop[c]);
       end
     end
   end
@@ -719,10 +741,10 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (!issue_loaded) begin
-      issue_found      <= ready_found[issue_tag];
-      issue_channel    <= ready_channel[issue_tag];
-      issue_left       <= ready_bursts[issue_tag];
-      issue_single     <= ready_single[issue_tag];
+      issue_found      <= entry_found[issue_tag];
+      issue_channel    <= entry_start[issue_tag][2:0];
+      issue_left       <= entry_bursts[issue_tag];
+      issue_single     <= entry_bursts[issue_tag] == 8'd1;
       issue_first      <= 1'b1;
       issue_id         <= ready_id[issue_tag];
       issue_last_bytes <= ready_last_bytes[issue_tag];
@@ -737,9 +759,10 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Response pipeline
   // ==========================================================================
-  // Stage A holds the chosen beat, stage B its masked data and CRC partial
-  // sums. Both move together while the output buffer has room, and a beat
-  // leaves stage B into the buffer with its status.
+  // Stage A holds the chosen beat, masked above the frame's last byte. It
+  // moves while the output buffer's spare entry is empty: its data goes
+  // straight to the output buffer and its CRC partial sums to stage B,
+  // which gives a last beat its status one cycle later.
   logic         a_valid;
   logic [511:0] a_data;
   logic         a_poison;
@@ -747,11 +770,12 @@ module dmc_fabric_rd (
   logic         a_last;
   logic         a_not_found;
   logic [6:0]   a_bytes;
-  logic [63:0]  a_keep;
-  logic [511:0] a_masked;
   logic [11:0]  a_id;
-  logic [6:0]   issue_bytes;
+  logic         a_move;
   logic         a_clk;
+  logic [63:0]  chosen_keep;
+  logic [511:0] chosen_data;
+  logic [6:0]   issue_bytes;
 
   always_comb begin
     if (!issue_found) begin
@@ -762,6 +786,13 @@ module dmc_fabric_rd (
       issue_bytes = 7'd64;
     end
   end
+
+  for (genvar i = 0; i < 64; i++) begin : g_keep
+    assign chosen_keep[i]        = issue_found && (!issue_single || (7'(i) < issue_last_bytes));
+    assign chosen_data[8*i +: 8] = hold_data[issue_channel][8*i +: 8] & {8{chosen_keep[i]}};
+  end
+
+  assign a_move = advance && a_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -779,66 +810,52 @@ module dmc_fabric_rd (
   );
 
   always_ff @(posedge a_clk) begin
-    a_data      <= hold_data[issue_channel];
+    a_data      <= chosen_data;
     a_poison    <= issue_found && hold_poison[issue_channel];
     a_first     <= issue_first;
     a_last      <= issue_last;
     a_not_found <= !issue_found;
-    a_id        <= issue_id;
     a_bytes     <= issue_bytes;
-  end
-
-  for (genvar i = 0; i < 64; i++) begin : g_keep
-    always_ff @(posedge a_clk) begin
-      a_keep[i] <= issue_found && (!issue_single || (7'(i) < issue_last_bytes));
-    end
-
-    assign a_masked[8*i +: 8] = a_data[8*i +: 8] & {8{a_keep[i]}};
+    a_id        <= issue_id;
   end
 
   // stage B
   logic              b_valid;
-  logic [511:0]      b_data;
   logic              b_poison;
   logic              b_first;
   logic              b_last;
   logic              b_not_found;
-  logic [6:0]        b_bytes;
-  logic [11:0]       b_id;
+  logic [5:0]        b_bytes;
   logic [7:0][31:0]  b_partial;
-  logic [31:0]       b_expected;
   logic              b_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-    end else if (advance) begin
-      b_valid <= a_valid;
+    end else begin
+      b_valid <= a_move;
     end
   end
 
   dmc_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (advance && a_valid),
+    .enable      (a_move),
     .test_enable (scan_en),
     .gated_clk   (b_clk)
   );
 
   always_ff @(posedge b_clk) begin
-    b_data      <= a_masked;
     b_poison    <= a_poison;
     b_first     <= a_first;
     b_last      <= a_last;
     b_not_found <= a_not_found;
-    b_bytes     <= a_bytes;
-    b_id        <= a_id;
-    b_expected  <= EXPECTED[a_bytes[5:0] - 6'd1];
+    b_bytes     <= a_bytes[5:0];
   end
 
   for (genvar g = 0; g < 8; g++) begin : g_partial
     for (genvar i = 0; i < 32; i++) begin : g_bit
       always_ff @(posedge b_clk) begin
-        b_partial[g][i] <= ^(a_masked[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
+        b_partial[g][i] <= ^(a_data[64*g +: 64] & DATA_MATRIX[i][64*g +: 64]);
       end
     end
   end
@@ -851,11 +868,9 @@ module dmc_fabric_rd (
   logic        poison_seen;
   logic        frame_poison;
   logic        crc_good;
-  logic        b_move;
   logic [1:0]  b_status;
 
   assign crc_in = b_first ? 32'hFFFFFFFF : crc_state;
-  assign b_move = advance && b_valid;
 
   always_comb begin
     data_term = '0;
@@ -869,7 +884,7 @@ module dmc_fabric_rd (
   end
 
   assign frame_poison = b_poison || (!b_first && poison_seen);
-  assign crc_good     = crc_next == b_expected;
+  assign crc_good     = crc_next == EXPECTED[b_bytes - 6'd1];
 
   always_comb begin
     if (b_not_found) begin
@@ -886,7 +901,7 @@ module dmc_fabric_rd (
   end
 
   always_ff @(posedge clk) begin
-    if (b_move) begin
+    if (b_valid) begin
       crc_state   <= crc_next;
       poison_seen <= frame_poison;
     end
@@ -895,32 +910,48 @@ module dmc_fabric_rd (
   // ==========================================================================
   // Output buffer
   // ==========================================================================
-  // The output register and a spare entry. A beat from stage B goes to the
+  // The output register and a spare entry. A beat from stage A goes to the
   // output register when it is free or taken now, else to the spare, which
-  // then holds the pipeline. The output register is clock-gated, so
-  // fr_rsp_ready only drives the gate's enable and the two valid flags.
-  localparam int BEAT_BITS = 512 + 12 + 1 + 7 + 2;
+  // then holds the pipeline. A last beat waits one cycle for its status from
+  // stage B, in the output register (output_pending) or in the spare
+  // (spare_pending). The output register is clock-gated, so fr_rsp_ready
+  // only drives the gate's enable and the flags.
+  localparam int BEAT_BITS = 512 + 12 + 1 + 7;
 
-  logic [BEAT_BITS-1:0] b_beat;
+  logic [BEAT_BITS-1:0] a_beat;
   logic [BEAT_BITS-1:0] spare_beat;
+  logic [1:0]           spare_status;
+  logic                 output_pending;
+  logic                 spare_pending;
   logic                 output_free;
   logic                 output_load;
   logic                 output_clk;
   logic                 spare_clk;
 
-  assign b_beat      = {b_data, b_id, b_last, b_bytes, b_status};
-  assign output_free = !fr_rsp_valid || fr_rsp_ready;
-  assign output_load = output_free && (spare_valid || b_move);
+  assign a_beat      = {a_data, a_id, a_last, a_bytes};
+  assign output_free = (!fr_rsp_valid && !output_pending) || (fr_rsp_valid && fr_rsp_ready);
+  assign output_load = output_free && (spare_valid || a_move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fr_rsp_valid <= 1'b0;
-      spare_valid  <= 1'b0;
-    end else if (output_free) begin
-      fr_rsp_valid <= spare_valid || b_move;
-      spare_valid  <= 1'b0;
-    end else if (b_move) begin
-      spare_valid <= 1'b1;
+      fr_rsp_valid   <= 1'b0;
+      output_pending <= 1'b0;
+      spare_valid    <= 1'b0;
+      spare_pending  <= 1'b0;
+    end else begin
+      if (output_pending) begin
+        fr_rsp_valid   <= 1'b1;
+        output_pending <= 1'b0;
+      end else if (output_free) begin
+        fr_rsp_valid   <= spare_valid || (a_move && !a_last);
+        output_pending <= !spare_valid && a_move && a_last;
+      end
+      if (output_free) begin
+        spare_valid <= 1'b0;
+      end else if (a_move) begin
+        spare_valid <= 1'b1;
+      end
+      spare_pending <= a_move && !output_free && a_last;
     end
   end
 
@@ -932,18 +963,34 @@ module dmc_fabric_rd (
   );
 
   always_ff @(posedge output_clk) begin
-    {fr_rsp_data, fr_rsp_id, fr_rsp_last, fr_rsp_bytes, fr_rsp_status} <= spare_valid ? spare_beat : b_beat;
+    {fr_rsp_data, fr_rsp_id, fr_rsp_last, fr_rsp_bytes} <= spare_valid ? spare_beat : a_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_pending || (output_load && spare_valid && spare_pending)) begin
+      fr_rsp_status <= b_status;
+    end else if (output_load) begin
+      fr_rsp_status <= spare_valid ? spare_status : STATUS_OK;
+    end
   end
 
   dmc_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (b_move),
+    .enable      (a_move),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_beat <= b_beat;
+    spare_beat <= a_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_pending) begin
+      spare_status <= b_status;
+    end else if (a_move) begin
+      spare_status <= STATUS_OK;
+    end
   end
 
   // ==========================================================================

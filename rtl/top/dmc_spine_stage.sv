@@ -6,6 +6,7 @@ module dmc_spine_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // from the north
   input  logic             in_valid,
@@ -18,34 +19,32 @@ module dmc_spine_stage #(
   output logic [WIDTH-1:0] out_data               // registered
 );
 
-  // A second entry catches the word that arrives while the output is held,
-  // so in_ready can come from a register.
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             output_free;
-
-  assign in_ready    = !spare_valid;
-  assign output_free = !out_valid || out_ready;
+  // One entry, taken only while empty, so in_ready comes from a register.
+  // A word can pass every second cycle, as often as lookups make read jobs,
+  // and relocation jobs come more rarely.
+  assign in_ready = !out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (output_free) begin
-      out_valid   <= spare_valid || in_valid;
-      spare_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (in_valid && in_ready) begin
-      spare_valid <= 1'b1;
+      out_valid <= 1'b1;
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_free) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (!output_free && in_valid && in_ready) begin
-      spare_data <= in_data;
-    end
+  logic data_clk;
+
+  dmc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
   end
 
 endmodule
