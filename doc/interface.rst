@@ -177,9 +177,10 @@ Counters are 32 bits and wrap. Writes to read-only registers are ignored
 and complete without error.
 
 REGION is written only when CTRL.ENABLE is 0, STATUS.EMPTY is 1,
-ROW_BITS is at most 8, COL_BITS at most 6, ROW_BITS + COL_BITS at least 6
+ROW_BITS is at most 8, COL_BITS at most 6, ROW_BITS + COL_BITS at least 7
 and ROW_BASE + 2^ROW_BITS at most 65,536. Otherwise the write returns
-PSLVERR and has no effect.
+PSLVERR and has no effect. The smallest region is therefore 2^15 global
+slots, the size that the relocation scan window needs.
 
 A REGION write that is taken also sets LIVE_LIMIT to half the new region,
 2^(7 + ROW_BITS + COL_BITS) bursts, when LIVE_LIMIT is larger, and leaves

@@ -152,7 +152,7 @@ bits, and every distance between two slots is taken as
 ``(a - b) mod R``. Where a slot can lie on either side of another, as in
 the just-in-time window and the horizon (sections 4.5 and 6.4), the
 distance is signed, and it is negative when ``(a - b) mod R`` is R / 2 or
-more. The smallest region has r + c = 6 (16,384 global slots), for the
+more. The smallest region has r + c = 7 (32,768 global slots), for the
 reason given in section 6.5.
 
 The write pointer of a channel advances by one channel slot in each write
@@ -346,8 +346,8 @@ The distance must be taken modulo R / 8 and not modulo 2^19, because
 only a counter's value modulo R / 8 selects a slot. Two counters that name
 the same slot can differ by a multiple of R / 8, whether they wrap at the
 region size or run free at 19 bits. Taken modulo 2^19, a write pointer that
-wraps after 2,048 channel slots (R = 2^14) would meet the window of a
-free-running commit point again only after 256 laps.
+wraps after 4,096 channel slots (R = 2^15) would meet the window of a
+free-running commit point again only after 128 laps.
 
 4.6 Reset exit
 --------------
@@ -485,7 +485,7 @@ The bound for some region sizes is given below.
    =====  ===================  ==================
    r + c  R (global slots)     LIVE_LIMIT bursts
    =====  ===================  ==================
-   6      16,384               8,192
+   7      32,768               16,384
    10     262,144              131,072
    14     4,194,304            2,097,152
    =====  ===================  ==================
@@ -507,11 +507,10 @@ descriptors of each SRAM every eight cycles, so a full scan takes 8,192
 cycles. During that time the write pointer advances about 4,096 global
 slots. A valid frame that is not in the relocation table is in the window
 when its start lies less than D_WIN slots ahead of C, or when it starts
-behind C and reaches past it. D_WIN is 9,216 slots, and 6,144 in a region
-of 2^14 slots (section 6.5). A frame in the window that is not moving is
-entered in the table (8 entries) and marked moving. A frame in the window
-that is moving, or that finds the table full, is noted for the horizon
-(section 6.4).
+behind C and reaches past it. D_WIN is 9,216 slots (section 6.5). A frame
+in the window that is not moving is entered in the table (8 entries) and
+marked moving. A frame in the window that is moving, or that finds the
+table full, is noted for the horizon (section 6.4).
 
 6.2 Move and switch
 -------------------
@@ -575,9 +574,10 @@ the next scan ends. A commit needs ``C' + B`` at or before H as a signed
 distance, that is ``(H - C' - B) mod R`` below R / 2. When the walk has
 pushed C past H, the distance is negative and nothing is committed until
 a later horizon lies ahead of C. The distributor marks H as passed once C
-lies past it and keeps the mark until H changes, because the walk can
-push C on for up to two scans, which in a region of 2^14 slots is more
-than R / 2. A live frame that is not in the table is therefore never
+lies past it and keeps the mark until H changes. This is needed because
+the walk and pass-overs can move C on for a whole scan while H holds, and
+with the signed compare alone C would then see H ahead again (section
+6.5). A live frame that is not in the table is therefore never
 overwritten. Until the first scan after a reset or a region change ends,
 the buffer is empty and H is ``C + D_WIN``.
 
@@ -597,20 +597,27 @@ A frame that enters the window during a scan is found within one full
 scan, while C advances at most 4,096 + 192 slots. It is therefore found
 at least 4,928 slots, about 9,900 cycles or 77 groups, ahead of C. That
 is the relocation lead, and a relocation of the largest frame takes at
-most 5 groups when it has its share of read slots.
+most 5 groups when it has its share of read slots. Pass-overs move C
+faster than the walk and shorten the lead, and a frame that C reaches
+before its copy is complete is passed over (section 6.3).
 
-A frame is counted as ahead of C only within D_WIN, and the horizon
-compare is signed, so both D_WIN and the farthest that C lies past a new
-horizon must stay below R / 2. When a horizon is set, C lies past it by at
-most a scan's advance, the just-in-time distance and a frame, 4,416
-slots, and from then on the passed mark of section 6.4 holds. The rule
-``R >= 2 x D_WIN + 4,096`` covers both, so D_WIN = 9,216 needs a region of
-2^15 slots (r + c >= 7). In the smallest region allowed, 2^14 global
-slots (r + c = 6), D_WIN is 6,144, the largest multiple of 1,024 that
-meets the rule. Its lead of 1,856 slots (29 groups) still covers the
-largest frame, but the horizon stops C as described above, so the write
-rate of 260 Gb/s holds only in regions of 2^15 slots or more. REGION
-writes with r + c < 6 are rejected.
+The window sets the smallest region. A frame is counted as ahead of C
+only within D_WIN, and the horizon compare is signed, so both D_WIN and
+the farthest that C lies past a new horizon must stay below R / 2. When a
+horizon is set, C lies past it by at most its own advance in the scan
+before. The walk gives a scan's advance, the just-in-time distance and a
+frame, 4,416 slots. Pass-overs add at most the obstacles that stood at the
+start or at the end of the scan (16 reads and 8 table entries of up to 128
+bursts each, 3,072 slots at each end) and those that came and went within
+it, whose bursts were all read in the 4,096 read slots of the scan. C
+therefore lies at most 14,656 slots past a new horizon, and from then on
+the passed mark of section 6.4 holds.
+
+Half a region of 2^14 slots is 8,192 slots, below both D_WIN and that
+bound, and half a region of 2^15 slots is 16,384, above both. The
+smallest region is therefore 2^15 global slots (r + c = 7). Every region
+that REGION accepts keeps the full window, so the write rate of 260 Gb/s
+holds in each of them.
 
 6.6 Descriptor bandwidth
 ------------------------
@@ -795,9 +802,10 @@ PSLVERR and has no effect.
 8.4 Region change
 -----------------
 
-REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1.
-The new mapping takes effect at once, and because the buffer is empty no
-data is at risk. The same write lowers LIVE_LIMIT to half the new region
+REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1,
+and a region of fewer than 2^15 global slots (r + c < 7) is rejected
+(section 6.5). The new mapping takes effect at once, and because the
+buffer is empty no data is at risk. The same write lowers LIVE_LIMIT to half the new region
 when it is larger (section 5.4).
 
 9 Floorplan and Budgets
