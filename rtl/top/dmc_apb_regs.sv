@@ -298,7 +298,7 @@ module dmc_apb_regs (
                        && status_empty
                        && (request_data[19:16] <= 4'd8)
                        && (request_data[22:20] <= 3'd6)
-                       && ({1'b0, request_data[19:16]} + {2'b00, request_data[22:20]} >= 5'd6)
+                       && ({1'b0, request_data[19:16]} + {2'b00, request_data[22:20]} >= 5'd7)
                        && (region_end <= 17'h10000);
 
   // Relocation moves at most half the region in a lap, so a live limit above
