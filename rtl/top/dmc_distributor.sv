@@ -641,10 +641,9 @@ module dmc_distributor (
   end
 
   // horizon passed
-  // The walk can push C past H for up to two scans before H moves, which in
-  // a region of 2^14 slots is more than R / 2, where the signed compare
-  // would take H for ahead again. Once C is seen past H, commits stay off
-  // until H changes.
+  // While H holds, the walk and pass-overs can move C on past it by more
+  // than R / 2, where the signed compare would take H for ahead again. Once
+  // C is seen past H, commits stay off until H changes.
   logic [21:0]        horizon_seen;
   logic               horizon_behind;
   logic               horizon_passed;

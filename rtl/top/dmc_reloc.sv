@@ -62,7 +62,6 @@ module dmc_reloc (
   localparam logic [2:0]  OP_SWITCH     = 3'd3;
   localparam logic [1:0]  SOURCE_RELOC  = 2'd1;
   localparam logic [21:0] D_WIN         = 22'd9216;
-  localparam logic [21:0] D_WIN_SMALL   = 22'd6144;
   localparam logic [4:0]  HOLD_CYCLES   = 5'd16;
 
   typedef enum logic [2:0] {
@@ -82,28 +81,20 @@ module dmc_reloc (
   logic [2:0]  region_col_bits;
   logic        region_changed;
   logic [21:0] region_mask;
-  logic        region_small;
-  logic [21:0] window;
 
-  // The window must stay below half the region less 2,048 slots, so the
-  // smallest region, 2^14 slots, keeps the shorter window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       region_row_bits <= cfg_row_bits;
       region_col_bits <= cfg_col_bits;
       region_changed  <= 1'b1;
       region_mask     <= '1;
-      region_small    <= 1'b0;
     end else begin
       region_row_bits <= cfg_row_bits;
       region_col_bits <= cfg_col_bits;
       region_changed  <= (region_row_bits != cfg_row_bits) || (region_col_bits != cfg_col_bits);
       region_mask     <= 22'((23'd1 << (5'd8 + {1'b0, region_row_bits} + {2'b00, region_col_bits})) - 23'd1);
-      region_small    <= ({1'b0, region_row_bits} + {2'b00, region_col_bits}) < 5'd7;
     end
   end
-
-  assign window = region_small ? D_WIN_SMALL : D_WIN;
 
   // ==========================================================================
   // Table entries
@@ -212,7 +203,7 @@ module dmc_reloc (
       s1_bursts    <= {1'b0, s0_bursts_m1} + 8'd1;
       s1_stored    <= s0_stored;
       s1_moving    <= s0_moving;
-      s1_in_window <= (scan_distance < window) || scan_straddles;
+      s1_in_window <= (scan_distance < D_WIN) || scan_straddles;
       s1_in_table  <= |scan_hits;
       s1_distance0 <= scan_straddles ? commit_distance0 : start_distance0;
       s1_first     <= s0_id == 12'd0;
@@ -294,9 +285,9 @@ module dmc_reloc (
 
   always_ff @(posedge clk) begin
     if (horizon_follows && !scan_finished) begin
-      horizon <= commit_point + window;
+      horizon <= commit_point + D_WIN;
     end else if (scan_finished) begin
-      horizon <= c0 + (note_valid ? note_distance : window);
+      horizon <= c0 + (note_valid ? note_distance : D_WIN);
     end
   end
 
