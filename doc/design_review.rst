@@ -334,16 +334,24 @@ the commit point and W the write pointer.
        is committed until the scan ends. The write rate falls to about half.
      - Fixed. D_WIN is 9,216 slots, above two scan advances plus the
        just-in-time distance at both ends and a longest frame
-       (2 x 4,096 + 2 x 192 + 128 = 8,704), see 6.5. The signed horizon
-       compare needs R >= 2 x D_WIN + 4,096, so a region of 2^14 slots
-       keeps D_WIN at 6,144 and its write rate still falls as before, and
-       260 Gb/s holds from 2^15 slots on. The scan cannot run faster,
-       because every cycle of the access plan (6.6) is taken.
+       (2 x 4,096 + 2 x 192 + 128 = 8,704), see 6.5. Both D_WIN and the
+       farthest that C lies past a new horizon, 14,656 slots when
+       pass-overs are counted, must stay below R / 2, so the smallest
+       region is 2^15 slots (r + c >= 7) and REGION rejects smaller ones
+       (8.4). Every region that is accepted keeps the full window. The scan
+       cannot run faster, because every cycle of the access plan (6.6) is
+       taken.
      - workload with ``+warmup=12500`` gives write_gbps 260.0 with fw_ready
        never low (139.8 before, low in 5,921 of 8,000 cycles), and with
        ``+warmup=30000 +window=24000`` 260.0 (134.9 before, low in 17,978 of
-       24,000 cycles), in the reset region of 2^22 slots. A run at steady
-       state in a region of 2^15 slots is not yet run.
+       24,000 cycles), in the reset region of 2^22 slots. A probe run of the
+       workload in a region of 2^15 slots (r = 4, c = 3) with
+       ``+warmup=30000 +window=24000`` gives write_gbps 260.0 and read_gbps
+       261.7 with fw_ready never low. The RTL that still took a region of
+       2^14 slots gave 136.4 there (low in 17,914 of 24,000 cycles). The
+       bench does not hold a run in a region of 2^15 slots yet, and its
+       apb_regs and relocation runs still write regions of 2^14 slots,
+       which REGION now refuses.
    * - S2
      - serious
      - W passes the horizon (S1, or a frame noted for a full table holds C
@@ -547,15 +555,23 @@ The findings on a region change and on resets are listed below.
    * - S15
      - minor
      - 4.5 takes the just-in-time distance modulo 2^19, while 3.2 wraps the
-       write pointer at the region size. In a region of 2^14 slots the write
-       pointer wraps after 2,048 channel slots while the slot counters run
-       on, and the distance modulo 2^19 never falls within 3 to 23 again.
+       write pointer at the region size. In a region of 2^15 slots the write
+       pointer wraps after 4,096 channel slots while the slot counters run
+       on, and the distance modulo 2^19 falls within 3 to 23 again only
+       after 128 laps.
      - Fixed. 4.5 takes the distance modulo R / 8. The RTL already did so
        (the partition's write pointer runs free and the distributor compares
        slots modulo the region), so only the text changed.
-     - relocation (r + c = 6, 52,782 cycles, more than one lap) passes. The
-       same run with the distributor's window taken modulo 2^19 channel
-       slots stops committing after the first lap and ends at its watchdog.
+     - relocation (r + c = 6, 52,782 cycles, more than one lap) passed while
+       that region was allowed. The same run with the distributor's window
+       taken modulo 2^19 channel slots stopped committing after the first
+       lap and ended at its watchdog. A probe of the relocation run in a
+       region of 2^15 slots (r = 4, c = 3, ``+end_at=80000``, 1.2 laps)
+       passes, and with the window taken modulo 2^19 it completes no frame
+       written after the first lap. With ``+end_at=72000`` the same probe
+       fails on another fault: ID 16 was read with release as its copy was
+       completed, and it stayed stored at the copy, so LIVE_BURSTS ends 16
+       above the bench's count.
    * - S16
      - minor
      - A core reset alone leaves the PHY initialized with init_complete at
