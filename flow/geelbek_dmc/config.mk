@@ -102,6 +102,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # mode only until its roots are balanced in shift mode.
 export DMC_ECO_MODES     = func
 
+# Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at
+# the APB input registers 7.5 ps worse than the flow's own extraction, so
+# the top's ECO keeps more in hand than the flow before routing.
+export DMC_ECO_HOLD_MARGIN = 12
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
