@@ -413,6 +413,21 @@ the commit point and W the write pointer.
        edges after the SRAM read (7.3 and one register), a tail of 2 cycles
        is enough and 16 leaves 14 cycles.
      - Pipeline model passes, and fails with a tail of 1 cycle.
+   * - S19
+     - serious
+     - A read with release of a moving frame can be lost. In the relocation
+       run ended at cycle 72,000 in a region of 2^15 slots, ID 16 was read
+       with release at cycle 68,063 while its copy was being written. The
+       switch to the copy's start was written between the read's lookup
+       and the release, so the release's start check failed, the
+       descriptor stayed valid and LIVE_BURSTS ended 16 above the bench's
+       count. The interface's outcome for a read with release of a moving
+       frame is broken. The same bench run fails on the RTL before the
+       change of the smallest region.
+     - Open. The release must follow the switch, for example by matching
+       the old or the new start while the frame is moving.
+     - Not covered: the committed relocation run ends at another cycle,
+       where no release meets a switch.
 
 4.2 Read path
 -------------

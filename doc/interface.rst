@@ -108,19 +108,19 @@ initialized.
 
 .. table:: DFI ports of channel c
 
-   ==========================  =====  ======  ============================================
-   Port                        Dir    Width   Function
-   ==========================  =====  ======  ============================================
-   dfi<c>_address_p0, _p1      out    14      CA bus, phases 0 and 1
-   dfi<c>_cs_p0, _p1           out    1       chip select, active low, phases 0 and 1
-   dfi<c>_wrdata_en_p0, _p1    out    1       write data enable
-   dfi<c>_wrdata_p0, _p1       out    80      two 40-bit beats each
-   dfi<c>_rddata_en_p0, _p1    out    1       read data enable
-   dfi<c>_rddata_w0, _w1       in     80      two 40-bit beats each
-   dfi<c>_rddata_valid_w0, _w1 in     1       read data valid
-   dfi<c>_init_start           out    1       PHY initialization request
-   dfi<c>_init_complete        in     1       PHY initialized
-   ==========================  =====  ======  ============================================
+   ============================  =====  ======  ============================================
+   Port                          Dir    Width   Function
+   ============================  =====  ======  ============================================
+   dfi<c>_address_p0, _p1        out    14      CA bus, phases 0 and 1
+   dfi<c>_cs_p0, _p1             out    1       chip select, active low, phases 0 and 1
+   dfi<c>_wrdata_en_p0, _p1      out    1       write data enable
+   dfi<c>_wrdata_p0, _p1         out    80      two 40-bit beats each
+   dfi<c>_rddata_en_p0, _p1      out    1       read data enable
+   dfi<c>_rddata_w0, _w1         in     80      two 40-bit beats each
+   dfi<c>_rddata_valid_w0, _w1   in     1       read data valid
+   dfi<c>_init_start             out    1       PHY initialization request
+   dfi<c>_init_complete          in     1       PHY initialized
+   ============================  =====  ======  ============================================
 
 2.5 APB
 -------
@@ -230,52 +230,52 @@ core_clk except the DFI ports, which are on dfi_clk.
 
 .. table:: Partition ports
 
-   ======================  =====  ======  =========================================================
-   Port                    Dir    Width   Function
-   ======================  =====  ======  =========================================================
-   core_clk, dfi_clk       in     1       clocks after the top's scan muxes
-   rst_n                   in     1       synchronous core reset, active low
-   test_mode, scan_en      in     1       scan control
-   scan_in, scan_out       in/out 4       chains 0 to 2 on core_clk, chain 3 on dfi_clk
-   cfg_channel             in     3       channel number, static
-   cfg_row_base            in     16      REGION.ROW_BASE
-   cfg_row_bits            in     4       REGION.ROW_BITS
-   cfg_col_bits            in     3       REGION.COL_BITS
-   st_ready                out    1       reset exit done, slots running
-   st_next_slot            out    19      next write slot not yet decided
-   st_ecc_corrected        out    1       one-cycle pulse per burst with a corrected beat
-   st_ecc_uncorr           out    1       one-cycle pulse per uncorrectable burst
-   wq_run_valid            in     1       one-cycle run of committed bursts
-   wq_run_slot             in     19      first channel slot of the run
-   wq_run_count            in     5       bursts in the run, 1 to 16
-   wq_run_reloc            in     1       the run is in the relocation FIFO
-   wq_pull                 out    1       one-cycle request for the next burst of a FIFO
-   wq_pull_reloc           out    1       the pull is for the relocation FIFO
-   wq_data_valid           in     1       beat of a pulled burst
-   wq_data                 in     128     bytes 16n to 16n+15 of the burst in beat n
-   wq_data_poison          in     1       the burst is poisoned, with every beat
-   rq_valid, rq_ready      in/out 1       read job handshake
-   rq_slot                 in     19      first channel slot of the job
-   rq_count                in     5       bursts of the job, 1 to 16
-   rq_tag                  in     4       tag of the job's read
-   rq_done_valid           out    1       pulse: every burst of a job is in the return entries
-   rq_done_tag             out    4       tag of that job
-   lk_valid, lk_ready      in/out 1       relocation job handshake
-   lk_start                in     22      global start slot of the frame
-   lk_bursts               in     8       bursts of the frame, 1 to 128
-   lk_credit               in     1       one-cycle pulse: one relocation FIFO burst freed
-   rr_send_valid           in     1       pulse: send a job on rr_ after those named before
-   rr_send_tag             in     4       tag of that job
-   rr_valid, rr_ready      out/in 1       fabric read return beat handshake
-   rr_data                 out    128     bytes 16n to 16n+15 of the burst in beat n
-   rr_last                 out    1       beat 3 of a burst
-   rr_poison               out    1       the burst is uncorrectable, with every beat
-   rr_reloc_valid          out    1       relocation return beat, never held
-   rr_reloc_data           out    128     as rr_data
-   rr_reloc_last           out    1       beat 3 of a burst
-   rr_reloc_poison         out    1       uncorrectable burst, from its first uncorrectable beat on
-   dfi_*                   both   -       the DFI ports of section 2.4 without the channel prefix
-   ======================  =====  ======  =========================================================
+   ======================  ======  ======  =========================================================
+   Port                    Dir     Width   Function
+   ======================  ======  ======  =========================================================
+   core_clk, dfi_clk       in      1       clocks after the top's scan muxes
+   rst_n                   in      1       synchronous core reset, active low
+   test_mode, scan_en      in      1       scan control
+   scan_in, scan_out       in/out  4       chains 0 to 2 on core_clk, chain 3 on dfi_clk
+   cfg_channel             in      3       channel number, static
+   cfg_row_base            in      16      REGION.ROW_BASE
+   cfg_row_bits            in      4       REGION.ROW_BITS
+   cfg_col_bits            in      3       REGION.COL_BITS
+   st_ready                out     1       reset exit done, slots running
+   st_next_slot            out     19      next write slot not yet decided
+   st_ecc_corrected        out     1       one-cycle pulse per burst with a corrected beat
+   st_ecc_uncorr           out     1       one-cycle pulse per uncorrectable burst
+   wq_run_valid            in      1       one-cycle run of committed bursts
+   wq_run_slot             in      19      first channel slot of the run
+   wq_run_count            in      5       bursts in the run, 1 to 16
+   wq_run_reloc            in      1       the run is in the relocation FIFO
+   wq_pull                 out     1       one-cycle request for the next burst of a FIFO
+   wq_pull_reloc           out     1       the pull is for the relocation FIFO
+   wq_data_valid           in      1       beat of a pulled burst
+   wq_data                 in      128     bytes 16n to 16n+15 of the burst in beat n
+   wq_data_poison          in      1       the burst is poisoned, with every beat
+   rq_valid, rq_ready      in/out  1       read job handshake
+   rq_slot                 in      19      first channel slot of the job
+   rq_count                in      5       bursts of the job, 1 to 16
+   rq_tag                  in      4       tag of the job's read
+   rq_done_valid           out     1       pulse: every burst of a job is in the return entries
+   rq_done_tag             out     4       tag of that job
+   lk_valid, lk_ready      in/out  1       relocation job handshake
+   lk_start                in      22      global start slot of the frame
+   lk_bursts               in      8       bursts of the frame, 1 to 128
+   lk_credit               in      1       one-cycle pulse: one relocation FIFO burst freed
+   rr_send_valid           in      1       pulse: send a job on rr\_ after those named before
+   rr_send_tag             in      4       tag of that job
+   rr_valid, rr_ready      out/in  1       fabric read return beat handshake
+   rr_data                 out     128     bytes 16n to 16n+15 of the burst in beat n
+   rr_last                 out     1       beat 3 of a burst
+   rr_poison               out     1       the burst is uncorrectable, with every beat
+   rr_reloc_valid          out     1       relocation return beat, never held
+   rr_reloc_data           out     128     as rr_data
+   rr_reloc_last           out     1       beat 3 of a burst
+   rr_reloc_poison         out     1       uncorrectable burst, from its first uncorrectable beat on
+   dfi_*                   both    -       the DFI ports of section 2.4 without the channel prefix
+   ======================  ======  ======  =========================================================
 
 A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
 the pull. Pulls of one FIFO are served in FIFO order, one pull at most

@@ -874,7 +874,7 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    ===========================  ===============================  =====================================================
    From, to                     Signals                          Meaning
    ===========================  ===============================  =====================================================
-   fabric_wr to distributor     wb_valid, wb_ready, wb_first,    beats of a frame as taken from fw_, before the CRC
+   fabric_wr to distributor     wb_valid, wb_ready, wb_first,    beats of a frame as taken from fw\_, before the CRC
                                 wb_last, wb_id, wb_data          verdict; wb_ready is registered
    distributor to fabric_wr     wb_ready_first                   a new frame may start (enable, admission, FIFO room,
                                                                  update queue room, not clearing)
