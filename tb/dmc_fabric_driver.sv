@@ -129,7 +129,7 @@ module dmc_fabric_driver (
         write_sequence = write_queue.pop_front();
         write_beat = 0;
       end
-      if (write_sequence >= 0 && ($urandom % 100) >= write_gap_percent &&
+      if (write_sequence >= 0 && draw_below(100, STREAM_WRITE_GAP) >= write_gap_percent &&
           (write_rate_bits <= 0.0 || write_credit >= 512.0)) begin
         present_beat();
       end else begin
@@ -249,7 +249,7 @@ module dmc_fabric_driver (
     // ready pattern for the next edge
     if (rsp_hold) fr_rsp_ready <= 0;
     else if (rsp_ready_percent >= 100) fr_rsp_ready <= 1;
-    else fr_rsp_ready <= ($urandom % 100) < rsp_ready_percent;
+    else fr_rsp_ready <= draw_below(100, STREAM_RSP_READY) < rsp_ready_percent;
   end
 
 endmodule

@@ -1643,7 +1643,7 @@ module dmc_tb;
     if (test_name == "relocation") completion_limit = 20000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
-    void'($urandom(seed));
+    seed_streams(seed);
     if (read_delay < 1 || read_delay > 16) begin
       fail($sformatf("read_delay %0d outside 1 to 16", read_delay));
       read_delay = 6;

@@ -55,6 +55,49 @@ package dmc_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Seeded random streams
+  // ==========================================================================
+  // Every random value comes from these streams, so every simulator draws the
+  // same values for a seed. Each process has a stream of its own, because
+  // simulators run the processes of one edge in different orders.
+  localparam int STREAM_TEST      = 0;
+  localparam int STREAM_WRITE_GAP = 1;
+  localparam int STREAM_RSP_READY = 2;
+  localparam int STREAMS          = 3;
+
+  bit [63:0] stream_state [STREAMS] = '{default: 64'h9E37_79B9_7F4A_7C15};
+
+  // splitmix64 of the seed and the stream number, never zero
+  function automatic void seed_streams(int value);
+    bit [63:0] x;
+    for (int s = 0; s < STREAMS; s++) begin
+      x = 64'(value) * 64'h0000_0001_0000_0001 + 64'(s + 1) * 64'h9E37_79B9_7F4A_7C15;
+      x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+      x = x ^ (x >> 31);
+      stream_state[s] = (x == 0) ? 64'h9E37_79B9_7F4A_7C15 : x;
+    end
+  endfunction
+
+  // xorshift64*, upper 32 bits
+  function automatic bit [31:0] draw(int stream = STREAM_TEST);
+    bit [63:0] x;
+    bit [63:0] product;
+    x = stream_state[stream];
+    x = x ^ (x >> 12);
+    x = x ^ (x << 25);
+    x = x ^ (x >> 27);
+    stream_state[stream] = x;
+    product = x * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  // 0 to limit - 1
+  function automatic int draw_below(int limit, int stream = STREAM_TEST);
+    return int'(draw(stream) % 32'(limit));
+  endfunction
+
+  // ==========================================================================
   // Region as configured over APB
   // ==========================================================================
   int     row_base     = 0;
@@ -773,7 +816,7 @@ package dmc_tb_pkg;
   int  queue_depth     = 2;
 
   function automatic int random_range(int low, int high);
-    return low + int'($urandom % (high - low + 1));
+    return low + draw_below(high - low + 1);
   endfunction
 
   class traffic_gen;
@@ -789,7 +832,7 @@ package dmc_tb_pkg;
     static function int take_id();
       int index;
       int id;
-      index = $urandom % id_free.size();
+      index = draw_below(id_free.size());
       id = id_free[index];
       id_free.delete(index);
       return id;
@@ -838,11 +881,11 @@ package dmc_tb_pkg;
 
       // reads of frames old enough
       if (make_reads && read_queue.size() < queue_depth && holding.size() > 0) begin
-        start = $urandom % holding.size();
+        start = draw_below(holding.size());
         for (int n = 0; n < holding.size(); n++) begin
           index = (start + n) % holding.size();
           if (holding[index].ready_at > cycle) continue;
-          with_release = ($urandom % 100) < release_percent;
+          with_release = draw_below(100) < release_percent;
           read_queue.push_back('{holding[index].id, with_release, 0, 0});
           if (with_release) begin
             reading.push_back(holding[index].id);
