@@ -156,6 +156,7 @@ module dmc_fabric_driver (
     if (read_rate_bits > 0.0) begin
       read_credit += read_rate_bits;
       if (read_credit > CREDIT_CAP) read_credit = CREDIT_CAP;
+      if (read_credit >= 0.0 && read_queue.size() == 0 && !request_pending) read_starved_cycles++;
     end
 
     if (in_reset(edge_now)) begin

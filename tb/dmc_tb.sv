@@ -670,11 +670,77 @@ module dmc_tb;
     $display("FIGURE %sread_gbps %0.1f", prefix, read_rate);
   endtask
 
+  // ==========================================================================
+  // Run: workload at steady state
+  // ==========================================================================
+  // The smallest region (r + c = 6) makes the walk lap within the run, and
+  // one frame in 20 is kept until the end, so relocation runs in the window.
+  // The scan's phase is not seen at the ports, so the warm-up is two scan
+  // times from the REGION write: a whole scan has ended by then. The window
+  // is two scan times more, so it holds at least one whole scan.
+  localparam int SCAN_CYCLES = 8192;
+
   task automatic test_workload();
+    longint region_at;
+    longint warmup;
+    longint window;
+    longint lap_at;
+    longint write_from;
+    longint read_from;
+    longint stall_from;
+    longint copies_from;
+    longint starved_from;
+    real    write_rate;
+    real    read_rate;
+    warmup = 2 * SCAN_CYCLES;
+    window = 2 * SCAN_CYCLES;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
     min_length   = 64;
     max_length   = 1536;
     whole_bursts = 1;
-    run_rates("");
+    long_percent = 5;
+    long_age     = 1000000;
+    void'($value$plusargs("long_percent=%d", long_percent));
+    bring_up();
+
+    // Smallest region, admission at half of it. With c = 5 the channel slot
+    // counters pass column group 31 when the walk laps.
+    apb_write(REG_REGION, region_word(16'h0400, 1, 5));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(1, 5) / 2));
+    region_at = cycle;
+    lap_at    = region_at + longint'(lap_cycles(1, 5)) + GROUP_CYCLES;
+    enable();
+    write_rate_bits = RATE_GBPS * period_ns;
+    read_rate_bits  = RATE_GBPS * period_ns;
+    traffic(region_at + warmup - cycle);
+
+    // measured window
+    write_from  = write_bytes_taken;
+    read_from   = read_bytes_given;
+    stall_from  = write_stall_cycles;
+    copies_from = frame_copies;
+    starved_from = read_starved_cycles;
+    traffic(window);
+    $display("window cycles %0d to %0d: fw_ready held the write port in %0d cycles", cycle - window,
+             cycle, write_stall_cycles - stall_from);
+    $display("window: reads waited for a stored frame in %0d cycles, %0d relocated frames copied",
+             read_starved_cycles - starved_from, frame_copies - copies_from);
+    write_rate = gbps(write_bytes_taken - write_from, window);
+    read_rate  = gbps(read_bytes_given - read_from, window);
+    if (frame_copies == copies_from) fail("no relocation copy written in the window");
+
+    // frames go on into the second lap, then are read back
+    if (cycle < lap_at) traffic(lap_at - cycle);
+    traffic(2000);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    wait_quiet(20000);
+    check_counters();
+    if (relocations_read == 0) fail("RELOCATIONS is zero after a lap");
+    $display("FIGURE write_gbps %0.1f", write_rate);
+    $display("FIGURE read_gbps %0.1f", read_rate);
     $display("FIGURE read_bound_misses %0d", bound_misses);
   endtask
 
@@ -1637,10 +1703,10 @@ module dmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
-    max_cycles = test_name == "relocation" ? 55000 : 40000;
+    max_cycles = test_name inside {"relocation", "workload"} ? 60000 : 40000;
 
     // the horizon may hold new frames for a scan while a lap of frames moves
-    if (test_name == "relocation") completion_limit = 20000;
+    if (test_name inside {"relocation", "workload"}) completion_limit = 20000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
     seed_streams(seed);

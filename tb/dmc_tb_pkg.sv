@@ -304,6 +304,9 @@ package dmc_tb_pkg;
   // cycles with fw_valid held by fw_ready low
   longint write_stall_cycles = 0;
 
+  // cycles with read credit but no stored frame old enough to read
+  longint read_starved_cycles = 0;
+
   // LIVE_LIMIT as written, for the admission check
   longint live_limit = 64'h20_0000;
 
@@ -815,6 +818,10 @@ package dmc_tb_pkg;
   bit  make_reads      = 1;
   int  queue_depth     = 2;
 
+  // a share of the frames stays stored far longer, so the walk meets them
+  int  long_percent    = 0;
+  int  long_age        = 0;
+
   function automatic int random_range(int low, int high);
     return low + draw_below(high - low + 1);
   endfunction
@@ -843,6 +850,11 @@ package dmc_tb_pkg;
       return random_range(min_length, max_length);
     endfunction
 
+    static function int frame_age();
+      if (long_percent > 0 && draw_below(100) < long_percent) return long_age;
+      return random_range(min_age, max_age);
+    endfunction
+
     static function bit read_outstanding(int id);
       foreach (requests[n]) if (requests[n].id == id) return 1;
       foreach (read_queue[n]) if (read_queue[n].id == id) return 1;
@@ -869,7 +881,7 @@ package dmc_tb_pkg;
         sequence_number = writing[n];
         if (frames[sequence_number].completed) begin
           holding.push_back('{frames[sequence_number].id, sequence_number,
-                              frames[sequence_number].completed_at + random_range(min_age, max_age)});
+                              frames[sequence_number].completed_at + frame_age()});
           writing.delete(n);
           n--;
         end else if (frames[sequence_number].dropped) begin
