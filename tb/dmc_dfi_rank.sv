@@ -33,6 +33,7 @@ module dmc_dfi_rank (
 
   // commands within this many cycles of a reset are still in the pipeline
   localparam int RESET_DRAIN = 8;
+  localparam int INIT_FALL   = 4;
 
   // ==========================================================================
   // Bank state
@@ -639,7 +640,7 @@ module dmc_dfi_rank (
         state = RANK_IDLE;
         slots_running[channel] = 0;
       end
-      init_complete <= 0;
+      if (!(init_held && init_done_at != NEVER)) init_complete <= 0;
       init_since = NEVER;
     end else if (reset_seen && state == RANK_IDLE) begin
       armed = 1;
@@ -651,6 +652,9 @@ module dmc_dfi_rank (
 
     if (armed && state == RANK_EXIT) begin
       if (init_start && init_since == NEVER) init_since = now;
+
+      // a PHY still initialized drops init_complete a little after init_start
+      if (init_held && init_since != NEVER && now - init_since == INIT_FALL) init_complete <= 0;
       if (!init_start && init_since != NEVER && init_done_at == NEVER) begin
         open_error("init_start fell before init_complete");
         init_since = NEVER;

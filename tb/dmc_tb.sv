@@ -861,6 +861,36 @@ module dmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_init_held
+  // ==========================================================================
+  // The PHY stays initialized through a core reset and keeps init_complete at
+  // 1. The reset exit must hold init_start until init_complete has fallen and
+  // risen again, and issue PREab only after that.
+  task automatic test_reset_init_held();
+    int old_ids [$];
+    bring_up();
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    min_age = 100;
+    max_age = 800;
+    init_held = 1;
+    for (int n = 0; n < 2; n++) begin
+      traffic(1500);
+      old_ids.delete();
+      foreach (holding[i]) if (old_ids.size() < 3) old_ids.push_back(holding[i].id);
+      assert_core_reset();
+      note("core reset with init_complete held at 1");
+      core_reset_cycle(4, old_ids);
+    end
+    traffic(1000);
+    make_writes = 0;
+    make_reads  = 0;
+    wait_quiet(8000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: apb_reset
   // ==========================================================================
   bit traffic_on = 0;
@@ -1695,6 +1725,142 @@ module dmc_tb;
   endtask
 
   // ==========================================================================
+  // Runs of the smallest region
+  // ==========================================================================
+  // REGION at r + c = 6, the smallest the specification allows; returns the
+  // cycle by which the walk has lapped it once
+  function automatic longint smallest_region_lap(longint from);
+    return from + longint'(lap_cycles(3, 3)) + GROUP_CYCLES;
+  endfunction
+
+  // every frame of the list reads back whole, then is released
+  task automatic read_back(int kept [$], longint limit);
+    foreach (kept[n]) request_read(frames[kept[n]].id, 0);
+    wait_quiet(limit);
+    foreach (kept[n]) request_read(frames[kept[n]].id, 1);
+    wait_quiet(limit);
+  endtask
+
+  // Run region_live_limit: a region of 2^14 slots with LIVE_LIMIT left at
+  // its reset value, above the whole region. Admission must hold new frames
+  // while half the region is still free, as the reset value does for the
+  // largest region, and every frame taken must complete and read back.
+  task automatic test_region_live_limit();
+    longint end_at;
+    longint held_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    enable();
+    live_limit = longint'(region_slots(3, 3) / 2);
+    write_rate_bits = RATE_GBPS * period_ns;
+    make_reads   = 0;
+    min_length   = 64;
+    max_length   = 1536;
+    whole_bursts = 1;
+    end_at = cycle + 80000;
+    held_at = -1;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+      if (fw_held_since >= 0 && !write_in_progress && cycle - fw_held_since > 2000) begin
+        held_at = cycle;
+        break;
+      end
+    end
+    note($sformatf("%0d live bursts, admission %s", exp_live_bursts,
+                   held_at >= 0 ? "holds" : "never held"));
+    if (held_at < 0) fail("admission never held in a region of 2^14 slots");
+    write_rate_bits = 0.0;
+    traffic_drain(60000);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run region_lap: traffic goes on for one and a half laps of a region of
+  // 2^14 slots, so the write pointer wraps while frames are committed.
+  task automatic test_region_lap();
+    longint lap_at;
+    int     after_lap;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    lap_at = smallest_region_lap(cycle);
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    traffic(lap_at - cycle);
+    after_lap = 0;
+    traffic(longint'(lap_cycles(3, 3)) / 2);
+    foreach (frames[s]) if (frames[s].completed && frames[s].completed_at > lap_at) after_lap++;
+    note($sformatf("%0d frames completed after the write pointer lapped", after_lap));
+    if (after_lap == 0) fail("no frame completed after the write pointer lapped the region");
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run horizon_passed: 256 one-burst frames in consecutive slots give the
+  // scan far more than 8 candidates in one window, so the table fills and
+  // the horizon stops at the first frame not entered while the walk goes on.
+  // New frames keep coming, and none may be committed over a stored frame.
+  task automatic test_horizon_passed();
+    int     kept [$];
+    longint end_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    end_at = smallest_region_lap(cycle) + 12000;
+    enable();
+    for (int id = 0; id < 256; id++) kept.push_back(send_frame(id, 64));
+    foreach (kept[n]) wait_completed(kept[n], 20000);
+
+    id_free.delete();
+    for (int id = 1024; id < 4096; id++) id_free.push_back(id);
+    write_rate_bits = 0.25 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.25 * RATE_GBPS * period_ns;
+    traffic(end_at - cycle);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    read_back(kept, 20000);
+    check_counters();
+    note($sformatf("RELOCATIONS %0d, PASSOVERS %0d after the walk met the frames",
+                   relocations_read, passovers_read));
+  endtask
+
+  // Run passover_mark: 24 frames of 8 KB back to back need more relocation
+  // reads than the read slots give, so some are passed over while marked
+  // moving. On the next lap the scan must find them again, and none may be
+  // overwritten.
+  task automatic test_passover_mark();
+    int     kept [$];
+    longint end_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    end_at = smallest_region_lap(cycle) + longint'(lap_cycles(3, 3)) + 12000;
+    enable();
+    for (int id = 0; id < 24; id++) kept.push_back(send_frame(id, 8192));
+    foreach (kept[n]) wait_completed(kept[n], 20000);
+
+    id_free.delete();
+    for (int id = 1024; id < 4096; id++) id_free.push_back(id);
+    write_rate_bits = 0.25 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.25 * RATE_GBPS * period_ns;
+    traffic(end_at - cycle);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    read_back(kept, 30000);
+    check_counters();
+    note($sformatf("RELOCATIONS %0d, PASSOVERS %0d after two laps", relocations_read,
+                   passovers_read));
+    if (passovers_read == 0) fail("no frame passed over, so the case was not reached");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -1704,6 +1870,10 @@ module dmc_tb;
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
     max_cycles = test_name inside {"relocation", "workload"} ? 60000 : 40000;
+    if (test_name inside {"region_live_limit", "region_lap", "horizon_passed", "passover_mark"}) begin
+      max_cycles = 200000;
+      completion_limit = 20000;
+    end
 
     // the horizon may hold new frames for a scan while a lap of frames moves
     if (test_name inside {"relocation", "workload"}) completion_limit = 20000;
@@ -1729,6 +1899,11 @@ module dmc_tb;
       "apb_regs":     test_apb_regs();
       "backpressure": test_backpressure();
       "read_latency": test_read_latency();
+      "reset_init_held": test_reset_init_held();
+      "region_live_limit": test_region_live_limit();
+      "region_lap":   test_region_lap();
+      "horizon_passed": test_horizon_passed();
+      "passover_mark": test_passover_mark();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

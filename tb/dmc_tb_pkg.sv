@@ -18,6 +18,9 @@ package dmc_tb_pkg;
   bit     verbose     = 0;
   int     init_delay  = 24;
 
+  // the PHY keeps init_complete at 1 through a core reset
+  bit     init_held   = 0;
+
   // core edges so far; a core_clk process sees the edge before its own
   longint cycle       = 0;
 
