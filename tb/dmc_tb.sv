@@ -1075,8 +1075,12 @@ module dmc_tb;
     enable();
     keep_read_events = 1;
 
-    // long-lived frames under IDs 0 to 63, and one under 999 to be poisoned
-    for (int id = 0; id < 64; id++) old_sequence[id] = send_frame(id, random_range(64, 1200));
+    // long-lived frames under IDs 0 to 63, one in eight up to 8 KB so that a
+    // channel moves up to 16 bursts of a frame, and one under 999 to be poisoned
+    for (int id = 0; id < 64; id++) begin
+      old_sequence[id] = send_frame(id, id == 7 ? 8192 : id % 8 == 7 ? random_range(1200, 8192) :
+                                        random_range(64, 1200));
+    end
     poisoned = send_frame(999, 1500);
     foreach (old_sequence[id]) wait_completed(old_sequence[id]);
     wait_completed(poisoned);
@@ -1348,6 +1352,69 @@ module dmc_tb;
     wait_quiet(10000);
     check_counters();
     if (exp_ecc_corrected == 0 || exp_ecc_uncorr == 0) fail("no ECC event seen");
+    lane_sweep();
+  endtask
+
+  // Each channel decodes the four beats of a DFI cycle in four lanes. In
+  // every channel, each lane gets a single error at each of its 40 bit
+  // positions, and then single errors alone in a burst, one lane at a time,
+  // so a lane's corrected flag is counted on its own.
+  task automatic lane_sweep();
+    int        sweep [$];
+    int        alone [$];
+    int        next_data  [8][4];
+    int        next_check [8][4];
+    int        channel;
+    int        lane;
+    int        position;
+    int        sequence_number;
+    bit [31:0] key;
+    for (int n = 0; n < 16; n++) sweep.push_back(send_frame(200 + n, 512));
+    for (int n = 0; n < 8; n++) alone.push_back(send_frame(216 + n, 512));
+    wait_quiet(10000);
+    repeat (200) @(posedge core_clk);
+    foreach (next_data[c, l]) begin
+      next_data[c][l]  = 0;
+      next_check[c][l] = 32;
+    end
+
+    // every beat of a sweep burst; the tag beats 0 and 1 take check bits only
+    foreach (sweep[n]) begin
+      for (int burst = 0; burst < 8; burst++) begin
+        key     = dram_access::burst_key(sweep[n], burst);
+        channel = tag_location[tag_index(sweep[n], burst)].channel;
+        for (int beat = 0; beat < 16; beat++) begin
+          lane = beat % 4;
+          if (beat >= 2 && next_data[channel][lane] < 32) begin
+            position = next_data[channel][lane]++;
+          end else if (next_check[channel][lane] < 40) begin
+            position = next_check[channel][lane]++;
+          end else begin
+            continue;
+          end
+          dram_access::flip(key, beat, 40'h1 << position);
+        end
+      end
+    end
+    foreach (next_data[c, l]) begin
+      if (next_data[c][l] < 32 || next_check[c][l] < 40) begin
+        fail($sformatf("lane %0d of channel %0d not swept", l, c));
+      end
+    end
+
+    // one beat a burst: a data bit in lanes 0 to 3, then a check bit in each
+    foreach (alone[n]) begin
+      for (int burst = 0; burst < 8; burst++) begin
+        key  = dram_access::burst_key(alone[n], burst);
+        lane = n % 4;
+        if (n < 4) dram_access::flip(key, 4 + lane, 40'h1 << random_range(0, 31));
+        else dram_access::flip(key, lane, 40'h1 << random_range(32, 39));
+      end
+    end
+    foreach (sweep[n]) request_read(frames[sweep[n]].id, 1);
+    foreach (alone[n]) request_read(frames[alone[n]].id, 1);
+    wait_quiet(10000);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1411,6 +1478,18 @@ module dmc_tb;
     enable();
     region_try(region_word(0, 8, 6), 1, 1, "REGION while enabled");
 
+    // STATUS.EMPTY is 0 from a frame's first beat until it is stored or dropped
+    write_rate_bits = 10.0 * period_ns;
+    empty_while_written(send_frame(11, 4096));
+    empty_while_written(send_frame(12, 2048, 32'h10));
+    write_rate_bits = 0.0;
+    wait_quiet(8000);
+    apb_expect(REG_STATUS, 32'h1, "STATUS with a frame stored");
+    request_read(11, 1);
+    wait_quiet(8000);
+    apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
+
+
     // counters and STATUS.EMPTY with a frame stored
     sequence_number = send_frame(7, 700);
     void'(send_frame(8, 300, 32'h4));
@@ -1418,8 +1497,8 @@ module dmc_tb;
     apb_expect(REG_STATUS, 32'h1, "STATUS with a frame stored");
     apb_write(REG_CTRL, 32'h0);
     region_try(region_word(0, 8, 6), 0, 0, "REGION while a frame is stored");
-    apb_expect(REG_FRAMES_STORED, 32'h1, "FRAMES_STORED");
-    apb_expect(REG_WRITE_ERRORS, 32'h1, "WRITE_ERRORS");
+    apb_expect(REG_FRAMES_STORED, 32'h2, "FRAMES_STORED");
+    apb_expect(REG_WRITE_ERRORS, 32'h2, "WRITE_ERRORS");
     apb_expect(REG_LIVE_BURSTS, 32'(bursts_of(700)), "LIVE_BURSTS");
 
     // reads go on while disabled; the release empties the buffer
@@ -1428,7 +1507,7 @@ module dmc_tb;
     wait_quiet(8000);
     request_read(7, 0);
     wait_quiet(8000);
-    apb_expect(REG_FRAMES_READ, 32'h2, "FRAMES_READ");
+    apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ");
 
     // The walk of this region reaches column groups 32 to 63 after 1,024
     // channel slots, and a frame written there must be read from there.
@@ -1439,7 +1518,7 @@ module dmc_tb;
     request_read(10, 1);
     wait_quiet(8000);
     apb_write(REG_CTRL, 32'h0);
-    apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ in the upper column groups");
+    apb_expect(REG_FRAMES_READ, 32'h4, "FRAMES_READ in the upper column groups");
     apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
     apb_write(REG_REGION, RESET_REGION);
     apb_expect(REG_REGION, RESET_REGION, "REGION back at reset");
@@ -1449,6 +1528,26 @@ module dmc_tb;
     request_read(9, 1);
     wait_quiet(8000);
     check_counters();
+  endtask
+
+  // STATUS read over and over while a slow frame goes through the write path
+  task automatic empty_while_written(int sequence_number, int least_reads = 8);
+    logic [31:0] data;
+    int          reads;
+    reads = 0;
+    while (frames[sequence_number].first_beat_at < 0) @(posedge core_clk);
+    while (!frames[sequence_number].completed) begin
+      apb_read(REG_STATUS, data);
+      if (!frames[sequence_number].completed) begin
+        reads++;
+        if (data[1] !== 1'b0) begin
+          fail($sformatf("STATUS.EMPTY is 1 while frame %0d is in the write path", sequence_number));
+        end
+      end
+    end
+    if (reads < least_reads) begin
+      fail($sformatf("STATUS read only %0d times while a frame was written", reads));
+    end
   endtask
 
   // every channel's write pointer, and the next 32 slots, in column groups 32 to 63
