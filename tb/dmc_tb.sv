@@ -675,9 +675,9 @@ module dmc_tb;
   // ==========================================================================
   // The smallest region (r + c = 6) makes the walk lap within the run, and
   // one frame in 20 is kept until the end, so relocation runs in the window.
-  // The scan's phase is not seen at the ports, so the warm-up is two scan
-  // times from the REGION write: a whole scan has ended by then. The window
-  // is two scan times more, so it holds at least one whole scan.
+  // The scan's phase is not seen at the ports, so the window starts two scan
+  // times after the REGION write, when a whole scan has ended, and lasts two
+  // scan times, so it holds at least one whole scan.
   localparam int SCAN_CYCLES = 8192;
 
   task automatic test_workload();
@@ -1826,8 +1826,8 @@ module dmc_tb;
   // ==========================================================================
   // Runs of the smallest region
   // ==========================================================================
-  // REGION at r + c = 6, the smallest the specification allows; returns the
-  // cycle by which the walk has lapped it once
+  // cycle by which the walk has lapped the smallest region once, counted
+  // from its REGION write
   function automatic longint smallest_region_lap(longint from);
     return from + longint'(lap_cycles(3, 3)) + GROUP_CYCLES;
   endfunction
