@@ -520,10 +520,12 @@ module dmc_tb;
     end
   endtask
 
+  int reset_cycles = 20;
+
   task automatic bring_up();
     repeat (3) @(posedge apb_clk);
     apb_rst_n <= 1;
-    repeat (20) @(posedge core_clk);
+    repeat (reset_cycles) @(posedge core_clk);
     release_core_reset();
     wait_ready();
   endtask
@@ -702,6 +704,11 @@ module dmc_tb;
     long_percent = 5;
     long_age     = 1000000;
     void'($value$plusargs("long_percent=%d", long_percent));
+
+    // The relocation run leaves its first reset after an even number of
+    // cycles and this run after an odd one, so that a relocation register
+    // that changes during reset is seen with both parities.
+    if (!$test$plusargs("reset_cycles")) reset_cycles = 21;
     bring_up();
 
     // Smallest region, admission at half of it. With c = 5 the channel slot
@@ -1968,6 +1975,7 @@ module dmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     max_cycles = test_name inside {"relocation", "workload"} ? 60000 : 40000;
     if (test_name inside {"region_live_limit", "region_lap", "horizon_passed", "passover_mark"}) begin
       max_cycles = 200000;
