@@ -520,10 +520,12 @@ module dmc_tb;
     end
   endtask
 
+  int reset_cycles = 20;
+
   task automatic bring_up();
     repeat (3) @(posedge apb_clk);
     apb_rst_n <= 1;
-    repeat (20) @(posedge core_clk);
+    repeat (reset_cycles) @(posedge core_clk);
     release_core_reset();
     wait_ready();
   endtask
@@ -670,11 +672,82 @@ module dmc_tb;
     $display("FIGURE %sread_gbps %0.1f", prefix, read_rate);
   endtask
 
+  // ==========================================================================
+  // Run: workload at steady state
+  // ==========================================================================
+  // The smallest region (r + c = 6) makes the walk lap within the run, and
+  // one frame in 20 is kept until the end, so relocation runs in the window.
+  // The scan's phase is not seen at the ports, so the window starts two scan
+  // times after the REGION write, when a whole scan has ended, and lasts two
+  // scan times, so it holds at least one whole scan.
+  localparam int SCAN_CYCLES = 8192;
+
   task automatic test_workload();
+    longint region_at;
+    longint warmup;
+    longint window;
+    longint lap_at;
+    longint write_from;
+    longint read_from;
+    longint stall_from;
+    longint copies_from;
+    longint starved_from;
+    real    write_rate;
+    real    read_rate;
+    warmup = 2 * SCAN_CYCLES;
+    window = 2 * SCAN_CYCLES;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
     min_length   = 64;
     max_length   = 1536;
     whole_bursts = 1;
-    run_rates("");
+    long_percent = 5;
+    long_age     = 1000000;
+    void'($value$plusargs("long_percent=%d", long_percent));
+
+    // The relocation run leaves its first reset after an even number of
+    // cycles and this run after an odd one, so that a relocation register
+    // that changes during reset is seen with both parities.
+    if (!$test$plusargs("reset_cycles")) reset_cycles = 21;
+    bring_up();
+
+    // Smallest region, admission at half of it. With c = 5 the channel slot
+    // counters pass column group 31 when the walk laps.
+    apb_write(REG_REGION, region_word(16'h0400, 1, 5));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(1, 5) / 2));
+    region_at = cycle;
+    lap_at    = region_at + longint'(lap_cycles(1, 5)) + GROUP_CYCLES;
+    enable();
+    write_rate_bits = RATE_GBPS * period_ns;
+    read_rate_bits  = RATE_GBPS * period_ns;
+    traffic(region_at + warmup - cycle);
+
+    // measured window
+    write_from  = write_bytes_taken;
+    read_from   = read_bytes_given;
+    stall_from  = write_stall_cycles;
+    copies_from = frame_copies;
+    starved_from = read_starved_cycles;
+    traffic(window);
+    $display("window cycles %0d to %0d: fw_ready held the write port in %0d cycles", cycle - window,
+             cycle, write_stall_cycles - stall_from);
+    $display("window: reads waited for a stored frame in %0d cycles, %0d relocated frames copied",
+             read_starved_cycles - starved_from, frame_copies - copies_from);
+    write_rate = gbps(write_bytes_taken - write_from, window);
+    read_rate  = gbps(read_bytes_given - read_from, window);
+    if (frame_copies == copies_from) fail("no relocation copy written in the window");
+
+    // frames go on into the second lap, then are read back
+    if (cycle < lap_at) traffic(lap_at - cycle);
+    traffic(2000);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    wait_quiet(20000);
+    check_counters();
+    if (relocations_read == 0) fail("RELOCATIONS is zero after a lap");
+    $display("FIGURE write_gbps %0.1f", write_rate);
+    $display("FIGURE read_gbps %0.1f", read_rate);
     $display("FIGURE read_bound_misses %0d", bound_misses);
   endtask
 
@@ -786,6 +859,36 @@ module dmc_tb;
       assert_core_reset();
       note($sformatf("core reset at group offset %0d", offset));
       core_reset_cycle(3 + n % 4, old_ids);
+    end
+    traffic(1000);
+    make_writes = 0;
+    make_reads  = 0;
+    wait_quiet(8000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_init_held
+  // ==========================================================================
+  // The PHY stays initialized through a core reset and keeps init_complete at
+  // 1. The reset exit must hold init_start until init_complete has fallen and
+  // risen again, and issue PREab only after that.
+  task automatic test_reset_init_held();
+    int old_ids [$];
+    bring_up();
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    min_age = 100;
+    max_age = 800;
+    init_held = 1;
+    for (int n = 0; n < 2; n++) begin
+      traffic(1500);
+      old_ids.delete();
+      foreach (holding[i]) if (old_ids.size() < 3) old_ids.push_back(holding[i].id);
+      assert_core_reset();
+      note("core reset with init_complete held at 1");
+      core_reset_cycle(4, old_ids);
     end
     traffic(1000);
     make_writes = 0;
@@ -979,8 +1082,12 @@ module dmc_tb;
     enable();
     keep_read_events = 1;
 
-    // long-lived frames under IDs 0 to 63, and one under 999 to be poisoned
-    for (int id = 0; id < 64; id++) old_sequence[id] = send_frame(id, random_range(64, 1200));
+    // long-lived frames under IDs 0 to 63, one in eight up to 8 KB so that a
+    // channel moves up to 16 bursts of a frame, and one under 999 to be poisoned
+    for (int id = 0; id < 64; id++) begin
+      old_sequence[id] = send_frame(id, id == 7 ? 8192 : id % 8 == 7 ? random_range(1200, 8192) :
+                                        random_range(64, 1200));
+    end
     poisoned = send_frame(999, 1500);
     foreach (old_sequence[id]) wait_completed(old_sequence[id]);
     wait_completed(poisoned);
@@ -1252,6 +1359,69 @@ module dmc_tb;
     wait_quiet(10000);
     check_counters();
     if (exp_ecc_corrected == 0 || exp_ecc_uncorr == 0) fail("no ECC event seen");
+    lane_sweep();
+  endtask
+
+  // Each channel decodes the four beats of a DFI cycle in four lanes. In
+  // every channel, each lane gets a single error at each of its 40 bit
+  // positions, and then single errors alone in a burst, one lane at a time,
+  // so a lane's corrected flag is counted on its own.
+  task automatic lane_sweep();
+    int        sweep [$];
+    int        alone [$];
+    int        next_data  [8][4];
+    int        next_check [8][4];
+    int        channel;
+    int        lane;
+    int        position;
+    int        sequence_number;
+    bit [31:0] key;
+    for (int n = 0; n < 16; n++) sweep.push_back(send_frame(200 + n, 512));
+    for (int n = 0; n < 8; n++) alone.push_back(send_frame(216 + n, 512));
+    wait_quiet(10000);
+    repeat (200) @(posedge core_clk);
+    foreach (next_data[c, l]) begin
+      next_data[c][l]  = 0;
+      next_check[c][l] = 32;
+    end
+
+    // every beat of a sweep burst; the tag beats 0 and 1 take check bits only
+    foreach (sweep[n]) begin
+      for (int burst = 0; burst < 8; burst++) begin
+        key     = dram_access::burst_key(sweep[n], burst);
+        channel = tag_location[tag_index(sweep[n], burst)].channel;
+        for (int beat = 0; beat < 16; beat++) begin
+          lane = beat % 4;
+          if (beat >= 2 && next_data[channel][lane] < 32) begin
+            position = next_data[channel][lane]++;
+          end else if (next_check[channel][lane] < 40) begin
+            position = next_check[channel][lane]++;
+          end else begin
+            continue;
+          end
+          dram_access::flip(key, beat, 40'h1 << position);
+        end
+      end
+    end
+    foreach (next_data[c, l]) begin
+      if (next_data[c][l] < 32 || next_check[c][l] < 40) begin
+        fail($sformatf("lane %0d of channel %0d not swept", l, c));
+      end
+    end
+
+    // one beat a burst: a data bit in lanes 0 to 3, then a check bit in each
+    foreach (alone[n]) begin
+      for (int burst = 0; burst < 8; burst++) begin
+        key  = dram_access::burst_key(alone[n], burst);
+        lane = n % 4;
+        if (n < 4) dram_access::flip(key, 4 + lane, 40'h1 << random_range(0, 31));
+        else dram_access::flip(key, lane, 40'h1 << random_range(32, 39));
+      end
+    end
+    foreach (sweep[n]) request_read(frames[sweep[n]].id, 1);
+    foreach (alone[n]) request_read(frames[alone[n]].id, 1);
+    wait_quiet(10000);
+    check_counters();
   endtask
 
   // ==========================================================================
@@ -1315,6 +1485,18 @@ module dmc_tb;
     enable();
     region_try(region_word(0, 8, 6), 1, 1, "REGION while enabled");
 
+    // STATUS.EMPTY is 0 from a frame's first beat until it is stored or dropped
+    write_rate_bits = 10.0 * period_ns;
+    empty_while_written(send_frame(11, 4096));
+    empty_while_written(send_frame(12, 2048, 32'h10));
+    write_rate_bits = 0.0;
+    wait_quiet(8000);
+    apb_expect(REG_STATUS, 32'h1, "STATUS with a frame stored");
+    request_read(11, 1);
+    wait_quiet(8000);
+    apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
+
+
     // counters and STATUS.EMPTY with a frame stored
     sequence_number = send_frame(7, 700);
     void'(send_frame(8, 300, 32'h4));
@@ -1322,8 +1504,8 @@ module dmc_tb;
     apb_expect(REG_STATUS, 32'h1, "STATUS with a frame stored");
     apb_write(REG_CTRL, 32'h0);
     region_try(region_word(0, 8, 6), 0, 0, "REGION while a frame is stored");
-    apb_expect(REG_FRAMES_STORED, 32'h1, "FRAMES_STORED");
-    apb_expect(REG_WRITE_ERRORS, 32'h1, "WRITE_ERRORS");
+    apb_expect(REG_FRAMES_STORED, 32'h2, "FRAMES_STORED");
+    apb_expect(REG_WRITE_ERRORS, 32'h2, "WRITE_ERRORS");
     apb_expect(REG_LIVE_BURSTS, 32'(bursts_of(700)), "LIVE_BURSTS");
 
     // reads go on while disabled; the release empties the buffer
@@ -1332,7 +1514,7 @@ module dmc_tb;
     wait_quiet(8000);
     request_read(7, 0);
     wait_quiet(8000);
-    apb_expect(REG_FRAMES_READ, 32'h2, "FRAMES_READ");
+    apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ");
 
     // The walk of this region reaches column groups 32 to 63 after 1,024
     // channel slots, and a frame written there must be read from there.
@@ -1343,7 +1525,7 @@ module dmc_tb;
     request_read(10, 1);
     wait_quiet(8000);
     apb_write(REG_CTRL, 32'h0);
-    apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ in the upper column groups");
+    apb_expect(REG_FRAMES_READ, 32'h4, "FRAMES_READ in the upper column groups");
     apb_expect(REG_STATUS, 32'h3, "STATUS after the release");
     apb_write(REG_REGION, RESET_REGION);
     apb_expect(REG_REGION, RESET_REGION, "REGION back at reset");
@@ -1353,6 +1535,26 @@ module dmc_tb;
     request_read(9, 1);
     wait_quiet(8000);
     check_counters();
+  endtask
+
+  // STATUS read over and over while a slow frame goes through the write path
+  task automatic empty_while_written(int sequence_number, int least_reads = 8);
+    logic [31:0] data;
+    int          reads;
+    reads = 0;
+    while (frames[sequence_number].first_beat_at < 0) @(posedge core_clk);
+    while (!frames[sequence_number].completed) begin
+      apb_read(REG_STATUS, data);
+      if (!frames[sequence_number].completed) begin
+        reads++;
+        if (data[1] !== 1'b0) begin
+          fail($sformatf("STATUS.EMPTY is 1 while frame %0d is in the write path", sequence_number));
+        end
+      end
+    end
+    if (reads < least_reads) begin
+      fail($sformatf("STATUS read only %0d times while a frame was written", reads));
+    end
   endtask
 
   // every channel's write pointer, and the next 32 slots, in column groups 32 to 63
@@ -1629,6 +1831,142 @@ module dmc_tb;
   endtask
 
   // ==========================================================================
+  // Runs of the smallest region
+  // ==========================================================================
+  // cycle by which the walk has lapped the smallest region once, counted
+  // from its REGION write
+  function automatic longint smallest_region_lap(longint from);
+    return from + longint'(lap_cycles(3, 3)) + GROUP_CYCLES;
+  endfunction
+
+  // every frame of the list reads back whole, then is released
+  task automatic read_back(int kept [$], longint limit);
+    foreach (kept[n]) request_read(frames[kept[n]].id, 0);
+    wait_quiet(limit);
+    foreach (kept[n]) request_read(frames[kept[n]].id, 1);
+    wait_quiet(limit);
+  endtask
+
+  // Run region_live_limit: a region of 2^14 slots with LIVE_LIMIT left at
+  // its reset value, above the whole region. Admission must hold new frames
+  // while half the region is still free, as the reset value does for the
+  // largest region, and every frame taken must complete and read back.
+  task automatic test_region_live_limit();
+    longint end_at;
+    longint held_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    enable();
+    live_limit = longint'(region_slots(3, 3) / 2);
+    write_rate_bits = RATE_GBPS * period_ns;
+    make_reads   = 0;
+    min_length   = 64;
+    max_length   = 1536;
+    whole_bursts = 1;
+    end_at = cycle + 80000;
+    held_at = -1;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      traffic_gen::step();
+      if (fw_held_since >= 0 && !write_in_progress && cycle - fw_held_since > 2000) begin
+        held_at = cycle;
+        break;
+      end
+    end
+    note($sformatf("%0d live bursts, admission %s", exp_live_bursts,
+                   held_at >= 0 ? "holds" : "never held"));
+    if (held_at < 0) fail("admission never held in a region of 2^14 slots");
+    write_rate_bits = 0.0;
+    traffic_drain(60000);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run region_lap: traffic goes on for one and a half laps of a region of
+  // 2^14 slots, so the write pointer wraps while frames are committed.
+  task automatic test_region_lap();
+    longint lap_at;
+    int     after_lap;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    lap_at = smallest_region_lap(cycle);
+    enable();
+    write_rate_bits = 0.5 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
+    traffic(lap_at - cycle);
+    after_lap = 0;
+    traffic(longint'(lap_cycles(3, 3)) / 2);
+    foreach (frames[s]) if (frames[s].completed && frames[s].completed_at > lap_at) after_lap++;
+    note($sformatf("%0d frames completed after the write pointer lapped", after_lap));
+    if (after_lap == 0) fail("no frame completed after the write pointer lapped the region");
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run horizon_passed: 256 one-burst frames in consecutive slots give the
+  // scan far more than 8 candidates in one window, so the table fills and
+  // the horizon stops at the first frame not entered while the walk goes on.
+  // New frames keep coming, and none may be committed over a stored frame.
+  task automatic test_horizon_passed();
+    int     kept [$];
+    longint end_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    end_at = smallest_region_lap(cycle) + 12000;
+    enable();
+    for (int id = 0; id < 256; id++) kept.push_back(send_frame(id, 64));
+    foreach (kept[n]) wait_completed(kept[n], 20000);
+
+    id_free.delete();
+    for (int id = 1024; id < 4096; id++) id_free.push_back(id);
+    write_rate_bits = 0.25 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.25 * RATE_GBPS * period_ns;
+    traffic(end_at - cycle);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    read_back(kept, 20000);
+    check_counters();
+    note($sformatf("RELOCATIONS %0d, PASSOVERS %0d after the walk met the frames",
+                   relocations_read, passovers_read));
+  endtask
+
+  // Run passover_mark: 24 frames of 8 KB back to back need more relocation
+  // reads than the read slots give, so some are passed over while marked
+  // moving. On the next lap the scan must find them again, and none may be
+  // overwritten.
+  task automatic test_passover_mark();
+    int     kept [$];
+    longint end_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    end_at = smallest_region_lap(cycle) + longint'(lap_cycles(3, 3)) + 12000;
+    enable();
+    for (int id = 0; id < 24; id++) kept.push_back(send_frame(id, 8192));
+    foreach (kept[n]) wait_completed(kept[n], 20000);
+
+    id_free.delete();
+    for (int id = 1024; id < 4096; id++) id_free.push_back(id);
+    write_rate_bits = 0.25 * RATE_GBPS * period_ns;
+    read_rate_bits  = 0.25 * RATE_GBPS * period_ns;
+    traffic(end_at - cycle);
+    write_rate_bits = 0.0;
+    read_rate_bits  = 0.0;
+    traffic_drain(30000);
+    read_back(kept, 30000);
+    check_counters();
+    note($sformatf("RELOCATIONS %0d, PASSOVERS %0d after two laps", relocations_read,
+                   passovers_read));
+    if (passovers_read == 0) fail("no frame passed over, so the case was not reached");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -1637,13 +1975,18 @@ module dmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
-    max_cycles = test_name == "relocation" ? 55000 : 40000;
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    max_cycles = test_name inside {"relocation", "workload"} ? 60000 : 40000;
+    if (test_name inside {"region_live_limit", "region_lap", "horizon_passed", "passover_mark"}) begin
+      max_cycles = 200000;
+      completion_limit = 20000;
+    end
 
     // the horizon may hold new frames for a scan while a lap of frames moves
-    if (test_name == "relocation") completion_limit = 20000;
+    if (test_name inside {"relocation", "workload"}) completion_limit = 20000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
-    void'($urandom(seed));
+    seed_streams(seed);
     if (read_delay < 1 || read_delay > 16) begin
       fail($sformatf("read_delay %0d outside 1 to 16", read_delay));
       read_delay = 6;
@@ -1663,6 +2006,11 @@ module dmc_tb;
       "apb_regs":     test_apb_regs();
       "backpressure": test_backpressure();
       "read_latency": test_read_latency();
+      "reset_init_held": test_reset_init_held();
+      "region_live_limit": test_region_live_limit();
+      "region_lap":   test_region_lap();
+      "horizon_passed": test_horizon_passed();
+      "passover_mark": test_passover_mark();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
