@@ -41,6 +41,8 @@ of violations.
    9    d414c65   geelbek_dmc  global     not kept  not kept    not kept  8,216     not run  not kept    not kept
    10   eaf0619   dmc_channel  routed     +30.3     0           +5.8      0         0        43,713      9,154
    10   eaf0619   geelbek_dmc  routed     -262.1    -82.1       -15.9     1,133     0        182,424     29,171
+   11   81ded2c   dmc_channel  routed     +30.4     0           +7.6      1,876     0        44,034      9,167
+   11   81ded2c   geelbek_dmc  routed     -255.5    -212.2      +5.5      1,509     0        178,293     28,973
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
