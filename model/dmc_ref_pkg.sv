@@ -120,7 +120,7 @@ package dmc_ref_pkg;
     col_bits = int'(word[22:20]);
     if (enable || !empty) return 0;
     if (row_bits > 8 || col_bits > 6) return 0;
-    if (row_bits + col_bits < 6) return 0;
+    if (row_bits + col_bits < 7) return 0;
     if (base + (1 << row_bits) > 65536) return 0;
     return 1;
   endfunction

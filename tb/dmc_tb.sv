@@ -675,12 +675,14 @@ module dmc_tb;
   // ==========================================================================
   // Run: workload at steady state
   // ==========================================================================
-  // The smallest region (r + c = 6) makes the walk lap within the run, and
+  // The smallest region (r + c = 7) makes the walk lap within the run, and
   // one frame in 20 is kept until the end, so relocation runs in the window.
-  // The scan's phase is not seen at the ports, so the window starts two scan
-  // times after the REGION write, when a whole scan has ended, and lasts two
-  // scan times, so it holds at least one whole scan.
+  // A kept frame enters the scan window D_WIN slots before the walk laps it,
+  // and is found by the next scan. The scan's phase is not seen at the ports,
+  // so the window starts one whole scan after that point and lasts two scan
+  // times, so it holds at least one whole scan with relocation running.
   localparam int SCAN_CYCLES = 8192;
+  localparam int WINDOW_CYCLES = 2 * 9216;
 
   task automatic test_workload();
     longint region_at;
@@ -694,7 +696,8 @@ module dmc_tb;
     longint starved_from;
     real    write_rate;
     real    read_rate;
-    warmup = 2 * SCAN_CYCLES;
+    warmup = (longint'(lap_cycles(2, 5)) - WINDOW_CYCLES) / SCAN_CYCLES * SCAN_CYCLES +
+             2 * SCAN_CYCLES;
     window = 2 * SCAN_CYCLES;
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", window));
@@ -713,10 +716,10 @@ module dmc_tb;
 
     // Smallest region, admission at half of it. With c = 5 the channel slot
     // counters pass column group 31 when the walk laps.
-    apb_write(REG_REGION, region_word(16'h0400, 1, 5));
-    apb_write(REG_LIVE_LIMIT, 32'(region_slots(1, 5) / 2));
+    apb_write(REG_REGION, region_word(16'h0400, 2, 5));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(2, 5) / 2));
     region_at = cycle;
-    lap_at    = region_at + longint'(lap_cycles(1, 5)) + GROUP_CYCLES;
+    lap_at    = region_at + longint'(lap_cycles(2, 5)) + GROUP_CYCLES;
     enable();
     write_rate_bits = RATE_GBPS * period_ns;
     read_rate_bits  = RATE_GBPS * period_ns;
@@ -1075,10 +1078,10 @@ module dmc_tb;
     read_event_t read_event;
     bit          acted [int];
     bit          poison_checked;
-    end_at = 37000;
+    end_at = 80000;
     void'($value$plusargs("end_at=%d", end_at));
     bring_up();
-    apb_write(REG_REGION, region_word(16'h1230, 3, 3));
+    apb_write(REG_REGION, region_word(16'h1230, 4, 3));
     enable();
     keep_read_events = 1;
 
@@ -1160,6 +1163,7 @@ module dmc_tb;
   // Run: full_buffer
   // ==========================================================================
   longint fw_held_since = -1;
+  bit     fw_first_beat = 1;
 
   always @(posedge core_clk) begin
     if (fw_valid && !fw_ready) begin
@@ -1167,6 +1171,12 @@ module dmc_tb;
     end else begin
       fw_held_since = -1;
     end
+  end
+
+  // whether the beat on the write port opens a frame
+  always @(posedge core_clk) begin
+    if (!core_rst_n) fw_first_beat = 1;
+    else if (fw_valid && fw_ready) fw_first_beat = fw_last;
   end
 
   task automatic test_full_buffer();
@@ -1478,10 +1488,11 @@ module dmc_tb;
     // REGION rules
     region_try(region_word(0, 9, 0), 0, 1, "REGION with r = 9");
     region_try(region_word(0, 0, 7), 0, 1, "REGION with c = 7");
-    region_try(region_word(0, 2, 3), 0, 1, "REGION with r + c = 5");
+    region_try(region_word(0, 3, 3), 0, 1, "REGION with r + c = 6");
     region_try(region_word(16'hFF80, 8, 0), 0, 1, "REGION past row 65535");
     region_try(region_word(16'hFF00, 8, 0) | 32'h8000_0000, 0, 1, "REGION at the top rows");
     region_try(region_word(16'h2000, 0, 6), 0, 1, "REGION with r = 0");
+    region_try(region_word(16'h2000, 1, 6), 0, 1, "REGION with r = 1, c = 6");
     enable();
     region_try(region_word(0, 8, 6), 1, 1, "REGION while enabled");
 
@@ -1516,7 +1527,7 @@ module dmc_tb;
     wait_quiet(8000);
     apb_expect(REG_FRAMES_READ, 32'h3, "FRAMES_READ");
 
-    // The walk of this region reaches column groups 32 to 63 after 1,024
+    // The walk of this region reaches column groups 32 to 63 after 2,048
     // channel slots, and a frame written there must be read from there.
     enable();
     while (!upper_column_groups()) @(posedge core_clk);
@@ -1836,7 +1847,7 @@ module dmc_tb;
   // cycle by which the walk has lapped the smallest region once, counted
   // from its REGION write
   function automatic longint smallest_region_lap(longint from);
-    return from + longint'(lap_cycles(3, 3)) + GROUP_CYCLES;
+    return from + longint'(lap_cycles(4, 3)) + GROUP_CYCLES;
   endfunction
 
   // every frame of the list reads back whole, then is released
@@ -1847,17 +1858,17 @@ module dmc_tb;
     wait_quiet(limit);
   endtask
 
-  // Run region_live_limit: a region of 2^14 slots with LIVE_LIMIT left at
-  // its reset value, above the whole region. Admission must hold new frames
-  // while half the region is still free, as the reset value does for the
-  // largest region, and every frame taken must complete and read back.
+  // Run region_live_limit: a region of 2^15 slots with no LIVE_LIMIT write,
+  // so the REGION write must lower LIVE_LIMIT from its reset value to half
+  // the region. Admission must hold new frames while half the region is
+  // still free, and every frame taken must complete and read back.
   task automatic test_region_live_limit();
     longint end_at;
     longint held_at;
     bring_up();
-    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
     enable();
-    live_limit = longint'(region_slots(3, 3) / 2);
+    live_limit = longint'(region_slots(4, 3) / 2);
     write_rate_bits = RATE_GBPS * period_ns;
     make_reads   = 0;
     min_length   = 64;
@@ -1868,14 +1879,16 @@ module dmc_tb;
     while (cycle < end_at) begin
       @(posedge core_clk);
       traffic_gen::step();
-      if (fw_held_since >= 0 && !write_in_progress && cycle - fw_held_since > 2000) begin
+      // A frame held at its first beat is held by admission, whereas one held
+      // later waits for the commit point.
+      if (fw_held_since >= 0 && fw_first_beat && cycle - fw_held_since > 2000) begin
         held_at = cycle;
         break;
       end
     end
     note($sformatf("%0d live bursts, admission %s", exp_live_bursts,
                    held_at >= 0 ? "holds" : "never held"));
-    if (held_at < 0) fail("admission never held in a region of 2^14 slots");
+    if (held_at < 0) fail("admission never held in a region of 2^15 slots");
     write_rate_bits = 0.0;
     traffic_drain(60000);
     wait_quiet(20000);
@@ -1883,20 +1896,20 @@ module dmc_tb;
   endtask
 
   // Run region_lap: traffic goes on for one and a half laps of a region of
-  // 2^14 slots, so the write pointer wraps while frames are committed.
+  // 2^15 slots, so the write pointer wraps while frames are committed.
   task automatic test_region_lap();
     longint lap_at;
     int     after_lap;
     bring_up();
-    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
-    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(4, 3) / 2));
     lap_at = smallest_region_lap(cycle);
     enable();
     write_rate_bits = 0.5 * RATE_GBPS * period_ns;
     read_rate_bits  = 0.5 * RATE_GBPS * period_ns;
     traffic(lap_at - cycle);
     after_lap = 0;
-    traffic(longint'(lap_cycles(3, 3)) / 2);
+    traffic(longint'(lap_cycles(4, 3)) / 2);
     foreach (frames[s]) if (frames[s].completed && frames[s].completed_at > lap_at) after_lap++;
     note($sformatf("%0d frames completed after the write pointer lapped", after_lap));
     if (after_lap == 0) fail("no frame completed after the write pointer lapped the region");
@@ -1915,8 +1928,8 @@ module dmc_tb;
     int     kept [$];
     longint end_at;
     bring_up();
-    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
-    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(4, 3) / 2));
     end_at = smallest_region_lap(cycle) + 12000;
     enable();
     for (int id = 0; id < 256; id++) kept.push_back(send_frame(id, 64));
@@ -1944,9 +1957,9 @@ module dmc_tb;
     int     kept [$];
     longint end_at;
     bring_up();
-    apb_write(REG_REGION, region_word(16'h0400, 3, 3));
-    apb_write(REG_LIVE_LIMIT, 32'(region_slots(3, 3) / 2));
-    end_at = smallest_region_lap(cycle) + longint'(lap_cycles(3, 3)) + 12000;
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    apb_write(REG_LIVE_LIMIT, 32'(region_slots(4, 3) / 2));
+    end_at = smallest_region_lap(cycle) + longint'(lap_cycles(4, 3)) + 12000;
     enable();
     for (int id = 0; id < 24; id++) kept.push_back(send_frame(id, 8192));
     foreach (kept[n]) wait_completed(kept[n], 20000);
@@ -1976,7 +1989,9 @@ module dmc_tb;
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
-    max_cycles = test_name inside {"relocation", "workload"} ? 60000 : 40000;
+    max_cycles = 40000;
+    if (test_name == "relocation") max_cycles = 120000;
+    if (test_name == "workload") max_cycles = 150000;
     if (test_name inside {"region_live_limit", "region_lap", "horizon_passed", "passover_mark"}) begin
       max_cycles = 200000;
       completion_limit = 20000;
