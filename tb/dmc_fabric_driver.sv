@@ -104,7 +104,7 @@ module dmc_fabric_driver (
 
     // completions
     if (fw_cpl_valid) begin
-      if (in_reset(edge_now - 1) && edge_now - reset_assert_at > 6) begin
+      if (in_reset(edge_now - 1) && edge_now - reset_assert_at > CORE_RESET_LAG) begin
         fail($sformatf("completion of ID %0d during a core reset", fw_cpl_id));
       end else if (reset_release_at >= 0) begin
         scoreboard::completion(int'(fw_cpl_id), fw_cpl_status, edge_now);
@@ -198,7 +198,7 @@ module dmc_fabric_driver (
       response_bytes.delete();
       response_id = -1;
       held = 0;
-      if (fr_rsp_valid && edge_now - reset_assert_at > 6) fail("response beat during a core reset");
+      if (fr_rsp_valid && edge_now - reset_assert_at > CORE_RESET_LAG) fail("response beat during a core reset");
     end else begin
 
       // a held beat stays as it was

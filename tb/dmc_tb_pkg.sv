@@ -503,6 +503,15 @@ package dmc_tb_pkg;
   // a completion may lead the WR of its last burst at the pins by this much
   localparam int COMPLETION_LEAD = 4;
 
+  // Frames waiting at a core reset may still complete this many edges after
+  // the first edge that samples core_rst_n low. The units take the reset
+  // three edges later (synchronizer and local register), plus margin.
+  localparam int CORE_RESET_LAG = 6;
+
+  // frames waiting when the scoreboard last took a core reset
+  int     reset_waiting [$];
+  longint reset_late_until = -1;
+
   // ==========================================================================
   // Scoreboard: reads
   // ==========================================================================
@@ -576,6 +585,19 @@ package dmc_tb_pkg;
       int sequence_number;
       int position;
       if (verbose) note($sformatf("completion of ID %0d status %0d", id, status));
+
+      // late completion of a frame dropped by the core reset
+      if (now <= reset_late_until) begin
+        foreach (reset_waiting[n]) begin
+          sequence_number = reset_waiting[n];
+          if (frames[sequence_number].id != id || frames[sequence_number].expect_cpl != status) continue;
+          if (verbose) note($sformatf("completion of ID %0d taken %0d cycles into a core reset", id,
+                                      now - reset_assert_at));
+          reset_waiting.delete(n);
+          return;
+        end
+      end
+
       if (status == CPL_OK) begin
         if (ok_order.size() == 0) begin
           fail($sformatf("OK completion of ID %0d with no good frame waiting", id));
@@ -774,6 +796,8 @@ package dmc_tb_pkg;
       frame_store::clear(now);
       foreach (ok_order[n]) frames[ok_order[n]].dropped = 1;
       foreach (error_wait[n]) frames[error_wait[n]].dropped = 1;
+      reset_waiting    = {ok_order, error_wait};
+      reset_late_until = reset_assert_at + CORE_RESET_LAG;
       ok_order.delete();
       error_wait.delete();
       requests.delete();
