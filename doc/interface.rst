@@ -221,6 +221,11 @@ slot or resource.
                                                           reset has taken effect, any other has not
    =====================================================  ================================================================
 
+A core reset reaches the units through a two-stage synchronizer and a local
+register, so for up to three core_clk cycles after the first rising edge that
+samples core_rst_n low the outputs are those of the state before the reset
+and may carry a completion or a response beat.
+
 5 Partition Ports
 =================
 
