@@ -6,9 +6,8 @@ module dmc_channel #(
   // partition's estimate and keeps every bench figure
   parameter int STAGE_DEPTH = 1
 ) (
-  // clocks, reset and scan
+  // clock, reset and scan
   input  logic          core_clk,
-  input  logic          dfi_clk,
   input  logic          rst_n,
   input  logic          test_mode,
   input  logic          scan_en,
@@ -332,7 +331,6 @@ module dmc_channel #(
   // --------------------------------------------------------------------------
   dmc_dfi_if u_dfi_if (
     .core_clk            (core_clk),
-    .dfi_clk             (dfi_clk),
     .rst_n               (local_rst_n),
     .address_p0          (command_p0),
     .address_p1          (command_p1),

@@ -1,9 +1,8 @@
 // ============================================================================
-// dmc_dfi_if.sv : core to DFI crossing and boundary registers
+// dmc_dfi_if.sv : DFI launch and capture registers
 // ============================================================================
 module dmc_dfi_if (
   input  logic        core_clk,
-  input  logic        dfi_clk,
   input  logic        rst_n,
 
   // core side
@@ -80,53 +79,35 @@ module dmc_dfi_if (
   end
 
   // --------------------------------------------------------------------------
-  // Boundary registers on dfi_clk
-  // --------------------------------------------------------------------------
-  // Each crossing is a plain register-to-register path, so the boundary
-  // registers carry no reset and follow their launch registers one cycle
-  // later.
-  always_ff @(posedge dfi_clk) begin
-    dfi_address_p0   <= launch_address_p0;
-    dfi_address_p1   <= launch_address_p1;
-    dfi_cs_p0        <= launch_cs_p0;
-    dfi_cs_p1        <= launch_cs_p1;
-    dfi_wrdata_en_p0 <= launch_wrdata_en;
-    dfi_wrdata_en_p1 <= launch_wrdata_en;
-    dfi_wrdata_p0    <= launch_wrdata_p0;
-    dfi_wrdata_p1    <= launch_wrdata_p1;
-    dfi_rddata_en_p0 <= launch_rddata_en;
-    dfi_rddata_en_p1 <= launch_rddata_en;
-    dfi_init_start   <= launch_init_start;
-  end
-
-  logic [79:0] boundary_rddata_w0;
-  logic [79:0] boundary_rddata_w1;
-  logic        boundary_valid_w0;
-  logic        boundary_valid_w1;
-  logic        boundary_init_complete;
-
-  always_ff @(posedge dfi_clk) begin
-    boundary_rddata_w0     <= dfi_rddata_w0;
-    boundary_rddata_w1     <= dfi_rddata_w1;
-    boundary_valid_w0      <= dfi_rddata_valid_w0;
-    boundary_valid_w1      <= dfi_rddata_valid_w1;
-    boundary_init_complete <= dfi_init_complete;
-  end
-
-  // --------------------------------------------------------------------------
   // Capture registers on core_clk
   // --------------------------------------------------------------------------
   logic capture_valid_w0;
   logic capture_valid_w1;
 
   always_ff @(posedge core_clk) begin
-    read_w0          <= boundary_rddata_w0;
-    read_w1          <= boundary_rddata_w1;
-    capture_valid_w0 <= boundary_valid_w0;
-    capture_valid_w1 <= boundary_valid_w1;
-    init_complete    <= boundary_init_complete;
+    read_w0          <= dfi_rddata_w0;
+    read_w1          <= dfi_rddata_w1;
+    capture_valid_w0 <= dfi_rddata_valid_w0;
+    capture_valid_w1 <= dfi_rddata_valid_w1;
+    init_complete    <= dfi_init_complete;
   end
 
   assign read_valid = capture_valid_w0 && capture_valid_w1;
+
+  // --------------------------------------------------------------------------
+  // DFI outputs
+  // --------------------------------------------------------------------------
+  // The boundary registers on dfi_clk stand at the top beside the pins.
+  assign dfi_address_p0   = launch_address_p0;
+  assign dfi_address_p1   = launch_address_p1;
+  assign dfi_cs_p0        = launch_cs_p0;
+  assign dfi_cs_p1        = launch_cs_p1;
+  assign dfi_wrdata_en_p0 = launch_wrdata_en;
+  assign dfi_wrdata_en_p1 = launch_wrdata_en;
+  assign dfi_wrdata_p0    = launch_wrdata_p0;
+  assign dfi_wrdata_p1    = launch_wrdata_p1;
+  assign dfi_rddata_en_p0 = launch_rddata_en;
+  assign dfi_rddata_en_p1 = launch_rddata_en;
+  assign dfi_init_start   = launch_init_start;
 
 endmodule
