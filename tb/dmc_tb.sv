@@ -77,7 +77,7 @@ module dmc_tb;
   logic [31:0]   apb_prdata;
   logic          apb_pready;
   logic          apb_pslverr;
-  logic [39:0]   scan_out;
+  logic [47:0]   scan_out;
 
   logic [13:0]   dfi_address_p0     [8];
   logic [13:0]   dfi_address_p1     [8];
@@ -112,7 +112,7 @@ module dmc_tb;
     .apb_rst_n            (apb_rst_n),
     .test_mode            (1'b0),
     .scan_en              (1'b0),
-    .scan_in              (40'd0),
+    .scan_in              (48'd0),
     .scan_out             (scan_out),
     .fw_valid             (fw_valid),
     .fw_ready             (fw_ready),
