@@ -21,11 +21,6 @@
       "port": "core_clk",
       "period_ns": 0.952,
       "target_ns": 0.952
-    },
-    {
-      "port": "dfi_clk",
-      "period_ns": 0.952,
-      "target_ns": 0.952
     }
   ],
   "reset": {
@@ -46,6 +41,7 @@
       "rtl/top/dmc_chan_slice.sv",
       "rtl/top/dmc_clock_reset.sv",
       "rtl/top/dmc_desc_table.sv",
+      "rtl/top/dmc_dfi_boundary.sv",
       "rtl/top/dmc_fifo.sv",
       "rtl/top/dmc_distributor.sv",
       "rtl/top/dmc_fabric_rd.sv",

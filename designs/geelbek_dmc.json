@@ -23,6 +23,7 @@
     "rtl/top/dmc_chan_slice.sv",
     "rtl/top/dmc_clock_reset.sv",
     "rtl/top/dmc_desc_table.sv",
+    "rtl/top/dmc_dfi_boundary.sv",
     "rtl/top/dmc_fifo.sv",
     "rtl/top/dmc_distributor.sv",
     "rtl/top/dmc_fabric_rd.sv",

@@ -4,10 +4,6 @@
 include = "signoff/dmc_channel.limits.toml"
 design  = "designs/dmc_channel.json"
 
-# core_clk and dfi_clk are timed together: the PHY's dfi_clk is synchronous
-# to core_clk, with a latency window that the constraints state.
-related_clocks = [["core_clk", "dfi_clk"]]
-
 # The routed layout; a trial run on an earlier stage points this at it.
 [vars]
 layout = "build/dmc_channel/results/asap7/dmc_channel/base/6_final"
