@@ -11,7 +11,8 @@ Geelbek-DMC Design Review
 
 The plan of Geelbek-DMC was reviewed before design work started and a
 second time later, and the specification (Geelbek-DMC Specification) was
-reviewed as it stands. Each finding below gives a failing case worked
+reviewed as it stands. The changes made at RTL freeze were reviewed once
+more before they were built (section 5). Each finding below gives a failing case worked
 through the documents, its severity, the fix in the specification or the
 reason for none, and the test or run that covers it. A finding is serious
 when its case loses or corrupts data, breaks a device timing, deadlocks or
@@ -637,3 +638,101 @@ The findings on clocks and scan shift are listed below.
      - Open. The test enable of every clock gate is scan_en.
      - Scan shift simulation through every chain, not yet run. The shift
        constraints already assume it.
+
+5 Review of the Changes at RTL Freeze
+=====================================
+
+At RTL freeze the DFI boundary registers moved from the partition into a
+top unit per channel in the east strip, the partition became a
+single-clock block, the partitions' scan_out paths were cut in func mode,
+every clock root took scan_clk beside its own pin in shift mode, and the
+top's M9 stripes became its supply pins over their whole length. One
+review worked these changes through the requirements, the plan and the
+specification by hand. Its figures below are estimates from that work,
+not results of a run. Every finding was accepted.
+
+.. list-table:: Changes at RTL freeze
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Shift mode has no PHY latency. With the clock roots only balanced to
+       each other, the strip registers clock about 200 ps (SS) and 96 ps
+       (FF) ahead of the partition's east-end registers. The partition's
+       view keeps the hold arcs of its 163 read capture registers in shift
+       mode, so about 1,304 read data pins miss hold by about 133 ps at SS
+       and 64 ps at FF, and the DFI outputs by about 110 ps. The repair
+       takes 5,700 to 7,000 hold cells in the east strip and puts the top's
+       hold-fix area at 7.6 to 8%, over the 7% target.
+     - Each dfi_clk root takes scan_clk through a delay equal to its func
+       offset, so both ends of every crossing clock together in shift mode
+       as in func mode. The APB root is balanced to the core_clk root the
+       same way, and hold is repaired in shift mode as well as in func mode
+       (specification 8.2).
+     - Shift-mode hold at the top, the flat timing script's shift-mode
+       arrival at both ends of the crossings, and the hold-fix area script.
+       Layout run to come.
+   * - R2
+     - minor
+     - The strip adds 2,864 registers (358 a channel) to the top, which
+       synthesized to 108,219 cells before its size work (specification
+       11.2). That is over the sign-off size bar of 90,000, and past the
+       size at which one whole sign-off run of this kit fits the machine's
+       memory.
+     - The top's size reduction absorbs the strip registers before the move
+       lands (specification 11).
+     - Synthesis of both levels and the sign-off size check, of commit
+       8a575e2. The top has 89,327 cells and 35,069 registers, and the
+       size check counts 89,213 logic cells against 90,000 and passes. A
+       whole sign-off run of the top with the strip is still to come.
+   * - R3
+     - minor
+     - The middle of the PHY window scales by 0.60 from SS to FF and the
+       clock buffers by about 0.49. A dfi_clk tree balanced at SS therefore
+       leaves one direction of the crossings 20 to 70 ps short of hold at
+       FF.
+     - Each dfi_clk tree is balanced against the partition's east-end
+       core_clk registers at FF, where hold binds. SS takes the difference
+       as skew on paths with over 300 ps of setup slack (specification
+       8.1).
+     - Crossing hold at FF in sign-off timing and at TT by the TT hold
+       script. Layout run to come.
+   * - R4
+     - minor
+     - The partition's locked limits name dfi_clk. After the move the
+       partition has no such clock, and a limits entry that matches nothing
+       fails.
+     - The entry is optional until the move lands and is removed from the
+       locked limits afterwards.
+     - The lock and design checks of the partition pass with the entry
+       optional and no dfi_clk port (bench run of commit 54511fc). Its
+       removal from the locked limits is still to be made, and the
+       partition's timing checks need a layout run to come.
+   * - R5
+     - minor
+     - test_mode and scan_clk must reach the muxes beside eight dfi_clk
+       pins along 400 um of the east edge. The func constraints hold both
+       constant, so the flow's tree and repair steps build and buffer
+       neither net. Run 10 already had 1,134 pins over the slew limit
+       behind test_mode.
+     - Both nets get their own built and buffered branches to the east
+       edge muxes, checked in shift mode (specification 8.2).
+     - Sign-off electrical check in both modes. Layout run to come.
+
+The review found the rest of the changes sound. A read request still
+reaches the DFI pins 10 cycles after it is accepted, because the command
+register stays at edge 8 and the boundary register, now in the strip, at
+edge 9. The DFI command and data offsets are unchanged, the func
+crossings close at SS, FF and TT by the review's figures, the 48 scan
+ports are right, and supply pins along the whole M9 stripes suit the IR
+check. The bench agrees on the pipeline. On commit 54511fc all eleven
+runs pass at both levels with the figures of before the move (workload
+251.1 Gb/s written and 251.4 Gb/s read with 1 read-bound miss, 88,548
+cycles), and the DFI model of every run checks each command's timing at
+the pins.

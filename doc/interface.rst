@@ -35,8 +35,9 @@ cycles, which equal DFI cycles.
    apb_rst_n         in     1       APB reset, asynchronous assertion, active low
    test_mode         in     1       1 selects scan_clk at every clock root
    scan_en           in     1       1 shifts the scan chains
-   scan_in           in     40      scan chain inputs (7:0 top, 8+4c+3:8+4c channel c)
-   scan_out          out    40      scan chain outputs, in the same order
+   scan_in           in     48      scan chain inputs (7:0 top, 8+4c+3:8+4c partition c,
+                                    40+c DFI boundary registers of channel c)
+   scan_out          out    48      scan chain outputs, in the same order
    ================  =====  ======  =======================================================
 
 2.2 Fabric write port
@@ -100,11 +101,12 @@ requests, so a user must match responses by ID.
 2.4 DFI of channel c (c = 0 to 7)
 ---------------------------------
 
-Every DFI port of channel c is timed against dfi_clkc. Section 4 of the
-specification gives the command encoding and data timing, and its section
-4.6 the initialization handshake after a core reset. The PHY must answer
-``init_start`` by dropping ``init_complete`` and raise it again when it has
-initialized.
+Every DFI port of channel c is timed against dfi_clkc, and each is driven
+or sampled by a register on dfi_clkc in the top's east strip. Section 4 of
+the specification gives the command encoding and data timing, and its
+section 4.6 the initialization handshake after a core reset. The PHY must
+answer ``init_start`` by dropping ``init_complete`` and raise it again
+when it has initialized.
 
 .. table:: DFI ports of channel c
 
@@ -231,17 +233,17 @@ and may carry a completion or a response beat.
 
 The partition ``dmc_channel`` has no parameter override at its instances.
 Its sizing parameter is STAGE_DEPTH (1 to 3), set to 1. Every port below is timed on
-core_clk except the DFI ports, which are on dfi_clk.
+core_clk, the DFI ports included.
 
 .. table:: Partition ports
 
    ======================  ======  ======  =========================================================
    Port                    Dir     Width   Function
    ======================  ======  ======  =========================================================
-   core_clk, dfi_clk       in      1       clocks after the top's scan muxes
+   core_clk                in      1       clock after the top's scan mux
    rst_n                   in      1       synchronous core reset, active low
    test_mode, scan_en      in      1       scan control
-   scan_in, scan_out       in/out  4       chains 0 to 2 on core_clk, chain 3 on dfi_clk
+   scan_in, scan_out       in/out  4       chains 0 to 3, all on core_clk
    cfg_channel             in      3       channel number, static
    cfg_row_base            in      16      REGION.ROW_BASE
    cfg_row_bits            in      4       REGION.ROW_BITS
@@ -279,7 +281,8 @@ core_clk except the DFI ports, which are on dfi_clk.
    rr_reloc_data           out     128     as rr_data
    rr_reloc_last           out     1       beat 3 of a burst
    rr_reloc_poison         out     1       uncorrectable burst, from its first uncorrectable beat on
-   dfi_*                   both    -       the DFI ports of section 2.4 without the channel prefix
+   dfi_*                   both    -       the DFI ports of section 2.4 without the channel prefix,
+                                           one boundary register from the pins
    ======================  ======  ======  =========================================================
 
 A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
@@ -294,3 +297,14 @@ burst carries its poison. A relocation burst's four beats are consecutive
 transfers. A fabric burst's four beats leave in order, and rr_ready may
 hold them apart. The partition issues a relocation read only against a
 credit; it starts with 16 after reset.
+
+The partition's DFI outputs come straight from its launch registers, and
+its DFI inputs go straight to its capture registers. Between them and the
+DFI pins of channel c stands the top unit ``u_dfi<c>`` (dmc_dfi_boundary),
+in which every bit passes one register on dfi_clkc without reset. A DFI pin
+therefore shows the partition's port one dfi_clk cycle later, and a
+partition input shows the DFI pin one dfi_clk cycle later, as section 4 of
+the specification counts. ``wrdata_en_p0`` and ``wrdata_en_p1`` come from
+one launch register, as do ``rddata_en_p0`` and ``rddata_en_p1``, so each
+pair is always equal. A partition's ``scan_out`` reaches the top port
+through an AND with ``scan_en`` and reads 0 in func mode.

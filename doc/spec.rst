@@ -26,10 +26,13 @@ it are left empty, which keeps its data and refreshes its rows.
 
 The block is built in ASAP7 at a 952 ps core clock (1.05 GHz) as one top
 level, ``geelbek_dmc``, that holds eight instances ``u_chan0`` to
-``u_chan7`` of one hardened partition, ``dmc_channel``. All 34 SRAMs are at
-the top level. Ports and registers are specified in the interface
-document (Geelbek-DMC Interface Specification), and the review of the plan
-is in the design review record (Geelbek-DMC Design Review).
+``u_chan7`` of one hardened partition, ``dmc_channel``. The partition runs
+on core_clk alone. The DFI boundary registers of each channel, the only
+registers on its dfi_clk, stand at the top level beside that channel's
+pins (``u_dfi0`` to ``u_dfi7``). All 34 SRAMs are at the top level. Ports
+and registers are specified in the interface document (Geelbek-DMC
+Interface Specification), and the review of the plan is in the design
+review record (Geelbek-DMC Design Review).
 
 2 Units
 =======
@@ -52,6 +55,8 @@ The top level holds the units below.
                          CRC-32 check, responses
    dmc_apb_regs          APB slave, reset-aware bridge, registers, counters
    dmc_clock_reset       scan clock muxes, reset synchronizers
+   dmc_dfi_boundary (8)  DFI boundary registers of one channel on its dfi_clk,
+                         in the east strip
    ====================  ======================================================
 
 The partition holds the units below.
@@ -69,7 +74,7 @@ The partition holds the units below.
    dmc_write_stage       STAGE_DEPTH x 512-bit write staging
    dmc_read_return       24 return entries, send order, relocation return
    dmc_secded            (40,32) encode and decode, four beats per cycle
-   dmc_dfi_if            crossing registers and DFI boundary registers
+   dmc_dfi_if            DFI launch and capture registers on core_clk
    ====================  ======================================================
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through
@@ -727,8 +732,9 @@ counted below in core cycles from the accepting edge.
    5      partition input register
    6      read queue, the job already shown to the sequencer
    7      sequencer choice for the slot
-   8      command register (core_clk)
-   9      DFI boundary register (dfi_clk), the ACT at the pins
+   8      command register (core_clk), at the partition's east end
+   9      DFI boundary register (dfi_clk) in the east strip, the ACT at the
+          pins
    =====  ======================================================================
 
 With one cycle of waiting for a lookup cycle, the ACT is at the pins 10
@@ -752,26 +758,77 @@ cycles after acceptance.
    ===================  ==================  ========  =========================
 
 Each dfi_clk has a source latency from the PHY of 120 to 280 ps at SS and
-70 to 170 ps at FF, and the union, 70 to 280 ps, at TT. Each channel has
-about 370 crossings between core_clk and its dfi_clk, each a
-register-to-register path without logic, with both registers at the
-partition's east end. The dfi_clk tree is built to arrive at those
-registers earlier than core_clk by the middle of the PHY window, about 200
-ps at SS, so that both directions keep equal hold margin.
+70 to 170 ps at FF, and the union, 70 to 280 ps, at TT.
+
+The partition runs on core_clk alone. Each channel has 358 crossings
+between core_clk and its dfi_clk, each a register-to-register path
+without logic. The 195 bits of commands and write data leave a core_clk
+launch register at the partition's east end for a boundary register of
+``dmc_dfi_boundary`` in the east strip, and the 163 bits of read data,
+read valids and ``init_complete`` go from a boundary register back to a
+core_clk capture register at the partition's east end. The crossings are
+therefore timed at the top against the partition's timing view, with the
+PHY window's half-width in their uncertainty.
+
+.. table:: DFI crossing registers of one channel
+
+   ============================  ======  ======================  ======================
+   Signals                       Bits    Partition, core_clk     Strip, dfi_clk
+   ============================  ======  ======================  ======================
+   address_p0, address_p1        28      launch                  boundary, to pins
+   cs_p0, cs_p1                  2       launch                  boundary, to pins
+   wrdata_en_p0, wrdata_en_p1    2       one launch register     boundary, to pins
+   wrdata_p0, wrdata_p1          160     launch                  boundary, to pins
+   rddata_en_p0, rddata_en_p1    2       one launch register     boundary, to pins
+   init_start                    1       launch                  boundary, to pin
+   rddata_w0, rddata_w1          160     capture                 boundary, from pins
+   rddata_valid_w0, _w1          2       capture                 boundary, from pins
+   init_complete                 1       capture                 boundary, from pin
+   ============================  ======  ======================  ======================
+
+The boundary registers carry no reset and follow their launch registers
+one cycle later, as they did inside the partition, so the pipeline keeps
+its stages and no latency changes. Each dfi_clk tree is local to its strip
+region and its pin. It is built to arrive at the boundary registers
+earlier than core_clk arrives at the partition's east-end registers by the
+middle of the PHY window, so that both directions keep equal hold margin.
+The tree is balanced at FF, where hold binds, and SS takes the difference
+as skew on paths with over 300 ps of setup slack.
 
 8.2 Modes
 ---------
 
 In func mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1,
 and every register runs on scan_clk through the clock muxes at the clock
-roots. In a partition's shift constraints, the clock on its core_clk and
-dfi_clk ports is named scan_clk. scan_clk reaches each dfi_clk root through
-a delay equal to the tree offset above, so the crossings keep their hold
-margin in shift mode. The top has 8 scan chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. Each partition has 4, three on core_clk and one on
-dfi_clk, on top ports ``scan_in[8+4c+3:8+4c]`` and ``scan_out[8+4c+3:8+4c]``.
-No chain crosses a clock domain or ends on a synchronizer's first stage.
-In shift mode the reset synchronizers' outputs are held inactive.
+roots. Each mux stands beside its root's own pin. In a partition's shift
+constraints, the clock on its core_clk port is named scan_clk. Each
+dfi_clk root takes scan_clk through a delay equal to its func offset, so
+the strip registers and the partition's east-end registers clock together
+in shift mode as in func mode, and the APB root is balanced to the
+core_clk root the same way. The scan_clk and test_mode nets to the eight
+muxes along the east edge get their own built and buffered branches,
+because the func constraints hold both constant. In shift mode the reset
+synchronizers' outputs are held inactive.
+
+The top has 48 scan chains, listed below. No chain crosses a clock domain
+or ends on a synchronizer's first stage. The chains are stitched in the
+layout, and the RTL leaves the top's own scan_in bits unread and their
+scan_out bits low.
+
+.. table:: Scan chains
+
+   ====================  ======  ============================  ===================
+   scan_in, scan_out     Chains  Registers                     Clock in func mode
+   ====================  ======  ============================  ===================
+   7:0                   8       top core and APB registers    core_clk, apb_clk
+   8+4c+3 to 8+4c        4 each  partition c                   core_clk
+   40+c                  1 each  boundary registers of         dfi_clkc
+                                 channel c
+   ====================  ======  ============================  ===================
+
+A partition's scan_out passes through an AND with scan_en at the top. The
+partition's timing view keeps its scan_out arcs in both modes, so the gate
+leaves func mode without a path through them.
 
 8.3 Resets
 ----------
@@ -782,7 +839,8 @@ synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 The synchronized core reset gates the fabric ports and resets the read
 unit. Every other top-level unit and each partition takes it through a
 register of its own, placed beside it, one cycle later, and the partitions
-and the dfi_clk registers take that copy as a timed signal.
+take that copy as a timed signal. The DFI boundary registers have no
+reset.
 
 A core reset alone empties the buffer. All ports but APB stop accepting
 from the first edge at which the synchronized reset is low, two edges
@@ -816,26 +874,29 @@ when it is larger (section 5.4).
 
 A partition has a low, wide outline in which data runs from west to east:
 the top interface at its west end, staging and queues in the middle,
-SEC-DED, crossing and DFI registers at its east end. Its DFI pins are on
-its east edge, on M4 and M6, facing the top's DFI pins. Its top interface
-pins are on its west edge, and core_clk, rst_n and the static inputs on
-its north edge. It routes M1 to M6 at a starting utilization of 66%.
+SEC-DED and the DFI launch and capture registers at its east end. Its DFI
+pins are on its east edge, on M4 and M6, facing the top's DFI pins. Its
+top interface pins are on its west edge, and core_clk, rst_n and the
+static inputs on its north edge. It routes M1 to M6 at a starting
+utilization of 66%.
 
 9.2 Top
 -------
 
 The die is a rectangle with its east side the longer, at most 1.4:1. The
 eight partitions stand in a column along the east side, channel 0 at the
-north, with channels of at most 12 um between them. A strip of top rows 5
-um wide between the partitions and the east core edge holds the port
-buffers of the DFI pins. West of the partitions, the spine holds beside
-each partition that channel's four FIFO SRAMs with their pins facing east,
-and its channel slice. The two descriptor SRAMs stand upright in their
-own column west of the spine at its north end, next to the relocation and
-lookup logic. The band north of channel 0 holds the fabric units, with
-their first and last registers next to the fabric pins. APB, reset and
-scan logic sit at the north edge. The top routes M1 to M7, and M8 and M9
-carry its power grid.
+north, with channels of at most 12 um between them. A strip of top rows
+between the partitions and the east core edge holds each channel's DFI
+boundary registers beside that channel's pins, with the port buffers of
+the DFI pins and the crossings' hold cells. The strip is about 10 to 12 um
+wide, for the 2,864 boundary scan flip-flops, their port buffers and hold
+cells. West of the partitions, the spine holds beside each partition that
+channel's four FIFO SRAMs with their pins facing east, and its channel
+slice. The two descriptor SRAMs stand upright in their own column west of
+the spine at its north end, next to the relocation and lookup logic. The
+band north of channel 0 holds the fabric units, with their first and last
+registers next to the fabric pins. APB, reset and scan logic sit at the
+north edge. The top routes M1 to M7, and M8 and M9 carry its power grid.
 
 9.3 Budgets
 -----------
@@ -860,8 +921,12 @@ carry its power grid.
 The partition's port budgets follow from the top's. A partition's port
 path shares the cycle with the top's spine register beside it, so its
 inputs get 40% of the period as input delay and its outputs 40% as output
-delay against core_clk, and its DFI ports the top's 500 ps less the 120 ps
-of the east strip's port buffers and wires, so 380 ps against dfi_clk.
+delay against core_clk. Its DFI ports keep 380 ps, which were derived
+while the boundary registers stood inside the partition (the top's 500 ps
+less the 120 ps of the east strip's port buffers and wires). These ports
+now meet the boundary registers in the east strip, and the crossings are
+timed at the top (section 8.1), so the DFI port budget of the partition is
+still to be derived again for the move.
 
 10 Top-Level Unit Connections
 =============================
@@ -961,10 +1026,11 @@ The top's own logic must stay under 90,000 synthesized logic cells, which
 the sign-off size check allows as 1.5 times the 60,000 planned. The placed
 count matters as well, because one whole sign-off run of this kit fitted
 the machine's memory at about 113,000 placed cells and ran out of it at
-150,000. The DFI boundary registers that move into the east strip will add
-about 2,900 registers. Every register of the top is built from a flip-flop
-with an inverted output, so a register that drives a port or a macro pin
-also takes an inverter, and the strip can add up to about 5,800 cells.
+150,000. The DFI boundary registers in the east strip add 2,864 registers
+to the top (358 a channel), and each partition loses the same 358. Every
+register of the top is built from a flip-flop with an inverted output, so
+a register that drives a port or a macro pin also takes an inverter, and
+the strip can add up to about 5,800 cells.
 
 11.2 Cells and registers by unit
 --------------------------------
@@ -1026,6 +1092,10 @@ feeds, or, where it feeds only ports, of the register that drives it.
    spine status and      status and configuration         440     440         440         733         733
    configuration         copies beside each partition
    dmc_clock_reset       synchronizers and local resets   27      27          27          39          39
+   dmc_dfi_boundary (8)  per channel the DFI outputs      2,864   -           2,864       -           5,728
+                         (195) and inputs (163) on
+                         dfi_clk, moved from the
+                         partition
    total                                                  32,145  41,466      32,129      108,219     84,200
    ====================  ===============================  ======  ==========  ==========  ==========  ==========
 
@@ -1035,8 +1105,32 @@ were not changed here, and their bits are their registers as built. Their
 cell counts moved by up to 452 cells between the two runs, which shows how
 far a unit's count varies with the logic around it. The sign-off size
 check counts 84,089 logic cells after the change (108,055 before),
-buffers and tie cells aside. With the strip's registers and an inverter
-for each, the top would come to about 89,900 logic cells.
+buffers and tie cells aside.
+
+The row of dmc_dfi_boundary is not in the totals. It comes from a later
+synthesis of both levels, of commit 8a575e2, in which the boundary
+registers left the partitions for the east strip. Every strip register
+drives its port or partition pin through an inverter, so the strip holds
+5,728 cells. That run synthesized the partition under its functional
+constraints less their dfi_clk lines, with the DFI ports referred to
+core_clk, and timed the top by a partition view derived from the earlier
+one, its dfi_clk arcs taken on core_clk, because no layout of the
+single-clock partition exists yet. The table below gives both
+levels before the move (commit 0e8a8c9) and after it.
+
+.. table:: Synthesized cells and registers of the DFI move
+
+   ===================  ==============  ==============  ==================  ==================
+   Level                Cells before    Cells after     Registers before    Registers after
+   ===================  ==============  ==============  ==================  ==================
+   dmc_channel          36,509          35,714          16,937              16,579
+   geelbek_dmc          83,763          89,327          32,205              35,069
+   ===================  ==============  ==============  ==================  ==================
+
+Each partition lost exactly the 358 registers that the strip gained for
+its channel. The sign-off size check of the top after the move counts
+89,213 logic cells, buffers and tie cells aside, against its limit of
+90,000, and the partition's counts 35,706.
 
 11.3 Buffering removed
 ----------------------
