@@ -11,31 +11,9 @@ set setup_margin    30
 set hold_margin     10
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name dfi_clk  -period $core_period [get_ports dfi_clk]
 
 set_clock_uncertainty -setup $setup_margin [all_clocks]
 set_clock_uncertainty -hold  $hold_margin  [all_clocks]
-
-# PHY window on the crossings
-# dfi_clk reaches the partition's pin with the PHY's latency less the top's
-# tree offset, which is the middle of the PHY window, so it lies within the
-# window's half-width of core_clk. That half-width is added to the
-# uncertainty of the crossings alone. A session without a corner role (the
-# flow's, with both corners loaded) takes the union of the windows.
-set corner_role typical
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set corner_role $::env(SIGNOFF_ROLE)
-}
-switch -- $corner_role {
-    slow    { set phy_early 120 ; set phy_late 280 }
-    fast    { set phy_early  70 ; set phy_late 170 }
-    default { set phy_early  70 ; set phy_late 280 }
-}
-set phy_spread [expr {($phy_late - $phy_early) / 2.0}]
-foreach {from to} {core_clk dfi_clk dfi_clk core_clk} {
-    set_clock_uncertainty -from $from -to $to -setup [expr {$setup_margin + $phy_spread}]
-    set_clock_uncertainty -from $from -to $to -hold  [expr {$hold_margin + $phy_spread}]
-}
 
 # ============================================================================
 # Derates
@@ -72,8 +50,9 @@ set_load 5.0 [all_outputs]
 # Port budgets
 # ============================================================================
 # The top interface shares its cycle with the spine register beside the
-# partition, which takes 40% of the period either way. The DFI ports get the
-# top's 500 ps less the 120 ps of port buffers and wires in the east strip.
+# partition, which takes 40% of the period either way. The DFI ports lead to
+# the top's dfi_clk registers in the east strip, whose crossing keeps the
+# same 380 ps outside the partition.
 source /opt/signoff/sdc.tcl
 
 proc port_budget {reference delay inputs outputs} {
@@ -88,7 +67,6 @@ proc port_budget {reference delay inputs outputs} {
 }
 
 set core_reference [at_mean_arrival core_clk]
-set dfi_reference  [at_mean_arrival dfi_clk]
 
 # Top interface on core_clk
 set interface_budget [expr {0.40 * $core_period}]
@@ -97,23 +75,19 @@ port_budget $core_reference $interface_budget \
     [get_ports -filter "direction == input"  $interface_ports] \
     [get_ports -filter "direction == output" $interface_ports]
 
-# DFI ports on dfi_clk
+# DFI ports on core_clk
 set dfi_budget       380
 set dfi_ports        {dfi_address_* dfi_cs_* dfi_wrdata* dfi_rddata* dfi_init_*}
-port_budget $dfi_reference $dfi_budget \
+port_budget $core_reference $dfi_budget \
     [get_ports -filter "direction == input"  $dfi_ports] \
     [get_ports -filter "direction == output" $dfi_ports]
 
 # Scan ports on each chain's clock
 # The chains only hold their state in this mode. Their pins are reached
 # from the top's north edge, so the top keeps 60% of the period and the
-# first and last flops of each chain the rest. Chains 0 to 2 are on core_clk
-# and chain 3 on dfi_clk.
+# first and last flops of each chain the rest.
 set scan_budget      [expr {0.60 * $core_period}]
-port_budget $core_reference $scan_budget \
-    [get_ports {scan_in[0] scan_in[1] scan_in[2]}] [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-port_budget $dfi_reference $scan_budget \
-    [get_ports {scan_in[3]}] [get_ports {scan_out[3]}]
+port_budget $core_reference $scan_budget [get_ports scan_in*] [get_ports scan_out*]
 
 # The layout flow leaves scan_en free, so the chains' ends are timed on the
 # functional clocks there. In sign-off's func mode scan_en is 0 and the

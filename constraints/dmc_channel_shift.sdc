@@ -10,10 +10,8 @@ set scan_period     10000
 set setup_margin    30
 set hold_margin     10
 
-# The top's scan muxes put scan_clk on both clock pins. Its path to the
-# dfi_clk root is delayed by the top's tree offset, so both pins see it at
-# the same time.
-create_clock -name scan_clk -period $scan_period [get_ports {core_clk dfi_clk}]
+# The top's scan mux puts scan_clk on the clock pin.
+create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 
 set_clock_uncertainty -setup $setup_margin [all_clocks]
 set_clock_uncertainty -hold  $hold_margin  [all_clocks]

@@ -15,7 +15,7 @@ EQUIV_TOP_SYNTH    ?= $(TOP_RESULTS)/1_2_yosys.v
 EQUIV_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 EQUIV_WORK         ?= build/equiv
 
-EQUIV_CHAN_CLOCKS  := core_clk dfi_clk
+EQUIV_CHAN_CLOCKS  := core_clk
 EQUIV_TOP_CLOCKS   := core_clk apb_clk $(addprefix dfi_clk,0 1 2 3 4 5 6 7) scan_clk
 
 # The partition and the SRAMs are black boxes of the top, compared at their

@@ -175,7 +175,7 @@ if {$level eq "channel"} {
   set edges {
     west  {M4 M6} {^(wq|rq|lk|rr|st|cfg)_}
     east  {M4 M6} {^dfi_(?!clk$)}
-    north {M5}    {^(core_clk|dfi_clk|rst_n|test_mode|scan_en|scan_in|scan_out)}
+    north {M5}    {^(core_clk|rst_n|test_mode|scan_en|scan_in|scan_out)}
   }
 } else {
   set edges {

@@ -34,7 +34,7 @@ export PDN_TCL             = $(DMC_ROOT)/flow/scripts/pdn_channel.tcl
 # ----------------------------------------------------------------------------
 # Chains by the clock that the func constraints put on each flop, with the
 # scan port bits they take.
-export DMC_SCAN_CHAINS   = core_clk:0,1,2 dfi_clk:3
+export DMC_SCAN_CHAINS   = core_clk:0,1,2,3
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 
@@ -53,7 +53,5 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# In shift mode scan_clk reaches both clock pins at once, so the DFI
-# registers on the shorter dfi_clk tree launch ahead of the mean arrival
-# that the output budgets count from, and need hold cells in that mode too.
+# Both modes get their hold repaired on the extracted wires.
 export DMC_ECO_MODES     = func shift

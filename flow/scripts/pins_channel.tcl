@@ -27,17 +27,14 @@ place_edge_pins east {M4 M6} $east $inset [expr {$height - $inset}]
 # ----------------------------------------------------------------------------
 # North edge: clocks, reset and static inputs
 # ----------------------------------------------------------------------------
-# core_clk and the test pins sit mid-way; dfi_clk sits over the DFI registers
-# at the east end.
+# core_clk and the test pins sit mid-way.
 set north [ports_in_order {rst_n test_mode scan_en scan_in* core_clk scan_out*}]
 place_edge_pins north {M5} $north [expr {0.45 * $width}] [expr {0.55 * $width}]
-place_edge_pins north {M5} [ports_in_order {dfi_clk}] \
-  [expr {$width - 8.0}] [expr {$width - 6.0}]
 
 # ----------------------------------------------------------------------------
 # Every port placed
 # ----------------------------------------------------------------------------
-set placed [concat $west $east $north dfi_clk]
+set placed [concat $west $east $north]
 foreach bterm [$block getBTerms] {
   set sig [$bterm getSigType]
   if {$sig ne "POWER" && $sig ne "GROUND" && [$bterm getName] ni $placed} {
