@@ -50,6 +50,9 @@ endef
 # The hold repair of the routed ECO stage, sourced by flow/scripts/eco_hold.tcl
 export DMC_ECO_REPAIR = $(DMC_ROOT)/tools/eco_hold_repair.tcl
 
+# The repair of nets held by case analysis, sourced by flow/scripts/cts_post.tcl
+export DMC_CASE_PORT_REPAIR = $(DMC_ROOT)/tools/case_port_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
