@@ -87,9 +87,17 @@ $(1)/3_place.odb: $(1)/3_1_place_gp_skip_io.odb
 	$$(call run_flow,$(2),$(3),do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc,$(4))
 
+# In shift mode scan_clk reaches every clock root, so the top delays it
+# ahead of each root by that root's offset in func mode (shift_roots.tcl,
+# in a session of the fast corner alone).
 $(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-                  flow/scripts/port_buffers.tcl
-	$$(call run_flow,$(2),$(3),do-4_1_cts do-4_cts,$(4))
+                  flow/scripts/port_buffers.tcl flow/scripts/dfi_roots.tcl flow/scripts/shift_roots.tcl flow/scripts/clock_muxes.tcl \
+                  $(subst _func,_shift,$(6))
+	$$(call run_flow,$(2),$(3),do-4_1_cts,$(4))
+	$$(call run_flow,$(2),$(3),run,$(4) CORNERS=fast DMC_SHIFT_SDC=$(abspath $(subst _func,_shift,$(6))) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/shift_roots.tcl RUN_LOG_NAME_STEM=4_2_shift_roots)
+	$$(call run_flow,$(2),$(3),do-4_cts,$(4))
+	cp $(1)/4_2_shift_roots.odb $(1)/4_cts.odb
 
 $(1)/5_1_grt.odb: $(1)/4_cts.odb
 	$$(call run_flow,$(2),$(3),do-5_1_grt,$(4))

@@ -21,11 +21,16 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # The PHY's latency is fixed but known only to a window for each corner. Each
 # dfi_clk takes the window's middle, and the window's half-width is added to
 # the uncertainty between core_clk and that dfi_clk, so that only crossings
-# see it. A session without a corner role (the flow's, with both corners
-# loaded) takes the union of the windows.
+# see it. A session without a corner role takes the union of the windows.
+# The layout flow times both corners in one session and takes the window at
+# FF (DMC_PHY_WINDOW), where the crossings' hold binds: the union would pad
+# each crossing for 110 ps of latency that no corner has, and the read
+# crossings keep several hundred ps of setup slack at SS.
 set corner_role typical
 if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(DMC_PHY_WINDOW)]} {
+    set corner_role $::env(DMC_PHY_WINDOW)
 }
 switch -- $corner_role {
     slow    { set phy_early 120 ; set phy_late 280 }
@@ -119,16 +124,6 @@ for {set channel 0} {$channel < 8} {incr channel} {
         [get_ports -filter "direction == output" dfi${channel}_*]
 }
 
-# The DFI inputs end on the partitions' boundary registers, whose mean
-# arrival the top can't see through the partition's timing view: the top
-# has no register on a dfi_clk, so its inputs count from the clock's edge
-# at the pin and their hold reads the partition's whole tree as missing.
-# The partition's own constraints hold these inputs against its registers,
-# so the layout flow leaves their hold to it and adds no delay cells here.
-if {$layout_flow} {
-    set_false_path -hold -from [get_ports -filter "direction == input" dfi*_*]
-}
-
 # APB ports on apb_clk
 set apb_budget      4000
 port_budget $apb_reference $apb_budget \
@@ -138,15 +133,15 @@ port_budget $apb_reference $apb_budget \
 # Scan ports on each chain's clock
 # The chains only hold their state in this mode, so their ports get a short
 # outside budget and most of the cycle is left for the wires from the north
-# edge. Top chain 7 is on apb_clk, chain 3 of each partition on that
-# channel's dfi_clk, and every other chain on core_clk.
+# edge. Top chain 7 is on apb_clk, chains 40 to 47 on dfi_clk0 to dfi_clk7,
+# and every other chain on core_clk.
 set scan_budget     100
-for {set chain 0} {$chain < 40} {incr chain} {
+for {set chain 0} {$chain < 48} {incr chain} {
     set reference $core_reference
     if {$chain == 7} {
         set reference $apb_reference
-    } elseif {$chain >= 8 && $chain % 4 == 3} {
-        set reference $dfi_reference([expr {($chain - 8) / 4}])
+    } elseif {$chain >= 40} {
+        set reference $dfi_reference([expr {$chain - 40}])
     }
     port_budget $reference $scan_budget \
         [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
@@ -158,11 +153,13 @@ for {set chain 0} {$chain < 40} {incr chain} {
 # checked, so the flow repairs the hold of the top chains' scan_in paths and
 # leaves only the setup of both ends, which the tester's clock times in
 # shift mode. The partitions' scan_in paths are left whole: the flow would
-# else read a partition's whole tree as missing hold at its scan_in pin, as
-# at the DFI inputs.
+# else read a partition's whole tree as missing hold at its scan_in pin.
 if {$layout_flow} {
-    set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set top_chains {}
+    foreach chain {0 1 2 3 4 5 6 7 40 41 42 43 44 45 46 47} {
+        lappend top_chains "scan_in\[$chain\]"
+    }
+    set_false_path -setup -from [get_ports $top_chains]
     for {set chain 8} {$chain < 40} {incr chain} {
         set_false_path -from [get_ports "scan_in\[$chain\]"]
     }

@@ -36,7 +36,7 @@ export CORE_MARGIN       = 2.16
 export DMC_MAX_ASPECT    = 1.4
 
 export DMC_CHANNEL_GAP     = 10
-export DMC_EAST_STRIP      = 5
+export DMC_EAST_STRIP      = 10
 export DMC_SOUTH_GAP       = 2.16
 export DMC_MACRO_GAP       = 4
 export DMC_BAND_HEIGHT     = 40
@@ -64,7 +64,9 @@ export LAYER_PARASITICS_FILE = $(DMC_ROOT)/flow/scripts/layer_rc_top.tcl
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7
+export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7 \
+                           dfi_clk0:40 dfi_clk1:41 dfi_clk2:42 dfi_clk3:43 \
+                           dfi_clk4:44 dfi_clk5:45 dfi_clk6:46 dfi_clk7:47
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 
@@ -82,7 +84,25 @@ export POST_GLOBAL_PLACE_TCL = $(DMC_ROOT)/flow/scripts/east_strip_release.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# The tree is built of SLVT buffers, which the builder does not pick by
+# itself, in clusters of up to 64 sinks over 100 um: the core_clk tree at
+# the slices comes to about 710 ps at placement against about 940 ps with
+# the stock settings.
+CTS_BUFFERS              = BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                           -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
+                           -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
+
+# The flow's sessions time the crossings with the PHY window at FF.
+export DMC_PHY_WINDOW    = fast
+
+# Each dfi_clk tree is delayed behind its mux until its crossings with the
+# partition have equal hold slack both ways (dfi_roots.tcl).
+export DMC_DFI_DELAY_CELL = HB4xp67_ASAP7_75t_R
+
+# In shift mode scan_clk reaches every root through a branch of its own,
+# built after the func trees and balanced against them (shift_roots.tcl).
+export DMC_SHIFT_BUFFERS = $(addsuffix _ASAP7_75t_SL,BUFx4 BUFx8 BUFx12f BUFx16f)
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -96,16 +116,20 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# The top's shift-mode hold misses come from clock roots built apart (the
-# APB root, and the DFI registers behind the partitions' views). Padding
-# them would slow the func paths to the DFI ports, so the top repairs func
-# mode only until its roots are balanced in shift mode.
+# The top repairs func mode only: its shift-mode misses are the DFI inputs,
+# whose strip registers clock after the mean scan_clk arrival that the
+# shift budgets count from, and padding 1,304 of them for a tester timing
+# that scan_en makes moot would crowd the strip.
 export DMC_ECO_MODES     = func
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at
 # the APB input registers 7.5 ps worse than the flow's own extraction, so
 # the top's ECO keeps more in hand than the flow before routing.
 export DMC_ECO_HOLD_MARGIN = 12
+
+# The repair after the tree keeps the same margin, so that the ECO on the
+# routed top pads only what the extracted wires change.
+export HOLD_SLACK_MARGIN   = 12
 
 # ----------------------------------------------------------------------------
 # Final

@@ -1,14 +1,14 @@
 # ============================================================================
-# east_strip.tcl : the DFI port buffers alone in the east strip
+# east_strip.tcl : DFI registers and port buffers in the east strip
 # ============================================================================
 
 # Left open, the strip beside each partition fills with fabric read
 # registers and their repair buffers, whose wires must then leave it
 # through the channel gaps, and global routing overflows there. The ports
-# are buffered here, ahead of the placer, so that the DFI port buffers can
-# be fenced into the strip and every other cell kept out. Timing-driven
-# placement removes unprotected buffers first, so they are held as don't
-# touch until global placement ends.
+# are buffered here, ahead of the placer, so that the DFI boundary
+# registers and port buffers can be fenced into the strip and every other
+# cell kept out. Timing-driven placement removes unprotected buffers first,
+# so they are held as don't touch until global placement ends.
 buffer_ports {*}$::env(BUFFER_PORTS_ARGS)
 
 set block [ord::get_db_block]
@@ -42,6 +42,14 @@ foreach inst [$block getInsts] {
 }
 
 set group [odb::dbGroup_create $region east_strip]
+set strip_registers 0
+foreach inst [$block getInsts] {
+  if {[string match u_dfi* [$inst getName]]} {
+    $group addInst $inst
+    incr strip_registers
+  }
+}
+
 set strip_buffers 0
 foreach entry $::dmc_port_buffers {
   lassign $entry inst port
@@ -50,4 +58,4 @@ foreach entry $::dmc_port_buffers {
     incr strip_buffers
   }
 }
-puts "east_strip: [llength $::dmc_port_buffers] port buffers, $strip_buffers in the strip"
+puts "east_strip: $strip_registers boundary registers and [llength $::dmc_port_buffers] port buffers, $strip_buffers of them in the strip"

@@ -103,7 +103,41 @@ puts "eco: [llength $changed] cells added or resized, [dict size $eco_nets] nets
 
 global_route -end_incremental
 
-detailed_route -output_drc $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt -verbose 1
+set drc_report $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Markers the router gave up on are routed once more with their nets'
+# wires taken off, since the ECO's patch can hem in the wires it reused.
+proc marker_nets {report} {
+  global block
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set nets [marker_nets $drc_report]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "eco: [llength $nets] nets at router markers routed again"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
 
 # ----------------------------------------------------------------------------
 # Fill and save
