@@ -93,7 +93,7 @@ endef
 
 .PHONY: checks check-cases check-fourstate check-scan-chan check-scan-top \
         check-holdtt-chan check-holdtt-top check-holdcells-chan check-holdcells-top \
-        check-slvt-chan check-slvt-top check-flat check-flat-slow check-flat-fast \
+        check-slvt-chan check-slvt-top check-flat check-flat-slow check-flat-fast check-flat-shift \
         check-fourstate-cases check-scan-cases check-holdtt-cases check-holdcells-cases \
         check-slvt-cases check-flat-cases
 
@@ -181,8 +181,9 @@ check-scan-chan: $(CHECK_CELL_MODELS) $(call check_made,$(CHAN_CHECK_NETLIST))
 	  $(CHAN_CHECKS)/scan_lengths.txt,$(CHAN_CHECKS)/scan_shift.rpt,$(CHAN_CHECKS)/scan_shift.log)
 	$(call check_verdict,$(CHAN_CHECKS)/scan_shift.rpt)
 
-# The top's own chains on scan ports 0 to 7, then each copy's four on
-# 8 + 4c to 8 + 4c + 3, with the partition's own netlist in every copy.
+# The top's own chains on scan ports 0 to 7 and 40 to 47, then each copy's
+# four on 8 + 4c to 8 + 4c + 3, with the partition's own netlist in every
+# copy.
 check-scan-top: $(CHECK_CELL_MODELS) $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
 	mkdir -p $(TOP_CHECKS)
 	{ $(call chain_lengths,$(TOP_CHECK_CHAINS),0) && \
@@ -296,29 +297,35 @@ check-slvt-cases:
 # ============================================================================
 # Flat timing
 # ============================================================================
-# run_flat CORNER,LIB_CORNER,TOP_NETLIST,REPORT,LOG
+# run_flat CORNER,LIB_CORNER,TOP_NETLIST,REPORT,LOG,MODE
 define run_flat
 	mkdir -p $(dir $(strip $(4)))
 	rm -f $(strip $(4))
-	-CHECK_CORNER=$(strip $(1)) CHECK_LIBS='$(call cell_libs,$(strip $(2))) $(CHECK_SRAM_LIBS)' \
+	-CHECK_CORNER=$(strip $(1)) CHECK_MODE=$(strip $(6)) \
+	CHECK_LIBS='$(call cell_libs,$(strip $(2))) $(CHECK_SRAM_LIBS)' \
 	CHECK_TOP_NETLIST=$(strip $(3)) CHECK_CHAN_NETLIST=$(CHAN_CHECK_NETLIST) \
 	CHECK_TOP_SPEF=$(call flat_spef_of,$(TOP_CHECK_SPEF),$(strip $(2))) \
 	CHECK_CHAN_SPEF=$(call flat_spef_of,$(CHAN_CHECK_SPEF),$(strip $(2))) \
-	CHECK_SDC=constraints/geelbek_dmc_func.sdc CHECK_TREE=$(CHECK_TREE) CHECK_REPORT=$(strip $(4)) \
+	CHECK_SDC=constraints/geelbek_dmc_$(strip $(6)).sdc CHECK_TREE=$(CHECK_TREE) CHECK_REPORT=$(strip $(4)) \
 	$(call run_layout_check,scripts/check_flat.tcl,$(strip $(5)))
 endef
 
 # One session a corner. At full size each takes about nine minutes on one
 # core, most of it in the mean arrival that the constraints count port
-# budgets from, so run them side by side with make -j2.
-check-flat: check-flat-slow check-flat-fast
-	$(call check_verdict,$(TOP_CHECKS)/flat_slow.rpt $(TOP_CHECKS)/flat_fast.rpt)
+# budgets from, so run them side by side with make -j3. Shift mode is timed
+# at FF, where its hold binds.
+check-flat: check-flat-slow check-flat-fast check-flat-shift
+	$(call check_verdict,$(TOP_CHECKS)/flat_slow.rpt $(TOP_CHECKS)/flat_fast.rpt \
+	  $(TOP_CHECKS)/flat_shift.rpt)
 
 check-flat-slow: $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
-	$(call run_flat,slow,SS,$(TOP_CHECK_NETLIST),$(TOP_CHECKS)/flat_slow.rpt,$(TOP_CHECKS)/flat_slow.log)
+	$(call run_flat,slow,SS,$(TOP_CHECK_NETLIST),$(TOP_CHECKS)/flat_slow.rpt,$(TOP_CHECKS)/flat_slow.log,func)
 
 check-flat-fast: $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
-	$(call run_flat,fast,FF,$(TOP_CHECK_NETLIST),$(TOP_CHECKS)/flat_fast.rpt,$(TOP_CHECKS)/flat_fast.log)
+	$(call run_flat,fast,FF,$(TOP_CHECK_NETLIST),$(TOP_CHECKS)/flat_fast.rpt,$(TOP_CHECKS)/flat_fast.log,func)
+
+check-flat-shift: $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
+	$(call run_flat,fast,FF,$(TOP_CHECK_NETLIST),$(TOP_CHECKS)/flat_shift.rpt,$(TOP_CHECKS)/flat_shift.log,shift)
 
 # A copy of the top's netlist in which one partition copy has lost its
 # core_clk
@@ -326,8 +333,11 @@ check-flat-cases: $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
 	mkdir -p $(CHECK_CASES_OUT)
 	python3 tests/cases/check_flat_bad/cut_clock.py $(TOP_CHECK_NETLIST) $(CHECK_CASES_OUT)/check_flat_bad.v
 	$(call run_flat,slow,SS,$(CHECK_CASES_OUT)/check_flat_bad.v,\
-	  $(CHECK_CASES_OUT)/check_flat_bad.rpt,$(CHECK_CASES_OUT)/check_flat_bad.log)
+	  $(CHECK_CASES_OUT)/check_flat_bad.rpt,$(CHECK_CASES_OUT)/check_flat_bad.log,func)
 	$(call case_verdict,$(CHECK_CASES_OUT)/check_flat_bad.rpt,$(CHECK_CASES_OUT)/check_flat_bad.log,^FAIL clocked_registers)
+	$(call run_flat,fast,FF,$(CHECK_CASES_OUT)/check_flat_bad.v,\
+	  $(CHECK_CASES_OUT)/check_flat_shift_bad.rpt,$(CHECK_CASES_OUT)/check_flat_shift_bad.log,shift)
+	$(call case_verdict,$(CHECK_CASES_OUT)/check_flat_shift_bad.rpt,$(CHECK_CASES_OUT)/check_flat_shift_bad.log,^FAIL shift_clocked)
 
 define check_newline
 

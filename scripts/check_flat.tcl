@@ -7,12 +7,14 @@ source [file join [file dirname [info script]] check_common.tcl]
 # One corner a session. The clock budgets are the specification's at SS, so
 # the fast corner reports the clock figures without judging them.
 set corner $::env(CHECK_CORNER)
+set mode   $::env(CHECK_MODE)
 set copies 8
 set core_skew_limit      120.0
 set dfi_skew_limit        60.0
 set insertion_limit      650.0
 set core_insertion_aim   450.0
 say "corner             $corner"
+say "mode               $mode"
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -105,6 +107,45 @@ foreach {side label} {max setup min hold} {
     }
   }
   item [expr {$worst >= 0.0}] ${label}_slack [format "worst %.1f ps flat at %s, at least 0" $worst $corner]
+}
+
+# ----------------------------------------------------------------------------
+# Crossings in shift mode
+# ----------------------------------------------------------------------------
+# scan_clk clocks both ends of each DFI crossing in shift mode. The strip
+# registers must clock with the partition's DFI registers as they do in func
+# mode, where they lag by the PHY's latency less the tree balance, so the
+# mean arrivals are shown for each channel.
+proc mean_arrival {pins} {
+  global shift_unclocked
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      incr shift_unclocked
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+if {$mode eq "shift"} {
+  set shift_unclocked 0
+  for {set channel 0} {$channel < $copies} {incr channel} {
+    set strip [get_pins -quiet "u_dfi$channel.*/CLK"]
+    set east  [get_pins -quiet -hierarchical "u_chan$channel/u_dfi_if.*/CLK"]
+    if {[llength $strip] == 0 || [llength $east] == 0} {
+      give_up "no DFI registers of channel $channel ([llength $strip] in the strip, [llength $east] in the partition)"
+    }
+    say [format "channel %d: scan_clk at %d strip registers %.1f ps, at %d partition DFI registers %.1f ps" \
+           $channel [llength $strip] [mean_arrival $strip] [llength $east] [mean_arrival $east]]
+  }
+  item [expr {$shift_unclocked == 0}] shift_clocked \
+    "$shift_unclocked DFI register clock pins at either end of the crossings reached by no scan_clk edge"
+  finish
 }
 
 # ----------------------------------------------------------------------------

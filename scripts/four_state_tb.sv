@@ -39,8 +39,8 @@ module four_state_tb;
   // ==========================================================================
   // Design
   // ==========================================================================
-  logic [39:0]  scan_in        = '0;
-  logic [39:0]  scan_out;
+  logic [47:0]  scan_in        = '0;
+  logic [47:0]  scan_out;
 
   logic         fw_valid       = 1'b0;
   logic         fw_ready;
@@ -342,7 +342,7 @@ module four_state_tb;
     end
     // The RTL ties every scan output low; the layout's chains leave them
     // unreset, so a netlist run would drop them from this list.
-    for (int chain = 0; chain < 40; chain++) begin
+    for (int chain = 0; chain < 48; chain++) begin
       look($sformatf("scan_out[%0d]", chain), 16'(scan_out[chain]));
     end
   end

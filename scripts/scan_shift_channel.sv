@@ -5,14 +5,13 @@ module scan_shift_dut (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [47:0] scan_in,
+  output logic [47:0] scan_out
 );
 
-  // The top's scan muxes put scan_clk on both clock pins in shift mode.
+  // The top's scan mux puts scan_clk on the clock pin in shift mode.
   dmc_channel u_channel (
     .core_clk  (clk),
-    .dfi_clk   (clk),
     .rst_n     (1'b1),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -20,6 +19,6 @@ module scan_shift_dut (
     .scan_out  (scan_out[3:0])
   );
 
-  assign scan_out[39:4] = '0;
+  assign scan_out[47:4] = '0;
 
 endmodule

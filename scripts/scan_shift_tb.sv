@@ -6,7 +6,7 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_CHAINS = 40;
+  localparam int MAX_CHAINS = 48;
   localparam int EXTRA_BITS = 256;
   localparam int WINDOW     = 64;
 

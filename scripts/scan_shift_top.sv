@@ -5,8 +5,8 @@ module scan_shift_dut (
   input  logic        clk,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [47:0] scan_in,
+  output logic [47:0] scan_out
 );
 
   // Functional clocks and resets are held as the shift constraints state,
