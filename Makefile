@@ -92,6 +92,7 @@ $(1)/3_place.odb: $(1)/3_1_place_gp_skip_io.odb
 # in a session of the fast corner alone).
 $(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                   flow/scripts/port_buffers.tcl flow/scripts/dfi_roots.tcl flow/scripts/shift_roots.tcl flow/scripts/clock_muxes.tcl \
+                  flow/scripts/scan_in_gates.tcl \
                   $(subst _func,_shift,$(6))
 	$$(call run_flow,$(2),$(3),do-4_1_cts,$(4))
 	$$(call run_flow,$(2),$(3),run,$(4) CORNERS=fast DMC_SHIFT_SDC=$(abspath $(subst _func,_shift,$(6))) \

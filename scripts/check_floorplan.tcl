@@ -476,7 +476,7 @@ foreach item [setting DMC_SCAN_CHAINS] {
     dict set plan $bit $clock
   }
 }
-set want_chains [expr {$level eq "channel" ? 4 : 8}]
+set want_chains [expr {$level eq "channel" ? 4 : 16}]
 item [expr {[dict size $plan] == $want_chains}] chain_plan \
   "[dict size $plan] chains planned ([setting DMC_SCAN_CHAINS]), $want_chains wanted"
 

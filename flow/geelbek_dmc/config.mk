@@ -70,6 +70,11 @@ export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7 \
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 
+# The top's chains start at gates on scan_en, put in after the tree, so that
+# func mode has no path from a scan_in pin on the north edge to a chain in
+# the east strip.
+export DMC_SCAN_IN_GATE  = 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

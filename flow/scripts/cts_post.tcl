@@ -9,6 +9,10 @@ read_sdc $::env(DMC_LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if {[env_var_exists_and_non_empty DMC_SCAN_IN_GATE]} {
+  source $::env(DMC_ROOT)/flow/scripts/scan_in_gates.tcl
+}
+
 if {[env_var_exists_and_non_empty DMC_DFI_DELAY_CELL]} {
   source $::env(DMC_ROOT)/flow/scripts/dfi_roots.tcl
 }
