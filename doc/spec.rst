@@ -789,11 +789,14 @@ PHY window's half-width in their uncertainty.
 The boundary registers carry no reset and follow their launch registers
 one cycle later, as they did inside the partition, so the pipeline keeps
 its stages and no latency changes. Each dfi_clk tree is local to its strip
-region and its pin. It is built to arrive at the boundary registers
-earlier than core_clk arrives at the partition's east-end registers by the
-middle of the PHY window, so that both directions keep equal hold margin.
-The tree is balanced at FF, where hold binds, and SS takes the difference
-as skew on paths with over 300 ps of setup slack.
+region and its pin. The core_clk tree to the partitions is far longer
+than a strip's own tree, so delay cells behind each dfi_clk mux hold the
+strip tree back until both directions of its crossings have the same hold
+slack at FF, with the PHY window at FF in the uncertainty. Hold binds at
+FF. SS takes the difference as skew on paths with over 300 ps of setup
+slack. Because the window's half-width stands in the uncertainty of both
+directions, every crossing still needs a few tens of ps of hold padding
+at FF after the balance.
 
 8.2 Modes
 ---------
@@ -801,13 +804,16 @@ as skew on paths with over 300 ps of setup slack.
 In func mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1,
 and every register runs on scan_clk through the clock muxes at the clock
 roots. Each mux stands beside its root's own pin. In a partition's shift
-constraints, the clock on its core_clk port is named scan_clk. Each
-dfi_clk root takes scan_clk through a delay equal to its func offset, so
-the strip registers and the partition's east-end registers clock together
-in shift mode as in func mode, and the APB root is balanced to the
-core_clk root the same way. The scan_clk and test_mode nets to the eight
-muxes along the east edge get their own built and buffered branches,
-because the func constraints hold both constant. In shift mode the reset
+constraints, the clock on its core_clk port is named scan_clk. The func
+constraints hold scan_clk and test_mode constant, so the func clock tree
+and repair leave both nets alone. After the func trees are built, the
+scan_clk net to the ten muxes gets a tree of its own, balanced against the
+trees behind each mux, so that in shift mode the registers of every root
+clock together. For a dfi_clk root that delays scan_clk by its func
+offset, since in func mode the strip registers and the partition's
+east-end registers are balanced with the PHY latency included, and the
+short APB tree waits for the core tree the same way. The test_mode net is
+buffered by design repair after the tree. In shift mode the reset
 synchronizers' outputs are held inactive.
 
 The top has 48 scan chains, listed below. No chain crosses a clock domain
@@ -828,7 +834,11 @@ scan_out bits low.
 
 A partition's scan_out passes through an AND with scan_en at the top. The
 partition's timing view keeps its scan_out arcs in both modes, so the gate
-leaves func mode without a path through them.
+leaves func mode without a path through them. The top's own chains start
+and end the same way: each scan_in pin reaches its first flop through an
+AND with scan_en, and the last flop reaches scan_out through another, so
+that func mode has no path from the north-edge pins to the chains in the
+east strip.
 
 8.3 Resets
 ----------
