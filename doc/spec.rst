@@ -795,23 +795,43 @@ The write port held the testbench's beats in 8,064 cycles of the window.
 Its readiness for a new frame was low in 10,070 cycles, because six frames
 were waiting for their commit (7,910 cycles) or a write FIFO was full
 (3,121 cycles). Admission, the horizon and the descriptor update queues
-never held it, and nothing was passed over. The probe did not count the
-commit engine's states, but with the horizon and the obstacles clear a
-frame waits only for a just-in-time slot of its start channel (section
-5.2). The write rate was therefore set by the write slots, with 4.8% taken
-by relocation copies and 2.4% left empty. The causes of the empty slots
-were not counted.
+never held it, and nothing was passed over. In 2,657 of its 3,304
+decisions the commit engine found its candidate beyond the just-in-time
+window, and never behind it, so the write rate was set by the write slots,
+with 4.8% taken by relocation copies and 2.4% left empty.
+
+The empty write slots were counted at the commit engine in further runs of
+the workload. They are the slots that the commit point skips to reach the
+start channel of the next frame (section 5.2, condition 1), whose count
+matches the empty slots to within 5 at each seed. None came from a
+pass-over or from the just-in-time floor. A copy keeps the channel of its
+old start and skipped 3.4 to 4.1 slots on average, and a new frame 0.15 to
+0.17.
+
+The skipped slots are listed below for seeds 1 to 3, over the same window.
+
+.. table:: Write slots skipped for the start channel
+
+   ====  ==========  ==========  ==========  ===========  ===========
+   Seed  Empty       Skipped     Copies      Skipped for  New frames
+         slots       for copies  committed   new frames   committed
+   ====  ==========  ==========  ==========  ===========  ===========
+   1     199         100         29          94           618
+   2     240         144         38          100          607
+   3     232         130         32          102          597
+   ====  ==========  ==========  ==========  ===========  ===========
 
 In the workload one frame in 20 stays stored, which gives a relocation
 share of 4.4% of the read slots and 4.8% of the write slots in the window.
 That is more than the 3.3% that 260 Gb/s leaves, so no read path can reach
 260 Gb/s there. With no slot unused, the limits are 257.0 Gb/s of reads
 and 256.0 Gb/s of new frames. On the write side a further 2.4% of the
-slots stayed empty while new frames waited, so 260 Gb/s of writes also
-needs fewer empty write slots or a relocation share below 0.9%. The rate
-of 260 Gb/s of reads needs traffic in which the bursts still stored after
-a lap stay below about 2.5% of the bursts written, and a read path that
-leaves well under 1% of the read slots unused.
+slots stayed empty while new frames waited, about half of them skipped to
+align copies with their start channel, so 260 Gb/s of writes also needs
+fewer skipped slots or a relocation share below 0.9%. The rate of 260 Gb/s
+of reads needs traffic in which the bursts still stored after a lap stay
+below about 2.5% of the bursts written, and a read path that leaves well
+under 1% of the read slots unused.
 
 The read path is sized for that as follows. A channel leaves a read slot
 unused only when every job that it holds waits for a barred bank. With 16
