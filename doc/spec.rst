@@ -891,15 +891,25 @@ reads in flight on average. The read rate of 257.0 Gb/s at seed 3 is not
 explained by the slot counts and was not traced. The write figures with
 one frame in 50 kept include write FIFOs that filled during the window. By
 the slot counts, new frames took 96.0%, 97.2% and 95.8% of the write slots
-at seeds 1 to 3 (258.1, 261.3 and 257.6 Gb/s). The failing run ended with
-LIVE_BURSTS at 4 after every frame was released, which is the symptom of
-finding S19 of the design review record. The write rate stayed below 260
-Gb/s with one frame in 20 kept, as the shares above require. A trial build
-with 32 entries instead of 40 counted 5 and 21 bound misses at seeds 1 and
-3 with one frame in 20 kept, because the rule of section 7.2 held bursts
-back for want of an entry. A trial build with a view of 8 jobs left 8 read
-slots of the window unused while a job outside the view had an allowed
-bank, and counted 13 bound misses at seed 1.
+at seeds 1 to 3 (258.1, 261.3 and 257.6 Gb/s). The write rate stayed below
+260 Gb/s with one frame in 20 kept, as the shares above require.
+
+The failing run ended with LIVE_BURSTS at 4 after every frame was
+released, which is the symptom of finding S19 of the design review record.
+It was not traced.
+
+Trial builds with smaller sizes missed the bound of section 7.3. A trial
+build with 32 entries instead of 40 counted 5 and 21 bound misses at seeds
+1 and 3 with one frame in 20 kept, and at seed 3 the rule of section 7.2
+left 3 read slots of the window unused for want of an entry. A trial build
+with a view of 8 jobs left 8 read slots of the window unused while a job
+outside the view had an allowed bank, and counted 13 bound misses at seed
+1. Trial builds with 16 jobs a partition, and a view of 8 or 16, counted 2
+to 14 bound misses at seeds 1 and 3 with one frame in 20 kept, and one of
+them ended with LIVE_BURSTS at 7. The relocation share at one seed differs
+between builds, because the frames that are kept depend on the order in
+which frames complete, so two builds are compared by their slot shares as
+well as by their rates.
 
 The added logic was estimated by synthesis of the trial build with the
 slow libraries, each unit alone and the partition whole. The top's units
