@@ -847,7 +847,11 @@ may hold a job of every read in flight, so its queue holds 32 jobs. The
 view grows to 16 jobs, because a job outside the view whose bank is
 allowed leaves the slot unused and the read behind it misses the bound of
 section 7.3. The return entries must cover the bursts held from their
-choice until their frame has left, which grow with the time in flight.
+choice until their frame has left, which grow with the time in flight. The
+pipeline of section 7.3 keeps its 10 cycles. A read can miss the bound
+only in a read slot that stays unused, so more jobs a channel make misses
+rarer, as long as the view holds every job with an allowed bank and the
+return entries do not hold a burst back.
 
 .. table:: Read path sizes
 
