@@ -786,10 +786,11 @@ that relocation took, a fabric job other than the head job also had an
 allowed bank, because relocation comes second in the choice of section
 7.2. All 16 reads were in flight in 83% of the cycles and a request waited
 at the port in 96%. A read took 414 cycles on average from acceptance to
-its last beat (943 at most), and a channel held 8 jobs on average. The
-read rate was therefore set by the read slots. Relocation took 4.4% of
-them, and 2.2% were lost to the bank rule because the 16 reads in flight
-left too few jobs in each channel.
+its last beat (943 at most), of which 373 passed until every channel had
+read its bursts, 27 until its first beat and 14 for its beats. A channel
+held 8 jobs on average. The read rate was therefore set by the read slots.
+Relocation took 4.4% of them, and 2.2% were lost to the bank rule because
+the 16 reads in flight left too few jobs in each channel.
 
 The write port held the testbench's beats in 8,064 cycles of the window.
 Its readiness for a new frame was low in 10,070 cycles, because six frames
