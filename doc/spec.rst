@@ -67,7 +67,7 @@ The partition holds the units below.
    dmc_lookahead         relocation jobs to relocation reads of this channel
    dmc_read_queue        fabric read jobs, burst addresses, bank readiness
    dmc_write_stage       STAGE_DEPTH x 512-bit write staging
-   dmc_read_return       40 return entries, send order, relocation return
+   dmc_read_return       24 return entries, send order, relocation return
    dmc_secded            (40,32) encode and decode, four beats per cycle
    dmc_dfi_if            crossing registers and DFI boundary registers
    ====================  ======================================================
@@ -543,8 +543,7 @@ are two kinds.
    after its SRAM read and a commit decision rests on obstacles two cycles
    old (section 5.2).
 2. Every frame whose read is in flight in the read unit (section 7.1),
-   from its lookup until its last response beat has left. There are at
-   most 32 of them, with at most 2,048 bursts together.
+   from its lookup until its last response beat has left.
 
 When the commit point meets an obstacle, it moves past it, and the slots
 of the obstacle are left empty. The frame there keeps its data, and the
@@ -608,12 +607,11 @@ the farthest that C lies past a new horizon must stay below R / 2. When a
 horizon is set, C lies past it by at most its own advance in the scan
 before. The walk gives a scan's advance, the just-in-time distance and a
 frame, 4,416 slots. Pass-overs add at most the obstacles that stood at the
-start or at the end of the scan (reads in flight of at most 2,048 bursts
-together and 8 table entries of up to 128 bursts each, 3,072 slots at each
-end) and those that came and went within it, whose bursts were all read in
-the 4,096 read slots of the scan. C therefore lies at most 14,656 slots
-past a new horizon, and from then on the passed mark of section 6.4
-holds.
+start or at the end of the scan (16 reads and 8 table entries of up to 128
+bursts each, 3,072 slots at each end) and those that came and went within
+it, whose bursts were all read in the 4,096 read slots of the scan. C
+therefore lies at most 14,656 slots past a new horizon, and from then on
+the passed mark of section 6.4 holds.
 
 Half a region of 2^14 slots is 8,192 slots, below both D_WIN and that
 bound, and half a region of 2^15 slots is 16,384, above both. The
@@ -642,21 +640,16 @@ are spread evenly. Shorter frames are accepted at a lower rate:
 --------------------
 
 A request on ``fr_req_`` carries a frame ID and a release flag. It is
-accepted while the controller is out of reset and not clearing, while
-fewer than 32 reads are in flight and while the reads in flight count at
-most 1,920 bursts. Each read holds one of 32 tags from its acceptance until
-its last response beat has left. A read counts as 128 bursts from its
-acceptance until its lookup and as its frame's bursts from then on, so
-the reads in flight never hold more than 2,048 bursts, the obstacle total
-that section 6.5 allows for. Section 7.4 derives both limits from the
-rate.
-
-The lookup returns the descriptor. A frame that is not valid is answered
-with one beat of status NOT_FOUND. Otherwise the read unit sends each
-channel that holds bursts of the frame one read job (first channel slot,
-burst count and tag). With the release flag, a RELEASE update follows the
-lookup through the update queue. It clears the descriptor, provided that
-it still holds the start that was read, and the live count falls.
+accepted while the controller is out of reset and not clearing, and while
+fewer than 16 reads are in flight. Each read holds one of 16 tags from its
+acceptance until its last response beat has left. Its lookup returns the
+descriptor. A frame that is not valid is answered with one beat of status
+NOT_FOUND. Otherwise the read unit sends each channel that holds bursts of
+the frame one read job (first channel slot, burst count and tag). With the
+release flag,
+a RELEASE update follows the lookup through the update queue. It clears
+the descriptor, provided that it still holds the start that was read, and
+the live count falls.
 
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
@@ -677,10 +670,10 @@ DRAM. A frame that is not found is read whole at its lookup.
 7.2 Read scheduling in the partition
 ------------------------------------
 
-Each partition keeps its read jobs, at most 32, in arrival order, and a
+Each partition keeps its read jobs, at most 16, in arrival order, and a
 job leaves the queue when its last burst has been chosen. The oldest job
 is the head job. Only the oldest job waiting for a bank can be read in a
-slot, so the sequencer sees 16 jobs: the head job and the next oldest
+slot, so the sequencer sees eight jobs: the head job and the next oldest
 jobs whose next bursts lie in banks that no older job waits for. In each
 read slot, the sequencer chooses in one cycle the first of these that
 meets the bank rule of section 4.4 and has a return entry under the rule
@@ -691,7 +684,7 @@ below.
    issued in this group and a credit is free.
 3. The next burst of the other jobs, oldest first.
 
-Bursts of one job are read in order. The read return has 40 entries for
+Bursts of one job are read in order. The read return has 24 entries for
 fabric bursts. A burst holds its entry from its choice until it has left
 towards the top, and it may be chosen only while the free entries
 outnumber the bursts still to read of every older job in the partition.
@@ -756,16 +749,18 @@ copy or as an empty slot where it is passed over, and a copied burst also
 takes a read slot. The relocation share of the slots is therefore the
 share of the bursts written one lap earlier that are still stored. It is
 set by the traffic and not by the read path. With a relocation share r
-and a share u of slots left unused, the rate of frames in one direction is
-at most 268.9 x (1 - r - u) Gb/s.
+and a share u of slots left unused, frames move in one direction at no
+more than 268.9 x (1 - r - u) Gb/s.
 
-The slots were counted in the workload at seed 1 on the RTL of commit
-0e8a8c9, over the testbench's measurement window (cycles 59,726 to 76,110,
-1,024 read slots and 1,024 write slots a channel). The counts were taken
-in the simulator at each read choice and write slot decision of every
-partition, by a probe that is not part of the testbench.
+The slots of the read path as built were counted in the workload on the
+RTL of commit 0e8a8c9, over the testbench's measurement window (cycles
+59,726 to 76,110, 1,024 read slots and 1,024 write slots a channel). A
+probe in the simulator, which is part of neither the testbench nor the
+repository, counted them at each read choice and write slot decision of
+every partition. At seed 1, with one frame in 20 kept stored as the
+workload does by default, the slots of the window were taken as below.
 
-.. table:: Slots in the workload window, 16 reads in flight
+.. table:: Slots in the workload window, seed 1
 
    =========================  ===============  ===============
    Slots                      Read slots       Write slots
@@ -789,8 +784,8 @@ at the port in 96%. A read took 414 cycles on average from acceptance to
 its last beat (943 at most), of which 373 passed until every channel had
 read its bursts, 27 until its first beat and 14 for its beats. A channel
 held 8 jobs on average. The read rate was therefore set by the read slots.
-Relocation took 4.4% of them, and 2.2% were lost to the bank rule because
-the 16 reads in flight left too few jobs in each channel.
+Relocation took 4.4% of them, and 2.2% stayed unused because every job
+that the channel held waited for a barred bank.
 
 The write port held the testbench's beats in 8,064 cycles of the window.
 Its readiness for a new frame was low in 10,070 cycles, because six frames
@@ -807,9 +802,7 @@ start channel of the next frame (section 5.2, condition 1), whose count
 matches the empty slots to within 5 at each seed. None came from a
 pass-over or from the just-in-time floor. A copy keeps the channel of its
 old start and skipped 3.4 to 4.1 slots on average, and a new frame 0.15 to
-0.17.
-
-The skipped slots are listed below for seeds 1 to 3, over the same window.
+0.17. The skipped slots of the window at seeds 1 to 3 are listed below.
 
 .. table:: Write slots skipped for the start channel
 
@@ -822,71 +815,78 @@ The skipped slots are listed below for seeds 1 to 3, over the same window.
    3     232         130         32          102          597
    ====  ==========  ==========  ==========  ===========  ===========
 
-In the workload one frame in 20 stays stored, which gives a relocation
-share of 4.4% of the read slots and 4.8% of the write slots in the window.
-That is more than the 3.3% that 260 Gb/s leaves, so no read path can reach
-260 Gb/s there. With no slot unused, the limits are 257.0 Gb/s of reads
-and 256.0 Gb/s of new frames. On the write side a further 2.4% of the
-slots stayed empty while new frames waited, about half of them skipped to
-align copies with their start channel, so 260 Gb/s of writes also needs
-fewer skipped slots or a relocation share below 0.9%. The rate of 260 Gb/s
-of reads needs traffic in which the bursts still stored after a lap stay
-below about 2.5% of the bursts written, and a read path that leaves well
-under 1% of the read slots unused.
+The same probe gave the shares below for the read path as built at seeds
+1 to 3, with one frame in 20 kept and with one in 50 (``+long_percent=2``).
+The rates and bound misses are the testbench's own figures.
 
-The read path is sized for that as follows. A channel leaves a read slot
-unused only when every job that it holds waits for a barred bank. With 16
-reads in flight a channel held 8 jobs and lost 2.2% of its read slots, so
-the reads in flight are doubled to 32, which gives a channel about 16
-jobs. At 0.484 bursts a cycle and the workload's mean of 12.5 bursts a
-frame, 32 reads in flight allow a mean time in flight of 827 cycles, above
-the 602 to 700 cycles measured at full load with these sizes. The bursts
-in flight stay at 2,048, the sum that section 6.5 counts for the smallest
-region. Reads of 32 frames of 128 bursts would put C up to 18,752 slots
-past a new horizon, above R / 2 of the smallest region (16,384). A channel
-may hold a job of every read in flight, so its queue holds 32 jobs. The
-view grows to 16 jobs, because a job outside the view whose bank is
-allowed leaves the slot unused and the read behind it misses the bound of
-section 7.3. The return entries must cover the bursts held from their
-choice until their frame has left, which grow with the time in flight. The
-pipeline of section 7.3 keeps its 10 cycles. A read can miss the bound
-only in a read slot that stays unused, so more jobs a channel make misses
-rarer, as long as the view holds every job with an allowed bank and the
-return entries do not hold a burst back.
+.. table:: Workload on the read path as built
 
-.. table:: Read path sizes
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   Seed  Kept     write_gbps  read_gbps  read_bound_misses  Relocation  Unused  Verdict
+                                                            reads       reads
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   1     1 in 20  251.1       251.4      1                  4.4%        2.2%    BENCH PASS
+   2     1 in 20  247.4       250.4      4                  5.6%        1.1%    BENCH PASS
+   3     1 in 20  248.9       250.7      11                 4.7%        2.0%    BENCH PASS
+   1     1 in 50  260.0       255.7      0                  2.4%        2.3%    BENCH PASS
+   2     1 in 50  257.9       252.8      6                  3.4%        2.9%    BENCH PASS
+   3     1 in 50  260.0       255.2      1                  2.5%        2.7%    BENCH PASS
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
 
-   ======================  ======  =====  =============================================
-   Item                    Was     Is     Set by
-   ======================  ======  =====  =============================================
-   reads in flight         16      32     jobs a channel needs to fill its read slots
-   bursts in flight        2,048   2,048  obstacles of section 6.5
-   jobs a partition holds  16      32     one job of every read in flight
-   jobs in the view        8       16     no unused slot while a job has an allowed bank
-   return entries          24      40     entries held at the peak, with margin
-   ======================  ======  =====  =============================================
+In the workload, relocation took 4.4% of the read slots and 4.8% of the
+write slots at seed 1. That is more than the 3.3% that 260 Gb/s leaves,
+so no read path can reach 260 Gb/s in this workload. With no slot unused,
+the limits at seed 1 are 257.0 Gb/s of reads and 256.0 Gb/s of new
+frames. Reads reach 260 Gb/s only in traffic in which the bursts still
+stored after a lap stay below about 2.5% of the bursts written, and with a
+read path that leaves under 1% of the read slots unused. The read path as
+built left 1.1% to 2.9% unused in the runs above. Writes reach 260 Gb/s
+only with fewer slots skipped for the start channel or with a relocation
+share below 0.9%, because 2.4% of the write slots stayed empty at seed 1
+while new frames waited, about half of them skipped for copies.
 
-The sizes were tried in a trial build of the RTL, which is not part of
-the repository, in the workload at three seeds, with one frame in 20 and
-one frame in 50 kept stored. The figures below are the testbench's own
-for the window, with the relocation and unused shares of the read slots
-counted by the probe above. With one frame in 50 kept, the current RTL
-gave 260.0, 257.9 and 260.0 Gb/s of writes, 255.7, 252.8 and 255.2 Gb/s of
-reads, and 0, 6 and 1 bound misses at seeds 1 to 3.
+A larger read path was tried to remove the unused read slots, and it is
+not adopted. The trial builds were changed copies of the RTL of commit
+0e8a8c9 outside the repository. They ran the workload in the simulator
+with the probe above. The first trial build had the sizes below.
+
+.. table:: Read path sizes of the trial build
+
+   ======================  =====  =====  =============================================
+   Item                    Built  Trial  Reason for the trial size
+   ======================  =====  =====  =============================================
+   reads in flight         16     32     about 16 jobs a channel instead of 8
+   jobs a partition        16     32     one job of every read in flight
+   jobs in the view        8      16     no slot unused while a job outside the view
+                                         has an allowed bank
+   return entries          24     40     bursts held from their choice until their
+                                         frame has left, with margin
+   ======================  =====  =====  =============================================
+
+The trial build limited the reads in flight by their number alone. Reads
+of 32 frames of 128 bursts would put C up to 18,752 slots past a new
+horizon, above R / 2 of the smallest region (16,384) of section 6.5, so
+a read path of this size also needs the bursts in flight held to 2,048.
+The trial build had no such limit, and its cell counts below leave it
+out. The workload's frames have at most 24 bursts, so its runs stayed
+within the bound. The figures of the trial build are given below, with
+the relocation and unused shares of the read slots from the probe. The
+read path as built gave the figures of the previous table for the same
+seeds.
 
 .. table:: Workload with 32 reads in flight (trial build)
 
-   ====  ==========  ==========  =========  ===========  ==========  ======  ============
-   Seed  Kept        write_gbps  read_gbps  Bound        Relocation  Unused  Verdict
-                                            misses       reads       reads
-   ====  ==========  ==========  =========  ===========  ==========  ======  ============
-   1     1 in 20     252.4       257.5      0            4.3%        0.0%    BENCH PASS
-   2     1 in 20     252.5       254.1      0            5.1%        0.2%    BENCH PASS
-   3     1 in 20     251.7       256.2      0            4.3%        0.0%    BENCH PASS
-   1     1 in 50     259.7       261.7      0            2.5%        0.6%    BENCH PASS
-   2     1 in 50     260.0       260.7      0            1.1%        2.0%    BENCH FAIL
-   3     1 in 50     260.0       257.0      0            2.9%        1.1%    BENCH PASS
-   ====  ==========  ==========  =========  ===========  ==========  ======  ============
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   Seed  Kept     write_gbps  read_gbps  read_bound_misses  Relocation  Unused  Verdict
+                                                            reads       reads
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   1     1 in 20  252.4       257.5      0                  4.3%        0.0%    BENCH PASS
+   2     1 in 20  252.5       254.1      0                  5.1%        0.2%    BENCH PASS
+   3     1 in 20  251.7       256.2      0                  4.3%        0.0%    BENCH PASS
+   1     1 in 50  259.7       261.7      0                  2.5%        0.6%    BENCH PASS
+   2     1 in 50  260.0       260.7      0                  1.1%        2.0%    BENCH FAIL
+   3     1 in 50  260.0       257.0      0                  2.9%        1.1%    BENCH PASS
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
 
 With one frame in 20 kept, the read slots were full and the read rate
 stood at the limit that relocation leaves. With one frame in 50 kept,
@@ -894,37 +894,49 @@ requests waited at the port in at most 11 cycles of the window, so the
 read path was not the limit, and the unused read slots came with 15 to 20
 reads in flight on average. The read rate of 257.0 Gb/s at seed 3 is not
 explained by the slot counts and was not traced. The write figures with
-one frame in 50 kept include write FIFOs that filled during the window. By
-the slot counts, new frames took 96.0%, 97.2% and 95.8% of the write slots
-at seeds 1 to 3 (258.1, 261.3 and 257.6 Gb/s). The write rate stayed below
-260 Gb/s with one frame in 20 kept, as the shares above require.
+one frame in 50 kept include write FIFOs that filled during the window.
+By the slot counts, new frames took 96.0%, 97.2% and 95.8% of the write
+slots at seeds 1 to 3 (258.1, 261.3 and 257.6 Gb/s). The failing run
+ended with LIVE_BURSTS at 4 after every frame was released, which is the
+symptom of finding S19 of the design review record. It was not traced.
 
-The failing run ended with LIVE_BURSTS at 4 after every frame was
-released, which is the symptom of finding S19 of the design review record.
-It was not traced.
+Smaller trial builds missed the bound of section 7.3. Each kept 32 reads
+in flight and changed the sizes of the trial build as listed below, with
+one frame in 20 kept.
 
-Trial builds with smaller sizes missed the bound of section 7.3. A trial
-build with 32 entries instead of 40 counted 5 and 21 bound misses at seeds
-1 and 3 with one frame in 20 kept, and at seed 3 the rule of section 7.2
-left 3 read slots of the window unused for want of an entry. A trial build
-with a view of 8 jobs left 8 read slots of the window unused while a job
-outside the view had an allowed bank, and counted 13 bound misses at seed
-1. Trial builds with 16 jobs a partition, and a view of 8 or 16, counted 2
-to 14 bound misses at seeds 1 and 3 with one frame in 20 kept, and one of
-them ended with LIVE_BURSTS at 7. The relocation share at one seed differs
-between builds, because the frames that are kept depend on the order in
-which frames complete, so two builds are compared by their slot shares as
-well as by their rates.
+.. table:: Smaller trial builds
 
-The added logic was estimated by synthesis of the trial build with the
-slow libraries, each unit alone and the partition whole. The top's units
-are counted without the spine's wider tags (one bit a job stage and a tag
-register per channel).
+   ==========================  ====  =========  =================  ==========  ==========
+   Change from the trial       Seed  read_gbps  read_bound_misses  Relocation  Verdict
+   build                                                           reads
+   ==========================  ====  =========  =================  ==========  ==========
+   32 return entries           1     257.5      5                  4.3%        BENCH PASS
+   32 return entries           3     256.2      21                 4.3%        BENCH PASS
+   view of 8 jobs              1     255.8      13                 4.7%        BENCH PASS
+   16 jobs, view of 8          1     258.2      9                  3.7%        BENCH PASS
+   16 jobs, view of 8          3     259.0      14                 3.0%        BENCH PASS
+   16 jobs, view of 16         1     256.8      4                  4.0%        BENCH FAIL
+   16 jobs, view of 16         3     254.4      2                  4.7%        BENCH PASS
+   ==========================  ====  =========  =================  ==========  ==========
+
+With 32 return entries, the rule of section 7.2 left 3 read slots of the
+window unused for want of an entry at seed 3. With a view of 8 jobs, 8
+read slots of the window stayed unused while a job outside the view had
+an allowed bank. The failing run ended with LIVE_BURSTS at 7 after every
+frame was released, and it was not traced. The relocation share at one
+seed differs between builds, because the frames that are kept depend on
+the order in which frames complete, so two builds are compared by their
+slot shares as well as by their rates.
+
+The trial build was synthesized with the slow libraries, each changed
+unit alone without constraints and the partition whole with its own. The top's units are counted without
+the spine's wider tags (one bit a job stage and a tag register per
+channel). The cells are listed below.
 
 .. table:: Synthesized cells of the trial build
 
    ====================  ==========  ==========  ==========
-   Unit                  16 reads    32 reads    Added
+   Unit                  Built       Trial       Added
    ====================  ==========  ==========  ==========
    dmc_read_queue        7,336       20,691      13,355
    dmc_read_return       22,109      35,738      13,629
@@ -934,13 +946,22 @@ register per channel).
    dmc_distributor       21,429      25,639      4,210
    ====================  ==========  ==========  ==========
 
-Most of the partition's growth is in the 16 return entries (8,590
-registers) and in the view, whose selection grows with the jobs held times
-the jobs shown. The top grows by about 7,800 cells, which with the east
-strip of section 11.1 puts it near 97,700 logic cells, above the limit of
-90,000. The partition grows by 77%, so the partitions' outlines and the
-die would grow as well. The choice among 16 jobs must still fit the one
+Most of the partition's growth is in the 16 added return entries (8,590
+registers) and in the view, whose selection grows with the jobs held
+times the jobs shown. The partition grows by 77%, far above the plan's
+estimate of 33,000 cells, and its cells take 12,204 um2 against 7,169
+um2. At the starting utilization of 66% they would need about 18,500 um2,
+above the partition's outline limit of 11,600 um2. The top grows by about 7,800
+cells, which with the east strip of section 11.1 puts it near 97,700
+logic cells, above the limit of 90,000 under which one whole sign-off run
+of the top fits the machine's memory. The timing of the trial build was
+not checked, and its choice among 16 jobs would still have to fit the one
 cycle of section 7.2.
+
+The read path therefore stays as sections 7.1 and 7.2 give it, with 16
+reads in flight, 16 jobs a partition, a view of 8 jobs and 24 return
+entries. The rates of 260 Gb/s each way stay open (finding S7 of the
+design review record).
 
 8 Clocks, Modes and Resets
 ==========================
@@ -1103,8 +1124,8 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    distributor to reloc         commit_point                     C, for the scan window
    reloc to distributor         obst_valid[8], obst_start[8],    relocation table obstacles
                                 obst_bursts[8]
-   fabric_rd to distributor     obst_valid[32], obst_start[32],  reads in flight
-                                obst_bursts[32]
+   fabric_rd to distributor     obst_valid[16], obst_start[16],  reads in flight
+                                obst_bursts[16]
    reloc to distributor         horizon                          last slot the commit point may fill, plus one
    reloc to distributor         copy_valid, copy_ready,          copy of a relocated frame ready to commit, all its
                                 copy_start, copy_bursts          bursts in the relocation FIFOs; copy_start is the
