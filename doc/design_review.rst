@@ -452,17 +452,30 @@ The findings on the read path are listed below.
        A sketch of the slot schedule and the bank rule, with frames in
        request order and no other limit, gives 0.33 bursts a cycle with 8
        reads in flight, 0.45 with 16 and 0.49 with 32.
-     - Fixed in part. Frames leave in the order in which they are read
-       whole, 16 reads are in flight (7.1), and each partition shows the
-       sequencer the oldest job of each bank (7.2). The rate is still below
-       260 Gb/s. In the workload window all 16 reads are in flight in about
-       two thirds of the cycles, a read takes about 400 cycles from
-       acceptance to its last beat, and about 9% of the read slots stay
-       unused because no job of the channel waits or none waits for an
-       allowed bank.
-     - workload gives read_gbps 240.7 (149.8 before), anylength 208.7
-       (97.4 before), on the RTL of STAGE_DEPTH 1 and the bench that
-       stands with this record.
+     - Open. Part of the fix is in the design. Frames leave in the order
+       in which they are read whole, 16 reads are in flight (7.1), and
+       each partition shows the sequencer the oldest job of each bank
+       (7.2). The cause of the rest is now measured (7.4). The workload
+       keeps one frame in 20 stored, and at seed 1 relocation takes 4.4%
+       of the read slots and 4.8% of the write slots, more than the 3.3%
+       that 260 Gb/s leaves, so no read path reaches 260 Gb/s in it
+       (257.0 Gb/s of reads and 256.0 of writes with no slot unused). The
+       bank rule of 4.4 leaves a further 2.2% of the read slots unused
+       while every job of the channel waits for a barred bank. A trial
+       build with 32 reads in flight, a view of 16 jobs and 40 return
+       entries filled the read slots (read_gbps 257.5, 254.1 and 256.2 at
+       seeds 1 to 3, no miss), but it grew the partition from 36,509 to
+       64,551 cells, past its outline limit, and the top by about 7,800
+       cells, to about 97,700 with the east strip, above the limit of
+       90,000. It is not adopted. Smaller trial builds missed the read
+       latency bound. A read path of that size changes the architecture
+       and needs the design review before it is built.
+     - workload gives read_gbps 251.4 and write_gbps 251.1 against 260,
+       with read_bound_misses 1 (BENCH PASS). When the part fix went in,
+       workload gave read_gbps 240.7 (149.8 before) and anylength 208.7
+       (97.4 before), on the RTL of STAGE_DEPTH 1 and the bench of that
+       time. The slot counts of 7.4 come from a probe in the simulator
+       that is not part of the testbench.
    * - S8
      - serious
      - A head frame waits for its bank while other channels fill their read
