@@ -833,6 +833,13 @@ The rates and bound misses are the testbench's own figures.
    3     1 in 50  260.0       255.2      1                  2.5%        2.7%    BENCH PASS
    ====  =======  ==========  =========  =================  ==========  ======  ==========
 
+The testbench measures its rates at the ports, and these can differ from
+the slot shares, because the write FIFOs and the reads in flight hold
+bursts at both ends of the window. With one frame in 50 kept, new frames
+took 95.7%, 95.2% and 95.1% of the write slots at seeds 1 to 3 (257.3,
+256.0 and 255.8 Gb/s), although the testbench gave 260.0 Gb/s at seeds 1
+and 3.
+
 In the workload, relocation took 4.4% of the read slots and 4.8% of the
 write slots at seed 1. That is more than the 3.3% that 260 Gb/s leaves,
 so no read path can reach 260 Gb/s in this workload. With no slot unused,
@@ -893,12 +900,11 @@ stood at the limit that relocation leaves. With one frame in 50 kept,
 requests waited at the port in at most 11 cycles of the window, so the
 read path was not the limit, and the unused read slots came with 15 to 20
 reads in flight on average. The read rate of 257.0 Gb/s at seed 3 is not
-explained by the slot counts and was not traced. The write figures with
-one frame in 50 kept include write FIFOs that filled during the window.
-By the slot counts, new frames took 96.0%, 97.2% and 95.8% of the write
-slots at seeds 1 to 3 (258.1, 261.3 and 257.6 Gb/s). The failing run
-ended with LIVE_BURSTS at 4 after every frame was released, which is the
-symptom of finding S19 of the design review record. It was not traced.
+explained by the slot counts and was not traced. By the slot counts, new
+frames took 96.0%, 97.2% and 95.8% of the write slots at seeds 1 to 3
+(258.1, 261.3 and 257.6 Gb/s). The failing run ended with LIVE_BURSTS at 4
+after every frame was released, which is the symptom of finding S19 of the
+design review record. It was not traced.
 
 Smaller trial builds missed the bound of section 7.3. Each kept 32 reads
 in flight and changed the sizes of the trial build as listed below, with
@@ -928,10 +934,10 @@ seed differs between builds, because the frames that are kept depend on
 the order in which frames complete, so two builds are compared by their
 slot shares as well as by their rates.
 
-The trial build was synthesized with the slow libraries, each changed
-unit alone without constraints and the partition whole with its own. The top's units are counted without
-the spine's wider tags (one bit a job stage and a tag register per
-channel). The cells are listed below.
+The trial build was synthesized with the slow libraries, each changed unit
+alone without constraints and the partition whole with its own. The top's
+units are counted without the spine's wider tags (one bit a job stage and
+a tag register per channel). The cells are listed below.
 
 .. table:: Synthesized cells of the trial build
 
@@ -947,15 +953,15 @@ channel). The cells are listed below.
    ====================  ==========  ==========  ==========
 
 Most of the partition's growth is in the 16 added return entries (8,590
-registers) and in the view, whose selection grows with the jobs held
-times the jobs shown. The partition grows by 77%, far above the plan's
-estimate of 33,000 cells, and its cells take 12,204 um2 against 7,169
-um2. At the starting utilization of 66% they would need about 18,500 um2,
-above the partition's outline limit of 11,600 um2. The top grows by about 7,800
-cells, which with the east strip of section 11.1 puts it near 97,700
-logic cells, above the limit of 90,000 under which one whole sign-off run
-of the top fits the machine's memory. The timing of the trial build was
-not checked, and its choice among 16 jobs would still have to fit the one
+registers) and in the view, whose selection grows with the jobs held times
+the jobs shown. The partition grows by 77%, far above the plan's estimate
+of 33,000 cells, and its cells take 12,204 um2 against 7,169 um2. At the
+starting utilization of 66% they would need about 18,500 um2, above the
+partition's outline limit of 11,600 um2. The top grows by about 7,800
+cells, which with the east strip of section 11.1 puts it near 97,700 logic
+cells, above the limit of 90,000 under which one whole sign-off run of the
+top fits the machine's memory. The timing of the trial build was not
+checked, and its choice among 16 jobs would still have to fit the one
 cycle of section 7.2.
 
 The read path therefore stays as sections 7.1 and 7.2 give it, with 16
