@@ -927,12 +927,17 @@ one frame in 20 kept.
 
 With 32 return entries, the rule of section 7.2 left 3 read slots of the
 window unused for want of an entry at seed 3. With a view of 8 jobs, 8
-read slots of the window stayed unused while a job outside the view had
-an allowed bank. The failing run ended with LIVE_BURSTS at 7 after every
-frame was released, and it was not traced. The relocation share at one
-seed differs between builds, because the frames that are kept depend on
-the order in which frames complete, so two builds are compared by their
-slot shares as well as by their rates.
+read slots of the window stayed unused while a job outside the view had an
+allowed bank. The run with 16 jobs and a view of 16 failed at seed 1 with
+LIVE_BURSTS at 7 after every frame was released, and it was not traced. A
+further trial build with 32 reads in flight, 24 jobs a partition, a view
+of 12 jobs and 32 return entries failed the workload at seeds 1 to 3, with
+one frame in 20 and in 50 kept. From about cycle 3,500 on, reads were
+answered with CRC_ERROR, and no fabric read slot was used in the window.
+Its cause was not traced, and the build gave no rate. The relocation share
+at one seed differs between builds, because the frames that are kept
+depend on the order in which frames complete, so two builds are compared
+by their slot shares as well as by their rates.
 
 The trial build was synthesized with the slow libraries, each changed unit
 alone without constraints and the partition whole with its own. The top's
