@@ -740,6 +740,246 @@ counted below in core cycles from the accepting edge.
 With one cycle of waiting for a lookup cycle, the ACT is at the pins 10
 cycles after acceptance.
 
+7.4 Read and write rate
+-----------------------
+
+Each channel has one read slot and one write slot every 16 cycles, so each
+direction carries 0.5 bursts a cycle, 268.9 Gb/s over the eight channels.
+The target of 260 Gb/s is 0.484 bursts a cycle, 96.7% of the slots, so
+relocation and unused slots together may take at most 3.3% of the slots
+in each direction.
+
+Relocation takes slots in both directions. A burst that is still stored
+when the walk comes round takes a write slot again in that lap, as its
+copy or as an empty slot where it is passed over, and a copied burst also
+takes a read slot. The relocation share of the slots is therefore the
+share of the bursts written one lap earlier that are still stored. It is
+set by the traffic and not by the read path. With a relocation share r
+and a share u of slots left unused, frames move in one direction at no
+more than 268.9 x (1 - r - u) Gb/s.
+
+The slots of the read path as built were counted in the workload on the
+RTL of commit 0e8a8c9, over the testbench's measurement window (cycles
+59,726 to 76,110, 1,024 read slots and 1,024 write slots a channel). A
+probe in the simulator, which is part of neither the testbench nor the
+repository, counted them at each read choice and write slot decision of
+every partition. At seed 1, with one frame in 20 kept stored as the
+workload does by default, the slots of the window were taken as below.
+
+.. table:: Slots in the workload window, seed 1
+
+   =========================  ===============  ===============
+   Slots                      Read slots       Write slots
+   =========================  ===============  ===============
+   fabric reads, new frames   7,649 (93.4%)    7,600 (92.8%)
+   relocation                 364 (4.4%)       393 (4.8%)
+   unused or empty            179 (2.2%)       199 (2.4%)
+   rate of frames             251.4 Gb/s       251.1 Gb/s
+   =========================  ===============  ===============
+
+Of the 179 unused read slots, 177 had jobs waiting whose next banks the
+rule of section 4.4 barred, and 2 had no job. For 110 of the 177 the
+oldest job waited for the write recovery of the group's own banks, for 41
+its bank had been read in that group, and for 26 its bank was kept for the
+next group's writes. No slot was left for want of a return entry, and none
+while a job outside the view had an allowed bank. In 360 of the 364 slots
+that relocation took, a fabric job other than the head job also had an
+allowed bank, because relocation comes second in the choice of section
+7.2. All 16 reads were in flight in 83% of the cycles and a request waited
+at the port in 96%. A read took 414 cycles on average from acceptance to
+its last beat (943 at most), of which 373 passed until every channel had
+read its bursts, 27 until its first beat and 14 for its beats. A channel
+held 8 jobs on average. The read rate was therefore set by the read slots.
+Relocation took 4.4% of them, and 2.2% stayed unused because every job
+that the channel held waited for a barred bank.
+
+The write port held the testbench's beats in 8,064 cycles of the window.
+Its readiness for a new frame was low in 10,070 cycles, because six frames
+were waiting for their commit (7,910 cycles) or a write FIFO was full
+(3,121 cycles). Admission, the horizon and the descriptor update queues
+never held it, and nothing was passed over. In 2,657 of its 3,304
+decisions the commit engine found its candidate beyond the just-in-time
+window, and never behind it, so the write rate was set by the write slots,
+with 4.8% taken by relocation copies and 2.4% left empty.
+
+The empty write slots were counted at the commit engine in further runs of
+the workload. They are the slots that the commit point skips to reach the
+start channel of the next frame (section 5.2, condition 1), whose count
+matches the empty slots to within 5 at each seed. None came from a
+pass-over or from the just-in-time floor. A copy keeps the channel of its
+old start and skipped 3.4 to 4.1 slots on average, and a new frame 0.15 to
+0.17. The skipped slots of the window at seeds 1 to 3 are listed below.
+
+.. table:: Write slots skipped for the start channel
+
+   ====  ==========  ==========  ==========  ===========  ===========
+   Seed  Empty       Skipped     Copies      Skipped for  New frames
+         slots       for copies  committed   new frames   committed
+   ====  ==========  ==========  ==========  ===========  ===========
+   1     199         100         29          94           618
+   2     240         144         38          100          607
+   3     232         130         32          102          597
+   ====  ==========  ==========  ==========  ===========  ===========
+
+The same probe gave the shares below for the read path as built at seeds
+1 to 3, with one frame in 20 kept and with one in 50 (``+long_percent=2``).
+The rates and bound misses are the testbench's own figures.
+
+.. table:: Workload on the read path as built
+
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   Seed  Kept     write_gbps  read_gbps  read_bound_misses  Relocation  Unused  Verdict
+                                                            reads       reads
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   1     1 in 20  251.1       251.4      1                  4.4%        2.2%    BENCH PASS
+   2     1 in 20  247.4       250.4      4                  5.6%        1.1%    BENCH PASS
+   3     1 in 20  248.9       250.7      11                 4.7%        2.0%    BENCH PASS
+   1     1 in 50  260.0       255.7      0                  2.4%        2.3%    BENCH PASS
+   2     1 in 50  257.9       252.8      6                  3.4%        2.9%    BENCH PASS
+   3     1 in 50  260.0       255.2      1                  2.5%        2.7%    BENCH PASS
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+
+The testbench measures its rates at the ports, and these can differ from
+the slot shares, because the write FIFOs and the reads in flight hold
+bursts at both ends of the window. With one frame in 50 kept, new frames
+took 95.7%, 95.2% and 95.1% of the write slots at seeds 1 to 3 (257.3,
+256.0 and 255.8 Gb/s), although the testbench gave 260.0 Gb/s at seeds 1
+and 3.
+
+In the workload, relocation took 4.4% of the read slots and 4.8% of the
+write slots at seed 1. That is more than the 3.3% that 260 Gb/s leaves,
+so no read path can reach 260 Gb/s in this workload. With no slot unused,
+the limits at seed 1 are 257.0 Gb/s of reads and 256.0 Gb/s of new
+frames. Reads reach 260 Gb/s only in traffic in which the bursts still
+stored after a lap stay below about 2.5% of the bursts written, and with a
+read path that leaves under 1% of the read slots unused. The read path as
+built left 1.1% to 2.9% unused in the runs above. Writes reach 260 Gb/s
+only with fewer slots skipped for the start channel or with a relocation
+share below 0.9%, because 2.4% of the write slots stayed empty at seed 1
+while new frames waited, about half of them skipped for copies.
+
+A larger read path was tried to remove the unused read slots, and it is
+not adopted. The trial builds were changed copies of the RTL of commit
+0e8a8c9 outside the repository. They ran the workload in the simulator
+with the probe above. The first trial build had the sizes below.
+
+.. table:: Read path sizes of the trial build
+
+   ======================  =====  =====  =============================================
+   Item                    Built  Trial  Reason for the trial size
+   ======================  =====  =====  =============================================
+   reads in flight         16     32     about 16 jobs a channel instead of 8
+   jobs a partition        16     32     one job of every read in flight
+   jobs in the view        8      16     no slot unused while a job outside the view
+                                         has an allowed bank
+   return entries          24     40     bursts held from their choice until their
+                                         frame has left, with margin
+   ======================  =====  =====  =============================================
+
+The trial build limited the reads in flight by their number alone. Reads
+of 32 frames of 128 bursts would put C up to 18,752 slots past a new
+horizon, above R / 2 of the smallest region (16,384) of section 6.5, so
+a read path of this size also needs the bursts in flight held to 2,048.
+The trial build had no such limit, and its cell counts below leave it
+out. The workload's frames have at most 24 bursts, so its runs stayed
+within the bound. The figures of the trial build are given below, with
+the relocation and unused shares of the read slots from the probe. The
+read path as built gave the figures of the previous table for the same
+seeds.
+
+.. table:: Workload with 32 reads in flight (trial build)
+
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   Seed  Kept     write_gbps  read_gbps  read_bound_misses  Relocation  Unused  Verdict
+                                                            reads       reads
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+   1     1 in 20  252.4       257.5      0                  4.3%        0.0%    BENCH PASS
+   2     1 in 20  252.5       254.1      0                  5.1%        0.2%    BENCH PASS
+   3     1 in 20  251.7       256.2      0                  4.3%        0.0%    BENCH PASS
+   1     1 in 50  259.7       261.7      0                  2.5%        0.6%    BENCH PASS
+   2     1 in 50  260.0       260.7      0                  1.1%        2.0%    BENCH FAIL
+   3     1 in 50  260.0       257.0      0                  2.9%        1.1%    BENCH PASS
+   ====  =======  ==========  =========  =================  ==========  ======  ==========
+
+With one frame in 20 kept, the read slots were full and the read rate
+stood at the limit that relocation leaves. With one frame in 50 kept,
+requests waited at the port in at most 11 cycles of the window, so the
+read path was not the limit, and the unused read slots came with 15 to 20
+reads in flight on average. The read rate of 257.0 Gb/s at seed 3 is not
+explained by the slot counts and was not traced. By the slot counts, new
+frames took 96.0%, 97.2% and 95.8% of the write slots at seeds 1 to 3
+(258.1, 261.3 and 257.6 Gb/s). The failing run ended with LIVE_BURSTS at 4
+after every frame was released, which is the symptom of finding S19 of the
+design review record. It was not traced.
+
+Smaller trial builds missed the bound of section 7.3. Each kept 32 reads
+in flight and changed the sizes of the trial build as listed below, with
+one frame in 20 kept.
+
+.. table:: Smaller trial builds
+
+   ==========================  ====  =========  =================  ==========  ==========
+   Change from the trial       Seed  read_gbps  read_bound_misses  Relocation  Verdict
+   build                                                           reads
+   ==========================  ====  =========  =================  ==========  ==========
+   32 return entries           1     257.5      5                  4.3%        BENCH PASS
+   32 return entries           3     256.2      21                 4.3%        BENCH PASS
+   view of 8 jobs              1     255.8      13                 4.7%        BENCH PASS
+   16 jobs, view of 8          1     258.2      9                  3.7%        BENCH PASS
+   16 jobs, view of 8          3     259.0      14                 3.0%        BENCH PASS
+   16 jobs, view of 16         1     256.8      4                  4.0%        BENCH FAIL
+   16 jobs, view of 16         3     254.4      2                  4.7%        BENCH PASS
+   ==========================  ====  =========  =================  ==========  ==========
+
+With 32 return entries, the rule of section 7.2 left 3 read slots of the
+window unused for want of an entry at seed 3. With a view of 8 jobs, 8
+read slots of the window stayed unused while a job outside the view had an
+allowed bank. The run with 16 jobs and a view of 16 failed at seed 1 with
+LIVE_BURSTS at 7 after every frame was released, and it was not traced. A
+further trial build with 32 reads in flight, 24 jobs a partition, a view
+of 12 jobs and 32 return entries failed the workload at seeds 1 to 3, with
+one frame in 20 and in 50 kept. From about cycle 3,500 on, reads were
+answered with CRC_ERROR, and no fabric read slot was used in the window.
+Its cause was not traced, and the build gave no rate. The relocation share
+at one seed differs between builds, because the frames that are kept
+depend on the order in which frames complete, so two builds are compared
+by their slot shares as well as by their rates.
+
+The trial build was synthesized with the slow libraries, each changed unit
+alone without constraints and the partition whole with its own. The top's
+units are counted without the spine's wider tags (one bit a job stage and
+a tag register per channel). The cells are listed below.
+
+.. table:: Synthesized cells of the trial build
+
+   ====================  ==========  ==========  ==========
+   Unit                  Built       Trial       Added
+   ====================  ==========  ==========  ==========
+   dmc_read_queue        7,336       20,691      13,355
+   dmc_read_return       22,109      35,738      13,629
+   dmc_sequencer         2,438       2,805       367
+   dmc_channel (whole)   36,509      64,551      28,042
+   dmc_fabric_rd         18,363      21,958      3,595
+   dmc_distributor       21,429      25,639      4,210
+   ====================  ==========  ==========  ==========
+
+Most of the partition's growth is in the 16 added return entries (8,590
+registers) and in the view, whose selection grows with the jobs held times
+the jobs shown. The partition grows by 77%, far above the plan's estimate
+of 33,000 cells, and its cells take 12,204 um2 against 7,169 um2. At the
+starting utilization of 66% they would need about 18,500 um2, above the
+partition's outline limit of 11,600 um2. The top grows by about 7,800
+cells, which with the east strip of section 11.1 puts it near 97,700 logic
+cells, above the limit of 90,000 under which one whole sign-off run of the
+top fits the machine's memory. The timing of the trial build was not
+checked, and its choice among 16 jobs would still have to fit the one
+cycle of section 7.2.
+
+The read path therefore stays as sections 7.1 and 7.2 give it, with 16
+reads in flight, 16 jobs a partition, a view of 8 jobs and 24 return
+entries. The rates of 260 Gb/s each way stay open (finding S7 of the
+design review record).
+
 8 Clocks, Modes and Resets
 ==========================
 
