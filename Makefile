@@ -130,7 +130,7 @@ $(1)/6_final.gds: $(1)/6_final.odb $(10)
 endef
 
 .PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
-        abstract-chan route-chan route-top handoff handoff-chan handoff-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
+        abstract-chan route-chan route-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
 
 all: route-top
 
@@ -233,41 +233,6 @@ $(TOP_REPORTS)/final_summary.rpt: $(TOP_RESULTS)/6_final.odb flow/scripts/report
 
 $(TOP_BUILD)/geelbek_dmc_final.png: $(TOP_RESULTS)/6_final.odb flow/scripts/picture.tcl
 	$(call run_picture,$(abspath $(TOP_RESULTS)/6_final.def),$(CELL_LEFS) $(SRAM_LEFS) $(abspath $(CHAN_LEF)),$(abspath $@))
-
-# ============================================================================
-# Hand-off
-# ============================================================================
-# Each level's GDS, LEF, Liberty per corner, netlist, SPEF and constraints,
-# and its pins by edge in order, for chip integration.
-HANDOFF      := build/handoff
-TOP_VIEWS    := $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/geelbek_dmc_$(corner).lib)
-
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb flow/scripts/abstract_level.tcl $(TOP_SDC)
-	$(call write_views,flow/geelbek_dmc/config.mk,$(TOP_BUILD),$(TOP_VARS),6_final,$(TOP_RESULTS),geelbek_dmc)
-
-$(CHAN_BUILD)/dmc_channel_pins.txt: $(CHAN_RESULTS)/6_final.odb flow/scripts/pin_order.tcl
-	$(call run_flow,flow/dmc_channel/config.mk,$(CHAN_BUILD),run,$(CHAN_VARS) \
-	  DMC_PIN_ORDER=$(abspath $@) RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pins)
-
-$(TOP_BUILD)/geelbek_dmc_pins.txt: $(TOP_RESULTS)/6_final.odb flow/scripts/pin_order.tcl
-	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
-	  DMC_PIN_ORDER=$(abspath $@) RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/pin_order.tcl RUN_LOG_NAME_STEM=6_pins)
-
-# handoff_files LEVEL,BUILD,RESULTS
-define handoff_files
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(3)/6_final.gds $(3)/6_final.v $(3)/6_final.spef $(3)/6_final.sdc $(HANDOFF)/$(1)/
-	cp $(2)/abstract/$(1).lef $(2)/abstract/$(1)_*.lib $(2)/$(1)_pins.txt $(HANDOFF)/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
-endef
-
-handoff-chan: $(CHAN_GDS) $(CHAN_LEF) $(CHAN_VIEWS) $(CHAN_BUILD)/dmc_channel_pins.txt
-	$(call handoff_files,dmc_channel,$(CHAN_BUILD),$(CHAN_RESULTS))
-
-handoff-top: $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS) $(TOP_BUILD)/geelbek_dmc_pins.txt
-	$(call handoff_files,geelbek_dmc,$(TOP_BUILD),$(TOP_RESULTS))
-
-handoff: handoff-chan handoff-top
 
 # ============================================================================
 # Floorplan checks
