@@ -89,8 +89,8 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # ============================================================================
 # Two lanes run side by side on their own cores: the function lane (bench,
 # coverage, mutants) and the layout lane (the flow to GDS, the routed
-# checks, the top's early checks, equivalence, the own checks' bad cases
-# and the floorplan check).
+# checks, the top's early checks, equivalence, the own checks' bad cases,
+# the floorplan check and the hand-off check's bad cases).
 # Each step of a lane runs even when an earlier one fails, so one run shows
 # all that is broken; ci fails at the end if any step did. The layout lane
 # keeps the thread count of the recorded runs, so its results repeat them.
@@ -100,7 +100,7 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # read the parasitics that the lane's routed checks extracted.
 CI_FUNCTION_STEPS := bench mutants
 CI_LAYOUT_STEPS   := all routed early-geelbek_dmc equiv equiv-bad check-cases check-floorplan \
-                     check-floorplan-cases
+                     check-floorplan-cases check-handoff-cases
 CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6
 CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=2 EQUIV_CPUS=6-13 \
                      CHAN_CHECK_SPEF=$(SIGNOFF_OUT)/routed/dmc_channel/parasitics \
