@@ -629,8 +629,10 @@ def check_budgets(corner, templates, pins, rows, sdc, budgets, clock_limits, sou
                     unread.append(f"{port}: the view gives no clock tree path of {source}")
                     continue
                 # The views hold no OCV. A clock-to-output arc is a delay, so it
-                # takes the constraints' late derate; a setup arc mixes data and
-                # clock, and is read as given.
+                # takes the constraints' late derate. A setup arc mixes data and
+                # clock and is read as given, but an input is launched from the
+                # late arrival of the register that the constraints count from,
+                # so the tree's middle takes the late derate there.
                 if direction == "output":
                     figure = arc_value(pins[port], templates, source, "rising_edge",
                                        ("cell_rise", "cell_fall"), loads.get(port, 0.0))
@@ -639,7 +641,7 @@ def check_budgets(corner, templates, pins, rows, sdc, budgets, clock_limits, sou
                 else:
                     figure = arc_value(pins[port], templates, source, "setup_rising",
                                        ("rise_constraint", "fall_constraint"), 0.0)
-                    inside = None if figure is None else figure + middle
+                    inside = None if figure is None else figure + middle * late
                 if figure is None:
                     unread.append(f"{port}: the view has no {'clock-to-output' if direction == 'output' else 'setup'} arc on {source}")
                     continue
@@ -660,9 +662,10 @@ def check_budgets(corner, templates, pins, rows, sdc, budgets, clock_limits, sou
             margin, port, figure, middle, allowed = worst
             what = "clock-to-output" if direction == "output" else "setup"
             detail = (f"worst {port}: {what} {figure:.1f} ps, tree middle {middle:.1f} ps, "
-                      f"{figure - middle if direction == 'output' else figure + middle:.1f} ps against "
-                      f"{allowed:.1f} ps allowed ({limit:.0f} ps budget), margin {margin:.1f} ps")
-            report.item(not misses, name, (f"{len(misses)} of {len(chosen)} over budget, " if misses
+                      f"{allowed - margin:.1f} ps against {allowed:.1f} ps allowed "
+                      f"({limit:.0f} ps budget), margin {margin:.1f} ps")
+            over = f" ({' '.join(misses[:8])}{' ...' if len(misses) > 8 else ''})" if misses else ""
+            report.item(not misses, name, (f"{len(misses)} of {len(chosen)} over budget{over}, " if misses
                                            else f"{len(chosen)} within budget, ") + detail)
 
 
