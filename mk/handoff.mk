@@ -10,7 +10,8 @@ HANDOFF_SCRIPTS  := flow/scripts/handoff_level.tcl flow/scripts/pin_order.tcl
 
 # The files of a level, as chip integration takes them
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pins.txt _shift.sdc \
-                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc))
+                  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _func_$(corner).sdc \
+                    _ports_$(corner).txt))
 
 .PHONY: handoff handoff-chan handoff-top east-pins check-handoff check-handoff-cases
 
@@ -21,9 +22,9 @@ handoff-top: $(call handoff_views,geelbek_dmc)
 # ============================================================================
 # Views
 # ============================================================================
-# One session a corner writes its timing view, its parasitics and its func
-# constraints, and the slow one the LEF and the pins. One more session
-# writes the shift constraints.
+# One session a corner writes its timing view, its parasitics, its func
+# constraints and the slack of each port, and the slow one the LEF and the
+# pins. One more session writes the shift constraints.
 # handoff_level LEVEL,CONFIG,BUILD,VARIABLES,RESULTS
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1)

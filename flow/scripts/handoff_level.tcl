@@ -41,6 +41,37 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 }
 
+# Port slack
+# The setup slack of every timed port as the routed level itself is timed,
+# to set beside the view's figures, which hold no OCV and no common-path
+# credit.
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+set report [open $handoff_dir/${design}_ports_$view_corner.txt w]
+puts $report [format "# %-6s %-12s %10s  %s" dir clock slack_ps pin]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $sources} {
+    continue
+  }
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -path_delay max]
+  } else {
+    set paths [find_timing_paths -to $port -path_delay max]
+  }
+  foreach path $paths {
+    set clock [get_property $path endpoint_clock]
+    set clock_name [expr {$clock eq "" ? "-" : [get_name $clock]}]
+    puts $report [format "  %-6s %-12s %10.1f  %s" $direction $clock_name [get_property $path slack] $name]
+  }
+}
+close $report
+
 # Timing view
 # The tree of the level above drives the clock pins, so no source latency
 # is kept.
