@@ -41,6 +41,7 @@ the arcs. The views are listed below.
    <level>_func_<corner>.sdc     func constraints as read in that corner's session
    <level>_shift.sdc             shift constraints
    <level>_pins.txt              every signal pin by edge with its layer, place and clock
+   <level>_ports_<corner>.txt    setup slack of every timed port as the level is timed
    ============================  ==============================================================
 
 The SRAM cells are empty in the top's GDS, because the kit's SRAMs have
@@ -164,10 +165,10 @@ constraints' 5 fF load.
 
 ``make check-handoff`` on the CI build of commit 0e8a8c9 (the top of run
 12 and the partition of run 11, both unchanged since) gave the margins
-below at SS, where they are smallest. The table also gives the slack of
-the same ports as timed in the hand-off session of SS on the routed top,
-with the constraints and the partitions' views. TT and FF pass at every
-port. The partition's DFI ports pass with +165.9 ps at its outputs and
+below at SS, where they are smallest. Beside them stands the worst slack
+of the same ports from geelbek_dmc_ports_slow.txt of the same run, which
+times the routed top with its constraints and the partitions' views. By
+the views, TT and FF pass at every port. The partition's DFI ports pass with +165.9 ps at its outputs and
 +363.8 ps at its inputs at SS, against its 380 ps budget.
 
 .. table:: Smallest margins at SS, CI build of commit 0e8a8c9
@@ -189,7 +190,7 @@ middle of the core_clk tree path is 679.1 ps, against a mean arrival of
 699.4 ps at the top's core_clk registers. The timed outputs take credit
 for the clock reconvergence pessimism that the common tree removes (65.4
 ps at fr_req_ready), which a view cannot give. At the DFI ports the top
-holds no register on a dfi_clk, so the session counts their budgets from
+holds no register on a dfi_clk, so its own timing counts their budgets from
 the clock's edge at the pin and reads each partition's tree as lost. The
 views count the partitions' trees into the dfi_clk tree path (233 ps at
 channel 0). Their figures come near the flat timing of both levels,
@@ -197,7 +198,7 @@ which gives +26.5 ps or more at the DFI outputs that it lists (run 12).
 
 The read port misses its budget at SS. By the view, fr_req_ready misses
 by 118.9 ps and 8 of the 15 ``fr_*`` inputs miss, by up to 31.1 ps at
-fr_rsp_ready. As timed in the session, fr_req_ready misses by 72.4 ps,
+fr_rsp_ready. As the routed top is timed, fr_req_ready misses by 72.4 ps,
 driven from the read unit's entry count (``u_fabric_rd.entry_count``),
 and all 15 inputs miss, by 27.0 to 74.3 ps. Eleven APB inputs
 (``apb_paddr[1:0]``, ``apb_pwdata[31:23]``) reach no register and carry
