@@ -548,6 +548,24 @@ def check_positions(rows, lef_size, lef_pins, die, def_pins, report):
                         f"{other[where] if where < len(other) else 'end'} in the {source}")
 
 
+def check_supplies(lef_pins, def_pins, report):
+    supplies = {name: pin for name, pin in lef_pins.items() if pin["use"] in ("power", "ground")}
+    uses = {pin["use"] for pin in supplies.values()}
+    report.item(uses == {"power", "ground"}, "supply/pins",
+                f"LEF supply pins {' '.join(sorted(supplies)) or 'none'}")
+    for name in sorted(set(supplies) | {name for name, pin in def_pins.items() if pin["use"] in ("power", "ground")}):
+        lef_shapes = sorted(lef_pins.get(name, {"shapes": []})["shapes"])
+        def_shapes = sorted(def_pins.get(name, {"shapes": []})["shapes"])
+        differ = [(a, b) for a, b in zip(lef_shapes, def_shapes)
+                  if a[0] != b[0] or abs(a[1] - b[1]) > POSITION_TOLERANCE_UM or abs(a[2] - b[2]) > POSITION_TOLERANCE_UM]
+        same = len(lef_shapes) == len(def_shapes) and not differ
+        layers = " ".join(sorted({layer for layer, _, _ in def_shapes}))
+        first = (f"LEF {differ[0][0][0]} ({differ[0][0][1]:.3f}, {differ[0][0][2]:.3f}), "
+                 f"DEF {differ[0][1][0]} ({differ[0][1][1]:.3f}, {differ[0][1][2]:.3f})" if differ else "none")
+        report.item(same, f"supply/{name}", f"{len(def_shapes)} shapes on {layers} in both" if same
+                    else f"LEF has {len(lef_shapes)} shapes, DEF {len(def_shapes)}; first difference {first}")
+
+
 def check_east_file(path, rows, report):
     committed = read_pin_file(path)
     east = [row for row in rows if row["edge"] == "east"]
@@ -680,9 +698,11 @@ def run(arguments, report):
     netlist = read_netlist(view(f"{level}.v"), level) if f"{level}.v" not in missing else None
     rows = read_pin_file(view(f"{level}_pins.txt")) if f"{level}_pins.txt" not in missing else None
     lef_size, lef_pins = read_lef(view(f"{level}.lef"), level) if f"{level}.lef" not in missing else (None, None)
-    die, def_pins = read_def(arguments.def_file)
-    def_pins = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("power", "ground")}
+    die, all_def_pins = read_def(arguments.def_file)
+    def_pins = {name: pin for name, pin in all_def_pins.items() if pin["use"] not in ("power", "ground")}
     if lef_pins is not None:
+        check_supplies(lef_pins, {name: dict(pin, shapes=[(layer, x - die[0], y - die[1]) for layer, x, y in pin["shapes"]])
+                                  for name, pin in all_def_pins.items()}, report)
         lef_pins = {name: pin for name, pin in lef_pins.items() if pin["use"] not in ("power", "ground")}
 
     if netlist is None:

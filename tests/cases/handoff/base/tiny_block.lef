@@ -58,6 +58,22 @@ MACRO tiny_block
         RECT  9.988 9.916 10.012 10 ;
     END
   END test_mode
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M6 ;
+        RECT  0 1 20 1.288 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M6 ;
+        RECT  0 2 20 2.288 ;
+    END
+  END VSS
 END tiny_block
 
 END LIBRARY

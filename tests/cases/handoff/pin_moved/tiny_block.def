@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN tiny_block ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-PINS 6 ;
+PINS 8 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -29,5 +29,13 @@ PINS 6 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 10000 9958 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER M6 ( -10000 -144 ) ( 10000 144 )
+        + FIXED ( 10000 1144 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER M6 ( -10000 -144 ) ( 10000 144 )
+        + FIXED ( 10000 2144 ) N ;
 END PINS
 END DESIGN
