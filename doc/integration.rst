@@ -55,9 +55,10 @@ count from that arrival.
 
 ``make check-handoff`` reads the views again in a new session and fails
 unless all of them are present and agree with the routed DEF and netlist
-(ports, directions, clocks, pin order and places) and every port of
-section 5 meets its budget in every corner. ``make east-pins`` writes the
-committed east-edge pin order of section 3 again.
+(ports, directions, clocks, pin order and places, supply shapes) and
+every port of section 5 meets its budget in every corner.
+``make east-pins`` writes the committed east-edge pin order of section 3
+again.
 
 3 Outline and Pins
 ==================
@@ -266,8 +267,8 @@ specification gives them all.
 
 The top's supply pins, VDD and VSS, are its M9 stripes over their whole
 length. They run north to south over the die, 1.6 um wide at a pitch of
-10.8 um for each net, and chip integration joins its grid to them along
-their length. The grid below them is M5 and M6 at 5.4 um and M7 and M8 at
+10.8 um, 33 for each net in the CI build of commit 0e8a8c9, and chip
+integration joins its grid to them along their length. The grid below them is M5 and M6 at 5.4 um and M7 and M8 at
 10.8 um. The partitions take their supply from the top's grid.
 
 The static IR budget is 3% per rail, shared between the levels because
