@@ -164,13 +164,14 @@ because the constraints launch an input from the late arrival of the
 register they count from. Arcs are read at an ideal edge and at the
 constraints' 5 fF load.
 
-``make check-handoff`` on the CI build of commit 0e8a8c9 (the top of run
-12 and the partition of run 11, both unchanged since) gave the margins
-below at SS, where they are smallest. Beside them stands the worst slack
-of the same ports from geelbek_dmc_ports_slow.txt of the same run, which
-times the routed top with its constraints and the partitions' views. By
-the views, TT and FF pass at every port. The partition's DFI ports pass with +165.9 ps at its outputs and
-+363.8 ps at its inputs at SS, against its 380 ps budget.
+``make check-handoff`` on the CI build of commit 0e8a8c9, whose RTL, flow
+and constraints are those of run 12 (top) and run 11 (partition), gave
+the margins below at SS, where they are smallest. Beside them stands the
+worst slack of the same ports from geelbek_dmc_ports_slow.txt of the same
+run, which times the routed top with its constraints and the partitions'
+views. By the views, TT and FF pass at every port. The partition's DFI
+ports pass at SS with +165.9 ps at the outputs and +363.8 ps at the
+inputs against their 380 ps budget.
 
 .. table:: Smallest margins at SS, CI build of commit 0e8a8c9
 
@@ -185,14 +186,14 @@ the views, TT and FF pass at every port. The partition's DFI ports pass with +16
    ``dfi<c>_*`` outputs   +11.8       -291.5      dfi7_address_p1[8], clock-to-output 713.9 ps
    =====================  ==========  ==========  ==========================================
 
-The two readings differ in four ways. The views hold no OCV, so a
-setup arc is read without the derates of its data and clock paths. The
+The two readings differ in four ways. The views hold no OCV, so a setup
+arc is read without the derates of its data and clock paths. The
 middle of the core_clk tree path is 679.1 ps, against a mean arrival of
 699.4 ps at the top's core_clk registers. The timed outputs take credit
 for the clock reconvergence pessimism that the common tree removes (65.4
 ps at fr_req_ready), which a view cannot give. At the DFI ports the top
-holds no register on a dfi_clk, so its own timing counts their budgets from
-the clock's edge at the pin and reads each partition's tree as lost. The
+holds no register on a dfi_clk, so its own timing counts their budgets
+from the clock's edge at the pin and reads each partition's tree as lost. The
 views count the partitions' trees into the dfi_clk tree path (233 ps at
 channel 0). Their figures come near the flat timing of both levels,
 which gives +26.5 ps or more at the DFI outputs that it lists (run 12).
