@@ -91,6 +91,8 @@ check-handoff: handoff
 
 # Each bad case is the small block of tests/cases/handoff/base with one
 # fault laid over it, and must fail on the item that its expect file names.
+# The block's stand-ins for a layout, a netlist and parasitics are kept as
+# text under .in and take their own names in the work folder.
 HANDOFF_CASES    := $(notdir $(filter-out %/base,$(wildcard tests/cases/handoff/*)))
 
 check-handoff-cases:
@@ -98,6 +100,7 @@ check-handoff-cases:
 	  work=$(CHECK_CASES_OUT)/handoff/$$name; rm -rf $$work; mkdir -p $$work; \
 	  cp tests/cases/handoff/base/* $$work/; \
 	  cp tests/cases/handoff/$$name/* $$work/; \
+	  for stand_in in $$work/*.in; do [ -e "$$stand_in" ] && mv "$$stand_in" "$${stand_in%.in}"; done; \
 	  if [ -f $$work/remove ]; then (cd $$work && rm -f $$(cat remove)); fi; \
 	  $(PINNED) python3 $(HANDOFF_CHECK) --level tiny_block --views $$work --def $$work/tiny_block.def \
 	    --limits $$work/limits.toml --east-pins $$work/east_pins.txt \
@@ -115,6 +118,7 @@ check-handoff-cases:
 	done
 	@work=$(CHECK_CASES_OUT)/handoff/base; rm -rf $$work; mkdir -p $$work; \
 	cp tests/cases/handoff/base/* $$work/; \
+	for stand_in in $$work/*.in; do mv "$$stand_in" "$${stand_in%.in}"; done; \
 	$(PINNED) python3 $(HANDOFF_CHECK) --level tiny_block --views $$work --def $$work/tiny_block.def \
 	  --limits $$work/limits.toml --east-pins $$work/east_pins.txt \
 	  --report $$work/check.rpt > $$work/check.log 2>&1; \
