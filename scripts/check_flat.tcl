@@ -136,7 +136,7 @@ if {$mode eq "shift"} {
   set shift_unclocked 0
   for {set channel 0} {$channel < $copies} {incr channel} {
     set strip [get_pins -quiet "u_dfi$channel.*/CLK"]
-    set east  [get_pins -quiet -hierarchical "u_chan$channel/u_dfi_if.*/CLK"]
+    set east  [get_pins -quiet "u_chan$channel/u_dfi_if.*/CLK"]
     if {[llength $strip] == 0 || [llength $east] == 0} {
       give_up "no DFI registers of channel $channel ([llength $strip] in the strip, [llength $east] in the partition)"
     }
