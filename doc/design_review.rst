@@ -488,8 +488,10 @@ The findings on the read path are listed below.
        once it is read whole. The read return has 24 entries, and a burst
        waits for one only behind the bursts still to read of older jobs
        (7.2).
-     - workload gives read_bound_misses 0 (18 before). read_latency
-       passes.
+     - workload gave read_bound_misses 0 (18 before) in the workload of
+       that time. The steady-state workload of finding S1 gives 1 at seed
+       1 (4 and 11 at seeds 2 and 3), whose cause is not traced.
+       read_latency passes.
 
 4.3 Descriptor table
 --------------------
@@ -683,14 +685,20 @@ not results of a run. Every finding was accepted.
        and 64 ps at FF, and the DFI outputs by about 110 ps. The repair
        takes 5,700 to 7,000 hold cells in the east strip and puts the top's
        hold-fix area at 7.6 to 8%, over the 7% target.
-     - Each dfi_clk root takes scan_clk through a delay equal to its func
-       offset, so both ends of every crossing clock together in shift mode
-       as in func mode. The APB root is balanced to the core_clk root the
-       same way, and hold is repaired in shift mode as well as in func mode
-       (specification 8.2).
-     - Shift-mode hold at the top, the flat timing script's shift-mode
-       arrival at both ends of the crossings, and the hold-fix area script.
-       Layout run to come.
+     - scan_clk reaches the ten muxes through a branch of its own, built
+       after the func trees and balanced against the trees behind each mux,
+       so that each dfi_clk root takes scan_clk with its func offset and
+       the APB root waits for the core_clk tree (specification 8.2).
+     - Run 13: the shift edge reaches the core mux at 155 ps and the APB and
+       dfi_clk muxes at 450 to 505 ps (FF), and the APB and core misses of
+       run 12 in shift mode are gone. Still open: the DFI inputs into the
+       strip miss shift-mode hold by up to 431.8 ps against the mean
+       scan_clk arrival, which the top's ECO does not pad, and the hold-fix
+       cells take 7.14% of the top's cell area. The flat timing script's
+       shift-mode run shows scan_clk at the strip registers at 716 to 759
+       ps and at the partitions' DFI registers at 503 to 538 ps (FF), so the
+       branch delays each dfi_clk mux about 230 ps more than its func
+       offset, and flat shift-mode hold misses by 234.0 ps.
    * - R2
      - minor
      - The strip adds 2,864 registers (358 a channel) to the top, which
@@ -714,8 +722,11 @@ not results of a run. Every finding was accepted.
        core_clk registers at FF, where hold binds. SS takes the difference
        as skew on paths with over 300 ps of setup slack (specification
        8.1).
-     - Crossing hold at FF in sign-off timing and at TT by the TT hold
-       script. Layout run to come.
+     - Run 13: each dfi_clk tree is held back by four or five delay cells
+       until its crossings have equal hold slack at FF, and sign-off's
+       func hold at FF passes. At SS and TT, where the PHY window is wider
+       and later, the write crossings miss by 73.3 and 76.6 ps (TT hold
+       script: -71.9 ps).
    * - R4
      - minor
      - The partition's locked limits name dfi_clk. After the move the
@@ -736,7 +747,8 @@ not results of a run. Every finding was accepted.
        behind test_mode.
      - Both nets get their own built and buffered branches to the east
        edge muxes, checked in shift mode (specification 8.2).
-     - Sign-off electrical check in both modes. Layout run to come.
+     - Run 13 buffers both nets after the tree and builds the scan_clk
+       branch. The sign-off electrical check has not run on that layout.
 
 The review found the rest of the changes sound. A read request still
 reaches the DFI pins 10 cycles after it is accepted, because the command

@@ -43,6 +43,9 @@ of violations.
    10   eaf0619   geelbek_dmc  routed     -262.1    -82.1       -15.9     1,133     0        182,424     29,171
    11   81ded2c   dmc_channel  routed     +30.4     0           +7.6      1,876     0        44,034      9,167
    11   81ded2c   geelbek_dmc  routed     -255.5    -212.2      +5.5      1,509     0        178,293     28,973
+   12   ad1e978   geelbek_dmc  routed     -298.2    -210.7      +11.9     not kept  0        150,768     23,540
+   13   d8b6cb6   dmc_channel  routed     +31.2     0           +11.0     2,321     0        42,606      8,950
+   13   d8b6cb6   geelbek_dmc  routed     -26.9     -0.2        +12.1     2,574     4        175,900     27,286
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -55,5 +58,8 @@ repeated the top's placement and global route on run 8's partition. From
 run 8 on, overflow counts the tracks over the router's adjusted capacity,
 where gcell edges may still have free tracks; run 8 had 133 edges short
 of tracks and the others none.
+
+Run 12 built the top alone on run 11's partition. Run 13's top DRC counts
+the router's markers, and its func ECO left four more.
 
 Each run has a record in this folder under its number.
