@@ -1138,9 +1138,8 @@ eight partitions stand in a column along the east side, channel 0 at the
 north, with channels of at most 12 um between them. A strip of top rows
 between the partitions and the east core edge holds each channel's DFI
 boundary registers beside that channel's pins, with the port buffers of
-the DFI pins and the crossings' hold cells. The strip is about 10 to 12 um
-wide, for the 2,864 boundary scan flip-flops, their port buffers and hold
-cells. West of the partitions, the spine holds beside each partition that
+the DFI pins and the crossings' hold cells. The strip is 10 um wide, for
+the 2,864 boundary scan flip-flops, their port buffers and hold cells. West of the partitions, the spine holds beside each partition that
 channel's four FIFO SRAMs with their pins facing east, and its channel
 slice. The two descriptor SRAMs stand upright in their own column west of
 the spine at its north end, next to the relocation and lookup logic. The
