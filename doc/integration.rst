@@ -12,10 +12,12 @@ Geelbek-DMC Integration Notes
 Geelbek-DMC is delivered as one hardened block, ``geelbek_dmc``, in ASAP7
 at a 952 ps core clock. It holds eight copies ``u_chan0`` to ``u_chan7``
 of the hardened partition ``dmc_channel``, one for each DDR5 subchannel,
-and all 34 SRAMs. Chip integration places the top as a macro, connects
-its supply stripes to the chip grid, drives its clocks and resets, and
-times it by its timing views. The partition's views are delivered as
-well.
+and all 34 SRAMs. Each channel's DFI boundary registers stand in a unit of
+their own at the top (``u_dfi0`` to ``u_dfi7``, module
+``dmc_dfi_boundary``), in the east strip beside that channel's pins. Chip
+integration places the top as a macro, connects its supply stripes to the
+chip grid, drives its clocks and resets, and times it by its timing views.
+The partition's views are delivered as well.
 
 The design is not signed off. Section 10 lists what stays open.
 
@@ -64,17 +66,16 @@ again.
 ==================
 
 The top is a rectangle with its east side the longer, and the partition a
-low, wide rectangle. The outlines below come from the hand-off LEF of the
-CI build of commit 0e8a8c9, whose areas are those of run 12 (top) and run
-11 (partition).
+low, wide rectangle. The outlines below come from the hand-off LEF of
+run 13, the files of commit d8b6cb6.
 
 .. table:: Outlines
 
    ============  ===================  ===========  ==============================
    Level         Size (um)            Area (um2)   Routing layers
    ============  ===================  ===========  ==============================
-   geelbek_dmc   368.118 x 496.800    182,880      M1 to M7, M8 and M9 for power
-   dmc_channel   260.064 x 44.280     11,516       M1 to M6
+   geelbek_dmc   373.788 x 495.720    185,290      M1 to M7, M8 and M9 for power
+   dmc_channel   258.822 x 43.740     11,321       M1 to M6
    ============  ===================  ===========  ==============================
 
 All wide interfaces leave the top on its east edge, on M4 and M6, in the
@@ -85,11 +86,12 @@ resets, test and scan pins sit on the north edge on M5. The west and south
 edges have no pins.
 
 The order and place of every east pin stand in the file
-doc/geelbek_dmc_east_pins.txt, written from the routed top by
-``make east-pins``. Each line gives the edge, the distance from the
-edge's north end, the pin centre, its layer, direction
-and kind, and the clock of the registers that capture or launch it. The
-check of section 2 fails when this file no longer matches the layout.
+doc/geelbek_dmc_east_pins.txt, written from the routed top of run 13 by
+``make east-pins``, and holds its 3,973 east pins. Each line gives the
+edge, the distance from the edge's north end, the pin centre, its layer,
+direction and kind, and the clock of the registers that capture or launch
+it. The check of section 2 fails when this file no longer matches the
+layout.
 
 4 Clocks
 ========
@@ -125,11 +127,26 @@ uncertainty of the crossings between core_clk and that dfi_clk.
 
 The block's own trees start at its clock pins, so chip integration
 balances its clock spine to the insertion that each timing view gives as
-the clock pin's minimum and maximum clock tree path. In run 12 core_clk
-reached the registers of both levels 705.3 ps after its pin on average
-and 760.3 ps at most at SS, with 80.1 ps of skew, and each dfi_clk within
-325.9 ps with 8.4 ps of skew. The core_clk insertion is over the
-specification's 650 ps (section 10).
+the clock pin's minimum and maximum clock tree path. Each dfi_clk tree
+ends at its strip registers, and delay cells behind its root mux hold it
+back until the crossings with the partition's core_clk registers have
+equal hold slack at FF. The flat timing of both levels on the layouts of
+run 13 gave the insertions below, counted from each clock's pin.
+
+.. table:: Clock insertion, flat timing of run 13
+
+   ===============  ======  ================  ==========  ===============
+   Clock            Corner  Mean (ps)         Max (ps)    Skew (ps)
+   ===============  ======  ================  ==========  ===============
+   core_clk         SS      674.5             721.2       105.0
+   core_clk         FF      415.9             482.3       99.1
+   dfi_clk0 to 7    SS      512.2 to 601.1    606.1       18.1 at most
+   dfi_clk0 to 7    FF      267.3 to 311.4    318.4       14.6 at most
+   ===============  ======  ================  ==========  ===============
+
+The core_clk figures cover the registers and SRAM clock pins of both
+levels, and each dfi_clk row gives the range of the eight clocks' means.
+The core_clk insertion is over the specification's 650 ps (section 10).
 
 5 Port Budgets
 ==============
@@ -150,61 +167,53 @@ the mean arrival of that clock at the block's port registers.
    scan data                  ``scan_*``     scan_clk              4 ns          shift
    =========================  =============  ====================  ============  ==========
 
-The partition's DFI ports get the top's 500 ps less the 120 ps of the
-east strip's port buffers and wires, so 380 ps against its dfi_clk.
+The top's DFI budgets count from the strip registers on each dfi_clk. The
+partition runs on core_clk alone, so its DFI ports are timed against
+core_clk, with 380 ps left outside the partition for the crossing to the
+strip registers.
 
 The check of section 2 reads each view as chip integration would, and
 counts from the middle of the view's clock tree path, since that is the
 insertion that the chip's clock is balanced to. An output's
 clock-to-output arc, taken 5% late as the constraints derate cell delays,
 less that middle must fit in the period less the budget and the 30 ps of
-setup uncertainty (492 ps for the fabric ports, 422 ps for the DFI ports).
-An input's setup arc plus that middle taken 5% late must fit likewise,
-because the constraints launch an input from the late arrival of the
-register they count from. Arcs are read at an ideal edge and at the
-constraints' 5 fF load.
+setup uncertainty (492 ps for the fabric ports, 422 ps for the top's DFI
+ports, 542 ps for the partition's). An input's setup arc plus that middle
+taken 5% late must fit likewise, because the constraints launch an input
+from the late arrival of the register they count from. Arcs are read at
+an ideal edge and at the constraints' 5 fF load.
 
-``make check-handoff`` on the CI build of commit 0e8a8c9, whose RTL, flow
-and constraints are those of run 12 (top) and run 11 (partition), gave
-the margins below at SS, where they are smallest. Beside them stands the
-worst slack of the same ports from geelbek_dmc_ports_slow.txt of the same
-run, which times the routed top with its constraints and the partitions'
-views. By the views, TT and FF pass at every port. The partition's DFI
-ports pass at SS with +165.9 ps at the outputs and +363.8 ps at the
+``make check-handoff`` on the views of run 13 passed all 130 items at the
+top and all 36 at the partition. The margins below are those at SS, where
+they are smallest. Beside them stands the worst slack of the same ports
+from geelbek_dmc_ports_slow.txt of the same run, which times the routed
+top with its constraints and the partitions' views. The partition's DFI
+ports pass at SS with +160.4 ps at the outputs and +281.1 ps at the
 inputs against their 380 ps budget.
 
-.. table:: Smallest margins at SS, CI build of commit 0e8a8c9
+.. table:: Smallest margins at SS, run 13
 
    =====================  ==========  ==========  ==========================================
    Ports                  View (ps)   Timed (ps)  Worst port by the view
    =====================  ==========  ==========  ==========================================
-   ``fw_*`` inputs        +50.5       +7.5        fw_valid, setup -271.6 ps
-   ``fw_*`` outputs       +12.6       +26.5       fw_ready, clock-to-output 1,158.5 ps
-   ``fr_*`` inputs        -31.1       -74.3       fr_rsp_ready, setup -190.0 ps
-   ``fr_*`` outputs       -118.9      -72.4       fr_req_ready, clock-to-output 1,290.0 ps
-   ``dfi<c>_*`` inputs    +169.8      +413.6      dfi1_init_complete
-   ``dfi<c>_*`` outputs   +11.8       -291.5      dfi7_address_p1[8], clock-to-output 713.9 ps
+   ``fw_*`` inputs        +41.2       +19.3       fw_last, setup -211.6 ps
+   ``fw_*`` outputs       +50.5       +81.0       fw_ready, clock-to-output 1,072.3 ps
+   ``fr_*`` inputs        +59.3       +37.4       fr_rsp_ready, setup -229.7 ps
+   ``fr_*`` outputs       +39.5       +63.1       fr_req_ready, clock-to-output 1,083.4 ps
+   ``dfi<c>_*`` inputs    +44.2       +24.3       dfi3_rddata_w1[20], setup -219.1 ps
+   ``dfi<c>_*`` outputs   +88.1       +123.0      dfi7_wrdata_p1[71], clock-to-output 907.2 ps
    =====================  ==========  ==========  ==========================================
 
-The two readings differ in four ways. The views hold no OCV, so a setup
-arc is read without the derates of its data and clock paths. The
-middle of the core_clk tree path is 679.1 ps, against a mean arrival of
-699.4 ps at the top's core_clk registers. The timed outputs take credit
-for the clock reconvergence pessimism that the common tree removes (65.4
-ps at fr_req_ready), which a view cannot give. At the DFI ports the top
-holds no register on a dfi_clk, so its own timing counts their budgets
-from the clock's edge at the pin and reads each partition's tree as lost. The
-views count the partitions' trees into the dfi_clk tree path (233 ps at
-channel 0). Their figures come near the flat timing of both levels,
-which gives +26.5 ps or more at the DFI outputs that it lists (run 12).
+The two readings differ in three ways. The views hold no OCV, so a setup
+arc is read without the derates of its data and clock paths. The middle
+of the core_clk tree path is 630.9 ps, against a mean arrival of 675.8 ps
+at the top's core_clk registers in the flat timing. The timed outputs
+take credit for the clock reconvergence pessimism that the common tree
+removes, which a view cannot give. At the DFI ports both readings count
+from the strip registers on each dfi_clk.
 
-The read port misses its budget at SS. By the view, fr_req_ready misses
-by 118.9 ps and 8 of the 15 ``fr_*`` inputs miss, by up to 31.1 ps at
-fr_rsp_ready. As the routed top is timed, fr_req_ready misses by 72.4 ps,
-driven from the read unit's entry count (``u_fabric_rd.entry_count``),
-and all 15 inputs miss, by 27.0 to 74.3 ps. Eleven APB inputs
-(``apb_paddr[1:0]``, ``apb_pwdata[31:23]``) reach no register and carry
-no arc.
+Eleven APB inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:23]``) reach no
+register and carry no arc.
 
 6 Resets
 ========
@@ -268,21 +277,23 @@ specification gives them all.
 
 The top's supply pins, VDD and VSS, are its M9 stripes over their whole
 length. They run north to south over the die, 1.6 um wide at a pitch of
-10.8 um, 33 for each net in the CI build of commit 0e8a8c9, and chip
-integration joins its grid to them along their length. The grid below them is M5 and M6 at 5.4 um and M7 and M8 at
-10.8 um. The partitions take their supply from the top's grid.
+5.4 um, 68 for each net in run 13, and chip integration joins its grid to
+them along their length. The grid below them is M5, M6 and M8 at 5.4 um
+and M7 at 10.8 um. The partitions take their supply from the top's grid.
 
 The static IR budget is 3% per rail, shared between the levels because
 their drops add. The top may drop 2.0% and each partition 1.0%. The
 analysis takes 4 mW for each 2048x39 SRAM and 2 mW for each two-port SRAM,
-72 mW for the 34 SRAMs together.
+72 mW for the 34 SRAMs together. The top's drop below was measured by the
+sign-off's IR check on a trial top of run 13 with the same grid and
+outline. The partition's figure is from run 10.
 
 .. table:: Static drop
 
    ============  ========  =========================================  =========
    Level         Budget    Measured                                   Run
    ============  ========  =========================================  =========
-   geelbek_dmc   2.0%      2.22% VDD, 2.06% VSS (316.1 mW workload)   run 11
+   geelbek_dmc   2.0%      1.83% VDD, 1.67% VSS (327.2 mW workload)   run 13
    dmc_channel   1.0%      0.15%                                      run 10
    ============  ========  =========================================  =========
 
@@ -292,63 +303,71 @@ analysis takes 4 mW for each 2048x39 SRAM and 2 mW for each two-port SRAM,
 Scan is full and is shifted on scan_clk at 100 MHz. In shift mode
 ``test_mode`` and ``scan_en`` are both 1, every clock root takes scan_clk
 through its mux, and the reset synchronizers' outputs are held inactive.
-In func mode both are 0. The chains are listed below, with the lengths of
-the stitch report of the CI build of commit 0e8a8c9.
+In func mode both are 0. The 48 chains are listed below, with the lengths
+of the stitch reports of run 13.
 
 .. table:: Scan chains as built
 
-   ======================  ===============  ==========  ===============
-   Ports                   Level            Clock       Flops a chain
-   ======================  ===============  ==========  ===============
-   scan_in[6:0]            top              core_clk    4,589 to 4,592
-   scan_in[7]              top              apb_clk     73
-   scan_in[8+4c+2:8+4c]    partition c      core_clk    5,526 to 5,527
-   scan_in[8+4c+3]         partition c      dfi_clk     358
-   ======================  ===============  ==========  ===============
+   ======================  ========================  ==========  ===============
+   Ports                   Level                     Clock       Flops a chain
+   ======================  ========================  ==========  ===============
+   scan_in[6:0]            top                       core_clk    4,589 to 4,593
+   scan_in[7]              top                       apb_clk     73
+   scan_in[8+4c+3:8+4c]    partition c               core_clk    4,144 to 4,145
+   scan_in[40+c]           top, strip of channel c   dfi_clk<c>  358
+   ======================  ========================  ==========  ===============
 
 Each scan_out bit carries the end of the chain of the same number. No
 chain crosses a clock domain. A full load of the longest chain takes
-5,527 scan_clk cycles, 55.3 us.
+4,593 scan_clk cycles, 45.9 us. The scan shift check passes all 48 chains
+on the layouts of run 13.
 
-The DFI boundary registers are to move from the partitions into the top's
-east strip. Each partition then keeps four chains, all on core_clk, and
-the top gains one chain per dfi_clk, so there will be 48 chains on
-``scan_in[47:0]`` and ``scan_out[47:0]``: 8 on the top's core_clk and
-apb_clk, 32 in the partitions and 8 on the dfi_clks. The partition then
-loses its dfi_clk port.
+The top's own chains start behind an AND with scan_en at their scan_in
+pins and end behind another at their scan_out pins, and each partition's
+scan_out passes an AND with scan_en at the top. In func mode these pins
+therefore have no path to or from the registers. The partitions' scan_in
+pins have no such gate, so func mode times the wire from the north edge
+to each partition chain's first flop (section 10).
 
 10 Open Items
 =============
 
-The items below stand open in the pending list and the README, beside
-the budget miss that the hand-off check found (section 5). Each figure
+The items below stand open in the sign-off's pending list. Each figure
 names the run that gave it.
 
 .. table:: Open items
 
-   =============================================  ==================================  ========
-   Item                                           Figure                              Run
-   =============================================  ==================================  ========
-   top setup, func, SS (read unit's beat issue)   -114.2 ps on 84 endpoints           run 12
-   top hold, shift (roots built apart)            -765.1 ps SS, -601.8 ps FF          run 12
-   fabric read port against its 430 ps budget     -72.4 ps out, -74.3 ps in (timed)   CI build
-                                                                                      0e8a8c9
-   flat setup (a scan_in path)                    -629.9 ps at SS                     run 12
-   flat hold at a DFI read register               -44.9 ps at FF                      run 12
-   core_clk insertion                             760.3 ps against 650 ps             run 12
-   slew behind test_mode                          1,134 pins over 0.32 ns             run 10
-   top static drop                                2.22% against 2.0%                  run 11
-   write and read rate, steady state              251.1 and 251.4 Gb/s against 260    CI of
-                                                                                      c971bcf
-   read-latency bound misses                      1 against 0                         CI of
-                                                                                      c971bcf
-   =============================================  ==================================  ========
+   ==============================================  ====================================  ========
+   Item                                            Figure                                Run
+   ==============================================  ====================================  ========
+   top setup, func, SS (spine to partitions)       -27.6 ps on 15 endpoints              run 13
+   top hold, func, DFI write crossings             -73.3 ps SS on 414 endpoints,         run 13
+                                                   -76.6 ps TT on 1,531
+   top hold, shift, DFI inputs into the strip      -431.8 ps SS, -277.5 ps TT,           run 13
+                                                   -197.8 ps FF
+   hold at TT (own check)                          -71.9 ps func, -271.5 ps shift        run 13
+   hold-fix cells at the top                       7.14% of cell area against under 7%   run 13
+   flat setup (a partition's scan_in path)         -541.0 ps at SS                       run 13
+   flat hold, func                                 -65.6 ps SS, -8.4 ps FF               run 13
+   flat hold, shift                                -234.0 ps at FF                       run 13
+   core_clk insertion                              721.2 ps against 650 ps               run 13
+   router markers at the top                       4 by the router, 4 more by the ECO    run 13
+   slew behind test_mode                           1,134 pins over 0.32 ns               run 10
+   write and read rate, steady state               251.1 and 251.4 Gb/s against 260      CI of
+                                                                                         c971bcf
+   read-latency bound misses                       1 against 0                           CI of
+                                                                                         c971bcf
+   ==============================================  ====================================  ========
 
-The top's routing, DRC, LVS, clock and constraint checks have not run on a
-routed top since run 10. The timing views hold func mode only, so shift
-mode is timed on the netlist and SPEF with the shift constraints. The
-top's views were written on the partition views that its layout used,
+The write crossings miss hold at SS and TT because the layout flow pads
+them for the PHY window at FF, and the PHY window at SS and TT is wider
+and later. The top's whole sign-off run was not made on run 13, so its
+routing, DRC, LVS, clock, electrical and constraint checks have not run
+on a routed top since run 10. The timing views hold func mode only, so
+shift mode is timed on the netlist and SPEF with the shift constraints.
+The top's views were written on the partition views that its layout used,
 whose constraints leave scan_en free and drop the setup of the
 partition's scan inputs. The top's views therefore give the partitions'
-scan_in pins only hold arcs, and keep clock-to-output arcs at their
-scan_out pins, which func mode does not have.
+scan_in pins (scan_in[39:8]) only hold arcs. The scan_out pins and the
+scan_in pins of the top's own chains carry no arc, because their gates on
+scan_en are held closed in func mode.
