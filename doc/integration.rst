@@ -19,7 +19,9 @@ integration places the top as a macro, connects its supply stripes to the
 chip grid, drives its clocks and resets, and times it by its timing views.
 The partition's views are delivered as well.
 
-The design is not signed off. Section 10 lists what stays open.
+The design is not signed off. The whole sign-off run of the partition
+passed on the layout of run 13, and section 10 lists what stays open at
+the top.
 
 2 Views
 =======
@@ -286,7 +288,8 @@ their drops add. The top may drop 2.0% and each partition 1.0%. The
 analysis takes 4 mW for each 2048x39 SRAM and 2 mW for each two-port SRAM,
 72 mW for the 34 SRAMs together. The top's drop below was measured by the
 sign-off's IR check on a trial top of run 13 with the same grid and
-outline. The partition's figure is from run 10.
+outline, and the partition's by the same check in its whole sign-off run
+on the layout of run 13.
 
 .. table:: Static drop
 
@@ -294,7 +297,7 @@ outline. The partition's figure is from run 10.
    Level         Budget    Measured                                   Run
    ============  ========  =========================================  =========
    geelbek_dmc   2.0%      1.83% VDD, 1.67% VSS (327.2 mW workload)   run 13
-   dmc_channel   1.0%      0.15%                                      run 10
+   dmc_channel   1.0%      0.15% VDD, 0.15% VSS (9.1 mW workload)     run 13
    ============  ========  =========================================  =========
 
 9 Scan
