@@ -38,7 +38,9 @@ read_def $::env(CHECK_DEF)
 set settings {}
 foreach file $::env(CHECK_CONFIG) {
   set channel [open $file]
-  foreach line [split [read $channel] \n] {
+  # A value continued with a backslash is read as one line.
+  set text [regsub -all {\\\n\s*} [read $channel] { }]
+  foreach line [split $text \n] {
     if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
@@ -297,7 +299,7 @@ if {$level eq "top"} {
         incr strip_rows
       }
     }
-    item [expr {abs($strip - 5.0) <= 0.2 && $strip_rows > 0}] east_strip \
+    item [expr {abs($strip - 10.0) <= 0.2 && $strip_rows > 0}] east_strip \
       [format "%.3f um between partitions and core edge, %d rows in it" $strip $strip_rows]
   }
 
