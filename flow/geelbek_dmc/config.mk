@@ -109,6 +109,11 @@ export DMC_DFI_DELAY_CELL = HB4xp67_ASAP7_75t_R
 # built after the func trees and balanced against them (shift_roots.tcl).
 export DMC_SHIFT_BUFFERS = $(addsuffix _ASAP7_75t_SL,BUFx4 BUFx8 BUFx12f BUFx16f)
 
+# The core and APB branches are then held back until each dfi_clk mux lags
+# the core mux by the middle of the PHY window at FF (ps).
+export DMC_SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
+export DMC_SHIFT_DFI_OFFSET = 120
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

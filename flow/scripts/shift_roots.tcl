@@ -79,7 +79,56 @@ clock_tree_synthesis -clk_nets [dict keys $branch_nets] -buf_list $::env(DMC_SHI
 detailed_placement
 estimate_parasitics -placement
 
-set report {}
+# ----------------------------------------------------------------------------
+# Core and APB branches held back
+# ----------------------------------------------------------------------------
+# The builder balances the branch against the top's own registers, which
+# in run 13 clocked the strip registers about 230 ps after the partitions'
+# DFI registers in flat shift timing. In func mode each dfi_clk root lags
+# core_clk by the middle of the PHY window, so delay cells go ahead of the
+# core and APB muxes until the dfi_clk muxes lag the core mux by that much.
+proc hold_back {root target} {
+  global roots block
+  lassign [dict get $roots $root] inst scan_pins output
+  set master [[ord::get_db] findMaster $::env(DMC_SHIFT_DELAY_CELL)]
+  set box [$inst getBBox]
+  set count 0
+  while {[scan_arrival $root] < $target && $count < 64} {
+    set name "shift_delay_${root}_$count"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    set source_net [[lindex $scan_pins 0] getNet]
+    foreach pin $scan_pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    [$cell findITerm A] connect $source_net
+    [$cell findITerm Y] connect $net
+    estimate_parasitics -placement
+    incr count
+  }
+  return $count
+}
+
+set dfi_sum 0.0
+for {set channel 0} {$channel < 8} {incr channel} {
+  set dfi_sum [expr {$dfi_sum + [scan_arrival dfi_clk$channel]}]
+}
+set core_target [expr {$dfi_sum / 8 - $::env(DMC_SHIFT_DFI_OFFSET)}]
+set lag [expr {$core_target - [scan_arrival core_clk]}]
+set held {}
+if {$lag > 0} {
+  set apb_target [expr {[scan_arrival apb_clk] + $lag}]
+  lappend held [format "core_clk  %2d delay cells for %.1f ps" [hold_back core_clk $core_target] $lag]
+  lappend held [format "apb_clk   %2d delay cells for %.1f ps" [hold_back apb_clk $apb_target] $lag]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+set report $held
 foreach root [dict keys $roots] old $before {
   lappend report [format "%-9s scan_clk at the mux %7.1f ps at FF, %7.1f ps before" $root [scan_arrival $root] $old]
 }
