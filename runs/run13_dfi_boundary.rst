@@ -132,7 +132,26 @@ and on the partition, whose routed checks all pass:
    PASS  sdc          22 of 22 items passed, 1669 s
    figures: die_area_um2=11321 core_area_um2=10672 cell_area_um2=8918.4 ... setup_slack_ns=0.032518 hold_slack_ns=0.010789
 
-4 Not Checked or Open
+4 Whole Sign-off of the Partition
+=================================
+
+The whole sign-off run of the partition, every check in both modes, ran
+with ``--record`` on the partition of this run (59 min on 3 cores) and
+gave SIGNOFF PASS. Its figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3018 s
+   PASS  clocks       10 of 10 items passed, 3055 s
+   PASS  gatesim      22 of 22 items passed, 3192 s
+   PASS  mutants      2 of 2 items passed, 3546 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dmc_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The DRC deck ran on 36 of the die's 130 windows, as the command draws
+them.
+
+5 Not Checked or Open
 =====================
 
 The top's whole sign-off run was not made: its placed count rose to
