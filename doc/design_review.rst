@@ -698,7 +698,11 @@ not results of a run. Every finding was accepted.
        shift-mode run shows scan_clk at the strip registers at 716 to 759
        ps and at the partitions' DFI registers at 503 to 538 ps (FF), so the
        branch delays each dfi_clk mux about 230 ps more than its func
-       offset, and flat shift-mode hold misses by 234.0 ps.
+       offset, and flat shift-mode hold misses by 234.0 ps. Run 14 holds
+       the core and APB branches back by 179 ps, the two ends of each
+       crossing then clock within about 60 ps in flat shift timing, and
+       the worst shift-mode misses are the APB and DFI inputs (-148.1 ps
+       at SS against the mean scan_clk arrival).
    * - R2
      - minor
      - The strip adds 2,864 registers (358 a channel) to the top, which
