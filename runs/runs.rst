@@ -60,7 +60,8 @@ run 8 on, overflow counts the tracks over the router's adjusted capacity,
 where gcell edges may still have free tracks; run 8 had 133 edges short
 of tracks and the others none.
 
-Runs 12 and 14 built the top alone, on the partitions of runs 11 and 13. The top DRC of runs 13 and 14
-counts the router's markers, and their func ECO left four more.
+Runs 12 and 14 built the top alone, on the partitions of runs 11 and 13.
+The top DRC of runs 13 and 14 counts the router's markers, and their func
+ECO left four more.
 
 Each run has a record in this folder under its number.
