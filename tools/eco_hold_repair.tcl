@@ -1,9 +1,20 @@
 # ============================================================================
-# eco_hold_repair.tcl : hold repair of the routed ECO stage
+# eco_hold_repair.tcl : setup and hold repair of the routed ECO stage
 # ============================================================================
 
-# Only ends that miss the margin get cells, and no placed cell moves, so
-# the routed wires of every other net stay as they are.
+# Where the level asks for it (DMC_ECO_SETUP_MODES), the ends that miss
+# setup first get larger or faster cells, and no buffer, so that every
+# other net keeps its route.
+if {[env_var_exists_and_non_empty DMC_ECO_SETUP_MODES]
+    && [lsearch -exact $::env(DMC_ECO_SETUP_MODES) $::env(DMC_ECO_MODE)] >= 0} {
+  repair_timing -setup \
+    -sequence "size,vt_swap" \
+    -setup_margin 0 \
+    -verbose
+}
+
+# Only ends that miss the hold margin get cells, and no placed cell moves,
+# so the routed wires of every other net stay as they are.
 repair_timing -hold \
   -hold_margin $::env(DMC_ECO_HOLD_MARGIN) \
   -hold_missed_only \
