@@ -127,8 +127,21 @@ $(1)/5_5_eco_shift.odb: $(1)/5_4_eco_func.spef $(subst _func,_shift,$(6))
 	  DMC_ECO_MODE=shift DMC_ECO_SDC=$(abspath $(subst _func,_shift,$(6))) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_shift)
 
-$(1)/5_route.odb: $(1)/5_5_eco_shift.odb
-	cp $(1)/5_5_eco_shift.odb $(1)/5_route.odb
+# At TT the PHY window is the union of the SS and FF windows (70 to 280 ps),
+# which no session of the slow and fast corners sees, so func hold is
+# repaired once more in a session of the typical corner alone, where the
+# level's DMC_ECO_MODES names it.
+$(1)/5_5_eco_shift.spef: $(1)/5_5_eco_shift.odb
+	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_5_eco_shift \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract)
+
+$(1)/5_6_eco_typical.odb: $(1)/5_5_eco_shift.spef
+	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_5_eco_shift DMC_ECO_OUTPUT=5_6_eco_typical \
+	  DMC_ECO_MODE=func_tt DMC_ECO_SDC=$(abspath $(6)) CORNERS=typical DMC_PHY_WINDOW= \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_typical)
+
+$(1)/5_route.odb: $(1)/5_6_eco_typical.odb
+	cp $(1)/5_6_eco_typical.odb $(1)/5_route.odb
 	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4))
 
 $(1)/6_final.odb: $(1)/5_route.odb

@@ -70,9 +70,10 @@ export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7 \
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 
-# The top's chains start at gates on scan_en, put in after the tree, so that
-# func mode has no path from a scan_in pin on the north edge to a chain in
-# the east strip.
+# Every scan_in pin reaches its chain through a gate on scan_en, put in
+# after the tree, so that func mode has no path from a pin on the north edge
+# to a chain in the east strip or in a partition (run 14's flat check timed
+# the partitions' ungated scan_in wires in func mode: -544.4 ps at SS).
 export DMC_SCAN_IN_GATE  = 1
 
 # ----------------------------------------------------------------------------
@@ -98,19 +99,30 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -max_skew 
                            -sink_clustering_size 64 -sink_clustering_max_diameter 100 \
                            -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
 
+# Design repair also runs on the nets behind test_mode, which the func
+# constraints hold at 0 (cts_post.tcl).
+export DMC_CASE_NET_PORTS = test_mode
+
+# Every input port gets its buffer again after timing repair (cts_post.tcl).
+export DMC_PORT_BUFFERS_AGAIN = 1
+
 # The flow's sessions time the crossings with the PHY window at FF.
 export DMC_PHY_WINDOW    = fast
 
-# Each dfi_clk tree is delayed behind its mux until its crossings with the
-# partition have equal hold slack both ways (dfi_roots.tcl).
-export DMC_DFI_DELAY_CELL = HB4xp67_ASAP7_75t_R
+# Each dfi_clk tree is delayed behind its mux (dfi_roots.tcl). The delay
+# cells are SLVT, like the core_clk tree and the partition's launch path
+# that they stand against: in run 14 the RVT cells took 2.0 times their FF
+# delay at SS where the launch side took 1.65 times, so the strip
+# registers captured about 90 ps later at SS than the FF balance allowed.
+export DMC_DFI_DELAY_CELL = HB4xp67_ASAP7_75t_SL
 
 # In shift mode scan_clk reaches every root through a branch of its own,
 # built after the func trees and balanced against them (shift_roots.tcl).
 export DMC_SHIFT_BUFFERS = $(addsuffix _ASAP7_75t_SL,BUFx4 BUFx8 BUFx12f BUFx16f)
 
-# The core and APB branches are then held back until each dfi_clk mux lags
-# the core mux by the middle of the PHY window at FF (ps).
+# The core branch is then held back until each dfi_clk mux lags the core mux
+# by the middle of the PHY window at FF (ps), and the APB branch until the
+# APB registers clock with the core registers.
 export DMC_SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
 export DMC_SHIFT_DFI_OFFSET = 120
 
@@ -126,11 +138,26 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# The top repairs func mode only: its shift-mode misses are the DFI inputs,
-# whose strip registers clock after the mean scan_clk arrival that the
-# shift budgets count from, and padding 1,304 of them for a tester timing
-# that scan_en makes moot would crowd the strip.
-export DMC_ECO_MODES     = func
+# Shift mode is repaired too (run 15 without it: -90.4 ps at FF in shift
+# mode on the APB registers' crossings to the core synchronizers and on
+# APB inputs, whose registers now clock at the mean scan_clk arrival), but
+# not on the DFI inputs into the strip: their func setup at SS keeps only
+# about 18 ps, and padding them for the shift budget, which counts from the
+# mean scan_clk arrival while the strip registers clock about 120 ps (FF)
+# after it, would break it.
+export DMC_ECO_SHIFT_KEEP_INPUTS = dfi?_rddata_* dfi?_rddata_valid_* dfi?_init_complete
+
+# At TT the constraints take the union of the PHY windows (70 to 280 ps),
+# which neither the SS nor the FF session sees: in run 14, 1,530 write
+# crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
+# them in func mode at TT alone, with its own margin, since sign-off's TT
+# parasitics come from the same extraction rules as the flow's.
+export DMC_ECO_MODES     = func shift func_tt
+export DMC_ECO_TT_HOLD_MARGIN = 5
+
+# The func ECO first sizes the cells of the ends that miss setup (run 14:
+# -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7).
+export DMC_ECO_SETUP_MODES = func
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at
 # the APB input registers 7.5 ps worse than the flow's own extraction, so

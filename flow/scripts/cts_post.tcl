@@ -24,7 +24,30 @@ source $::env(DMC_ROOT)/flow/scripts/port_buffers.tcl
 estimate_parasitics -placement
 source $::env(DMC_CASE_PORT_REPAIR)
 
+# The nets behind those ports (test_mode's inverted select at the clock
+# muxes and reset gates) are constant in func timing too, so design repair
+# leaves them: run 14's electrical check found 231 pins over the slew
+# limit there at SS, up to 5.1 ns. Where the level names such ports
+# (DMC_CASE_NET_PORTS, held at 0 by the func constraints), design repair
+# runs once more with their case analysis lifted, and then puts it back.
+if {[env_var_exists_and_non_empty DMC_CASE_NET_PORTS]} {
+  set dmc_case_ports [get_ports $::env(DMC_CASE_NET_PORTS)]
+  unset_case_analysis $dmc_case_ports
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 $dmc_case_ports
+}
+
 estimate_parasitics -placement
 repair_timing_helper
+
+# Timing repair may take out a port's buffer (run 14 lost those of
+# scan_in[40] to scan_in[47] this way), and the electrical check wants one
+# between every port and its logic, so where the level asks for it the
+# ports are buffered again.
+if {[env_var_exists_and_non_empty DMC_PORT_BUFFERS_AGAIN]} {
+  source $::env(DMC_ROOT)/flow/scripts/port_buffers.tcl
+}
+
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl : hold repair of one mode on the routed level
+# eco_hold.tcl : hold repair of one mode or corner session on the routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,9 +12,10 @@ set reports $::env(REPORTS_DIR)
 read_db $results/$::env(DMC_ECO_INPUT).odb
 set block [ord::get_db_block]
 
-# A level repairs only the modes that its settings name.
+# A level repairs only the sessions that its settings name: func and shift
+# at SS and FF together, and func_tt, func mode at TT alone.
 if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
-  puts "eco: $::env(DMC_ECO_MODE) mode is not repaired at this level"
+  puts "eco: $::env(DMC_ECO_MODE) is not repaired at this level"
   set channel [open $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt w]
   close $channel
   orfs_write_db $results/$::env(DMC_ECO_OUTPUT).odb
@@ -28,6 +29,13 @@ if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
 # of the functional mode.
 set ::clock_tree_built 1
 read_sdc $::env(DMC_ECO_SDC)
+
+# A level may leave the hold of some inputs to the other sessions
+# (DMC_ECO_SHIFT_KEEP_INPUTS): in this session only, their paths get no
+# hold check, so the repair pads none of them.
+if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_ECO_SHIFT_KEEP_INPUTS]} {
+  set_false_path -hold -from [get_ports $::env(DMC_ECO_SHIFT_KEEP_INPUTS)]
+}
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -50,6 +58,11 @@ remove_fillers
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The TT session may keep its own margin (DMC_ECO_TT_HOLD_MARGIN).
+if {$::env(DMC_ECO_MODE) eq "func_tt" && [env_var_exists_and_non_empty DMC_ECO_TT_HOLD_MARGIN]} {
+  set ::env(DMC_ECO_HOLD_MARGIN) $::env(DMC_ECO_TT_HOLD_MARGIN)
 }
 
 global_route -start_incremental

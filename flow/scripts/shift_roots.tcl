@@ -86,30 +86,86 @@ estimate_parasitics -placement
 # in run 13 clocked the strip registers about 230 ps after the partitions'
 # DFI registers in flat shift timing. In func mode each dfi_clk root lags
 # core_clk by the middle of the PHY window, so delay cells go ahead of the
-# core and APB muxes until the dfi_clk muxes lag the core mux by that much.
-proc hold_back {root target} {
+# core mux until the dfi_clk muxes lag it by that much, and then ahead of
+# the APB mux until the APB registers clock at the mean arrival.
+
+# A delay cell goes ahead of a mux's scan input while the test says so.
+proc add_delay {root count} {
   global roots block
   lassign [dict get $roots $root] inst scan_pins output
   set master [[ord::get_db] findMaster $::env(DMC_SHIFT_DELAY_CELL)]
   set box [$inst getBBox]
+  set name "shift_delay_${root}_$count"
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  set source_net [[lindex $scan_pins 0] getNet]
+  foreach pin $scan_pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$cell findITerm A] connect $source_net
+  [$cell findITerm Y] connect $net
+  estimate_parasitics -placement
+}
+
+proc hold_back {root target} {
   set count 0
   while {[scan_arrival $root] < $target && $count < 64} {
-    set name "shift_delay_${root}_$count"
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_net"]
-    set source_net [[lindex $scan_pins 0] getNet]
-    foreach pin $scan_pins {
-      $pin disconnect
-      $pin connect $net
-    }
-    [$cell findITerm A] connect $source_net
-    [$cell findITerm Y] connect $net
-    estimate_parasitics -placement
+    add_delay $root $count
     incr count
   }
   return $count
+}
+
+# Clock pins of the level's own registers behind a mux: the walk follows
+# buffers, inverters and clock gates, and stops at registers and blocks.
+proc register_clock_pins {root} {
+  global roots
+  lassign [dict get $roots $root] inst scan_pins output
+  set pins {}
+  set nets [list [$output getNet]]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink   [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+        lappend pins "[$sink getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach out [$sink getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "shift_roots: no register behind the $root mux"
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
 }
 
 set dfi_sum 0.0
@@ -120,10 +176,23 @@ set core_target [expr {$dfi_sum / 8 - $::env(DMC_SHIFT_DFI_OFFSET)}]
 set lag [expr {$core_target - [scan_arrival core_clk]}]
 set held {}
 if {$lag > 0} {
-  set apb_target [expr {[scan_arrival apb_clk] + $lag}]
   lappend held [format "core_clk  %2d delay cells for %.1f ps" [hold_back core_clk $core_target] $lag]
-  lappend held [format "apb_clk   %2d delay cells for %.1f ps" [hold_back apb_clk $apb_target] $lag]
 }
+
+# The APB registers clock at the mean scan_clk arrival over the level's
+# registers, from which the shift budgets of the APB pins count (the
+# constraints' at_mean_arrival). In run 14 the APB branch took the core
+# branch's delay as well, and its registers clocked about 100 ps (FF) and
+# 230 ps (SS) after that mean.
+set apb_pins   [register_clock_pins apb_clk]
+set apb_before [mean_arrival $apb_pins]
+set count 0
+while {[mean_arrival $apb_pins] < [mean_clock_arrival scan_clk] && $count < 64} {
+  add_delay apb_clk $count
+  incr count
+}
+lappend held [format "apb_clk   %2d delay cells: APB registers at %.1f ps before, %.1f ps after, mean scan_clk arrival %.1f ps at FF" \
+                $count $apb_before [mean_arrival $apb_pins] [mean_clock_arrival scan_clk]]
 
 detailed_placement
 estimate_parasitics -placement
