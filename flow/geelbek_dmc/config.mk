@@ -138,21 +138,19 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# Shift mode is repaired too (run 15 without it: -90.4 ps at FF in shift
-# mode on the APB registers' crossings to the core synchronizers and on
-# APB inputs, whose registers now clock at the mean scan_clk arrival), but
-# not on the DFI inputs into the strip: their func setup at SS keeps only
-# about 18 ps, and padding them for the shift budget, which counts from the
-# mean scan_clk arrival while the strip registers clock about 120 ps (FF)
-# after it, would break it.
-export DMC_ECO_SHIFT_KEEP_INPUTS = dfi?_rddata_* dfi?_rddata_valid_* dfi?_init_complete
+# Shift mode is not repaired at the top. A shift session sees only shift
+# timing, and a trial of run 15 that repaired shift hold (the DFI inputs
+# left out) padded paths that func mode bounds: APB to core crossings and
+# DFI outputs went to -295.6 ps of func setup at SS. The shift misses left
+# are the DFI inputs, whose func setup at SS keeps only about 18 ps, and
+# the APB crossings to the core synchronizers.
 
 # At TT the constraints take the union of the PHY windows (70 to 280 ps),
 # which neither the SS nor the FF session sees: in run 14, 1,530 write
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
 # them in func mode at TT alone, with its own margin, since sign-off's TT
 # parasitics come from the same extraction rules as the flow's.
-export DMC_ECO_MODES     = func shift func_tt
+export DMC_ECO_MODES     = func func_tt
 export DMC_ECO_TT_HOLD_MARGIN = 5
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:

@@ -29,13 +29,6 @@ if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
 # of the functional mode.
 set ::clock_tree_built 1
 read_sdc $::env(DMC_ECO_SDC)
-
-# A level may leave the hold of some inputs to the other sessions
-# (DMC_ECO_SHIFT_KEEP_INPUTS): in this session only, their paths get no
-# hold check, so the repair pads none of them.
-if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_ECO_SHIFT_KEEP_INPUTS]} {
-  set_false_path -hold -from [get_ports $::env(DMC_ECO_SHIFT_KEEP_INPUTS)]
-}
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
