@@ -61,9 +61,19 @@ TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_
                 DMC_CHAN_TYPICAL_LIB=$(abspath $(CHAN_BUILD)/abstract/dmc_channel_typical.lib) \
                 DMC_CHAN_GDS=$(abspath $(CHAN_GDS))
 
+# From the clock tree on, the top's repairs take no HB1 or HB2 delay cells
+# (REPAIR_VARIABLES of layout_stages): HB3 and HB4 give more delay for
+# their area (about 380 and 410 ps per um2 at FF, against 310 for HB1), and
+# in run 15 hold repair strung 18,000 HB1 cells where fewer larger ones
+# served. A trial of run 15 without them took the top's hold-fix cells from
+# 8.63% to 5.55% of its cell area.
+TOP_DONT_USE    := $(DMC_DONT_USE) HB1xp67* HB2xp67*
+TOP_REPAIR_VARS := DONT_USE_CELLS='$(TOP_DONT_USE)'
+
 # Each stage of the flow saves its database, and make restarts from the
 # first stage whose inputs changed.
-# layout_stages RESULTS,CONFIG,BUILD,VARIABLES,NETLIST,SDC,FLOORPLAN_DEPS,MACRO_DEPS,GRID_DEPS,GDS_DEPS
+# layout_stages RESULTS,CONFIG,BUILD,VARIABLES,NETLIST,SDC,FLOORPLAN_DEPS,MACRO_DEPS,GRID_DEPS,GDS_DEPS,
+#               REPAIR_VARIABLES (added to VARIABLES from the clock tree on)
 define layout_stages
 $(1)/2_1_floorplan.odb: $(5) $(6) flow/common.mk flow/stages.mk $(2) $(7)
 	mkdir -p $(1)
@@ -94,36 +104,36 @@ $(1)/4_cts.odb: $(1)/3_place.odb flow/scripts/cts_pre.tcl flow/scripts/cts_post.
                   flow/scripts/port_buffers.tcl flow/scripts/dfi_roots.tcl flow/scripts/shift_roots.tcl flow/scripts/clock_muxes.tcl \
                   flow/scripts/scan_in_gates.tcl \
                   $(subst _func,_shift,$(6))
-	$$(call run_flow,$(2),$(3),do-4_1_cts,$(4))
-	$$(call run_flow,$(2),$(3),run,$(4) CORNERS=fast DMC_SHIFT_SDC=$(abspath $(subst _func,_shift,$(6))) \
+	$$(call run_flow,$(2),$(3),do-4_1_cts,$(4) $(11))
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) CORNERS=fast DMC_SHIFT_SDC=$(abspath $(subst _func,_shift,$(6))) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/shift_roots.tcl RUN_LOG_NAME_STEM=4_2_shift_roots)
-	$$(call run_flow,$(2),$(3),do-4_cts,$(4))
+	$$(call run_flow,$(2),$(3),do-4_cts,$(4) $(11))
 	cp $(1)/4_2_shift_roots.odb $(1)/4_cts.odb
 
 $(1)/5_1_grt.odb: $(1)/4_cts.odb
-	$$(call run_flow,$(2),$(3),do-5_1_grt,$(4))
+	$$(call run_flow,$(2),$(3),do-5_1_grt,$(4) $(11))
 
 $(1)/5_3_fillcell.odb: $(1)/5_1_grt.odb
-	$$(call run_flow,$(2),$(3),do-5_2_route do-5_3_fillcell,$(4))
+	$$(call run_flow,$(2),$(3),do-5_2_route do-5_3_fillcell,$(4) $(11))
 
 # Hold is repaired once more on the extracted wires of the routed level, in
 # each mode that the level's DMC_ECO_MODES names, since the flow before
 # routing repairs only the functional one.
 $(1)/5_3_fillcell.spef: $(1)/5_3_fillcell.odb flow/scripts/eco_extract.tcl
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_3_fillcell \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_3_fillcell \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract)
 
 $(1)/5_4_eco_func.odb: $(1)/5_3_fillcell.spef flow/scripts/eco_hold.tcl $(DMC_ECO_REPAIR)
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_3_fillcell DMC_ECO_OUTPUT=5_4_eco_func \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_3_fillcell DMC_ECO_OUTPUT=5_4_eco_func \
 	  DMC_ECO_MODE=func DMC_ECO_SDC=$(abspath $(6)) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_func)
 
 $(1)/5_4_eco_func.spef: $(1)/5_4_eco_func.odb
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_4_eco_func \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_4_eco_func \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_extract)
 
 $(1)/5_5_eco_shift.odb: $(1)/5_4_eco_func.spef $(subst _func,_shift,$(6))
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_4_eco_func DMC_ECO_OUTPUT=5_5_eco_shift \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_4_eco_func DMC_ECO_OUTPUT=5_5_eco_shift \
 	  DMC_ECO_MODE=shift DMC_ECO_SDC=$(abspath $(subst _func,_shift,$(6))) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_shift)
 
@@ -132,23 +142,23 @@ $(1)/5_5_eco_shift.odb: $(1)/5_4_eco_func.spef $(subst _func,_shift,$(6))
 # repaired once more in a session of the typical corner alone, where the
 # level's DMC_ECO_MODES names it.
 $(1)/5_5_eco_shift.spef: $(1)/5_5_eco_shift.odb
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_5_eco_shift \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_5_eco_shift \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_extract)
 
 $(1)/5_6_eco_typical.odb: $(1)/5_5_eco_shift.spef
-	$$(call run_flow,$(2),$(3),run,$(4) DMC_ECO_INPUT=5_5_eco_shift DMC_ECO_OUTPUT=5_6_eco_typical \
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_5_eco_shift DMC_ECO_OUTPUT=5_6_eco_typical \
 	  DMC_ECO_MODE=func_tt DMC_ECO_SDC=$(abspath $(6)) CORNERS=typical DMC_PHY_WINDOW= \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_typical)
 
 $(1)/5_route.odb: $(1)/5_6_eco_typical.odb
 	cp $(1)/5_6_eco_typical.odb $(1)/5_route.odb
-	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4))
+	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4) $(11))
 
 $(1)/6_final.odb: $(1)/5_route.odb
-	$$(call run_flow,$(2),$(3),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(4))
+	$$(call run_flow,$(2),$(3),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,$(4) $(11))
 
 $(1)/6_final.gds: $(1)/6_final.odb $(10)
-	$$(call run_flow,$(2),$(3),do-gds,$(4))
+	$$(call run_flow,$(2),$(3),do-gds,$(4) $(11))
 endef
 
 .PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
@@ -235,7 +245,7 @@ $(eval $(call layout_stages,$(TOP_RESULTS),flow/geelbek_dmc/config.mk,$(TOP_BUIL
   $(CHAN_LEF) $(CHAN_VIEWS) flow/scripts/floorplan_top.tcl flow/scripts/top_plan.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/layer_rc_top.tcl,\
   flow/scripts/macro_place_top.tcl flow/scripts/pins_top.tcl flow/scripts/edge_pins.tcl,\
-  flow/scripts/pdn_top.tcl,$(CHAN_GDS)))
+  flow/scripts/pdn_top.tcl,$(CHAN_GDS),$(TOP_REPAIR_VARS)))
 
 $(TOP_RESULTS)/3_place.odb: flow/scripts/east_strip.tcl flow/scripts/east_strip_release.tcl
 
