@@ -154,8 +154,10 @@ export DMC_ECO_MODES     = func func_tt
 export DMC_ECO_TT_HOLD_MARGIN = 5
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
-# -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7).
-export DMC_ECO_SETUP_MODES = func
+# -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
+# with 10 ps in hand: with none, sign-off still read -4.1 ps on one of them.
+export DMC_ECO_SETUP_MODES  = func
+export DMC_ECO_SETUP_MARGIN = 10
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at
 # the APB input registers 7.5 ps worse than the flow's own extraction, so
