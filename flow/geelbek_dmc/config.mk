@@ -70,10 +70,13 @@ export DMC_SCAN_CHAINS   = core_clk:0,1,2,3,4,5,6 apb_clk:7 \
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DMC_ROOT)/flow/scripts/scan_stitch.tcl
 
-# Every scan_in pin reaches its chain through a gate on scan_en, put in
-# after the tree, so that func mode has no path from a pin on the north edge
-# to a chain in the east strip or in a partition (run 14's flat check timed
-# the partitions' ungated scan_in wires in func mode: -544.4 ps at SS).
+# The top's chains start at gates on scan_en, put in after the tree, so that
+# func mode has no path from a scan_in pin on the north edge to a chain in
+# the east strip. The partitions' scan_in pins are not gated here: a trial
+# of run 15 that gated them too passed the flat check's func setup, but the
+# routed netlist then differed from the synthesized one at the partitions'
+# scan_in pins, where equivalence compares the black boxes; that gate
+# belongs in the RTL.
 export DMC_SCAN_IN_GATE  = 1
 
 # ----------------------------------------------------------------------------
