@@ -171,6 +171,9 @@ export DMC_ECO_HOLD_MARGIN = 12
 # routed top pads only what the extracted wires change.
 export HOLD_SLACK_MARGIN   = 12
 
+# Hold is left to the routed ECO.
+export DMC_CTS_SETUP_ONLY  = 1
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------

@@ -38,8 +38,15 @@ if {[env_var_exists_and_non_empty DMC_CASE_NET_PORTS]} {
   set_case_analysis 0 $dmc_case_ports
 }
 
+# A level may leave hold to the routed ECO (DMC_CTS_SETUP_ONLY): here its
+# padding on placement estimates varied widely with small changes of the
+# netlist (top: 9,692 and 17,585 cells in two builds of run 15).
 estimate_parasitics -placement
-repair_timing_helper
+if {[env_var_exists_and_non_empty DMC_CTS_SETUP_ONLY]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 # Timing repair may take out a port's buffer (run 14 lost those of
 # scan_in[40] to scan_in[47] this way), and the electrical check wants one
