@@ -167,11 +167,13 @@ export DMC_ECO_SETUP_MARGIN = 10
 # the top's ECO keeps more in hand than the flow before routing.
 export DMC_ECO_HOLD_MARGIN = 12
 
-# The repair after the tree keeps the same margin, so that the ECO on the
-# routed top pads only what the extracted wires change.
+# The flow's own hold margin stays equal to the ECO's.
 export HOLD_SLACK_MARGIN   = 12
 
-# Hold is left to the routed ECO.
+# The repair after the tree repairs setup alone, and hold is left to the
+# routed ECO on extracted wires (cts_post.tcl): in two builds of run 15 that
+# differed by 32 gates, hold repair on placement estimates added 9,692 and
+# 17,585 cells.
 export DMC_CTS_SETUP_ONLY  = 1
 
 # ----------------------------------------------------------------------------
