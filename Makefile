@@ -56,10 +56,13 @@ CHAN_GDS     := $(CHAN_BUILD)/results/asap7/dmc_channel/base/6_final.gds
 CHAN_FLOW    := flow/common.mk flow/dmc_channel/config.mk
 TOP_FLOW     := flow/common.mk flow/geelbek_dmc/config.mk
 CHAN_VARS    := DMC_CHAN_SDC=$(abspath $(CHAN_SDC))
+# TOP_ECO_ROOM: func setup slack at SS of the top's register data pins,
+# which its shift pads read
+TOP_ECO_ROOM := 5_5_func_room.txt
 TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_LEF)) \
                 DMC_CHAN_LIB=$(abspath $(CHAN_LIB)) DMC_CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
                 DMC_CHAN_TYPICAL_LIB=$(abspath $(CHAN_BUILD)/abstract/dmc_channel_typical.lib) \
-                DMC_CHAN_GDS=$(abspath $(CHAN_GDS))
+                DMC_CHAN_GDS=$(abspath $(CHAN_GDS)) DMC_ECO_ROOM=$(TOP_ECO_ROOM)
 
 # From the clock tree on, the top's repairs take no HB1 or HB2 delay cells
 # (REPAIR_VARIABLES of layout_stages): HB3 and HB4 give more delay for
@@ -248,6 +251,16 @@ $(eval $(call layout_stages,$(TOP_RESULTS),flow/geelbek_dmc/config.mk,$(TOP_BUIL
   flow/scripts/pdn_top.tcl,$(CHAN_GDS),$(TOP_REPAIR_VARS)))
 
 $(TOP_RESULTS)/3_place.odb: flow/scripts/east_strip.tcl flow/scripts/east_strip_release.tcl
+
+# The top's shift session pads the data pins that miss hold in shift mode
+# within their func setup slack at SS, which this session writes from the
+# func ECO's extracted wires (the SS window of the PHY latency).
+$(TOP_RESULTS)/$(TOP_ECO_ROOM): $(TOP_RESULTS)/5_4_eco_func.spef flow/scripts/eco_func_room.tcl
+	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) $(TOP_REPAIR_VARS) \
+	  CORNERS=slow DMC_PHY_WINDOW=slow DMC_ECO_INPUT=5_4_eco_func DMC_ECO_SDC=$(abspath $(TOP_SDC)) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_func_room.tcl RUN_LOG_NAME_STEM=5_5_func_room)
+
+$(TOP_RESULTS)/5_5_eco_shift.odb: $(TOP_RESULTS)/$(TOP_ECO_ROOM) flow/scripts/eco_shift_pads.tcl
 
 $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \

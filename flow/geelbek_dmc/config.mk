@@ -141,19 +141,27 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
-# Shift mode is not repaired at the top. A shift session sees only shift
-# timing, and a trial of run 15 that repaired shift hold (the DFI inputs
-# left out) padded paths that func mode bounds: APB to core crossings and
-# DFI outputs went to -295.6 ps of func setup at SS. The shift misses left
-# are the DFI inputs, whose func setup at SS keeps only about 18 ps, and
-# the APB crossings to the core synchronizers.
+# Shift mode gets no general hold repair at the top: a shift session sees
+# only shift timing, and a trial of run 15 that repaired shift hold padded
+# paths that func mode bounds (func setup at SS went to -295.6 ps). In run
+# 15 every register data pin that missed shift hold (1,752 at FF, all fed
+# by the DFI, fw_ and APB inputs or by APB-to-core crossings) kept at least
+# 78.7 ps of func setup at SS, so the shift session pads those pins alone
+# (eco_shift_pads.tcl): delay cells before the pin, largest first, while
+# the pin keeps DMC_SHIFT_PAD_GUARD ps of its func setup slack at SS. The
+# margin is above the ECO's 5 ps, since the session sees SS and FF and
+# sign-off times TT too.
+export DMC_SHIFT_PAD_CELLS  = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL
+export DMC_SHIFT_PAD_MARGIN = 8
+export DMC_SHIFT_PAD_GUARD  = 15
+export DMC_SHIFT_PAD_ROUNDS = 8
 
 # At TT the constraints take the union of the PHY windows (70 to 280 ps),
 # which neither the SS nor the FF session sees: in run 14, 1,530 write
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
 # them in func mode at TT alone, with its own margin, since sign-off's TT
 # parasitics come from the same extraction rules as the flow's.
-export DMC_ECO_MODES     = func func_tt
+export DMC_ECO_MODES     = func shift func_tt
 export DMC_ECO_TT_HOLD_MARGIN = 5
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:

@@ -59,7 +59,13 @@ if {$::env(DMC_ECO_MODE) eq "func_tt" && [env_var_exists_and_non_empty DMC_ECO_T
 }
 
 global_route -start_incremental
-source $::env(DMC_ECO_REPAIR)
+# Where the level names pad cells, shift mode gets delay cells on the data
+# pins that miss hold alone, within their func setup slack at SS.
+if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_SHIFT_PAD_CELLS]} {
+  source $::env(DMC_ROOT)/flow/scripts/eco_shift_pads.tcl
+} else {
+  source $::env(DMC_ECO_REPAIR)
+}
 
 # ----------------------------------------------------------------------------
 # Legal places for new and resized cells
