@@ -128,6 +128,9 @@ export DMC_SHIFT_BUFFERS = $(addsuffix _ASAP7_75t_SL,BUFx4 BUFx8 BUFx12f BUFx16f
 # APB registers clock with the core registers.
 export DMC_SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
 export DMC_SHIFT_DFI_OFFSET = 120
+# The APB branch is held back until the APB registers clock with the core
+# registers of the APB bridge (shift_roots.tcl).
+export DMC_SHIFT_APB_PARTNERS = u_apb_regs.
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -147,13 +150,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # 15 every register data pin that missed shift hold (1,752 at FF, all fed
 # by the DFI, fw_ and APB inputs or by APB-to-core crossings) kept at least
 # 78.7 ps of func setup at SS, so the shift session pads those pins alone
-# (eco_shift_pads.tcl): delay cells before the pin, largest first, while
-# the pin keeps DMC_SHIFT_PAD_GUARD ps of its func setup slack at SS. The
+# (eco_shift_pads.tcl): delay cells before the pin while it keeps
+# DMC_SHIFT_PAD_GUARD ps of its func setup slack at SS. The cells are SLVT,
+# whose delay grows least from FF to SS (1.68 times, RVT 2.05), since func
+# slack at SS bounds the strip registers' pads (run 16, first build). The
 # margin is above the ECO's 5 ps, since the session sees SS and FF and
 # sign-off times TT too.
-export DMC_SHIFT_PAD_CELLS  = HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL
+export DMC_SHIFT_PAD_CELLS  = HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL
 export DMC_SHIFT_PAD_MARGIN = 8
-export DMC_SHIFT_PAD_GUARD  = 15
+export DMC_SHIFT_PAD_GUARD  = 12
 export DMC_SHIFT_PAD_ROUNDS = 8
 
 # At TT the constraints take the union of the PHY windows (70 to 280 ps),

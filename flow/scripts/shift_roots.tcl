@@ -87,7 +87,7 @@ estimate_parasitics -placement
 # DFI registers in flat shift timing. In func mode each dfi_clk root lags
 # core_clk by the middle of the PHY window, so delay cells go ahead of the
 # core mux until the dfi_clk muxes lag it by that much, and then ahead of
-# the APB mux until the APB registers clock at the mean arrival.
+# the APB mux until the APB registers clock with the bridge's core ones.
 
 # A delay cell goes ahead of a mux's scan input while the test says so.
 proc add_delay {root count} {
@@ -179,20 +179,32 @@ if {$lag > 0} {
   lappend held [format "core_clk  %2d delay cells for %.1f ps" [hold_back core_clk $core_target] $lag]
 }
 
-# The APB registers clock at the mean scan_clk arrival over the level's
-# registers, from which the shift budgets of the APB pins count (the
-# constraints' at_mean_arrival). In run 14 the APB branch took the core
-# branch's delay as well, and its registers clocked about 100 ps (FF) and
-# 230 ps (SS) after that mean.
-set apb_pins   [register_clock_pins apb_clk]
+# The APB registers clock with the core registers of the APB bridge that
+# they exchange data with. In run 15 the APB branch was held back only to
+# the mean scan_clk arrival, and the APB registers clocked 74 ps (FF)
+# before those core registers: the bridge's requests and their fields into
+# the core registers missed shift hold by up to 98 ps, more than their
+# func setup slack leaves the ECO's pads to mend. The crossings back to
+# the APB registers have the APB clock's slack for pads, and the APB pins'
+# budgets have the same.
+set apb_pins    [register_clock_pins apb_clk]
+set bridge_pins {}
+foreach pin [register_clock_pins core_clk] {
+  if {[string match "$::env(DMC_SHIFT_APB_PARTNERS)*" $pin]} {
+    lappend bridge_pins $pin
+  }
+}
+if {[llength $bridge_pins] == 0} {
+  error "shift_roots: no core register under $::env(DMC_SHIFT_APB_PARTNERS)"
+}
 set apb_before [mean_arrival $apb_pins]
 set count 0
-while {[mean_arrival $apb_pins] < [mean_clock_arrival scan_clk] && $count < 64} {
+while {[mean_arrival $apb_pins] < [mean_arrival $bridge_pins] && $count < 64} {
   add_delay apb_clk $count
   incr count
 }
-lappend held [format "apb_clk   %2d delay cells: APB registers at %.1f ps before, %.1f ps after, mean scan_clk arrival %.1f ps at FF" \
-                $count $apb_before [mean_arrival $apb_pins] [mean_clock_arrival scan_clk]]
+lappend held [format "apb_clk   %2d delay cells: APB registers at %.1f ps before, %.1f ps after, the bridge's %d core registers at %.1f ps at FF" \
+                $count $apb_before [mean_arrival $apb_pins] [llength $bridge_pins] [mean_arrival $bridge_pins]]
 
 detailed_placement
 estimate_parasitics -placement
