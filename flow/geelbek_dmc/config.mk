@@ -154,10 +154,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # DMC_SHIFT_PAD_GUARD ps of its func setup slack at SS. The cells are SLVT,
 # whose delay grows least from FF to SS (1.68 times, RVT 2.05), since func
 # slack at SS bounds the strip registers' pads (run 16, first build). The
-# margin is above the ECO's 5 ps, since the session sees SS and FF and
-# sign-off times TT too.
+# margin is 15 ps, above the ECO's 5, since the session sees SS and FF and
+# sign-off times TT too (run 16: a margin of 8 left 9 misses at TT and 3
+# at SS, 15 left 8 and 1).
 export DMC_SHIFT_PAD_CELLS  = HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL
-export DMC_SHIFT_PAD_MARGIN = 8
+export DMC_SHIFT_PAD_MARGIN = 15
 export DMC_SHIFT_PAD_GUARD  = 12
 export DMC_SHIFT_PAD_ROUNDS = 8
 
