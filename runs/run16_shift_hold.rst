@@ -3,9 +3,9 @@
 .. setup, and the APB branch balanced to the bridge
 .. ===========================================================================
 
-##################################################
+###################################################
 Run 16: Top Shift Hold by Pads Bounded in Func Mode
-##################################################
+###################################################
 
 1 What was run
 ==============
@@ -32,7 +32,7 @@ run was not made.
 In run 15, 1,752 register data pins missed hold in shift mode at FF (a
 timing session of the project's own on sign-off's parasitics and
 constraints): 1,107 strip registers behind the DFI read-data inputs, 543
-fabric write registers behind the fw_ inputs, about 90 APB bridge
+fabric write registers behind the ``fw_`` inputs, about 90 APB bridge
 registers, and a few scan inputs. For each of them the same session of
 func mode at SS gave the pin's setup slack: every one kept at least 78.7
 ps (the strip registers 77 to 116 ps, the fabric ones 126 to 171, the
@@ -74,14 +74,14 @@ which the session does not load; 15 ps leaves fewer.
 
 .. table:: Builds of run 16
 
-   ============================================  ==============  ==============  ==============
-   Build                                          shift hold SS   shift hold TT   shift hold FF
-   ============================================  ==============  ==============  ==============
-   Run 15                                         -85.5 (843)     -90.6 (1,174)   -95.9 (1,765)
-   a: pads (RVT first, 15 ps kept, margin 8)      -9.5 (7)        -5.3 (32)       -31.8 (521)
-   b: APB branch to the bridge, SLVT pads, 12 ps  -6.7 (3)        -11.5 (9)       -20.2 (708)
-   c (kept): as b, margin 15 ps                   -3.2 (1)        -12.7 (8)       -21.3 (441)
-   ============================================  ==============  ==============  ==============
+   ================================================  ==============  ==============  ==============
+   Build                                             shift hold SS   shift hold TT   shift hold FF
+   ================================================  ==============  ==============  ==============
+   Run 15                                            -85.5 (843)     -90.6 (1,174)   -95.9 (1,765)
+   a: pads (RVT first, 15 ps kept, margin 8)         -9.5 (7)        -5.3 (32)       -31.8 (521)
+   b: APB branch to the bridge, SLVT pads, 12 ps     -6.7 (3)        -11.5 (9)       -20.2 (708)
+   c (kept): as b, margin 15 ps                      -3.2 (1)        -12.7 (8)       -21.3 (441)
+   ================================================  ==============  ==============  ==============
 
 Figures in ps with the endpoints that miss, from the sign-off command's
 slack check on each build. Func setup at SS was +4.2 ps in a and +3.9 ps
