@@ -169,6 +169,10 @@ the mean arrival of that clock at the block's port registers.
    scan data                  ``scan_*``     scan_clk              4 ns          shift
    =========================  =============  ====================  ============  ==========
 
+In shift mode the tester drives only ``scan_in`` and must hold every other
+data input at 0, while every output may be sampled against scan_clk
+within 4 ns.
+
 The top's DFI budgets count from the strip registers on each dfi_clk. The
 partition runs on core_clk alone, so its DFI ports are timed against
 core_clk, with 380 ps left outside the partition for the crossing to the

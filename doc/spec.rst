@@ -1056,6 +1056,12 @@ short APB tree waits for the core tree the same way. The test_mode net is
 buffered by design repair after the tree. In shift mode the reset
 synchronizers' outputs are held inactive.
 
+While the chains shift, the tester drives the scan inputs and holds every
+other data input at 0. Every register takes its scan input in this mode,
+so a functional input reaches no register's state, and the shift
+constraints time the functional inputs as constants. The outputs are
+timed against scan_clk within the scan budget of 4 ns.
+
 The top has 48 scan chains, listed below. No chain crosses a clock domain
 or ends on a synchronizer's first stage. The chains are stitched in the
 layout, and the RTL leaves the top's own scan_in bits unread and their
