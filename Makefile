@@ -153,8 +153,22 @@ $(1)/5_6_eco_typical.odb: $(1)/5_5_eco_shift.spef
 	  DMC_ECO_MODE=func_tt DMC_ECO_SDC=$(abspath $(6)) CORNERS=typical DMC_PHY_WINDOW= \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_typical)
 
-$(1)/5_route.odb: $(1)/5_6_eco_typical.odb
-	cp $(1)/5_6_eco_typical.odb $(1)/5_route.odb
+# An SDC read with two corners loaded takes each port budget's reference
+# register from one of them, so at FF the session above launches the fabric
+# inputs about 12 ps later than sign-off's session of FF alone (run 17).
+# Func hold at FF is therefore repaired once more in a session of the fast
+# corner alone, where the level's DMC_ECO_MODES names it.
+$(1)/5_6_eco_typical.spef: $(1)/5_6_eco_typical.odb
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_6_eco_typical \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_extract)
+
+$(1)/5_7_eco_fast.odb: $(1)/5_6_eco_typical.spef
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_6_eco_typical DMC_ECO_OUTPUT=5_7_eco_fast \
+	  DMC_ECO_MODE=func_ff DMC_ECO_SDC=$(abspath $(6)) CORNERS=fast DMC_PHY_WINDOW=fast \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_fast)
+
+$(1)/5_route.odb: $(1)/5_7_eco_fast.odb
+	cp $(1)/5_7_eco_fast.odb $(1)/5_route.odb
 	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4) $(11))
 
 $(1)/6_final.odb: $(1)/5_route.odb

@@ -167,8 +167,15 @@ export DMC_SHIFT_PAD_ROUNDS = 8
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
 # them in func mode at TT alone, with its own margin, since sign-off's TT
 # parasitics come from the same extraction rules as the flow's.
-export DMC_ECO_MODES     = func shift func_tt
+export DMC_ECO_MODES     = func shift func_tt func_ff
 export DMC_ECO_TT_HOLD_MARGIN = 5
+
+# The func session reads its constraints with SS and FF loaded, so each
+# port budget counts from a register chosen at one corner. In run 17 that
+# left fw_data[381] 0.5 ps short of func hold at FF in sign-off, where the
+# session's view kept 12.2 ps. The func_ff session pads func hold at FF
+# alone, with the reference registers that sign-off's FF session takes.
+export DMC_ECO_FF_HOLD_MARGIN = 5
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),

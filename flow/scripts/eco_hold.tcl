@@ -13,7 +13,8 @@ read_db $results/$::env(DMC_ECO_INPUT).odb
 set block [ord::get_db_block]
 
 # A level repairs only the sessions that its settings name: func and shift
-# at SS and FF together, and func_tt, func mode at TT alone.
+# at SS and FF together, and func_tt and func_ff, func mode at TT or FF
+# alone.
 if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
   puts "eco: $::env(DMC_ECO_MODE) is not repaired at this level"
   set channel [open $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt w]
@@ -53,9 +54,12 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The TT session may keep its own margin (DMC_ECO_TT_HOLD_MARGIN).
+# The TT and FF sessions may keep margins of their own.
 if {$::env(DMC_ECO_MODE) eq "func_tt" && [env_var_exists_and_non_empty DMC_ECO_TT_HOLD_MARGIN]} {
   set ::env(DMC_ECO_HOLD_MARGIN) $::env(DMC_ECO_TT_HOLD_MARGIN)
+}
+if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_ECO_FF_HOLD_MARGIN]} {
+  set ::env(DMC_ECO_HOLD_MARGIN) $::env(DMC_ECO_FF_HOLD_MARGIN)
 }
 
 global_route -start_incremental
