@@ -49,6 +49,7 @@ of violations.
    14   ac52b6f   geelbek_dmc  routed     -34.9     -0.1        +12.2     not kept  3        175,844     27,282
    15   be6ca19   geelbek_dmc  routed     -0.0      -0.0        +10.6     2,351     4        170,588     26,659
    16   aa0b549   geelbek_dmc  routed     -5.6      -0.0        +9.8      2,304     4        172,801     26,880
+   17   91af1c5   geelbek_dmc  routed     -5.6      -0.0        +8.0      2,304     4        171,107     26,707
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -62,12 +63,13 @@ run 8 on, overflow counts the tracks over the router's adjusted capacity,
 where gcell edges may still have free tracks; run 8 had 133 edges short
 of tracks and the others none.
 
-Runs 12, 14, 15 and 16 built the top alone, on the partitions of runs
-11, 13, 13 and 13. Run 15 started from run 14's placement, whose inputs did not
+Runs 12, 14, 15, 16 and 17 built the top alone, on the partitions of
+runs 11, 13, 13, 13 and 13. Run 17 started from run 16's func ECO, whose
+inputs did not change. Run 15 started from run 14's placement, whose inputs did not
 change, on 6 threads; its record gives five trials on the way.
-The top DRC of runs 13 to 16 counts the router's markers, and their func
-ECO left four more (in run 15 the same four; in run 16 the ECO sessions
-end with 8). Run 16's WNS is the flow's own report at SS with the FF
+The top DRC of runs 13 to 17 counts the router's markers, and their func
+ECO left four more (in run 15 the same four; in runs 16 and 17 the ECO sessions
+end with 8). The WNS of runs 16 and 17 is the flow's own report at SS with the FF
 window of the PHY latency; sign-off's func setup at SS is +3.9 ps.
 
 Each run has a record in this folder under its number.
