@@ -40,8 +40,11 @@ endef
 PNR_EXE           = /usr/local/bin/laypnr
 
 # run_flow CONFIG,WORK_DIR,TARGETS,EXTRA_VARIABLES
+# The stock flow's do- targets name no order among themselves, so the flow
+# runs with one job: with a free slot from the ci lanes' jobserver, CI of
+# run 17 ran do-6_report before do-6_1_fill had written its database.
 define run_flow
-	$(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(PINNED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(DMC_ROOT)/$(1) WORK_HOME=$(DMC_ROOT)/$(2) \
 	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS='$(DMC_DONT_USE)' $(4) $(3)
