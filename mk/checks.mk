@@ -340,6 +340,10 @@ check-flat-cases: $(call check_made,$(CHAN_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
 	$(call run_flat,fast,FF,$(CHECK_CASES_OUT)/check_flat_bad.v,\
 	  $(CHECK_CASES_OUT)/check_flat_shift_bad.rpt,$(CHECK_CASES_OUT)/check_flat_shift_bad.log,shift)
 	$(call case_verdict,$(CHECK_CASES_OUT)/check_flat_shift_bad.rpt,$(CHECK_CASES_OUT)/check_flat_shift_bad.log,^FAIL shift_clocked)
+	python3 tests/cases/check_flat_bad/early_sram.py $(TOP_CHECK_NETLIST) $(CHECK_CASES_OUT)/check_flat_sram_bad.v
+	$(call run_flat,slow,SS,$(CHECK_CASES_OUT)/check_flat_sram_bad.v,\
+	  $(CHECK_CASES_OUT)/check_flat_sram_bad.rpt,$(CHECK_CASES_OUT)/check_flat_sram_bad.log,func)
+	$(call case_verdict,$(CHECK_CASES_OUT)/check_flat_sram_bad.rpt,$(CHECK_CASES_OUT)/check_flat_sram_bad.log,^FAIL core_clk_skew)
 
 define check_newline
 

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 set corner $::env(CHECK_CORNER)
 set mode   $::env(CHECK_MODE)
 set copies 8
+set sram_count 34
 set core_skew_limit      120.0
 set dfi_skew_limit        60.0
 set insertion_limit      650.0
@@ -152,7 +153,8 @@ if {$mode eq "shift"} {
 # Clock latencies
 # ----------------------------------------------------------------------------
 # Latencies are taken without derates, from each clock's own port, at the
-# rising clock pins of flip-flops. SRAM clock pins are shown apart.
+# rising clock pins of flip-flops and SRAMs. The core_clk skew and insertion
+# are judged over both kinds of sink together.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -210,16 +212,23 @@ dict for {name latency} $flops {
 show "core_clk top flops" $top_flops
 show "core_clk partition flops" $partition_flops
 show "core_clk SRAM clock pins" $macros
-lassign [summary [dict values $flops]] low mean high
+if {[dict size $macros] != $sram_count} {
+  give_up "[dict size $macros] SRAM clock pins on core_clk, $sram_count expected"
+}
+lassign [summary [dict values $flops]] flop_low flop_mean flop_high
+say [format "core_clk flops alone: skew %.1f ps, insertion at most %.1f ps" \
+  [expr {$flop_high - $flop_low}] $flop_high]
+set sinks [dict merge $flops $macros]
+lassign [summary [dict values $sinks]] low mean high
 set skew [expr {$high - $low}]
 say [format "core_clk insertion mean %.1f ps, about %.0f ps aimed at" $mean $core_insertion_aim]
 if {$corner eq "slow"} {
   item [expr {$skew <= $core_skew_limit}] core_clk_skew \
-    [format "%.1f ps over both levels, at most %.0f" $skew $core_skew_limit]
+    [format "%.1f ps over the flops and SRAMs of both levels, at most %.0f" $skew $core_skew_limit]
   item [expr {$high <= $insertion_limit}] core_clk_insertion \
-    [format "%.1f ps at most, %.0f allowed" $high $insertion_limit]
+    [format "%.1f ps at most over the flops and SRAMs, %.0f allowed" $high $insertion_limit]
 } else {
-  say [format "core_clk skew %.1f ps" $skew]
+  say [format "core_clk skew %.1f ps over the flops and SRAMs" $skew]
 }
 
 # each dfi_clk from its top pin
