@@ -210,9 +210,9 @@ is the XOR of all 40 received bits.
    ===========  ======  ========================================================
    0            0       no error
    any          1       single error: the bit at position s is inverted (s = 0:
-                        check bit 7; s a power of two: that check bit; else the
-                        data bit with p(i) = s); a position over 38 is
-                        uncorrectable
+                        check bit 7; s a power of two: that check bit, with
+                        s = 64 as check bit 6; else the data bit with
+                        p(i) = s). Any other s above 38 is uncorrectable.
    not 0        0       double error: uncorrectable
    ===========  ======  ========================================================
 
