@@ -690,10 +690,12 @@ below.
 3. The next burst of the other jobs, oldest first.
 
 Bursts of one job are read in order. The read return has 24 entries for
-fabric bursts. A burst holds its entry from its choice until it has left
-towards the top, and it may be chosen only while the free entries
-outnumber the bursts still to read of every older job in the partition.
-Entries held by older jobs come back when their frames leave, so the
+fabric bursts. A burst holds its entry from its choice until its last beat
+is placed on ``rr_``, whether or not that beat has been taken, and the
+entry is free from the next cycle on. A burst may be chosen only while the
+free entries outnumber the bursts still to read of each older job in the
+partition taken alone. Entries held by older jobs come back when their
+frames leave, so the
 oldest read in flight always finds an entry for each of its bursts in
 every channel, and channels that read frames in different orders cannot
 deadlock. Relocation bursts need no entry. They leave on their own port,
