@@ -63,7 +63,8 @@ The write port takes frames and reports one completion for each.
 
 A beat other than the last with fw_bytes other than 64 makes the frame a
 length error. A frame of over 128 beats is a length error, reported at its
-last beat. Completions of stored frames (status OK) come in the order in
+last beat. A frame that is a length error and also fails its CRC completes
+with LENGTH_ERROR. Completions of stored frames (status OK) come in the order in
 which their last beats were taken, each when the frame's last burst has
 been issued to its DRAM. An error completion comes one to four cycles
 after the frame's last beat and may overtake OK completions of earlier
