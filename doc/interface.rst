@@ -170,8 +170,10 @@ they are.
    0x18     FRAMES_READ     RO    response frames with status OK
    0x1C     WRITE_ERRORS    RO    write completions with CRC_ERROR or LENGTH_ERROR
    0x20     READ_CRC_ERR    RO    response frames with CRC_ERROR
-   0x24     ECC_CORRECTED   RO    bursts with at least one corrected beat
-   0x28     ECC_UNCORR      RO    bursts with an uncorrectable beat
+   0x24     ECC_CORRECTED   RO    bursts read with at least one corrected beat, relocation
+                                  reads included
+   0x28     ECC_UNCORR      RO    bursts read with an uncorrectable beat, relocation reads
+                                  included
    0x2C     RELOCATIONS     RO    descriptor switches to a copy
    0x30     PASSOVERS       RO    obstacles passed over by the commit point
    =======  ==============  ====  =============================================================
