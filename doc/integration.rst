@@ -232,24 +232,27 @@ Either may be asserted alone.
 A core reset empties the buffer. From the first edge at which the
 synchronized reset is low, two core_clk edges after core_rst_n is first
 sampled low, no port but APB accepts a transfer, and a transfer taken at
-those two edges is lost. After core_rst_n is released, the following
-happens in order.
+those two edges is lost. When core_rst_n is released, the descriptor
+table clear and the reset exit of every partition start together and run
+side by side. The clear takes 2,048 cycles, with STATUS.CLEARING set. The
+reset exit of a partition takes the steps below in order.
 
-1. The descriptor table is cleared (2,048 cycles), with STATUS.CLEARING
-   set.
-2. Each partition drives ``dfi<c>_init_start`` high, waits until it has
+1. The partition drives ``dfi<c>_init_start`` high, waits until it has
    seen ``dfi<c>_init_complete`` at 0 and then at 1, and drops
    ``init_start``. A PHY must answer ``init_start`` by dropping
    ``init_complete`` and raise it when initialized. A PHY that never
    drops it holds the channel here.
-3. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
+2. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
    starts its slot groups at the next boundary of its phase (channel c at
    16c modulo 128). Read data that returns meanwhile is dropped.
-4. STATUS.READY rises and the ports accept again.
+
+When the clear and the reset exits of all partitions are done, STATUS.READY
+rises and the ports accept again.
 
 Register values survive a core reset and the counters are cleared. An
-APB reset alone leaves the core side, registers included, as it is. An
-APB access during a core reset completes with PSLVERR and has no effect.
+APB reset alone leaves the core side, registers included, as it
+is. An APB access during a core reset completes with PSLVERR and has no
+effect.
 
 7 DFI and DRAM
 ==============
