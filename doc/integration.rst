@@ -249,8 +249,13 @@ reset exit of a partition takes the steps below in order.
 When the clear and the reset exits of all partitions are done, STATUS.READY
 rises and the ports accept again.
 
-Register values survive a core reset and the counters are cleared. An
-APB reset alone leaves the core side, registers included, as it
+A core reset clears the counters. CTRL, REGION and LIVE_LIMIT keep their
+values through either reset alone. They take their reset values only when
+core_rst_n and apb_rst_n are low together, with core_clk and apb_clk
+running, for at least four core_clk cycles, which covers the two
+synchronizer stages of each reset, the local register of the core reset
+and the registers' own edge. A power-up must assert both resets in this
+way. An APB reset alone leaves the core side, registers included, as it
 is. An APB access during a core reset completes with PSLVERR and has no
 effect.
 

@@ -151,9 +151,12 @@ cut short by a reset of either side. A failed write has no effect.
 3 Registers
 ===========
 
-The register set below is on core_clk and keeps its values through an APB
-reset. A core reset clears the counters and leaves the other registers as
-they are.
+The register set below is on core_clk. A core reset clears the counters.
+The other registers keep their values through either reset alone, and
+take their reset values only when core_rst_n and apb_rst_n are low
+together, with core_clk and apb_clk running, for at least four core_clk
+cycles (two synchronizer stages, the local register of the core reset and
+the registers' own edge). A power-up must assert both resets in this way.
 
 .. table:: Register map
 
