@@ -1120,9 +1120,10 @@ PSLVERR and has no effect.
 
 REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1,
 and a region of fewer than 2^15 global slots (r + c < 7) is rejected
-(section 6.5). The new mapping takes effect at once, and because the
-buffer is empty no data is at risk. The same write lowers LIVE_LIMIT to half the new region
-when it is larger (section 5.4).
+(section 6.5). The new mapping takes effect in each channel at its next
+group start, when the channel loads the row and column of the group, and
+because the buffer is empty no data is at risk. The same write lowers
+LIVE_LIMIT to half the new region when it is larger (section 5.4).
 
 9 Floorplan and Budgets
 =======================
