@@ -144,9 +144,18 @@ when it has initialized.
    ================  =====  ======  =======================================================
 
 A transfer waits in its access phase while the request crosses to core_clk
-and back, 5 to 12 apb_clk cycles. PSLVERR is returned for an unmapped
-address, a rejected REGION write, and any access during a core reset or
-cut short by a reset of either side. A failed write has no effect.
+and back. With the 10 ns apb_clk the access phase takes 5 or 6 apb_clk
+cycles, counted from its first cycle to its PREADY cycle, both included.
+PSLVERR is returned for an unmapped address, a rejected REGION write, and
+any access cut short by a reset of either side. A failed write has no
+effect.
+
+An access during a core reset does not cross and ends with PSLVERR after
+2 apb_clk cycles, the second being its PREADY cycle. The same holds after
+core_rst_n is released until the core side is ready again. The core side
+stays in reset at the first three core_clk edges that sample core_rst_n
+high (two synchronizer stages and the local reset register), is ready from
+the fourth, and the APB side sees it ready two apb_clk edges later.
 
 3 Registers
 ===========
