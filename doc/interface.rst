@@ -234,8 +234,11 @@ slot or resource.
    completions of several frames                          OK completions in write order; error completions may overtake
    APB access during a core reset                         PSLVERR, no effect
    APB reset during an access                             the access ends; the core side completes or drops it, never twice
-   core reset during an access                            PSLVERR; a write that reached the core side before the
-                                                          reset has taken effect, any other has not
+   core reset during an access                            completes normally if the core side's answer reached the
+                                                          APB side before the reset, a read with the value from
+                                                          before the reset. Any other ends with PSLVERR. A write
+                                                          that reached the core side has taken effect, any other
+                                                          has not.
    =====================================================  ================================================================
 
 A core reset reaches the units through a two-stage synchronizer and a local
