@@ -259,7 +259,7 @@ core_clk, the DFI ports included.
    Port                    Dir     Width   Function
    ======================  ======  ======  =========================================================
    core_clk                in      1       clock after the top's scan mux
-   rst_n                   in      1       synchronous core reset, active low
+   rst_n                   in      1       synchronous core reset, active low, registered inside
    test_mode, scan_en      in      1       scan control
    scan_in, scan_out       in/out  4       chains 0 to 3, all on core_clk
    cfg_channel             in      3       channel number, static
@@ -303,8 +303,12 @@ core_clk, the DFI ports included.
                                            one boundary register from the pins
    ======================  ======  ======  =========================================================
 
-A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
-the pull. Pulls of one FIFO are served in FIFO order, one pull at most
+rst_n passes a register inside the partition, so the outputs enter and
+leave their reset values one cycle after the edge that samples rst_n.
+
+Runs on ``wq_run_`` come in increasing slot order over both FIFOs
+together, wrapping at the end of the region. A pulled burst's four beats
+arrive on wq_data in the cycles 3 to 6 after the pull. Pulls of one FIFO are served in FIFO order, one pull at most
 every four cycles. The partition holds at most 16 fabric jobs, one for
 each read in flight, and reports each of them once on ``rq_done_``. A job
 is named on ``rr_send_`` only after its report, and fabric bursts leave on
