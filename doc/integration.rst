@@ -191,13 +191,15 @@ an ideal edge and at the constraints' 5 fF load.
 
 ``make check-handoff`` on the views of run 13 passed all 130 items at the
 top and all 36 at the partition. The margins below are those at SS, where
-they are smallest. Beside them stands the worst slack of the same ports
-from geelbek_dmc_ports_slow.txt of the same run, which times the routed
-top with its constraints and the partitions' views. The partition's DFI
+they are smallest. They are estimates, because the top's timing at SS
+takes the SRAMs' only view, the typical one, with a 10% derate. Beside
+them stands the worst slack of the same ports from
+geelbek_dmc_ports_slow.txt of the same run, which times the routed top
+with its constraints and the partitions' views. The partition's DFI
 ports pass at SS with +160.4 ps at the outputs and +281.1 ps at the
 inputs against their 380 ps budget.
 
-.. table:: Smallest margins at SS, run 13
+.. table:: Estimated smallest margins at SS, run 13
 
    =====================  ==========  ==========  ==========================================
    Ports                  View (ps)   Timed (ps)  Worst port by the view
