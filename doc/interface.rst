@@ -151,11 +151,13 @@ any access cut short by a reset of either side. A failed write has no
 effect.
 
 An access during a core reset does not cross and ends with PSLVERR after
-2 apb_clk cycles, the second being its PREADY cycle. The same holds after
-core_rst_n is released until the core side is ready again. The core side
-stays in reset at the first three core_clk edges that sample core_rst_n
-high (two synchronizer stages and the local reset register), is ready from
+2 apb_clk cycles, the second being its PREADY cycle. The APB side takes
+the core side as in reset from two apb_clk edges after the core side's
+registers have seen the reset. After core_rst_n is released, the core
+side stays in reset at the first three core_clk edges that sample it high
+(two synchronizer stages and the local reset register) and is ready from
 the fourth, and the APB side sees it ready two apb_clk edges later.
+Accesses that start before then end in the same way.
 
 3 Registers
 ===========
