@@ -191,13 +191,15 @@ an ideal edge and at the constraints' 5 fF load.
 
 ``make check-handoff`` on the views of run 13 passed all 130 items at the
 top and all 36 at the partition. The margins below are those at SS, where
-they are smallest. Beside them stands the worst slack of the same ports
-from geelbek_dmc_ports_slow.txt of the same run, which times the routed
-top with its constraints and the partitions' views. The partition's DFI
+they are smallest. They are estimates, because the top's timing at SS
+takes the SRAMs' only view, the typical one, with a 10% derate. Beside
+them stands the worst slack of the same ports from
+geelbek_dmc_ports_slow.txt of the same run, which times the routed top
+with its constraints and the partitions' views. The partition's DFI
 ports pass at SS with +160.4 ps at the outputs and +281.1 ps at the
 inputs against their 380 ps budget.
 
-.. table:: Smallest margins at SS, run 13
+.. table:: Estimated smallest margins at SS, run 13
 
    =====================  ==========  ==========  ==========================================
    Ports                  View (ps)   Timed (ps)  Worst port by the view
@@ -232,24 +234,32 @@ Either may be asserted alone.
 A core reset empties the buffer. From the first edge at which the
 synchronized reset is low, two core_clk edges after core_rst_n is first
 sampled low, no port but APB accepts a transfer, and a transfer taken at
-those two edges is lost. After core_rst_n is released, the following
-happens in order.
+those two edges is lost. When core_rst_n is released, the descriptor
+table clear and the reset exit of every partition start together and run
+side by side. The clear takes 2,048 cycles, with STATUS.CLEARING set. The
+reset exit of a partition takes the steps below in order.
 
-1. The descriptor table is cleared (2,048 cycles), with STATUS.CLEARING
-   set.
-2. Each partition drives ``dfi<c>_init_start`` high, waits until it has
+1. The partition drives ``dfi<c>_init_start`` high, waits until it has
    seen ``dfi<c>_init_complete`` at 0 and then at 1, and drops
    ``init_start``. A PHY must answer ``init_start`` by dropping
    ``init_complete`` and raise it when initialized. A PHY that never
    drops it holds the channel here.
-3. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
+2. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
    starts its slot groups at the next boundary of its phase (channel c at
    16c modulo 128). Read data that returns meanwhile is dropped.
-4. STATUS.READY rises and the ports accept again.
 
-Register values survive a core reset and the counters are cleared. An
-APB reset alone leaves the core side, registers included, as it is. An
-APB access during a core reset completes with PSLVERR and has no effect.
+When the clear and the reset exits of all partitions are done, STATUS.READY
+rises and the ports accept again.
+
+A core reset clears the counters. CTRL, REGION and LIVE_LIMIT keep their
+values through either reset alone. They take their reset values only when
+core_rst_n and apb_rst_n are low together, with core_clk and apb_clk
+running, for at least four core_clk cycles, which covers the two
+synchronizer stages of each reset, the local register of the core reset
+and the registers' own edge. A power-up must assert both resets in this
+way. An APB reset alone leaves the core side, registers included, as it
+is. An APB access during a core reset completes with PSLVERR and has no
+effect.
 
 7 DFI and DRAM
 ==============

@@ -63,7 +63,8 @@ The write port takes frames and reports one completion for each.
 
 A beat other than the last with fw_bytes other than 64 makes the frame a
 length error. A frame of over 128 beats is a length error, reported at its
-last beat. Completions of stored frames (status OK) come in the order in
+last beat. A frame that is a length error and also fails its CRC completes
+with LENGTH_ERROR. Completions of stored frames (status OK) come in the order in
 which their last beats were taken, each when the frame's last burst has
 been issued to its DRAM. An error completion comes one to four cycles
 after the frame's last beat and may overtake OK completions of earlier
@@ -143,16 +144,30 @@ when it has initialized.
    ================  =====  ======  =======================================================
 
 A transfer waits in its access phase while the request crosses to core_clk
-and back, 5 to 12 apb_clk cycles. PSLVERR is returned for an unmapped
-address, a rejected REGION write, and any access during a core reset or
-cut short by a reset of either side. A failed write has no effect.
+and back. With the 10 ns apb_clk the access phase takes 5 or 6 apb_clk
+cycles, counted from its first cycle to its PREADY cycle, both included.
+PSLVERR is returned for an unmapped address, a rejected REGION write, and
+any access cut short by a reset of either side. A failed write has no
+effect.
+
+An access during a core reset does not cross and ends with PSLVERR after
+2 apb_clk cycles, the second being its PREADY cycle. The APB side takes
+the core side as in reset from two apb_clk edges after the core side's
+registers have seen the reset. After core_rst_n is released, the core
+side stays in reset at the first three core_clk edges that sample it high
+(two synchronizer stages and the local reset register) and is ready from
+the fourth, and the APB side sees it ready two apb_clk edges later.
+Accesses that start before then end in the same way.
 
 3 Registers
 ===========
 
-The register set below is on core_clk and keeps its values through an APB
-reset. A core reset clears the counters and leaves the other registers as
-they are.
+The register set below is on core_clk. A core reset clears the counters.
+The other registers keep their values through either reset alone, and
+take their reset values only when core_rst_n and apb_rst_n are low
+together, with core_clk and apb_clk running, for at least four core_clk
+cycles (two synchronizer stages, the local register of the core reset and
+the registers' own edge). A power-up must assert both resets in this way.
 
 .. table:: Register map
 
@@ -169,8 +184,10 @@ they are.
    0x18     FRAMES_READ     RO    response frames with status OK
    0x1C     WRITE_ERRORS    RO    write completions with CRC_ERROR or LENGTH_ERROR
    0x20     READ_CRC_ERR    RO    response frames with CRC_ERROR
-   0x24     ECC_CORRECTED   RO    bursts with at least one corrected beat
-   0x28     ECC_UNCORR      RO    bursts with an uncorrectable beat
+   0x24     ECC_CORRECTED   RO    bursts read with at least one corrected beat, relocation
+                                  reads included
+   0x28     ECC_UNCORR      RO    bursts read with an uncorrectable beat, relocation reads
+                                  included
    0x2C     RELOCATIONS     RO    descriptor switches to a copy
    0x30     PASSOVERS       RO    obstacles passed over by the commit point
    =======  ==============  ====  =============================================================
@@ -219,8 +236,11 @@ slot or resource.
    completions of several frames                          OK completions in write order; error completions may overtake
    APB access during a core reset                         PSLVERR, no effect
    APB reset during an access                             the access ends; the core side completes or drops it, never twice
-   core reset during an access                            PSLVERR; a write that reached the core side before the
-                                                          reset has taken effect, any other has not
+   core reset during an access                            completes normally if the core side's answer reached the
+                                                          APB side before the reset, a read with the value from
+                                                          before the reset. Any other ends with PSLVERR. A write
+                                                          that reached the core side has taken effect, any other
+                                                          has not.
    =====================================================  ================================================================
 
 A core reset reaches the units through a two-stage synchronizer and a local
@@ -241,7 +261,7 @@ core_clk, the DFI ports included.
    Port                    Dir     Width   Function
    ======================  ======  ======  =========================================================
    core_clk                in      1       clock after the top's scan mux
-   rst_n                   in      1       synchronous core reset, active low
+   rst_n                   in      1       synchronous core reset, active low, registered inside
    test_mode, scan_en      in      1       scan control
    scan_in, scan_out       in/out  4       chains 0 to 3, all on core_clk
    cfg_channel             in      3       channel number, static
@@ -285,8 +305,12 @@ core_clk, the DFI ports included.
                                            one boundary register from the pins
    ======================  ======  ======  =========================================================
 
-A pulled burst's four beats arrive on wq_data in the cycles 3 to 6 after
-the pull. Pulls of one FIFO are served in FIFO order, one pull at most
+rst_n passes a register inside the partition, so the outputs enter and
+leave their reset values one cycle after the edge that samples rst_n.
+
+Runs on ``wq_run_`` come in increasing slot order over both FIFOs
+together, wrapping at the end of the region. A pulled burst's four beats
+arrive on wq_data in the cycles 3 to 6 after the pull. Pulls of one FIFO are served in FIFO order, one pull at most
 every four cycles. The partition holds at most 16 fabric jobs, one for
 each read in flight, and reports each of them once on ``rq_done_``. A job
 is named on ``rr_send_`` only after its report, and fabric bursts leave on

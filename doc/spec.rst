@@ -210,9 +210,9 @@ is the XOR of all 40 received bits.
    ===========  ======  ========================================================
    0            0       no error
    any          1       single error: the bit at position s is inverted (s = 0:
-                        check bit 7; s a power of two: that check bit; else the
-                        data bit with p(i) = s); a position over 38 is
-                        uncorrectable
+                        check bit 7; s a power of two: that check bit, with
+                        s = 64 as check bit 6; else the data bit with
+                        p(i) = s). Any other s above 38 is uncorrectable.
    not 0        0       double error: uncorrectable
    ===========  ======  ========================================================
 
@@ -690,10 +690,12 @@ below.
 3. The next burst of the other jobs, oldest first.
 
 Bursts of one job are read in order. The read return has 24 entries for
-fabric bursts. A burst holds its entry from its choice until it has left
-towards the top, and it may be chosen only while the free entries
-outnumber the bursts still to read of every older job in the partition.
-Entries held by older jobs come back when their frames leave, so the
+fabric bursts. A burst holds its entry from its choice until its last beat
+is placed on ``rr_``, whether or not that beat has been taken, and the
+entry is free from the next cycle on. A burst may be chosen only while the
+free entries outnumber the bursts still to read of each older job in the
+partition taken alone. Entries held by older jobs come back when their
+frames leave, so the
 oldest read in flight always finds an entry for each of its bursts in
 every channel, and channels that read frames in different orders cannot
 deadlock. Relocation bursts need no entry. They leave on their own port,
@@ -1118,9 +1120,10 @@ PSLVERR and has no effect.
 
 REGION can be written only while CTRL.ENABLE is 0 and STATUS.EMPTY is 1,
 and a region of fewer than 2^15 global slots (r + c < 7) is rejected
-(section 6.5). The new mapping takes effect at once, and because the
-buffer is empty no data is at risk. The same write lowers LIVE_LIMIT to half the new region
-when it is larger (section 5.4).
+(section 6.5). The new mapping takes effect in each channel at its next
+group start, when the channel loads the row and column of the group, and
+because the buffer is empty no data is at risk. The same write lowers
+LIVE_LIMIT to half the new region when it is larger (section 5.4).
 
 9 Floorplan and Budgets
 =======================
