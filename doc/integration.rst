@@ -249,7 +249,8 @@ reset exit of a partition takes the steps below in order.
    16c modulo 128). Read data that returns meanwhile is dropped.
 
 When the clear and the reset exits of all partitions are done, STATUS.READY
-rises and the ports accept again.
+rises. The read port accepts again once the clear is done, and the write
+port once STATUS.READY is 1.
 
 A core reset clears the counters. CTRL, REGION and LIVE_LIMIT keep their
 values through either reset alone. They take their reset values only when

@@ -1104,9 +1104,11 @@ A core reset alone empties the buffer. All ports but APB stop accepting
 from the first edge at which the synchronized reset is low, two edges
 after core_rst_n is first sampled low, and a transfer taken at those two
 edges is lost with the rest of the buffer. When it ends, the descriptor
-table is cleared (2,048 cycles), every partition runs its reset exit
-sequence, and the ports accept again when STATUS.READY is 1. The registers keep their values, and the counters
-are cleared.
+table clear (2,048 cycles) and the reset exit sequence of every partition
+start together and run side by side. STATUS.READY rises when all of them
+are done. The read port accepts again once the clear is done, and the
+write port once STATUS.READY is 1. The registers keep their values, and
+the counters are cleared.
 
 An APB reset alone leaves the core side as it is, registers included. The
 APB bridge carries each side's reset in its handshake: a request or an
