@@ -33,7 +33,9 @@ module dmc_dfi_rank (
 
   // commands within this many cycles of a reset are still in the pipeline
   localparam int RESET_DRAIN = 8;
-  localparam int INIT_FALL   = 4;
+
+  // slot 0 ACT at the pins after the sequencer's phase 0
+  localparam int PHASE_TO_PINS = 5;
 
   // ==========================================================================
   // Bank state
@@ -248,6 +250,18 @@ module dmc_dfi_rank (
     return int'(expected.bank) == bank && int'(expected.row) == row;
   endfunction
 
+  // With +pointer_from_reset the write pointer counts every write slot of the
+  // channel's group phase from the core reset's release, the groups before
+  // the channel runs included, as the reset exit rule requires. Channel c
+  // passes phase 0 at 16c cycles modulo 128 after the release, and its slot 0
+  // ACT reaches the pins PHASE_TO_PINS cycles later.
+  function automatic int groups_before(longint first_act);
+    longint since;
+    since = first_act - reset_release_at - PHASE_TO_PINS - CHANNEL_PHASE * int'(channel);
+    if (since < 0) return 0;
+    return int'((since + GROUP_CYCLES / 2) / GROUP_CYCLES);
+  endfunction
+
   // after a REGION write, take the pointer from the first activate that fits
   function automatic bit [18:0] write_pointer(longint now, int slot, int bank, int row);
     bit [18:0] k;
@@ -265,7 +279,8 @@ module dmc_dfi_rank (
     end
     open_error($sformatf("write slot ACT to bank %0d row %h, slot %0d maps to bank %0d row %h",
                          bank, row, k, slot_address(k, row_base, row_bits, col_bits).bank,
-                         slot_address(k, row_base, row_bits, col_bits).row));
+                         slot_address(k, row_base, row_bits, col_bits).row),
+               "write slot mapping");
     return k;
   endfunction
 
@@ -654,12 +669,13 @@ module dmc_dfi_rank (
       if (init_start && init_since == NEVER) init_since = now;
 
       // a PHY still initialized drops init_complete a little after init_start
-      if (init_held && init_since != NEVER && now - init_since == INIT_FALL) init_complete <= 0;
+      if (init_held && init_since != NEVER && now - init_since == init_fall) init_complete <= 0;
       if (!init_start && init_since != NEVER && init_done_at == NEVER) begin
         open_error("init_start fell before init_complete");
         init_since = NEVER;
       end
-      if (init_since != NEVER && now - init_since >= init_delay && init_done_at == NEVER) begin
+      if (init_since != NEVER && init_done_at == NEVER &&
+          now - init_since >= init_delay + init_skew * int'(channel)) begin
         init_complete <= 1;
         init_done_at = now;
       end
@@ -722,7 +738,7 @@ module dmc_dfi_rank (
         if (now - preab_at - T_RP >= GROUP_CYCLES) open_error("first group later than the next boundary");
         state = RANK_SLOTS;
         group_zero = now;
-        slots_from = 0;
+        slots_from = pointer_from_reset ? 8 * groups_before(now) : 0;
         slots_from_cycle = now;
         column_unknown = 0;
         group_start[channel]   = now;
@@ -743,6 +759,7 @@ module dmc_dfi_rank (
       if (command.kind == CMD_WR) begin
         slot_index = int'(((now - group_zero) % GROUP_CYCLES - WR_CMD_BASE) / SLOT_STEP) % 8;
         if (slot_index < 0) slot_index = 0;
+        if (keep_write_commands) write_commands.push_back('{channel, write_k[slot_index], now});
         write_pipe.push_back('{now + WRDATA_DELAY, now,
                                dram_key(channel, int'(command.bank), bank_row[command.bank],
                                         int'(command.column[9:4])),

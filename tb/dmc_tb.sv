@@ -1980,6 +1980,354 @@ module dmc_tb;
   endtask
 
   // ==========================================================================
+  // Runs of reset exit, release and walk
+  // ==========================================================================
+  longint rank_group_zero [8];
+  longint rank_slots_from [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_rank_pointer
+    always @(posedge core_clk) begin
+      rank_group_zero[c] = g_rank[c].u_rank.group_zero;
+      rank_slots_from[c] = g_rank[c].u_rank.slots_from;
+    end
+  end
+
+  // reads of released IDs must not find a frame
+  int released_watch [int];
+  int released_found = 0;
+  int released_answered = 0;
+
+  always @(posedge core_clk) begin
+    if (fr_rsp_valid && fr_rsp_ready && fr_rsp_last && released_watch.exists(int'(fr_rsp_id))) begin
+      released_answered++;
+    end
+    if (fr_rsp_valid && fr_rsp_ready && fr_rsp_last && released_watch.exists(int'(fr_rsp_id)) &&
+        fr_rsp_status != RSP_NOT_FOUND) begin
+      released_found++;
+      fail($sformatf("read of ID %0d, released at %0d, returned status %0d, expected NOT_FOUND",
+                     fr_rsp_id, released_watch[int'(fr_rsp_id)], fr_rsp_status),
+           "released frame still stored");
+    end
+  end
+
+  // plain read of every released ID, after the descriptor queue has drained
+  task automatic released_reads(int ids [$], longint released_at [int], longint limit);
+    int     found_from;
+    longint end_at;
+    repeat (300) @(posedge core_clk);
+    found_from = released_found;
+    released_answered = 0;
+    end_at = cycle + limit;
+    foreach (ids[n]) begin
+      released_watch[ids[n]] = int'(released_at[ids[n]]);
+      request_read(ids[n], 0);
+    end
+    while (released_answered < ids.size() && cycle < end_at) @(posedge core_clk);
+    if (released_answered < ids.size()) begin
+      fail($sformatf("%0d of %0d reads of released IDs answered", released_answered, ids.size()));
+    end
+
+    // the scoreboard keeps a request whose OK response it refused
+    for (int n = 0; n < requests.size(); n++) begin
+      if (released_watch.exists(requests[n].id)) begin
+        requests.delete(n);
+        n--;
+      end
+    end
+    wait_quiet(limit);
+    released_watch.delete();
+    if (released_found > found_from) begin
+      note($sformatf("%0d of %0d released frames still stored", released_found - found_from,
+                     ids.size()));
+    end
+  endtask
+
+  // Run phy_skew: channel c's PHY finishes initialization 10 + 40c cycles
+  // after init_start. Slot k of channel c must still be decided 16c cycles
+  // after slot k of channel 0, so the channels start together in phase and
+  // their write pointers agree. The rank models take the pointer from the
+  // core reset's release, so the run needs +pointer_from_reset.
+  task automatic test_phy_skew();
+    int     kept [$];
+    longint group_at;
+    longint pointer [8];
+    longint column_slots;
+    if (!pointer_from_reset) fail("phy_skew runs only with +pointer_from_reset");
+    init_held  = 1;
+    init_fall  = 2;
+    init_delay = 10;
+    init_skew  = 40;
+    bring_up();
+    for (int c = 1; c < 8; c++) begin
+      if (group_start[c] - group_start[0] != CHANNEL_PHASE * c) begin
+        fail($sformatf("channel %0d first write ACT %0d cycles after channel 0's, expected %0d",
+                       c, group_start[c] - group_start[0], CHANNEL_PHASE * c));
+      end
+    end
+    apb_write(REG_REGION, 32'h0061_0000);
+    apb_write(REG_LIVE_LIMIT, 32'd16384);
+    enable();
+    kept.push_back(send_frame(1, 8192));
+    wait_quiet(12000);
+    kept.push_back(send_frame(2, 1536));
+    kept.push_back(send_frame(3, 64));
+    kept.push_back(send_frame(4, 4096));
+    wait_quiet(12000);
+    read_back(kept, 12000);
+
+    // pointers at channel 0's group after the last first group, channel c 16c later
+    group_at = group_start[0];
+    for (int c = 1; c < 8; c++) begin
+      while (group_at < rank_group_zero[c]) group_at += GROUP_CYCLES;
+    end
+    // After the REGION write a rank model knows its pointer from bank and row
+    // alone until it sees a WR, so the pointers are compared modulo a column.
+    column_slots = 32 << row_bits;
+    for (int c = 0; c < 8; c++) begin
+      pointer[c] = (group_at + CHANNEL_PHASE * c - rank_group_zero[c]) / GROUP_CYCLES * 8 +
+                   rank_slots_from[c];
+      pointer[c] = (pointer[c] % column_slots + column_slots) % column_slots;
+      if (c > 0 && pointer[c] != pointer[0]) begin
+        fail($sformatf("channel %0d write pointer %0d (modulo %0d) in its group %0d cycles after channel 0's, expected %0d",
+                       c, pointer[c], column_slots, CHANNEL_PHASE * c, pointer[0]));
+      end
+    end
+    check_counters();
+  endtask
+
+  // Run release_burst: reads with release of one descriptor SRAM back to back
+  // while new frames of the same SRAM are committed. Every released frame
+  // must be gone, and LIVE_BURSTS must count only the frames still stored.
+  task automatic test_release_burst();
+    int     stored [$];
+    int     released [$];
+    longint released_at [int];
+    int     next_id;
+    bring_up();
+    enable();
+    for (int id = 0; id < 640; id += 2) stored.push_back(id);
+    foreach (stored[n]) void'(send_frame(stored[n], 64));
+    wait_quiet(20000);
+    next_id = 640;
+    for (int round = 0; round < 16; round++) begin
+      released.delete();
+      for (int n = 0; n < 16; n++) begin
+        released.push_back(stored.pop_front());
+        released_at[released[n]] = cycle;
+        request_read(released[n], 1);
+      end
+      for (int n = 0; n < 16; n++) begin
+        void'(send_frame(next_id, 64));
+        stored.push_back(next_id);
+        next_id += 2;
+      end
+      wait_quiet(20000);
+      released_reads(released, released_at, 20000);
+    end
+    note($sformatf("%0d of 256 released frames found by a later read", released_found));
+    check_counters();
+    foreach (stored[n]) request_read(stored[n], 1);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run release_switch: each long-lived frame is read with release 0 to 12
+  // cycles after the WR of its copy's last burst, around the switch. The
+  // read returns the frame whole and the switch must be dropped, so no copy
+  // stays stored. A copy's bursts take consecutive global slots from the
+  // slot of its first burst, so the WR of each burst is known by channel
+  // and channel slot once the first burst's tag is seen. The channels write
+  // their bursts in their own groups, so the latest of these WRs completes
+  // the copy. Channel slots count
+  // on past the region, modulo 2^19, as the rank models number them.
+  task automatic test_release_switch();
+    localparam int FRAMES = 48;
+    localparam int COPY_SPAN = 512;
+    int     kept [$];
+    int     ids [$];
+    longint first_slot [int];
+    longint last_wr [int];
+    longint release_due [int];
+    longint release_accepted [int];
+    longint wr_at [longint];
+    longint released_at [int];
+    int     released [$];
+    longint end_at;
+    longint slot;
+    longint key;
+    int     sequence_number;
+    int     near;
+    int     late;
+    longint copy_from;
+    longint latest;
+    write_command_t write_command;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    apb_write(REG_LIVE_LIMIT, 32'd16384);
+    end_at = smallest_region_lap(cycle) + longint'(lap_cycles(4, 3)) + 12000;
+    enable();
+    for (int n = 0; n < FRAMES; n++) begin
+      ids.push_back(64 + 3 * n);
+      kept.push_back(send_frame(ids[n], random_range(256, 3255)));
+    end
+    wait_quiet(20000);
+    foreach (kept[n]) first_slot[kept[n]] = dram_access::global_slot(kept[n], 0);
+
+    keep_write_commands = 1;
+    while (cycle < end_at && release_accepted.size() < FRAMES) begin
+      @(posedge core_clk);
+      while (write_commands.size() > 0) begin
+        write_command = write_commands.pop_front();
+        wr_at[(longint'(write_command.channel_slot) << 3) | longint'(write_command.channel)] =
+          write_command.at;
+      end
+      foreach (kept[n]) begin
+        sequence_number = kept[n];
+        if (release_due.exists(sequence_number)) begin
+          if (!release_accepted.exists(sequence_number)) begin
+            foreach (requests[r]) begin
+              if (requests[r].id == ids[n] && requests[r].with_release) begin
+                release_accepted[sequence_number] = requests[r].accepted;
+              end
+            end
+          end
+          continue;
+        end
+        slot = dram_access::global_slot(sequence_number, 0);
+        if (slot == first_slot[sequence_number]) continue;
+
+        // the copy is complete at the latest WR of its bursts, in any channel
+        copy_from = tag_location[tag_index(sequence_number, 0)].written_at - COPY_SPAN;
+        latest = -1;
+        for (int b = 0; b < bursts_of(frames[sequence_number].length); b++) begin
+          key = (slot + b) % (longint'(1) << 22);
+          if (!wr_at.exists(key) || wr_at[key] < copy_from) begin
+            latest = -1;
+            break;
+          end
+          if (wr_at[key] > latest) latest = wr_at[key];
+        end
+        if (latest < 0) continue;
+        last_wr[sequence_number] = latest;
+        release_due[sequence_number] = latest + n % 13;
+        request_read(ids[n], 1, release_due[sequence_number] - 1);
+      end
+    end
+    keep_write_commands = 0;
+    write_commands.delete();
+    wait_quiet(20000);
+
+    near = 0;
+    late = 0;
+    foreach (kept[n]) begin
+      sequence_number = kept[n];
+      if (!release_accepted.exists(sequence_number)) continue;
+      if (release_accepted[sequence_number] - last_wr[sequence_number] inside {[0:12]}) near++;
+      else late++;
+    end
+    note($sformatf("%0d frames released 0 to 12 cycles after their copy's last WR, %0d later, %0d not copied",
+                   near, late, FRAMES - release_accepted.size()));
+    if (near == 0) fail("no frame released within 12 cycles of its copy's last WR");
+    foreach (ids[n]) begin
+      if (!release_accepted.exists(kept[n])) continue;
+      released.push_back(ids[n]);
+      released_at[ids[n]] = release_accepted[kept[n]];
+    end
+    released_reads(released, released_at, 20000);
+    foreach (ids[n]) if (!release_accepted.exists(kept[n])) request_read(ids[n], 1);
+    wait_quiet(20000);
+    check_counters();
+  endtask
+
+  // Run horizon_walk: frames at full rate into a region of 2^15 slots for two
+  // laps, one in three kept stored up to 11,000 bursts and the others read
+  // with release as they complete. With +prefill, frames of 8 to 127 bursts
+  // are kept until 6,992 bursts are live, and then every frame is read with
+  // release 300 to 800 cycles after it completes. Every frame must complete
+  // within the completion limit, and fw_ready may not hold the write port
+  // longer than that.
+  longint stall_longest = 0;
+  longint stall_over_from = -1;
+
+  task automatic write_port_check();
+    if (fw_held_since < 0) return;
+    if (cycle - fw_held_since > stall_longest) stall_longest = cycle - fw_held_since;
+    if (cycle - fw_held_since > completion_limit && stall_over_from != fw_held_since) begin
+      stall_over_from = fw_held_since;
+      fail($sformatf("write port held by fw_ready from cycle %0d for over %0d cycles, expected at most %0d",
+                     fw_held_since, completion_limit, completion_limit));
+    end
+  endtask
+
+  task automatic test_horizon_walk();
+    int     kept [$];
+    int     kept_bursts;
+    int     bursts;
+    int     index;
+    longint end_at;
+    bit     prefill;
+    prefill = $test$plusargs("prefill");
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    apb_write(REG_LIVE_LIMIT, 32'd16384);
+    end_at = cycle + 2 * longint'(lap_cycles(4, 3));
+    enable();
+    write_rate_bits = RATE_GBPS * period_ns;
+    kept_bursts = 0;
+
+    if (prefill) begin
+      while (kept_bursts < 6992) begin
+        bursts = random_range(8, 127);
+        if (bursts > 6992 - kept_bursts) bursts = 6992 - kept_bursts;
+        kept.push_back(send_frame(traffic_gen::take_id(), 64 * bursts));
+        kept_bursts += bursts;
+      end
+      while (write_queue.size() > 0 || write_in_progress) begin
+        @(posedge core_clk);
+        write_port_check();
+      end
+      whole_bursts    = 0;
+      min_length      = 64;
+      max_length      = 1563;
+      min_age         = 300;
+      max_age         = 800;
+      release_percent = 100;
+      while (cycle < end_at) begin
+        @(posedge core_clk);
+        traffic_gen::step();
+        write_port_check();
+      end
+    end else begin
+      make_reads = 0;
+      while (cycle < end_at) begin
+        @(posedge core_clk);
+        traffic_gen::step();
+        write_port_check();
+        for (int n = 0; n < holding.size(); n++) begin
+          if (holding[n].ready_at == longint'(64'h7FFF_FFFF_FFFF_FFFF)) continue;
+          bursts = bursts_of(frames[holding[n].sequence_number].length);
+          if (draw_below(3) == 0 && kept_bursts + bursts <= 11000) begin
+            holding[n].ready_at = longint'(64'h7FFF_FFFF_FFFF_FFFF);
+            kept_bursts += bursts;
+          end else begin
+            request_read(holding[n].id, 1);
+            reading.push_back(holding[n].id);
+            holding.delete(n);
+            n--;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d bursts kept, longest write port stop %0d cycles", kept_bursts,
+                   stall_longest));
+    write_rate_bits = 0.0;
+    traffic_drain(40000);
+    foreach (kept[n]) request_read(frames[kept[n]].id, 1);
+    wait_quiet(30000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -1989,11 +2337,19 @@ module dmc_tb;
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    pointer_from_reset = $test$plusargs("pointer_from_reset");
     max_cycles = 40000;
     if (test_name == "relocation") max_cycles = 120000;
     if (test_name == "workload") max_cycles = 150000;
     if (test_name inside {"region_live_limit", "region_lap", "horizon_passed", "passover_mark"}) begin
       max_cycles = 200000;
+      completion_limit = 20000;
+    end
+
+    if (test_name == "phy_skew") completion_limit = 8000;
+    if (test_name == "release_burst") max_cycles = 120000;
+    if (test_name inside {"release_switch", "horizon_walk"}) begin
+      max_cycles = 260000;
       completion_limit = 20000;
     end
 
@@ -2026,6 +2382,10 @@ module dmc_tb;
       "region_lap":   test_region_lap();
       "horizon_passed": test_horizon_passed();
       "passover_mark": test_passover_mark();
+      "phy_skew":     test_phy_skew();
+      "release_burst": test_release_burst();
+      "release_switch": test_release_switch();
+      "horizon_walk": test_horizon_walk();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

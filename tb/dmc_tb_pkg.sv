@@ -21,6 +21,15 @@ package dmc_tb_pkg;
   // the PHY keeps init_complete at 1 through a core reset
   bit     init_held   = 0;
 
+  // cycles from init_start to the fall of a held init_complete
+  int     init_fall   = 4;
+
+  // extra PHY initialization cycles for each channel number
+  int     init_skew   = 0;
+
+  // write pointer counted from the core reset's release (+pointer_from_reset)
+  bit     pointer_from_reset = 0;
+
   // core edges so far; a core_clk process sees the edge before its own
   longint cycle       = 0;
 
@@ -449,6 +458,16 @@ package dmc_tb_pkg;
     longint act_at;
     int     bank;
   } read_event_t;
+
+  typedef struct {
+    int        channel;
+    bit [18:0] channel_slot;
+    longint    at;
+  } write_command_t;
+
+  // every WR command with its channel slot, for the tests
+  write_command_t write_commands [$];
+  bit             keep_write_commands = 0;
 
   // every fabric or relocation read of a tagged burst, for the tests
   read_event_t read_events [$];
