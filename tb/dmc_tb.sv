@@ -2088,7 +2088,8 @@ module dmc_tb;
                    rank_slots_from[c];
       pointer[c] = (pointer[c] % column_slots + column_slots) % column_slots;
       if (c > 0 && pointer[c] != pointer[0]) begin
-        fail($sformatf("channel %0d write pointer %0d (modulo %0d) in its group %0d cycles after channel 0's, expected %0d",
+        fail($sformatf({"channel %0d write pointer %0d (modulo %0d) in its group %0d cycles ",
+                        "after channel 0's, expected %0d"},
                        c, pointer[c], column_slots, CHANNEL_PHASE * c, pointer[0]));
       end
     end
@@ -2225,8 +2226,8 @@ module dmc_tb;
       if (release_accepted[sequence_number] - last_wr[sequence_number] inside {[0:12]}) near++;
       else late++;
     end
-    note($sformatf("%0d frames released 0 to 12 cycles after their copy's last WR, %0d later, %0d not copied",
-                   near, late, FRAMES - release_accepted.size()));
+    note($sformatf("%0d frames released 0 to 12 cycles after their copy's last WR, %0d later, %0d %s",
+                   near, late, FRAMES - release_accepted.size(), "not copied"));
     if (near == 0) fail("no frame released within 12 cycles of its copy's last WR");
     foreach (ids[n]) begin
       if (!release_accepted.exists(kept[n])) continue;
@@ -2254,8 +2255,8 @@ module dmc_tb;
     if (cycle - fw_held_since > stall_longest) stall_longest = cycle - fw_held_since;
     if (cycle - fw_held_since > completion_limit && stall_over_from != fw_held_since) begin
       stall_over_from = fw_held_since;
-      fail($sformatf("write port held by fw_ready from cycle %0d for over %0d cycles, expected at most %0d",
-                     fw_held_since, completion_limit, completion_limit));
+      fail($sformatf("write port held by fw_ready from cycle %0d for over %0d cycles, %s %0d",
+                     fw_held_since, completion_limit, "expected at most", completion_limit));
     end
   endtask
 
