@@ -146,8 +146,11 @@ run 13 gave the insertions below, counted from each clock's pin.
    dfi_clk0 to 7    FF      267.3 to 311.4    318.4       14.6 at most
    ===============  ======  ================  ==========  ===============
 
-The core_clk figures cover the registers and SRAM clock pins of both
-levels, and each dfi_clk row gives the range of the eight clocks' means.
+The core_clk rows of run 13 cover the flip-flops of both levels, and each
+dfi_clk row gives the range of the eight clocks' means. On the layout of
+run 18 at SS the flip-flops and the 34 SRAM clock pins of both levels
+together give a mean of 673.0 ps, at most 721.4 ps and a skew of 112.5 ps
+against 120 ps, with the SRAM clock pins at 670.3 to 717.0 ps.
 The core_clk insertion is over the specification's 650 ps (section 10).
 
 5 Port Budgets
@@ -363,7 +366,7 @@ names the run that gave it.
    flat setup (a partition's scan_in path)         -487.7 ps at SS                       run 17
    flat hold, func                                 -29.2 ps at FF                        run 17
    flat hold, shift                                -32.7 ps at FF at a DFI output        run 17
-   core_clk insertion                              726.1 ps against 650 ps               run 17
+   core_clk insertion, flip-flops and SRAMs        721.4 ps against 650 ps               run 18
    write and read rate, steady state               251.1 and 251.4 Gb/s against 260      CI of
                                                                                          c971bcf
    read-latency bound misses                       1 against 0                           CI of

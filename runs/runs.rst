@@ -50,6 +50,7 @@ of violations.
    15   be6ca19   geelbek_dmc  routed     -0.0      -0.0        +10.6     2,351     4        170,588     26,659
    16   aa0b549   geelbek_dmc  routed     -5.6      -0.0        +9.8      2,304     4        172,801     26,880
    17   91af1c5   geelbek_dmc  routed     -5.6      -0.0        +8.0      2,304     4        171,107     26,707
+   18   461f248   geelbek_dmc  routed     -1.0      -0.0        +6.8      2,306     3        170,894     26,698
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -71,5 +72,8 @@ The top DRC of runs 13 to 17 counts the router's markers, and their func
 ECO left four more (in run 15 the same four; in runs 16 and 17 the ECO sessions
 end with 8). The WNS of runs 16 and 17 is the flow's own report at SS with the FF
 window of the PHY latency; sign-off's func setup at SS is +3.9 ps.
+
+Run 18 built both levels of run 17's files from synthesis, as CI does,
+and its row gives the top.
 
 Each run has a record in this folder under its number.
