@@ -37,6 +37,10 @@ module dmc_dfi_rank (
   // slot 0 ACT at the pins after the sequencer's phase 0
   localparam int PHASE_TO_PINS = 5;
 
+  // the first group starts at the first boundary of the channel's phase at
+  // least this many cycles after the PREab (specification 4.6, step 5)
+  localparam int FIRST_GROUP_MIN = 19;
+
   // ==========================================================================
   // Bank state
   // ==========================================================================
@@ -250,9 +254,9 @@ module dmc_dfi_rank (
     return int'(expected.bank) == bank && int'(expected.row) == row;
   endfunction
 
-  // With +pointer_from_reset the write pointer counts every write slot of the
-  // channel's group phase from the core reset's release, the groups before
-  // the channel runs included, as the reset exit rule requires. Channel c
+  // The write pointer counts every write slot of the channel's group phase
+  // from the core reset's release, the groups before the channel runs
+  // included, as the reset exit rule requires. Channel c
   // passes phase 0 at 16c cycles modulo 128 after the release, and its slot 0
   // ACT reaches the pins PHASE_TO_PINS cycles later.
   function automatic int groups_before(longint first_act);
@@ -735,10 +739,12 @@ module dmc_dfi_rank (
 
       // first group after the exit sequence
       if (state == RANK_EXIT && preab_at != NEVER && command.kind == CMD_ACT) begin
-        if (now - preab_at - T_RP >= GROUP_CYCLES) open_error("first group later than the next boundary");
+        if (now - preab_at < FIRST_GROUP_MIN || now - preab_at >= FIRST_GROUP_MIN + GROUP_CYCLES)
+          open_error($sformatf("first group %0d cycles after PREab, not at the first boundary %0d or more after it",
+                               now - preab_at, FIRST_GROUP_MIN));
         state = RANK_SLOTS;
         group_zero = now;
-        slots_from = pointer_from_reset ? 8 * groups_before(now) : 0;
+        slots_from = 8 * groups_before(now);
         slots_from_cycle = now;
         column_unknown = 0;
         group_start[channel]   = now;

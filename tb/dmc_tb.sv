@@ -2045,15 +2045,12 @@ module dmc_tb;
   // Run phy_skew: channel c's PHY finishes initialization 10 + 40c cycles
   // after init_start. Slot k of channel c must still be decided 16c cycles
   // after slot k of channel 0, so the write pointers of all channels agree
-  // group by group, whichever channel runs first. The rank models take the
-  // pointer from the core reset's release, so the run needs
-  // +pointer_from_reset.
+  // group by group, whichever channel runs first.
   task automatic test_phy_skew();
     int     kept [$];
     longint group_at;
     longint pointer [8];
     longint column_slots;
-    if (!pointer_from_reset) fail("phy_skew runs only with +pointer_from_reset");
     init_held  = 1;
     init_fall  = 2;
     init_delay = 10;
@@ -2333,7 +2330,6 @@ module dmc_tb;
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
-    pointer_from_reset = $test$plusargs("pointer_from_reset");
     max_cycles = 40000;
     if (test_name == "relocation") max_cycles = 120000;
     if (test_name == "workload") max_cycles = 150000;

@@ -27,9 +27,6 @@ package dmc_tb_pkg;
   // extra PHY initialization cycles for each channel number
   int     init_skew   = 0;
 
-  // write pointer counted from the core reset's release (+pointer_from_reset)
-  bit     pointer_from_reset = 0;
-
   // core edges so far; a core_clk process sees the edge before its own
   longint cycle       = 0;
 

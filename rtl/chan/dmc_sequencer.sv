@@ -258,7 +258,24 @@ module dmc_sequencer (
   assign read_choose  = read_choose_q && running;
   assign read_act     = read_act_q && running;
   assign group_start  = group_start_q && running;
-  assign slot_decided = write_decide;
+
+  // The write pointer counts every write slot of the channel's phase from the
+  // first group boundary after the reset, whether the channel runs yet or
+  // not, so slot k of channel c is decided 16c cycles after slot k of channel
+  // 0 whatever order the PHYs finish their handshakes in. Slots decided
+  // before the channel runs are empty: no frame is committed before every
+  // channel is ready.
+  logic pointer_counting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_counting <= 1'b0;
+    end else if (phase == 7'd0) begin
+      pointer_counting <= 1'b1;
+    end
+  end
+
+  assign slot_decided = write_decide_q && pointer_counting;
 
   // --------------------------------------------------------------------------
   // Write slot decisions
