@@ -232,11 +232,14 @@ module dmc_fabric_rd (
   end
 
   // A lookup starts only when its jobs are sure to find the job registers
-  // free or the parked jobs gone two cycles later.
+  // free or the parked jobs gone two cycles later, and only when no release
+  // is waiting for the update registers: a release lookup in its second
+  // stage sets upd_valid a cycle later.
   assign look_valid = request_valid
                    && !held_valid
                    && !lookup1_valid
                    && !(lookup2_valid && !jobs_free)
+                   && !(lookup2_valid && lookup2_release)
                    && !upd_valid;
   assign look_id    = request_id;
   assign look_take  = look_valid && look_ready;
