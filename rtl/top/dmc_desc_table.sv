@@ -11,6 +11,7 @@ module dmc_desc_table (
   output logic               look_ready,            // lookup cycle now
   input  logic [11:0]        look_id,               // frame ID
   output logic [35:0]        look_desc,             // start, length and valid, two cycles after the transfer
+  output logic               look_generation,       // generation bit, with look_desc
 
   // updates: source 0 distributor, 1 relocation unit, 2 read unit
   // ops: 0 COMMIT, 1 RELEASE, 2 SET_MOVING, 3 SWITCH
@@ -19,7 +20,7 @@ module dmc_desc_table (
   input  logic [2:0][2:0]    upd_op,                // update op
   input  logic [2:0][11:0]   upd_id,                // frame ID
   input  logic [2:0][21:0]   upd_start,             // start to match, new start for COMMIT
-  input  logic [2:0][21:0]   upd_new_start,         // new start for SWITCH
+  input  logic [2:0][21:0]   upd_new_start,         // new start for SWITCH, generation in bit 0 for RELEASE
   input  logic [2:0][12:0]   upd_length,            // length less one for COMMIT
   output logic [1:0]         upd_full,              // update queue full per SRAM
 
@@ -302,7 +303,8 @@ module dmc_desc_table (
 
   always_ff @(posedge clk) begin
     if (look_pending) begin
-      look_desc <= sram_read_data[look_select][35:0];
+      look_desc       <= sram_read_data[look_select][35:0];
+      look_generation <= sram_read_data[look_select][37];
     end
   end
 
@@ -363,7 +365,10 @@ module dmc_desc_table (
     logic [6:0]  old_bursts_m1;
     logic        old_valid;
     logic        old_moving;
+    logic        old_generation;
+    logic        old_copy;
     logic        start_match;
+    logic        copy_match;
     logic        condition;
     logic        frees;
     logic [38:0] new_desc;
@@ -398,7 +403,12 @@ module dmc_desc_table (
     assign old_bursts_m1 = rmw_desc[m][34:28];
     assign old_valid     = rmw_desc[m][35];
     assign old_moving    = rmw_desc[m][36];
+    assign old_generation = rmw_desc[m][37];
+    assign old_copy      = rmw_desc[m][38];
     assign start_match   = old_start == active_entry[m].start;
+    // A release also clears the copy that a switch put in place of the frame
+    // that its lookup read: that copy keeps the generation of the frame.
+    assign copy_match    = old_copy && (old_generation == active_entry[m].argument[0]);
 
     always_comb begin
       condition = 1'b1;
@@ -407,10 +417,11 @@ module dmc_desc_table (
       case (active_entry[m].op)
         OP_COMMIT: begin
           frees    = old_valid;
-          new_desc = {2'b00, 1'b0, 1'b1, active_entry[m].argument[12:0], active_entry[m].start};
+          new_desc = {1'b0, !old_generation, 1'b0, 1'b1, active_entry[m].argument[12:0],
+                      active_entry[m].start};
         end
         OP_RELEASE: begin
-          condition    = old_valid && start_match;
+          condition    = old_valid && (start_match || copy_match);
           frees        = condition;
           new_desc[35] = 1'b0;
           new_desc[36] = 1'b0;
@@ -423,6 +434,7 @@ module dmc_desc_table (
           condition      = old_valid && old_moving && start_match;
           new_desc[21:0] = active_entry[m].argument;
           new_desc[36]   = 1'b0;
+          new_desc[38]   = 1'b1;
         end
       endcase
     end

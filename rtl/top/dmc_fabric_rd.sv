@@ -25,12 +25,14 @@ module dmc_fabric_rd (
   input  logic               look_ready,            // lookup cycle now
   output logic [11:0]        look_id,               // frame ID
   input  logic [35:0]        look_desc,             // start, length and valid, two cycles after the transfer
+  input  logic               look_generation,       // generation of the frame looked up, with look_desc
 
   // descriptor release, op RELEASE
   output logic               upd_valid,             // update request
   input  logic               upd_ready,             // update taken
   output logic [11:0]        upd_id,                // frame ID
   output logic [21:0]        upd_start,             // start read by the lookup
+  output logic               upd_generation,        // generation read by the lookup
 
   // reads in flight
   output logic [15:0]        obst_valid,            // read in flight
@@ -334,8 +336,9 @@ module dmc_fabric_rd (
 
   always_ff @(posedge clk) begin
     if (lookup2_valid && look_found && lookup2_release) begin
-      upd_id    <= lookup2_id;
-      upd_start <= look_desc[21:0];
+      upd_id         <= lookup2_id;
+      upd_start      <= look_desc[21:0];
+      upd_generation <= look_generation;
     end
   end
 

@@ -316,6 +316,7 @@ module geelbek_dmc (
   logic              read_upd_valid;
   logic [11:0]       read_upd_id;
   logic [21:0]       read_upd_start;
+  logic              read_upd_generation;
   logic [2:0]        upd_ready;
   logic [1:0]        upd_full;
   logic              upd_done_valid;
@@ -330,6 +331,7 @@ module geelbek_dmc (
   logic              look_ready;
   logic [11:0]       look_id;
   logic [35:0]       look_desc;
+  logic              look_generation;
   logic              scan_valid;
   logic [11:0]       scan_id;
   logic [38:0]       scan_desc;
@@ -562,12 +564,13 @@ module geelbek_dmc (
     .look_ready      (look_ready),
     .look_id         (look_id),
     .look_desc       (look_desc),
+    .look_generation (look_generation),
     .upd_valid       ({read_upd_valid, reloc_upd_valid, dist_upd_valid}),
     .upd_ready       (upd_ready),
     .upd_op          ({OP_RELEASE, reloc_upd_op, dist_upd_op}),
     .upd_id          ({read_upd_id, reloc_upd_id, dist_upd_id}),
     .upd_start       ({read_upd_start, reloc_upd_start, dist_upd_start}),
-    .upd_new_start   ({22'd0, reloc_upd_new_start, 22'd0}),
+    .upd_new_start   ({21'd0, read_upd_generation, reloc_upd_new_start, 22'd0}),
     .upd_length      ({13'd0, 13'd0, dist_upd_length}),
     .upd_full        (upd_full),
     .upd_done_valid  (upd_done_valid),
@@ -646,10 +649,12 @@ module geelbek_dmc (
     .look_ready     (look_ready),
     .look_id        (look_id),
     .look_desc      (look_desc),
+    .look_generation(look_generation),
     .upd_valid      (read_upd_valid),
     .upd_ready      (upd_ready[2]),
     .upd_id         (read_upd_id),
     .upd_start      (read_upd_start),
+    .upd_generation (read_upd_generation),
     .obst_valid     (read_obst_valid),
     .obst_start     (read_obst_start),
     .obst_bursts    (read_obst_bursts),
