@@ -179,7 +179,7 @@ $(1)/6_final.gds: $(1)/6_final.odb $(10)
 endef
 
 .PHONY: all synth-chan synth-top floorplan-chan place-chan floorplan-top place-top \
-        abstract-chan route-chan route-top lint sim check-floorplan check-floorplan-cases clean-chan clean-top
+        abstract-chan route-chan route-top lint sim sim-runs check-floorplan check-floorplan-cases clean-chan clean-top
 
 all: route-top
 
@@ -345,6 +345,26 @@ sim:
 	mkdir -p build/sim
 	$(SIM_CMD) $(if $(SIM_LIST),-f $(SIM_LIST),$(SIM_FILES)) --top $(SIM_TOP) --seed $(SIM_SEED) \
 	  $(SIM_ARGS) 2>&1 | tee build/sim/sim.log; exit $${PIPESTATUS[0]}
+
+# The bench's runs beside the sign-off command's list, which holds at most 12.
+# A run passes only when BENCH PASS is its last line.
+SIM_RUNS     ?= reset_init_held region_live_limit region_lap horizon_passed passover_mark \
+                phy_skew release_burst release_switch
+
+sim-runs:
+	mkdir -p build/sim
+	@failed=""; \
+	for run in $(SIM_RUNS); do \
+	  log=build/sim/$$run.log; \
+	  $(SIM_CMD) $(if $(SIM_LIST),-f $(SIM_LIST),$(SIM_FILES)) --top $(SIM_TOP) --seed $(SIM_SEED) \
+	    +test=$$run +seed=1 > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "$$run: BENCH PASS"; \
+	  else \
+	    echo "$$run: failed ($$(tail -1 $$log))"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sim-runs: failed:$$failed"; exit 1; fi
 
 # ============================================================================
 # Clean

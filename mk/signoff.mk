@@ -88,7 +88,7 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # CI
 # ============================================================================
 # Two lanes run side by side on their own cores: the function lane (bench,
-# coverage, mutants) and the layout lane (the flow to GDS, the routed
+# coverage, mutants, the bench runs beside the sign-off list) and the layout lane (the flow to GDS, the routed
 # checks, the top's early checks, equivalence, the own checks' bad cases,
 # the floorplan check and the hand-off check's bad cases).
 # Each step of a lane runs even when an earlier one fails, so one run shows
@@ -98,10 +98,10 @@ $(addprefix mutants-,$(SIGNOFF_LEVELS)): mutants-%:
 # session holds about 4.5 GB and the command itself 6 GB, and four at a
 # time beside other runs took the machine past its memory. The own checks
 # read the parasitics that the lane's routed checks extracted.
-CI_FUNCTION_STEPS := bench mutants
+CI_FUNCTION_STEPS := bench mutants sim-runs
 CI_LAYOUT_STEPS   := all routed early-geelbek_dmc equiv equiv-bad check-cases check-floorplan \
                      check-floorplan-cases check-handoff-cases
-CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6
+CI_FUNCTION_VARS  ?= SIGNOFF_CPUS=0-5 SIGNOFF_JOBS=6 CPUS=0-5 THREADS=4
 CI_LAYOUT_VARS    ?= CPUS=6-13 THREADS=8 SIGNOFF_CPUS=6-14 SIGNOFF_JOBS=2 EQUIV_CPUS=6-13 \
                      CHAN_CHECK_SPEF=$(SIGNOFF_OUT)/routed/dmc_channel/parasitics \
                      TOP_CHECK_SPEF=$(SIGNOFF_OUT)/routed/geelbek_dmc/parasitics
