@@ -247,9 +247,13 @@ reset exit of a partition takes the steps below in order.
    ``init_start``. A PHY must answer ``init_start`` by dropping
    ``init_complete`` and raise it when initialized. A PHY that never
    drops it holds the channel here.
-2. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
-   starts its slot groups at the next boundary of its phase (channel c at
-   16c modulo 128). Read data that returns meanwhile is dropped.
+2. The partition waits 56 cycles, issues PREab and starts its slot groups
+   at the first boundary of its phase (channel c at 16c modulo 128) at
+   least 19 cycles after the PREab, which covers tRP (17 cycles). Read
+   data that returns meanwhile is dropped. The write pointer then stands
+   at the count of the write slots of the phase since the first boundary
+   after the reset, so channel slot k of channel c is decided 16c cycles
+   after that of channel 0 whatever order the PHYs finish in.
 
 When the clear and the reset exits of all partitions are done, STATUS.READY
 rises. The read port accepts again once the clear is done, and the write

@@ -306,8 +306,8 @@ Activates are 12 clocks apart (tRRD_L 11), and four of them span at least
 groups, so tCCD_L_WR never binds. The PREpb of an empty slot comes tRAS
 after its activate.
 
-Channel c starts its groups ``16c`` cycles after channel 0, so the global
-write pointer advances by one slot every two cycles on average.
+The groups of channel c run ``16c`` cycles after those of channel 0, so
+the global write pointer advances by one slot every two cycles on average.
 
 4.4 Bank rule for reads
 -----------------------
@@ -369,11 +369,22 @@ rises, each partition runs this sequence before its first slot.
    cycles), all counted from the last command before the reset.
 3. Issue PREab.
 4. Wait tRP (17 cycles), with all bank timers loaded at 87.
-5. Start the group counter at the next group boundary of its phase
-   (channel c at ``16c`` modulo 128), with the write pointer at slot 0.
+5. Start the slot groups at the first group boundary of the channel's
+   phase (channel c at ``16c`` modulo 128) that comes at least 19 cycles
+   after the PREab. A boundary 17 or 18 cycles after the PREab is passed
+   over, so the first write ACT follows the PREab by 19 to 146 cycles.
 
 Read data that returns during the sequence (``rddata_valid`` from reads
 issued before the reset) is dropped. ``st_ready`` rises at the first group.
+
+The write pointer is not reset at the first group. It counts every write
+slot of the channel's phase from the first group boundary after rst_n
+rises, which channel c passes ``16c`` cycles after the release, whether
+the channel runs its groups yet or not. Channel slot k of channel c is
+therefore decided ``16c`` cycles after channel slot k of channel 0,
+whatever order the PHYs finish their handshakes in. The slots decided
+before a channel's first group are empty, because no frame is committed
+before every channel is ready.
 
 A PHY that is reset with the core holds ``init_complete`` at 0, and step 1
 then waits only for the rise. A core reset alone can leave the PHY
