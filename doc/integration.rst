@@ -259,14 +259,16 @@ When the clear and the reset exits of all partitions are done, STATUS.READY
 rises. The read port accepts again once the clear is done, and the write
 port once STATUS.READY is 1.
 
-A core reset clears the counters. CTRL, REGION and LIVE_LIMIT keep their
-values through either reset alone. They take their reset values only when
-core_rst_n and apb_rst_n are low together, with core_clk and apb_clk
-running, for at least four core_clk cycles, which covers the two
-synchronizer stages of each reset, the local register of the core reset
-and the registers' own edge. A power-up must assert both resets in this
-way. An APB reset alone leaves the core side, registers included, as it
-is. An APB access during a core reset completes with PSLVERR and has no
+A core reset clears the counters. CTRL, REGION and LIVE_LIMIT take their
+reset values when core_rst_n and apb_rst_n are low together, with
+core_clk and apb_clk running, for at least four core_clk cycles, which
+covers the two synchronizer stages of each reset, the local register of
+the core reset and the registers' own edge. They keep their values when
+the two resets do not overlap, provided that an APB reset starts more
+than one core_clk cycle after a core reset ends. A shorter overlap may do
+either (section 3 of the interface specification). A power-up must assert
+both resets together for at least four core_clk cycles. An APB reset
+alone leaves the core side, registers included, as it is. An APB access during a core reset completes with PSLVERR and has no
 effect.
 
 7 DFI and DRAM

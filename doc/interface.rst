@@ -163,11 +163,18 @@ Accesses that start before then end in the same way.
 ===========
 
 The register set below is on core_clk. A core reset clears the counters.
-The other registers keep their values through either reset alone, and
-take their reset values only when core_rst_n and apb_rst_n are low
-together, with core_clk and apb_clk running, for at least four core_clk
-cycles (two synchronizer stages, the local register of the core reset and
-the registers' own edge). A power-up must assert both resets in this way.
+The other registers take their reset values at a core_clk edge at which
+both resets are seen low, the core reset through its two synchronizer
+stages and its local register, and the APB reset through two synchronizer
+stages on core_clk. They therefore take them when core_rst_n and
+apb_rst_n are low together, with core_clk and apb_clk running, for at
+least four core_clk cycles. They keep their values when the two resets do
+not overlap, provided that an APB reset starts more than one core_clk
+cycle after a core reset ends. A shorter overlap may do either. An APB
+reset whose release is first sampled 2 or 3 core_clk edges after the edge
+that first samples core_rst_n low also resets them, and one released at
+the next edge keeps them. A power-up must assert both resets together for
+at least four core_clk cycles.
 
 .. table:: Register map
 
