@@ -425,10 +425,17 @@ the commit point and W the write pointer.
        count. The interface's outcome for a read with release of a moving
        frame is broken. The same bench run fails on the RTL before the
        change of the smallest region.
-     - Open. The release must follow the switch, for example by matching
-       the old or the new start while the frame is moving.
-     - Not covered: the committed relocation run ends at another cycle,
-       where no release meets a switch.
+     - Fixed. Bit 37 of the descriptor holds a generation that each COMMIT
+       inverts, and bit 38 marks a copy, set by a SWITCH, which keeps the
+       generation. The read unit sends the generation that its lookup read
+       with the RELEASE, and the release clears the descriptor when it
+       holds the start read or a copy of that generation (3.3, 7.1). A
+       frame committed under the ID after the lookup has another start and
+       no copy bit and stays stored.
+     - release_switch passes. Its 48 releases were all written after the
+       switch of their frame and cleared the copy, as a probe of the
+       descriptor updates in the simulator showed. release_burst,
+       relocation and workload pass.
 
 4.2 Read path
 -------------

@@ -233,7 +233,8 @@ slot or resource.
    read of an ID while a new write of it completes        the old frame or the new one, each whole; never a mix
    two reads of one ID, the first with release            the first returns the frame; the second returns it if its lookup
                                                           came first, else NOT_FOUND
-   read with release while the frame is moving            the frame is returned whole; the move is dropped
+   read with release while the frame is moving            the frame is returned whole and released; the move is dropped,
+                                                          or the copy is released if its switch came after the lookup
    read while the frame is moving                         the frame is returned whole from the old or the new copy
    new write of an ID while the frame is moving           the move is dropped; reads see the old frame until the new one
                                                           completes

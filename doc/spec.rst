@@ -174,15 +174,21 @@ are in SRAM 0 and the others in SRAM 1, at address ``id[11:1]``.
 
 .. table:: Descriptor format
 
-   =======  =========  ======================================================
-   Bits     Field      Meaning
-   =======  =========  ======================================================
-   21:0     start      global slot of the first burst
-   34:22    length     frame length in bytes less one (63 to 8,191)
-   35       valid      the frame is stored and readable
-   36       moving     the frame has a relocation in progress
-   38:37    reserved   written as zero
-   =======  =========  ======================================================
+   =======  ==========  =====================================================
+   Bits     Field       Meaning
+   =======  ==========  =====================================================
+   21:0     start       global slot of the first burst
+   34:22    length      frame length in bytes less one (63 to 8,191)
+   35       valid       the frame is stored and readable
+   36       moving      the frame has a relocation in progress
+   37       generation  inverted by each new frame of the ID
+   38       copy        the start is that of a relocation copy
+   =======  ==========  =====================================================
+
+A COMMIT writes valid 1, moving 0, copy 0 and the inverse of the generation
+of the word that it replaces. A SWITCH writes the copy's start, clears
+moving, sets copy and keeps the generation, so a frame and its copy share
+one generation.
 
 A frame of N bytes has ``B = ceil(N / 64)`` bursts in the consecutive
 global slots start to start + B - 1, so burst j lies in channel
@@ -544,7 +550,9 @@ Otherwise the copy is dead and its slots are free. Either way the
 relocation FIFOs are emptied of the job in order.
 
 A release or a new commit of the ID during the move clears the mark, so
-the switch is dropped. Reads therefore always find one complete copy.
+the switch is dropped. A release whose lookup read the old start and whose
+update is written after the switch clears the copy instead (section 7.1).
+Reads therefore always find one complete copy.
 
 6.3 Obstacles and pass-over
 ---------------------------
@@ -663,9 +671,13 @@ descriptor. A frame that is not valid is answered with one beat of status
 NOT_FOUND. Otherwise the read unit sends each channel that holds bursts of
 the frame one read job (first channel slot, burst count and tag). With the
 release flag,
-a RELEASE update follows the lookup through the update queue. It clears
-the descriptor, provided that it still holds the start that was read, and
-the live count falls.
+a RELEASE update follows the lookup through the update queue, with the
+start and the generation that the lookup read. It clears the descriptor
+when the descriptor is valid and either holds that start or holds a copy
+(copy bit set) of that generation, which is the copy that a switch put in
+place of the frame read. The live count then falls. A frame committed
+under the ID after the lookup has another start and no copy bit, so the
+release leaves it stored.
 
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
@@ -1250,9 +1262,10 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    desc_table to reloc          scan_valid, scan_id, scan_desc   one scanned descriptor
    desc_table to requesters     upd_done_valid, upd_done_ok,     result of each conditional update, in order of its
                                 upd_done_source                  requester
-   fabric_rd to desc_table      look_valid, look_ready, look_id  lookup; look_desc follows two cycles after the
-                                                                 transfer
-   fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup
+   fabric_rd to desc_table      look_valid, look_ready, look_id  lookup; look_desc and look_generation follow two
+                                                                 cycles after the transfer
+   fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup, with the start and
+                                                                 generation read
    fabric_rd to partition c     rq_*                             read jobs (interface section 5)
    partition c to fabric_rd     rq_done_valid, rq_done_tag       a job read whole, through a spine register
    fabric_rd to partition c     rr_send_valid, rr_send_tag       the next job to send on ``rr_``, through a spine
@@ -1278,13 +1291,16 @@ The descriptor update ops are conditional as follows.
    ============  ===================================  ==========================================
    Op            Condition                            Write
    ============  ===================================  ==========================================
-   COMMIT        none                                 valid, not moving, new start and length;
-                                                      frees the old frame if it was valid
-   RELEASE       valid and start equals upd_start     valid and moving cleared; frees the frame
+   COMMIT        none                                 valid, not moving, not a copy, new start
+                                                      and length, generation inverted; frees
+                                                      the old frame if it was valid
+   RELEASE       valid, and start equals upd_start    valid and moving cleared; frees the frame
+                 or copy set and generation equals
+                 the generation read
    SET_MOVING    valid, not moving, start equals      moving set
                  upd_start
-   SWITCH        valid, moving, start equals          start set to upd_new_start, moving cleared
-                 upd_start
+   SWITCH        valid, moving, start equals          start set to upd_new_start, moving cleared,
+                 upd_start                            copy set
    ============  ===================================  ==========================================
 
 11 Top Size
