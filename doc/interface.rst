@@ -92,6 +92,13 @@ frames.
                                     3 NOT_FOUND; 0 on other beats
    ================  =====  ======  =======================================================
 
+fr_req_ready is low in the cycle after each acceptance, so the port takes
+at most one request every two cycles, one in each lookup cycle of the
+descriptor table. It is also low while 16 reads are in flight, while the
+descriptor table is cleared after a core reset, and for up to 23 cycles
+while a release waits for room in the descriptor table's update queue
+(Geelbek-DMC Specification, section 7.1).
+
 Every accepted request is answered by exactly one response frame. A frame
 that is not stored, or whose write has not completed, is answered with one
 beat of status NOT_FOUND and zero data. Responses of different requests do

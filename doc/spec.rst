@@ -663,21 +663,43 @@ are spread evenly. Shorter frames are accepted at a lower rate:
 7.1 Fabric read port
 --------------------
 
-A request on ``fr_req_`` carries a frame ID and a release flag. It is
-accepted while the controller is out of reset and not clearing, and while
-fewer than 16 reads are in flight. Each read holds one of 16 tags from its
-acceptance until its last response beat has left. Its lookup returns the
-descriptor. A frame that is not valid is answered with one beat of status
-NOT_FOUND. Otherwise the read unit sends each channel that holds bursts of
-the frame one read job (first channel slot, burst count and tag). With the
-release flag,
-a RELEASE update follows the lookup through the update queue, with the
-start and the generation that the lookup read. It clears the descriptor
-when the descriptor is valid and either holds that start or holds a copy
-(copy bit set) of that generation, which is the copy that a switch put in
-place of the frame read. The live count then falls. A frame committed
-under the ID after the lookup has another start and no copy bit, so the
-release leaves it stored.
+A request on ``fr_req_`` carries a frame ID and a release flag. It waits
+in one register, with ``fr_req_ready`` low, until its lookup takes one of
+the lookup cycles of the descriptor table (cycles 0, 2, 4 and 6 of
+section 6.6), so the port takes at most one request per lookup cycle. The
+port takes requests only while the controller is out of reset and not
+clearing and fewer than 16 reads are in flight. A lookup also waits while
+a release lookup is in its second stage and while a release waits for
+the descriptor table's update input register, so that the next release
+never overwrites a waiting one.
+
+The longest wait comes from releases. A release enters the input register
+once the release before it has left for the update queue of its SRAM.
+With that queue full, a place opens once every 8 cycles (a pop in cycle 3
+and a push in cycle 4), and the round robin can give the next two places
+to the distributor and the relocation unit first. A release that enters
+the input register in cycle 6, just after its predecessor's push, stays
+there 23 cycles. A request accepted just after the lookup of the release
+that waits behind it is held that long, so a lookup follows its
+acceptance by 1 to 23 cycles, and ``fr_req_ready`` stays low for up to 23
+cycles while fewer than 16 reads are in flight. A harness of the read unit
+and the descriptor table in the simulator, outside the repository, whose
+distributor and relocation inputs requested updates of one SRAM in every
+cycle, reached 23 cycles. The testbench's runs release_burst,
+release_switch, relocation, full_buffer and workload at seed 1 reached 3.
+
+Each read holds one of 16 tags from its acceptance until its last response
+beat has left. Its lookup returns the descriptor. A frame that is not
+valid is answered with one beat of status NOT_FOUND. Otherwise the read
+unit sends each channel that holds bursts of the frame one read job (first
+channel slot, burst count and tag). With the release flag, a RELEASE
+update follows the lookup through the update queue, with the start and the
+generation that the lookup read. It clears the descriptor when the
+descriptor is valid and either holds that start or holds a copy (copy bit
+set) of that generation, which is the copy that a switch put in place of
+the frame read. The live count then falls. A frame committed under the ID
+after the lookup has another start and no copy bit, so the release leaves
+it stored.
 
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
@@ -750,7 +772,8 @@ counted below in core cycles from the accepting edge.
    Edge   Register
    =====  ======================================================================
    1      descriptor SRAM address taken (one more when the cycle is no lookup
-          cycle)
+          cycle, and up to 22 more while a release holds the lookup, section
+          7.1)
    2      descriptor read data, then channel jobs computed in the same cycle
    3      jobs registered at the read unit
    4      spine register beside the partition
