@@ -258,6 +258,43 @@ slot or resource.
                                                           has not.
    =====================================================  ================================================================
 
+A read of an ID meets a new frame or a release of that ID as the table
+below gives. Each figure counts core_clk cycles between the rising edge
+that accepts the read on ``fr_req_`` and the rising edge at which
+``fw_cpl_valid`` is 1 for the new frame, or the edge that accepts the read
+with release.
+
+.. table:: Reads near a completion or a release of their ID
+
+   ====================================================  ================================================
+   Read accepted                                         Outcome
+   ====================================================  ================================================
+   22 or more cycles before the OK completion of a new   the old frame, or NOT_FOUND when none is stored
+   frame, when that completion did not wait
+   6 to 21 cycles before that completion                 the old frame or the new one
+   5 or fewer cycles before that completion, or later    the new frame
+   135 or more cycles after a read with release          NOT_FOUND, unless a new frame of the ID has
+                                                         completed since
+   ====================================================  ================================================
+
+A read returns the new frame when its lookup follows the descriptor write.
+A COMMIT is written in cycle 7 of the descriptor table's cycle of eight,
+and its OK completion follows 4 cycles later for an even ID and 5 for an
+odd one, or later when it waits behind other completions, and the second
+row then moves earlier by that wait. A lookup follows its acceptance by 1
+to 23 cycles (Geelbek-DMC Specification, section 7.1). A release is
+written at most 136 cycles after its acceptance: up to 23 cycles until its
+lookup, 23 until it enters the descriptor table's input register behind an
+earlier release, 23 there until its SRAM's full update queue takes it, 63
+until it is the last of 8 entries to pop in cycle 3, and 4 until its write
+in cycle 7. A read accepted in the cycle before that write has its lookup
+after it. A probe in the simulator measured 4 cycles (even IDs) and 5 (odd
+IDs) at least and 22 at most from a COMMIT's write to its completion in
+the workload run at seed 1, and a release written at most 76 cycles after
+its acceptance in release_burst at seed 1. A harness of the read unit and
+the descriptor table outside the repository, whose other update inputs
+requested one SRAM in every cycle, reached 136.
+
 A core reset reaches the units through a two-stage synchronizer and a local
 register, so for up to three core_clk cycles after the first rising edge that
 samples core_rst_n low the outputs are those of the state before the reset
