@@ -432,10 +432,10 @@ the commit point and W the write pointer.
        holds the start read or a copy of that generation (3.3, 7.1). A
        frame committed under the ID after the lookup has another start and
        no copy bit and stays stored.
-     - release_switch passes. Its 48 releases were all written after the
-       switch of their frame and cleared the copy, as a probe of the
-       descriptor updates in the simulator showed. release_burst,
-       relocation and workload pass.
+     - release_switch passes: its frames are read with release 0 to 12
+       cycles after the last write of their copy, and every released
+       frame reads NOT_FOUND afterwards. release_burst, relocation and
+       workload pass.
 
 4.2 Read path
 -------------

@@ -288,12 +288,7 @@ lookup, 23 until it enters the descriptor table's input register behind an
 earlier release, 23 there until its SRAM's full update queue takes it, 63
 until it is the last of 8 entries to pop in cycle 3, and 4 until its write
 in cycle 7. A read accepted in the cycle before that write has its lookup
-after it. A probe in the simulator measured 4 cycles (even IDs) and 5 (odd
-IDs) at least and 22 at most from a COMMIT's write to its completion in
-the workload run at seed 1, and a release written at most 76 cycles after
-its acceptance in release_burst at seed 1. A harness of the read unit and
-the descriptor table outside the repository, whose other update inputs
-requested one SRAM in every cycle, reached 136.
+after it.
 
 A core reset reaches the units through a two-stage synchronizer and a local
 register, so for up to three core_clk cycles after the first rising edge that

@@ -682,11 +682,7 @@ the input register in cycle 6, just after its predecessor's push, stays
 there 23 cycles. A request accepted just after the lookup of the release
 that waits behind it is held that long, so a lookup follows its
 acceptance by 1 to 23 cycles, and ``fr_req_ready`` stays low for up to 23
-cycles while fewer than 16 reads are in flight. A harness of the read unit
-and the descriptor table in the simulator, outside the repository, whose
-distributor and relocation inputs requested updates of one SRAM in every
-cycle, reached 23 cycles. The testbench's runs release_burst,
-release_switch, relocation, full_buffer and workload at seed 1 reached 3.
+cycles while fewer than 16 reads are in flight.
 
 Each read holds one of 16 tags from its acceptance until its last response
 beat has left. Its lookup returns the descriptor. A frame that is not
