@@ -247,22 +247,28 @@ reset exit of a partition takes the steps below in order.
    ``init_start``. A PHY must answer ``init_start`` by dropping
    ``init_complete`` and raise it when initialized. A PHY that never
    drops it holds the channel here.
-2. The partition waits 56 cycles, issues PREab, waits tRP (17 cycles) and
-   starts its slot groups at the next boundary of its phase (channel c at
-   16c modulo 128). Read data that returns meanwhile is dropped.
+2. The partition waits 56 cycles, issues PREab and starts its slot groups
+   at the first boundary of its phase (channel c at 16c modulo 128) at
+   least 19 cycles after the PREab, which covers tRP (17 cycles). Read
+   data that returns meanwhile is dropped. The write pointer then stands
+   at the count of the write slots of the phase since the first boundary
+   after the reset, so channel slot k of channel c is decided 16c cycles
+   after that of channel 0 whatever order the PHYs finish in.
 
 When the clear and the reset exits of all partitions are done, STATUS.READY
 rises. The read port accepts again once the clear is done, and the write
 port once STATUS.READY is 1.
 
-A core reset clears the counters. CTRL, REGION and LIVE_LIMIT keep their
-values through either reset alone. They take their reset values only when
-core_rst_n and apb_rst_n are low together, with core_clk and apb_clk
-running, for at least four core_clk cycles, which covers the two
-synchronizer stages of each reset, the local register of the core reset
-and the registers' own edge. A power-up must assert both resets in this
-way. An APB reset alone leaves the core side, registers included, as it
-is. An APB access during a core reset completes with PSLVERR and has no
+A core reset clears the counters. CTRL, REGION and LIVE_LIMIT take their
+reset values when core_rst_n and apb_rst_n are low together, with
+core_clk and apb_clk running, for at least four core_clk cycles, which
+covers the two synchronizer stages of each reset, the local register of
+the core reset and the registers' own edge. They keep their values when
+the two resets do not overlap, provided that an APB reset starts more
+than one core_clk cycle after a core reset ends. A shorter overlap may do
+either (section 3 of the interface specification). A power-up must assert
+both resets together for at least four core_clk cycles. An APB reset
+alone leaves the core side, registers included, as it is. An APB access during a core reset completes with PSLVERR and has no
 effect.
 
 7 DFI and DRAM

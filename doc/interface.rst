@@ -92,6 +92,13 @@ frames.
                                     3 NOT_FOUND; 0 on other beats
    ================  =====  ======  =======================================================
 
+fr_req_ready is low in the cycle after each acceptance, so the port takes
+at most one request every two cycles, one in each lookup cycle of the
+descriptor table. It is also low while 16 reads are in flight, while the
+descriptor table is cleared after a core reset, and for up to 23 cycles
+while a release waits for room in the descriptor table's update queue
+(Geelbek-DMC Specification, section 7.1).
+
 Every accepted request is answered by exactly one response frame. A frame
 that is not stored, or whose write has not completed, is answered with one
 beat of status NOT_FOUND and zero data. Responses of different requests do
@@ -163,11 +170,18 @@ Accesses that start before then end in the same way.
 ===========
 
 The register set below is on core_clk. A core reset clears the counters.
-The other registers keep their values through either reset alone, and
-take their reset values only when core_rst_n and apb_rst_n are low
-together, with core_clk and apb_clk running, for at least four core_clk
-cycles (two synchronizer stages, the local register of the core reset and
-the registers' own edge). A power-up must assert both resets in this way.
+The other registers take their reset values at a core_clk edge at which
+both resets are seen low, the core reset through its two synchronizer
+stages and its local register, and the APB reset through two synchronizer
+stages on core_clk. They therefore take them when core_rst_n and
+apb_rst_n are low together, with core_clk and apb_clk running, for at
+least four core_clk cycles. They keep their values when the two resets do
+not overlap, provided that an APB reset starts more than one core_clk
+cycle after a core reset ends. A shorter overlap may do either. An APB
+reset whose release is first sampled 2 or 3 core_clk edges after the edge
+that first samples core_rst_n low also resets them, and one released at
+the next edge keeps them. A power-up must assert both resets together for
+at least four core_clk cycles.
 
 .. table:: Register map
 
@@ -226,7 +240,8 @@ slot or resource.
    read of an ID while a new write of it completes        the old frame or the new one, each whole; never a mix
    two reads of one ID, the first with release            the first returns the frame; the second returns it if its lookup
                                                           came first, else NOT_FOUND
-   read with release while the frame is moving            the frame is returned whole; the move is dropped
+   read with release while the frame is moving            the frame is returned whole and released; the move is dropped,
+                                                          or the copy is released if its switch came after the lookup
    read while the frame is moving                         the frame is returned whole from the old or the new copy
    new write of an ID while the frame is moving           the move is dropped; reads see the old frame until the new one
                                                           completes
@@ -242,6 +257,38 @@ slot or resource.
                                                           that reached the core side has taken effect, any other
                                                           has not.
    =====================================================  ================================================================
+
+A read of an ID meets a new frame or a release of that ID as the table
+below gives. Each figure counts core_clk cycles between the rising edge
+that accepts the read on ``fr_req_`` and the rising edge at which
+``fw_cpl_valid`` is 1 for the new frame, or the edge that accepts the read
+with release.
+
+.. table:: Reads near a completion or a release of their ID
+
+   ====================================================  ================================================
+   Read accepted                                         Outcome
+   ====================================================  ================================================
+   22 or more cycles before the OK completion of a new   the old frame, or NOT_FOUND when none is stored
+   frame, when that completion did not wait
+   6 to 21 cycles before that completion                 the old frame or the new one
+   5 or fewer cycles before that completion, or later    the new frame
+   135 or more cycles after a read with release          NOT_FOUND, unless a new frame of the ID has
+                                                         completed since
+   ====================================================  ================================================
+
+A read returns the new frame when its lookup follows the descriptor write.
+A COMMIT is written in cycle 7 of the descriptor table's cycle of eight,
+and its OK completion follows 4 cycles later for an even ID and 5 for an
+odd one, or later when it waits behind other completions, and the second
+row then moves earlier by that wait. A lookup follows its acceptance by 1
+to 23 cycles (Geelbek-DMC Specification, section 7.1). A release is
+written at most 136 cycles after its acceptance: up to 23 cycles until its
+lookup, 23 until it enters the descriptor table's input register behind an
+earlier release, 23 there until its SRAM's full update queue takes it, 63
+until it is the last of 8 entries to pop in cycle 3, and 4 until its write
+in cycle 7. A read accepted in the cycle before that write has its lookup
+after it.
 
 A core reset reaches the units through a two-stage synchronizer and a local
 register, so for up to three core_clk cycles after the first rising edge that

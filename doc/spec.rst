@@ -174,15 +174,21 @@ are in SRAM 0 and the others in SRAM 1, at address ``id[11:1]``.
 
 .. table:: Descriptor format
 
-   =======  =========  ======================================================
-   Bits     Field      Meaning
-   =======  =========  ======================================================
-   21:0     start      global slot of the first burst
-   34:22    length     frame length in bytes less one (63 to 8,191)
-   35       valid      the frame is stored and readable
-   36       moving     the frame has a relocation in progress
-   38:37    reserved   written as zero
-   =======  =========  ======================================================
+   =======  ==========  =====================================================
+   Bits     Field       Meaning
+   =======  ==========  =====================================================
+   21:0     start       global slot of the first burst
+   34:22    length      frame length in bytes less one (63 to 8,191)
+   35       valid       the frame is stored and readable
+   36       moving      the frame has a relocation in progress
+   37       generation  inverted by each new frame of the ID
+   38       copy        the start is that of a relocation copy
+   =======  ==========  =====================================================
+
+A COMMIT writes valid 1, moving 0, copy 0 and the inverse of the generation
+of the word that it replaces. A SWITCH writes the copy's start, clears
+moving, sets copy and keeps the generation, so a frame and its copy share
+one generation.
 
 A frame of N bytes has ``B = ceil(N / 64)`` bursts in the consecutive
 global slots start to start + B - 1, so burst j lies in channel
@@ -306,8 +312,8 @@ Activates are 12 clocks apart (tRRD_L 11), and four of them span at least
 groups, so tCCD_L_WR never binds. The PREpb of an empty slot comes tRAS
 after its activate.
 
-Channel c starts its groups ``16c`` cycles after channel 0, so the global
-write pointer advances by one slot every two cycles on average.
+The groups of channel c run ``16c`` cycles after those of channel 0, so
+the global write pointer advances by one slot every two cycles on average.
 
 4.4 Bank rule for reads
 -----------------------
@@ -369,11 +375,22 @@ rises, each partition runs this sequence before its first slot.
    cycles), all counted from the last command before the reset.
 3. Issue PREab.
 4. Wait tRP (17 cycles), with all bank timers loaded at 87.
-5. Start the group counter at the next group boundary of its phase
-   (channel c at ``16c`` modulo 128), with the write pointer at slot 0.
+5. Start the slot groups at the first group boundary of the channel's
+   phase (channel c at ``16c`` modulo 128) that comes at least 19 cycles
+   after the PREab. A boundary 17 or 18 cycles after the PREab is passed
+   over, so the first write ACT follows the PREab by 19 to 146 cycles.
 
 Read data that returns during the sequence (``rddata_valid`` from reads
 issued before the reset) is dropped. ``st_ready`` rises at the first group.
+
+The write pointer is not reset at the first group. It counts every write
+slot of the channel's phase from the first group boundary after rst_n
+rises, which channel c passes ``16c`` cycles after the release, whether
+the channel runs its groups yet or not. Channel slot k of channel c is
+therefore decided ``16c`` cycles after channel slot k of channel 0,
+whatever order the PHYs finish their handshakes in. The slots decided
+before a channel's first group are empty, because no frame is committed
+before every channel is ready.
 
 A PHY that is reset with the core holds ``init_complete`` at 0, and step 1
 then waits only for the rise. A core reset alone can leave the PHY
@@ -533,7 +550,9 @@ Otherwise the copy is dead and its slots are free. Either way the
 relocation FIFOs are emptied of the job in order.
 
 A release or a new commit of the ID during the move clears the mark, so
-the switch is dropped. Reads therefore always find one complete copy.
+the switch is dropped. A release whose lookup read the old start and whose
+update is written after the switch clears the copy instead (section 7.1).
+Reads therefore always find one complete copy.
 
 6.3 Obstacles and pass-over
 ---------------------------
@@ -644,17 +663,39 @@ are spread evenly. Shorter frames are accepted at a lower rate:
 7.1 Fabric read port
 --------------------
 
-A request on ``fr_req_`` carries a frame ID and a release flag. It is
-accepted while the controller is out of reset and not clearing, and while
-fewer than 16 reads are in flight. Each read holds one of 16 tags from its
-acceptance until its last response beat has left. Its lookup returns the
-descriptor. A frame that is not valid is answered with one beat of status
-NOT_FOUND. Otherwise the read unit sends each channel that holds bursts of
-the frame one read job (first channel slot, burst count and tag). With the
-release flag,
-a RELEASE update follows the lookup through the update queue. It clears
-the descriptor, provided that it still holds the start that was read, and
-the live count falls.
+A request on ``fr_req_`` carries a frame ID and a release flag. It waits
+in one register, with ``fr_req_ready`` low, until its lookup takes one of
+the lookup cycles of the descriptor table (cycles 0, 2, 4 and 6 of
+section 6.6), so the port takes at most one request per lookup cycle. The
+port takes requests only while the controller is out of reset and not
+clearing and fewer than 16 reads are in flight. A lookup also waits while
+a release lookup is in its second stage and while a release waits for
+the descriptor table's update input register, so that the next release
+never overwrites a waiting one.
+
+The longest wait comes from releases. A release enters the input register
+once the release before it has left for the update queue of its SRAM.
+With that queue full, a place opens once every 8 cycles (a pop in cycle 3
+and a push in cycle 4), and the round robin can give the next two places
+to the distributor and the relocation unit first. A release that enters
+the input register in cycle 6, just after its predecessor's push, stays
+there 23 cycles. A request accepted just after the lookup of the release
+that waits behind it is held that long, so a lookup follows its
+acceptance by 1 to 23 cycles, and ``fr_req_ready`` stays low for up to 23
+cycles while fewer than 16 reads are in flight.
+
+Each read holds one of 16 tags from its acceptance until its last response
+beat has left. Its lookup returns the descriptor. A frame that is not
+valid is answered with one beat of status NOT_FOUND. Otherwise the read
+unit sends each channel that holds bursts of the frame one read job (first
+channel slot, burst count and tag). With the release flag, a RELEASE
+update follows the lookup through the update queue, with the start and the
+generation that the lookup read. It clears the descriptor when the
+descriptor is valid and either holds that start or holds a copy (copy bit
+set) of that generation, which is the copy that a switch put in place of
+the frame read. The live count then falls. A frame committed under the ID
+after the lookup has another start and no copy bit, so the release leaves
+it stored.
 
 The frame is returned whole on ``fr_rsp_``, beat j from channel
 ``(start + j) mod 8``, with its ID on every beat. Its CRC-32 is checked
@@ -727,7 +768,8 @@ counted below in core cycles from the accepting edge.
    Edge   Register
    =====  ======================================================================
    1      descriptor SRAM address taken (one more when the cycle is no lookup
-          cycle)
+          cycle, and up to 22 more while a release holds the lookup, section
+          7.1)
    2      descriptor read data, then channel jobs computed in the same cycle
    3      jobs registered at the read unit
    4      spine register beside the partition
@@ -1239,9 +1281,10 @@ the fields of sections 3 to 7. Every interface is on core_clk.
    desc_table to reloc          scan_valid, scan_id, scan_desc   one scanned descriptor
    desc_table to requesters     upd_done_valid, upd_done_ok,     result of each conditional update, in order of its
                                 upd_done_source                  requester
-   fabric_rd to desc_table      look_valid, look_ready, look_id  lookup; look_desc follows two cycles after the
-                                                                 transfer
-   fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup
+   fabric_rd to desc_table      look_valid, look_ready, look_id  lookup; look_desc and look_generation follow two
+                                                                 cycles after the transfer
+   fabric_rd to desc_table      upd_* with op RELEASE            release after a lookup, with the start and
+                                                                 generation read
    fabric_rd to partition c     rq_*                             read jobs (interface section 5)
    partition c to fabric_rd     rq_done_valid, rq_done_tag       a job read whole, through a spine register
    fabric_rd to partition c     rr_send_valid, rr_send_tag       the next job to send on ``rr_``, through a spine
@@ -1267,13 +1310,16 @@ The descriptor update ops are conditional as follows.
    ============  ===================================  ==========================================
    Op            Condition                            Write
    ============  ===================================  ==========================================
-   COMMIT        none                                 valid, not moving, new start and length;
-                                                      frees the old frame if it was valid
-   RELEASE       valid and start equals upd_start     valid and moving cleared; frees the frame
+   COMMIT        none                                 valid, not moving, not a copy, new start
+                                                      and length, generation inverted; frees
+                                                      the old frame if it was valid
+   RELEASE       valid, and start equals upd_start    valid and moving cleared; frees the frame
+                 or copy set and generation equals
+                 the generation read
    SET_MOVING    valid, not moving, start equals      moving set
                  upd_start
-   SWITCH        valid, moving, start equals          start set to upd_new_start, moving cleared
-                 upd_start
+   SWITCH        valid, moving, start equals          start set to upd_new_start, moving cleared,
+                 upd_start                            copy set
    ============  ===================================  ==========================================
 
 11 Top Size
