@@ -194,25 +194,26 @@ for {set channel 7} {$channel >= 1} {incr channel -1} {
 cut_rows_over $partition_x $core_ly $channel_x2 [dict get $partition_y 7]
 
 # ----------------------------------------------------------------------------
-# Read return stages
+# Read assembly
 # ----------------------------------------------------------------------------
-# The registers of each channel's read return stage are held beside the
-# partition's west edge, next to its return pins. Left free, they follow
-# the slices' read assembly into the band, and the partition's return wires
-# run the height of the die within one cycle.
+# The registers of each slice's read assembly (its four 128-bit segments,
+# their count and rr_ready) are held beside the partition's west edge, next
+# to its return pins. Left free, they follow the read chain into the band,
+# and the partition's return wires run the height of the die within one
+# cycle.
 set stage_width  14.0
 set stage_height [expr {$partition_height * 2 / 3}]
 for {set channel 0} {$channel < 8} {incr channel} {
   set y2 [expr {[dict get $partition_y $channel] + $partition_height}]
-  set region [odb::dbRegion_create $block read_return_$channel]
+  set region [odb::dbRegion_create $block read_assembly_$channel]
   odb::dbBox_create $region [expr {round(($partition_x - $stage_width) * $dbu)}] \
     [expr {round(($y2 - $stage_height) * $dbu)}] [expr {round($partition_x * $dbu)}] \
     [expr {round($y2 * $dbu)}]
-  set stage($channel) [odb::dbGroup_create $region read_return_$channel]
+  set stage($channel) [odb::dbGroup_create $region read_assembly_$channel]
 }
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^g_spine\[([0-7])\]\.u_read_return\.} $name -> channel]} {
+  if {[regexp {^g_spine\[([0-7])\]\.u_slice\.(g_gather|gather_|rr_ready)} $name -> channel]} {
     $stage($channel) addInst $inst
   }
 }
