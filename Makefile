@@ -167,8 +167,23 @@ $(1)/5_7_eco_fast.odb: $(1)/5_6_eco_typical.spef
 	  DMC_ECO_MODE=func_ff DMC_ECO_SDC=$(abspath $(6)) CORNERS=fast DMC_PHY_WINDOW=fast \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_fast)
 
-$(1)/5_route.odb: $(1)/5_7_eco_fast.odb
-	cp $(1)/5_7_eco_fast.odb $(1)/5_route.odb
+# For the same reason the sessions above, which load FF, time the fabric
+# inputs at SS from a reference register that sign-off's session of SS
+# alone does not take, and their hold cells on those inputs then cost setup
+# at SS that they do not see. Func setup is repaired last, by cell sizes
+# alone, in a session of the slow corner alone, where the level's
+# DMC_ECO_MODES names it.
+$(1)/5_7_eco_fast.spef: $(1)/5_7_eco_fast.odb
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_7_eco_fast \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_extract)
+
+$(1)/5_8_eco_slow.odb: $(1)/5_7_eco_fast.spef
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_7_eco_fast DMC_ECO_OUTPUT=5_8_eco_slow \
+	  DMC_ECO_MODE=func_ss DMC_ECO_SDC=$(abspath $(6)) CORNERS=slow DMC_PHY_WINDOW=slow \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_8_eco_slow)
+
+$(1)/5_route.odb: $(1)/5_8_eco_slow.odb
+	cp $(1)/5_8_eco_slow.odb $(1)/5_route.odb
 	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4) $(11))
 
 $(1)/6_final.odb: $(1)/5_route.odb

@@ -167,20 +167,26 @@ export DMC_SHIFT_PAD_ROUNDS = 8
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
 # them in func mode at TT alone, with its own margin, since sign-off's TT
 # parasitics come from the same extraction rules as the flow's.
-export DMC_ECO_MODES     = func shift func_tt func_ff
+export DMC_ECO_MODES     = func shift func_tt func_ff func_ss
 export DMC_ECO_TT_HOLD_MARGIN = 5
 
 # The func session reads its constraints with SS and FF loaded, so each
 # port budget counts from a register chosen at one corner. In run 17 that
 # left fw_data[381] 0.5 ps short of func hold at FF in sign-off, where the
 # session's view kept 12.2 ps. The func_ff session pads func hold at FF
-# alone, with the reference registers that sign-off's FF session takes.
-export DMC_ECO_FF_HOLD_MARGIN = 5
+# alone, with the reference registers that sign-off's FF session takes. Its
+# margin is 10 ps: with 5, sign-off read -0.7 ps at a relocation FIFO SRAM
+# data pin fed by partition 7 where the session kept 5.7 ps (run 19), and
+# the func_ss session that follows may size cells on those paths.
+export DMC_ECO_FF_HOLD_MARGIN = 10
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
 # with 10 ps in hand: with none, sign-off still read -4.1 ps on one of them.
-export DMC_ECO_SETUP_MODES  = func
+# The func_ss session sizes them again at SS alone, after the hold cells of
+# every other session (run 19: without it sign-off read -47.1 ps on 16
+# fabric input ends, fr_rsp_ready and fw_valid among them).
+export DMC_ECO_SETUP_MODES  = func func_ss
 export DMC_ECO_SETUP_MARGIN = 10
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at

@@ -13,8 +13,8 @@ read_db $results/$::env(DMC_ECO_INPUT).odb
 set block [ord::get_db_block]
 
 # A level repairs only the sessions that its settings name: func and shift
-# at SS and FF together, and func_tt and func_ff, func mode at TT or FF
-# alone.
+# at SS and FF together, and func_tt, func_ff and func_ss, func mode at TT,
+# FF or SS alone.
 if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
   puts "eco: $::env(DMC_ECO_MODE) is not repaired at this level"
   set channel [open $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt w]

@@ -43,7 +43,8 @@ source $::env(DMC_ROOT)/flow/scripts/cell_counts.tcl
 set violations 0
 set eco_violations 0
 foreach {report count} {5_route_drc.rpt violations 5_4_eco_func_drc.rpt eco_violations
-                         5_5_eco_shift_drc.rpt eco_violations} {
+                         5_5_eco_shift_drc.rpt eco_violations 5_6_eco_typical_drc.rpt eco_violations
+                         5_7_eco_fast_drc.rpt eco_violations 5_8_eco_slow_drc.rpt eco_violations} {
   set channel [open $reports/$report]
   foreach line [split [read $channel] \n] {
     if {[string match "violation type:*" $line]} {
