@@ -11,8 +11,14 @@ if {[env_var_exists_and_non_empty DMC_ECO_SETUP_MODES]
   if {[env_var_exists_and_non_empty DMC_ECO_SETUP_MARGIN]} {
     set dmc_setup_margin $::env(DMC_ECO_SETUP_MARGIN)
   }
+  # The slow corner's own session, last of all, may also buffer
+  # (DMC_ECO_SS_SETUP_MOVES), since only the new cells' nets are routed.
+  set dmc_setup_moves "size,vt_swap"
+  if {$::env(DMC_ECO_MODE) eq "func_ss" && [env_var_exists_and_non_empty DMC_ECO_SS_SETUP_MOVES]} {
+    set dmc_setup_moves $::env(DMC_ECO_SS_SETUP_MOVES)
+  }
   repair_timing -setup \
-    -sequence "size,vt_swap" \
+    -sequence $dmc_setup_moves \
     -setup_margin $dmc_setup_margin \
     -verbose
 }
