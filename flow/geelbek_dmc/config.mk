@@ -175,10 +175,10 @@ export DMC_ECO_TT_HOLD_MARGIN = 5
 # left fw_data[381] 0.5 ps short of func hold at FF in sign-off, where the
 # session's view kept 12.2 ps. The func_ff session pads func hold at FF
 # alone, with the reference registers that sign-off's FF session takes. Its
-# margin is 10 ps: with 5, sign-off read -0.7 ps at a relocation FIFO SRAM
-# data pin fed by partition 7 where the session kept 5.7 ps (run 19), and
-# the func_ss session that follows may size cells on those paths.
-export DMC_ECO_FF_HOLD_MARGIN = 10
+# margin is 15 ps: with 5 and with 10, sign-off read -0.7 and -0.4 ps at a
+# relocation FIFO SRAM data pin fed by partition 7 (run 19), whose long
+# wire sign-off extracts at minimum RC at FF and the session at nominal.
+export DMC_ECO_FF_HOLD_MARGIN = 15
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
@@ -187,6 +187,17 @@ export DMC_ECO_FF_HOLD_MARGIN = 10
 # every other session (run 19: without it sign-off read -47.1 ps on 16
 # fabric input ends, fr_rsp_ready and fw_valid among them).
 export DMC_ECO_SETUP_MODES  = func func_ss
+
+# Each ECO session reads the parasitics before its constraints, so that
+# the port budgets count from the reference registers that sign-off's
+# sessions take (run 19: read after them, the SS session saw +9.9 ps where
+# sign-off read -35.2 ps at fr_rsp_ready). The partition's sessions keep
+# the earlier order, under which its whole sign-off run passes.
+export DMC_ECO_SPEF_FIRST   = 1
+
+# Sizes alone left -8.6 ps on 3 fabric input ends at SS, whose last gate
+# drives two far loads (run 19), so the func_ss session may also buffer.
+export DMC_ECO_SS_SETUP_MOVES = size,vt_swap,swap,buffer
 export DMC_ECO_SETUP_MARGIN = 10
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at

@@ -15,11 +15,14 @@ set results $::env(RESULTS_DIR)
 read_db $results/$::env(DMC_ECO_INPUT).odb
 set block [ord::get_db_block]
 
+# The port budgets take their reference register from the clock arrivals
+# that the constraints find when they are read, so the parasitics come
+# first, as in sign-off's sessions.
 set ::clock_tree_built 1
+read_spef -corner slow $results/$::env(DMC_ECO_INPUT).spef
 read_sdc $::env(DMC_ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $results/$::env(DMC_ECO_INPUT).spef
 
 report_worst_slack -max -digits 1
 

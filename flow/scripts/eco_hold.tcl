@@ -27,8 +27,17 @@ if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
 # Timing on the extracted wires
 # ----------------------------------------------------------------------------
 # Only the mode's own constraints are read, since the saved ones are those
-# of the functional mode.
+# of the functional mode. The port budgets take their reference register
+# from the clock arrivals that the constraints find when they are read, so
+# where the level asks for it (DMC_ECO_SPEF_FIRST) the parasitics come
+# first, as in sign-off's sessions.
+set spef_first [expr {[env_var_exists_and_non_empty DMC_ECO_SPEF_FIRST] && $::env(DMC_ECO_SPEF_FIRST)}]
 set ::clock_tree_built 1
+if {$spef_first} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/$::env(DMC_ECO_INPUT).spef
+  }
+}
 read_sdc $::env(DMC_ECO_SDC)
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
@@ -36,8 +45,10 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/$::env(DMC_ECO_INPUT).spef
+if {!$spef_first} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/$::env(DMC_ECO_INPUT).spef
+  }
 }
 
 report_worst_slack -min -digits 1
