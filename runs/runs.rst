@@ -51,6 +51,8 @@ of violations.
    16   aa0b549   geelbek_dmc  routed     -5.6      -0.0        +9.8      2,304     4        172,801     26,880
    17   91af1c5   geelbek_dmc  routed     -5.6      -0.0        +8.0      2,304     4        171,107     26,707
    18   461f248   geelbek_dmc  routed     -1.0      -0.0        +6.8      2,306     3        170,894     26,698
+   19   2c72a72   dmc_channel  routed     +19.1     0           +7.6      1,912     0        41,997      not kept
+   19   2c72a72   geelbek_dmc  routed     -4.1      -0.0        -30.6     9,061     0        174,309     27,765
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -75,5 +77,10 @@ window of the PHY latency; sign-off's func setup at SS is +3.9 ps.
 
 Run 18 built both levels of run 17's files from synthesis, as CI does,
 and its row gives the top.
+
+Run 19's partition row gives sign-off's func setup and hold at FF, since
+the partition's final report was not made; its top row gives the flow's
+report, whose port budgets differ from sign-off's (run 19 record). The
+top's ECO sessions counted no marker.
 
 Each run has a record in this folder under its number.
