@@ -365,12 +365,20 @@ the commit point and W the write pointer.
        horizon once passed stays passed until it changes, because C can run
        two scans past it. A frame that starts behind C and reaches past it
        is in the window, and when it is noted the horizon stops at C (6.1,
-       6.4).
+       6.4). No stored frame is overwritten. The passed mark refuses the
+       table's copies as well as new frames, so no entry reaches its switch
+       while C lies past H, and the next scan notes frames again and sets H
+       at one that the walk passes at once or soon after. With more kept
+       frames in the window than the table moves in a scan, the write port
+       therefore stops until the walk has passed them. That stop has no
+       bound in the design as built (6.4); it is an open fault.
      - protocol_horizon passes (region 14, window 3, one slot a scan, no
        reads). In ``make model-faults`` protocol_horizon_unsigned (both
        rules as they stood) and protocol_horizon_no_tail (signed compare
-       alone) end in a write over a stored frame. A full_buffer case with
-       more than 8 candidates when W passes the horizon is not yet run.
+       alone) end in a write over a stored frame. horizon_walk, with more
+       than 8 candidates when W passes the horizon, fails on the write
+       port's stop (Geelbek-DMC Top-Level Testbench, section 3.3), and it
+       finds no response with wrong data.
    * - S3
      - serious
      - The passed-over entry must clear its moving mark (6.3), but the ops of
@@ -531,12 +539,19 @@ The findings on the descriptor table are listed below.
        queue of 8 that serves one every 8 cycles. Only new frames are held
        (fw_ready), so the specification says nothing of where the other
        updates wait.
-     - Open. State that every requester holds its update until the queue
-       has room, that a read's last beat waits for its release to be queued,
-       and that a new frame's commit has its place reserved at its first
-       beat.
-     - Both models assume holding requesters and pass. A run of releases at
-       the lookup rate is not yet run.
+     - Fixed. Each requester, the distributor, the relocation unit and the
+       read unit, has one update input register in the descriptor table and
+       holds its update until that register takes it; the register waits
+       for a place in the queue of its SRAM, which the requesters share in
+       round robin (6.6). A frame completes only when the distributor's
+       register is free, a new frame's first beat waits while either
+       queue is full (5.1, 6.6), and the read port holds a lookup while a
+       release lookup is in its second stage or a release waits for the
+       register, up to 23 cycles (7.1). No update is dropped.
+     - release_burst passes: 16 rounds of 16 reads with release of even
+       IDs requested back to back, each round with 16 new frames of even
+       IDs, and every released frame reads NOT_FOUND afterwards. Both
+       models assume holding requesters and pass.
    * - S11
      - minor
      - fw_ready falls while the update queue of the frame's SRAM is full

@@ -498,7 +498,10 @@ largest useful LIVE_LIMIT is therefore R / 2 = 2^(7+r+c) bursts. Above it,
 long-lived frames outgrow what relocation can move and are passed over,
 and the region fills until the commit point stops at the horizon with
 ``fw_ready`` low. At the bound itself, relocation of long-lived frames takes
-half of every channel's read slots and half of its write slots.
+half of every channel's read slots and half of its write slots. The
+relocation table moves only 8 frames at a time, each from its entry to its
+switch, so with short frames kept densely it moves fewer bursts than that,
+and the commit point stops at the horizon below the bound (section 6.4).
 
 The bound for some region sizes is given below.
 
@@ -604,6 +607,18 @@ with the signed compare alone C would then see H ahead again (section
 6.5). A live frame that is not in the table is therefore never
 overwritten. Until the first scan after a reset or a region change ends,
 the buffer is empty and H is ``C + D_WIN``.
+
+The passed mark holds back the table's copies as well as new frames, so
+while C lies past H no table entry reaches its switch. When the window
+holds more kept frames than the table moves in a scan, the table stays
+full, every scan notes frames again, and the nearest note lies at a frame
+that the walk passes during the scan or soon after it. The write port
+then stops until the walk has passed the kept frames. In a region of 2^15
+slots with one frame in three kept (about 10,000 bursts) the testbench
+measures a stop of 65,767 cycles, about a lap. This stop has no bound in
+the design as built: it lasts as long as frames stay kept at that
+density, so LIVE_LIMIT up to R / 2 (section 5.4) is usable only while the
+table keeps up with the kept frames.
 
 6.5 Window, lead and smallest region
 ------------------------------------
