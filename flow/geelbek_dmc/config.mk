@@ -15,6 +15,7 @@ export DMC_LEVEL_SDC     = $(DMC_TOP_SDC)
 # Macros
 # ----------------------------------------------------------------------------
 SRAM_NAMES               = fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64
+export DMC_SRAM_NAMES    = $(SRAM_NAMES)
 export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
                            $(DMC_CHAN_LEF)
 SRAM_LIBS                = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
@@ -180,6 +181,14 @@ export DMC_ECO_TT_HOLD_MARGIN = 5
 # wire sign-off extracts at minimum RC at FF and the session at nominal.
 export DMC_ECO_FF_HOLD_MARGIN = 15
 
+# The SRAMs' inputs need more: in run 19 a FIFO SRAM data pin kept 24.8 ps
+# of hold at FF after that session, 4.9 ps once the func_ss session had
+# routed its cells again (a neighbouring wire rerouted, 15.5 fF to 8.8 fF
+# on the pin's driving net), and sign-off, at minimum RC, read -2.6 ps. The
+# FF session widens the SRAMs' checks by half, so the FIFO SRAMs' pins,
+# whose hold check is 50 ps, get 25 ps more in hand.
+export DMC_ECO_FF_MACRO_CHECK_DERATE = 1.5
+
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
 # with 10 ps in hand: with none, sign-off still read -4.1 ps on one of them.
@@ -198,6 +207,15 @@ export DMC_ECO_SPEF_FIRST   = 1
 # Sizes alone left -8.6 ps on 3 fabric input ends at SS, whose last gate
 # drives two far loads (run 19), so the func_ss session may also buffer.
 export DMC_ECO_SS_SETUP_MOVES = size,vt_swap,swap,buffer
+
+# With buffers too, fr_rsp_ready still missed setup at the read unit's
+# output clock gate (sign-off: -8.6 ps, run 19). Its last three gates sat
+# beside their other inputs, 52 um west of the gate, so the enable's wire
+# gave a slew of 79 ps and the gate a setup time of 78 ps. The func_ss
+# session places the last three cells of such a path at the gate, since
+# every other path into that gate had 324 ps or more to spare.
+export DMC_ECO_GATE_PULL = 3
+
 export DMC_ECO_SETUP_MARGIN = 10
 
 # Sign-off's fast corner extracts minimum RC, and in run 11 it read hold at

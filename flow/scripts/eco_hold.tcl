@@ -51,6 +51,22 @@ if {!$spef_first} {
   }
 }
 
+# Where the level asks for it (DMC_ECO_FF_MACRO_CHECK_DERATE), the FF
+# session widens the SRAMs' own setup and hold checks by that factor, so
+# that their input pins keep more hold in hand than other ends.
+if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_ECO_FF_MACRO_CHECK_DERATE]} {
+  set macro_cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] in $::env(DMC_SRAM_NAMES)} {
+      lappend macro_cells [get_cells [$inst getName]]
+    }
+  }
+  set_timing_derate -early -cell_check $::env(DMC_ECO_FF_MACRO_CHECK_DERATE) $macro_cells
+  set_timing_derate -late  -cell_check $::env(DMC_ECO_FF_MACRO_CHECK_DERATE) $macro_cells
+  puts "eco: checks of [llength $macro_cells] SRAMs derated by $::env(DMC_ECO_FF_MACRO_CHECK_DERATE)"
+}
+
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
@@ -74,6 +90,13 @@ if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_ECO_F
 }
 
 global_route -start_incremental
+# Where the level asks for it, the slow session first pulls the last cells
+# of each late clock gate enable to the gate (eco_gate_pull.tcl).
+set pulled_cells [list]
+if {$::env(DMC_ECO_MODE) eq "func_ss" && [env_var_exists_and_non_empty DMC_ECO_GATE_PULL]} {
+  source $::env(DMC_ROOT)/flow/scripts/eco_gate_pull.tcl
+}
+
 # Where the level names pad cells, shift mode gets delay cells on the data
 # pins that miss hold alone, within their func setup slack at SS.
 if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_SHIFT_PAD_CELLS]} {
@@ -92,7 +115,8 @@ set locked  [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]
-      || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      || [dict get $masters_before $name] ne [[$inst getMaster] getName]
+      || $name in $pulled_cells} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
