@@ -185,9 +185,11 @@ export DMC_ECO_FF_HOLD_MARGIN = 15
 # of hold at FF after that session, 4.9 ps once the func_ss session had
 # routed its cells again (a neighbouring wire rerouted, 15.5 fF to 8.8 fF
 # on the pin's driving net), and sign-off, at minimum RC, read -2.6 ps. The
-# FF session widens the SRAMs' checks by half, so the FIFO SRAMs' pins,
-# whose hold check is 50 ps, get 25 ps more in hand.
-export DMC_ECO_FF_MACRO_CHECK_DERATE = 1.5
+# FF session widens the SRAMs' checks by a fifth, so the FIFO SRAMs' pins,
+# whose hold check is 50 ps, get 10 ps more in hand. Widened by half (a
+# trial), they took 2,515 more hold cells, and the FIFO SRAMs' data pins
+# then missed setup at SS by up to 101 ps.
+export DMC_ECO_FF_MACRO_CHECK_DERATE = 1.2
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
@@ -209,12 +211,14 @@ export DMC_ECO_SPEF_FIRST   = 1
 export DMC_ECO_SS_SETUP_MOVES = size,vt_swap,swap,buffer
 
 # With buffers too, fr_rsp_ready still missed setup at the read unit's
-# output clock gate (sign-off: -8.6 ps, run 19). Its last three gates sat
-# beside their other inputs, 52 um west of the gate, so the enable's wire
-# gave a slew of 79 ps and the gate a setup time of 78 ps. The func_ss
-# session places the last three cells of such a path at the gate, since
-# every other path into that gate had 324 ps or more to spare.
-export DMC_ECO_GATE_PULL = 3
+# output clock gate (sign-off: -8.6 ps, run 19). The enable's last gate sat
+# beside its other inputs, 52 um west of the clock gate, so the enable's
+# wire gave a slew of 79 ps and the gate a setup time of 78 ps. Placing the
+# last three cells at the clock gate (a trial) made it worse, -54.4 ps,
+# since they drive other loads there too. The func session places such a
+# clock gate beside the enable's last cell instead, when that lies more
+# than 20 um away.
+export DMC_ECO_GATE_PULL = 20
 
 export DMC_ECO_SETUP_MARGIN = 10
 

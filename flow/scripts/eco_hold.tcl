@@ -90,10 +90,11 @@ if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_ECO_F
 }
 
 global_route -start_incremental
-# Where the level asks for it, the slow session first pulls the last cells
-# of each late clock gate enable to the gate (eco_gate_pull.tcl).
+# Where the level asks for it, the func session first places each clock
+# gate whose enable misses setup beside the enable's logic
+# (eco_gate_pull.tcl).
 set pulled_cells [list]
-if {$::env(DMC_ECO_MODE) eq "func_ss" && [env_var_exists_and_non_empty DMC_ECO_GATE_PULL]} {
+if {$::env(DMC_ECO_MODE) eq "func" && [env_var_exists_and_non_empty DMC_ECO_GATE_PULL]} {
   source $::env(DMC_ROOT)/flow/scripts/eco_gate_pull.tcl
 }
 
