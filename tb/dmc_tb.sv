@@ -2321,12 +2321,142 @@ module dmc_tb;
   endtask
 
   // ==========================================================================
+  // Run: commit_table
+  // ==========================================================================
+  // Isolated frames of 8 bursts, one every spacing cycles, each released
+  // once it completes. A frame that meets an idle write path is committed 3
+  // channel slots ahead of every write pointer, so every channel decides its
+  // burst within two groups of the frame's last beat.
+  localparam int IDLE_COMMIT_LIMIT = 2 * GROUP_CYCLES;
+
+  task automatic idle_commits(int first_id, int count, int spacing);
+    int     sequence_number;
+    longint started;
+    longint latency;
+    longint shortest;
+    longint longest;
+    shortest = 64'h7FFF_FFFF;
+    longest  = 0;
+    for (int n = 0; n < count; n++) begin
+      started = cycle;
+      sequence_number = send_frame(first_id + n, 512);
+      wait_completed(sequence_number, 2000);
+      latency = frames[sequence_number].completed_at - frames[sequence_number].last_beat_at;
+      if (latency > IDLE_COMMIT_LIMIT) begin
+        fail($sformatf("frame %0d (ID %0d) met an idle write path and completed %0d cycles %s",
+                       sequence_number, first_id + n, latency, "after its last beat"));
+      end
+      if (latency < shortest) shortest = latency;
+      if (latency > longest) longest = latency;
+      request_read(first_id + n, 1);
+      while (cycle < started + spacing) @(posedge core_clk);
+    end
+    note($sformatf("%0d idle frames completed %0d to %0d cycles after their last beats", count,
+                   shortest, longest));
+  endtask
+
+  // A plain read of a moving frame, held on the response port, keeps an
+  // obstacle at the old start after the switch. Two reads of IDs never
+  // written fill the first two read entries, so the held read takes the
+  // third. Small frames keep the commit engine busy until the walk is past
+  // the old start.
+  task automatic held_read_passover(int sequence_number, longint old_written_at,
+                                    output int followers [$]);
+    read_event_t read_event;
+    longint      end_at;
+    bit          seen;
+    end_at = smallest_region_lap(old_written_at);
+    seen = 0;
+    followers.delete();
+    while (!seen && cycle < end_at) begin
+      @(posedge core_clk);
+      while (read_events.size() > 0) begin
+        read_event = read_events.pop_front();
+        if (read_event.sequence_number == sequence_number) seen = 1;
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("no relocation read of frame %0d seen", sequence_number));
+      return;
+    end
+    note($sformatf("relocation read of frame %0d seen, its read held", sequence_number));
+    rsp_hold = 1;
+    request_read(4000, 0);
+    request_read(4001, 0);
+    request_read(frames[sequence_number].id, 0);
+    end_at = old_written_at + longint'(lap_cycles(4, 3)) + 600;
+    while (cycle < end_at) begin
+      if (cycle % 16 == 0) followers.push_back(send_frame(1000 + followers.size(), 64));
+      @(posedge core_clk);
+      read_events.delete();
+    end
+    rsp_hold = 0;
+  endtask
+
+  // Run commit_table: the commit point of an idle write path, a held read
+  // met by the walk, and a full relocation table at an odd read delay.
+  task automatic test_commit_table();
+    int     kept [$];
+    int     followers [$];
+    int     held;
+    longint held_written_at;
+    longint region_at;
+    longint end_at;
+    bring_up();
+    apb_write(REG_REGION, region_word(16'h0400, 4, 3));
+    region_at = cycle;
+    enable();
+    keep_read_events = 1;
+
+    // a frame of 40 bursts to be read while it moves, then 16 frames of
+    // 8 KB in consecutive slots and in ID order, so one scan finds at least
+    // 8 of them in its window and fills the table
+    held = send_frame(40, 40 * 64);
+    kept.push_back(held);
+    for (int id = 0; id < 16; id++) kept.push_back(send_frame(id, 8192));
+    foreach (kept[n]) wait_completed(kept[n], 20000);
+    held_written_at = tag_location[tag_index(held, 0)].written_at;
+
+    // isolated frames at 64 phases of the 2,048-slot period of the window
+    // compares
+    idle_commits(3000, 64, 331);
+    wait_quiet(5000);
+    read_events.delete();
+
+    // After the commit point passes over the held read's obstacle, the next
+    // candidate lies 40 to 47 slots past its start and must not be taken
+    // for one inside it. No other obstacle stands in the commit point's way
+    // in this run, so PASSOVERS counts this one at most.
+    held_read_passover(held, held_written_at, followers);
+    wait_quiet(20000);
+    keep_read_events = 0;
+    foreach (followers[n]) request_read(frames[followers[n]].id, 1);
+    wait_quiet(20000);
+
+    // the kept frames must all have been copied
+    end_at = smallest_region_lap(region_at) + 16000;
+    while (frame_copies < kept.size() && cycle < end_at) @(posedge core_clk);
+    note($sformatf("%0d copies of kept frames written by cycle %0d", frame_copies, cycle));
+    if (frame_copies < kept.size()) fail("not every kept frame was copied within a lap");
+
+    // every kept frame reads back from its copy, then all are released, so
+    // the table must empty and STATUS.EMPTY rise
+    read_back(kept, 20000);
+    check_counters();
+    if (relocations_read < kept.size()) fail($sformatf("RELOCATIONS %0d", relocations_read));
+    if (passovers_read > 1) fail($sformatf("PASSOVERS %0d with one obstacle met", passovers_read));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // At an odd read delay the relocation data reach the slices at the
+    // other cycle parity from the other runs.
+    if (test_name == "commit_table") read_delay = 7;
     void'($value$plusargs("read_delay=%d", read_delay));
     void'($value$plusargs("init_delay=%d", init_delay));
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
@@ -2339,7 +2469,7 @@ module dmc_tb;
     end
 
     if (test_name == "phy_skew") completion_limit = 8000;
-    if (test_name == "release_burst") max_cycles = 120000;
+    if (test_name inside {"release_burst", "commit_table"}) max_cycles = 120000;
     if (test_name inside {"release_switch", "horizon_walk"}) begin
       max_cycles = 260000;
       completion_limit = 20000;
@@ -2378,6 +2508,7 @@ module dmc_tb;
       "release_burst": test_release_burst();
       "release_switch": test_release_switch();
       "horizon_walk": test_horizon_walk();
+      "commit_table": test_commit_table();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
