@@ -127,7 +127,8 @@
       "+test=ecc_errors +seed=1",
       "+test=apb_regs +seed=1",
       "+test=backpressure +seed=1",
-      "+test=read_latency +seed=1"
+      "+test=read_latency +seed=1",
+      "+test=commit_table +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
