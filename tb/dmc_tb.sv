@@ -708,9 +708,8 @@ module dmc_tb;
     long_age     = 1000000;
     void'($value$plusargs("long_percent=%d", long_percent));
 
-    // The relocation run leaves its first reset after an even number of
-    // cycles and this run after an odd one, so that a relocation register
-    // that changes during reset is seen with both parities.
+    // The workload's recorded figures come from a first core reset of 21
+    // cycles, one more than the other runs take.
     if (!$test$plusargs("reset_cycles")) reset_cycles = 21;
     bring_up();
 
