@@ -15,7 +15,6 @@ export DMC_LEVEL_SDC     = $(DMC_TOP_SDC)
 # Macros
 # ----------------------------------------------------------------------------
 SRAM_NAMES               = fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64
-export DMC_SRAM_NAMES    = $(SRAM_NAMES)
 export ADDITIONAL_LEFS   = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) \
                            $(DMC_CHAN_LEF)
 SRAM_LIBS                = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
@@ -180,16 +179,6 @@ export DMC_ECO_TT_HOLD_MARGIN = 5
 # relocation FIFO SRAM data pin fed by partition 7 (run 19), whose long
 # wire sign-off extracts at minimum RC at FF and the session at nominal.
 export DMC_ECO_FF_HOLD_MARGIN = 15
-
-# The SRAMs' inputs need more: in run 19 a FIFO SRAM data pin kept 24.8 ps
-# of hold at FF after that session, 4.9 ps once the func_ss session had
-# routed its cells again (a neighbouring wire rerouted, 15.5 fF to 8.8 fF
-# on the pin's driving net), and sign-off, at minimum RC, read -2.6 ps. The
-# FF session widens the SRAMs' checks by a fifth, so the FIFO SRAMs' pins,
-# whose hold check is 50 ps, get 10 ps more in hand. Widened by half (a
-# trial), they took 2,515 more hold cells, and the FIFO SRAMs' data pins
-# then missed setup at SS by up to 101 ps.
-export DMC_ECO_FF_MACRO_CHECK_DERATE = 1.2
 
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),

@@ -51,22 +51,6 @@ if {!$spef_first} {
   }
 }
 
-# Where the level asks for it (DMC_ECO_FF_MACRO_CHECK_DERATE), the FF
-# session widens the SRAMs' own setup and hold checks by that factor, so
-# that their input pins keep more hold in hand than other ends.
-if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_ECO_FF_MACRO_CHECK_DERATE]} {
-  set macro_cells {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] in $::env(DMC_SRAM_NAMES)} {
-      lappend macro_cells [get_cells [$inst getName]]
-    }
-  }
-  set_timing_derate -early -cell_check $::env(DMC_ECO_FF_MACRO_CHECK_DERATE) $macro_cells
-  set_timing_derate -late  -cell_check $::env(DMC_ECO_FF_MACRO_CHECK_DERATE) $macro_cells
-  puts "eco: checks of [llength $macro_cells] SRAMs derated by $::env(DMC_ECO_FF_MACRO_CHECK_DERATE)"
-}
-
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
