@@ -165,9 +165,9 @@ awk -v first=$(strip $(2)) 'NF == 0 { next } \
   END { if (count == 0) exit 1 }' $(strip $(1))
 endef
 
-# The clock tree may size the clock gates up to ICGx5p33DC in SLVT.
-SCAN_MODELS      := $(CHECK_CELL_MODELS) model/cells/ICGx1_ASAP7_75t_R.sv \
-                    model/cells/ICGx5p33DC_ASAP7_75t_SL.sv
+# The clock tree and the routed ECO size the clock gates up to ICGx8DC in
+# SLVT, and each size that a netlist holds needs its model here.
+SCAN_MODELS      := $(CHECK_CELL_MODELS) $(wildcard model/cells/ICG*.sv)
 SCAN_BENCH       := scripts/scan_shift_tb.sv
 
 # run_scan FILES,LENGTHS,REPORT,LOG
