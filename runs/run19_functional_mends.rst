@@ -115,8 +115,9 @@ The last row is run 19 (commit 2c72a72): 33 of 36 items pass, func hold
 read unit's output clock gate, whose enable logic the slow session could
 not speed up. The hold misses are FIFO SRAM data pins (slice 1's write
 FIFO from its assembly register, slice 7's relocation FIFO from partition
-7), which no ECO session times at FF: the SRAMs have one typical view, and
-the flow loads it for its slow corner only. A build that keeps 15 ps of
+7). The FF session met their hold with room, and the slow session's
+rerouting and sign-off's minimum RC took it below zero (run 20 record).
+A build that keeps 15 ps of
 hold in the typical session, where the SRAM view is loaded, was started
 after this record and is not judged here.
 

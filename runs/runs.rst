@@ -53,6 +53,7 @@ of violations.
    18   461f248   geelbek_dmc  routed     -1.0      -0.0        +6.8      2,306     3        170,894     26,698
    19   2c72a72   dmc_channel  routed     +19.1     0           +7.6      1,912     0        41,997      not kept
    19   2c72a72   geelbek_dmc  routed     -4.1      -0.0        -30.6     9,061     0        174,309     27,765
+   20   6d06b2c   geelbek_dmc  routed     +4.6      0           -30.4     9,061     0        174,193     27,759
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -82,5 +83,10 @@ Run 19's partition row gives sign-off's func setup and hold at FF, since
 the partition's final report was not made; its top row gives the flow's
 report, whose port budgets differ from sign-off's (run 19 record). The
 top's ECO sessions counted no marker.
+
+Run 20 built the top alone on run 19's partition and RTL, with new
+routed ECO sessions; its hold is the flow's combined report, and
+sign-off's func setup at SS is +10.8 ps and hold at FF -8.6 ps (run 20
+record).
 
 Each run has a record in this folder under its number.
