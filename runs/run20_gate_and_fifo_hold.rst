@@ -75,6 +75,9 @@ share run 19's layout up to the routed ECO.
    cell, SRAM checks widened by a fifth                                (sign-off)
    the gate placed at the enable's last    +10.8 ps (sign-off)         -8.6 ps on 4 ends
    cell (run 20)                                                       (sign-off)
+   run 20 and a last FF session that       -32.2 ps, TNS -216.7 ps     not judged
+   pads the launching branch of SRAM       (flow's report)
+   inputs below 20 ps (161 pads)
    ======================================  ==========================  ==========================
 
 The RTL trial built a different placement, so it is not comparable: its
@@ -87,7 +90,12 @@ padding broke setup at SS by up to 84 ps, and the slow session, which
 does not time FF, sized the pads down again: slice 1's pin
 ``wdata_in[57]`` kept 49.3 ps after the FF session and -3.1 ps in
 sign-off once two pads had been made smaller. Run 20 keeps the gate
-placement alone.
+placement alone. The last trial padded, after the slow session, the
+first net of each SRAM input's worst hold path, so that the pads would
+sit off the distributor's setup path. Some of those first nets lie on
+paths that bind setup at SS as well, and the FF session does not time
+SS, so it was not adopted; the pads need each branch's setup room at SS,
+as the shift session's pads have, before they can be placed.
 
 4 Results
 =========
@@ -109,6 +117,11 @@ worst reads::
    g_spine[1].u_slice.u_fifo_low.u_ram/wdata_in[17]      -8.6 ps (VIOLATED)
    setup at SS on the same pin, from u_distributor.dw_channel[1]
    through two hold pads after the mux                   +69.6 ps
+
+In the FF session that pin kept 25.5 ps, with 45.6 ps of delay on the wire
+from its last buffer to the SRAM. The slow session routed that wire
+again, and the final extraction gives it 16.1 ps, so the flow's own
+timing reads -2.8 ps at FF and sign-off, at minimum RC, -8.7 ps.
 
 The flow's final report reads setup +4.6 ps at SS with no TNS, 174,193
 cells and 27,759 um2 of standard cells (run 19: -4.1 ps, 174,309 cells).
@@ -134,6 +147,5 @@ ps, hold +7.6 ps, 11,363 um2, 8.80 mW).
 
 The top's whole sign-off run was not made on this layout, so its
 electrical, routing, drc, exceptions, power, IR, levels and record checks
-stand as on run 17. A pad on the assembly branch of slice 1's FIFO data
-pins, which would leave the distributor's setup path alone, was not
-tried.
+stand as on run 17. Branch pads guarded by their setup room at SS were
+not built.
