@@ -121,7 +121,7 @@ worst reads::
 In the FF session that pin kept 25.5 ps, with 45.6 ps of delay on the wire
 from its last buffer to the SRAM. The slow session routed that wire
 again, and the final extraction gives it 16.1 ps, so the flow's own
-timing reads -2.8 ps at FF and sign-off, at minimum RC, -8.7 ps.
+timing reads -2.8 ps at FF and sign-off, at minimum RC, -8.6 ps.
 
 The flow's final report reads setup +4.6 ps at SS with no TNS, 174,193
 cells and 27,759 um2 of standard cells (run 19: -4.1 ps, 174,309 cells).
