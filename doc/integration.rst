@@ -20,8 +20,8 @@ chip grid, drives its clocks and resets, and times it by its timing views.
 The partition's views are delivered as well.
 
 The design is not signed off. The whole sign-off run of the partition
-passed on the layout of run 13, and section 10 lists what stays open at
-the top after run 17.
+passed on the layout of run 19, which run 20 keeps, and section 10 lists
+what stays open at the top after run 20.
 
 2 Views
 =======
@@ -148,9 +148,10 @@ run 13 gave the insertions below, counted from each clock's pin.
 
 The core_clk rows of run 13 cover the flip-flops of both levels, and each
 dfi_clk row gives the range of the eight clocks' means. On the layout of
-run 18 at SS the flip-flops and the 34 SRAM clock pins of both levels
-together give a mean of 673.0 ps, at most 721.4 ps and a skew of 112.5 ps
-against 120 ps, with the SRAM clock pins at 670.3 to 717.0 ps.
+run 20 at SS the flip-flops and the 34 SRAM clock pins of both levels
+together give a mean of 712.8 ps, at most 785.0 ps and a skew of 156.3 ps
+against 120 ps, with the SRAM clock pins at 674.4 to 785.0 ps and the
+top's flip-flops from 628.6 ps.
 The core_clk insertion is over the specification's 650 ps (section 10).
 
 5 Port Budgets
@@ -368,19 +369,22 @@ names the run that gave it.
    ==============================================  ====================================  ========
    slew over 0.32 ns at SS                         185 pins, up to 0.477 ns              run 17
    router markers at the top                       4 on M5                               run 17
-   hold at TT in shift mode (own check)            -64.6 ps at a DFI output              run 17
-   flat setup (a partition's scan_in path)         -487.7 ps at SS                       run 17
-   flat hold, func                                 -29.2 ps at FF                        run 17
-   flat hold, shift                                -32.7 ps at FF at a DFI output        run 17
-   core_clk insertion, flip-flops and SRAMs        721.4 ps against 650 ps               run 18
-   write and read rate, steady state               251.1 and 251.4 Gb/s against 260      CI of
-                                                                                         c971bcf
-   read-latency bound misses                       1 against 0                           CI of
-                                                                                         c971bcf
+   hold at FF, FIFO SRAM data pins of slice 1      -8.6 ps on 4 pins                     run 20
+   hold at TT in shift mode (own check)            -95.1 ps at a DFI output              run 20
+   flat setup (a partition's scan_in path)         -822.4 ps at SS                       run 20
+   flat hold, func                                 -15.9 ps at FF                        run 20
+   flat hold, shift                                -56.1 ps at FF at a DFI output        run 20
+   core_clk insertion, flip-flops and SRAMs        785.0 ps against 650 ps               run 20
+   core_clk skew, flip-flops and SRAMs             156.3 ps against 120 ps               run 20
+   write and read rate, steady state               256.7 and 255.8 Gb/s against 260      bench,
+                                                                                         seed 1
+   read-latency bound misses                       3 against 0                           bench,
+                                                                                         seed 1
    ==============================================  ====================================  ========
 
-In sign-off's timing of run 17 the top meets setup and hold in both
-modes at SS, TT and FF. The partitions' outputs toward the strip and the
+In sign-off's timing of run 20 the top meets setup in both modes at
+SS, TT and FF, and hold everywhere but at the four FIFO SRAM data pins of
+slice 1 at FF. The partitions' outputs toward the strip and the
 spine break the slew limit on the top's long wires. The hand-off views and
 their check of section 2 were last made on run 13.
 
