@@ -137,6 +137,11 @@ setup -822.4 ps at SS at a partition chain's scan input, hold -15.9 ps
 at FF and -56.1 ps in shift mode, core_clk skew 156.3 ps and insertion
 785.0 ps at most (mean 712.8 ps) over the flip-flops and SRAM clock pins.
 
+CI's command (``.ci/run``, with an empty HOME) on a clean clone of commit
+c5af7ca, whose layout files are those of run 20, built both levels again
+and gave the same figures (setup +10.8 ps, hold -8.6 ps, 174,193 placed
+cells), and every step of both lanes passed in 43 minutes.
+
 The partition's whole sign-off run on run 19's layout, made again with
 ``--record`` and four jobs in 46 minutes, gives SIGNOFF PASS with 27
 checks, and its 19 figures now stand in runs/signoff.csv (setup +19.1
