@@ -71,9 +71,16 @@ module dmc_distributor (
 
   // relocation unit
   output logic [21:0]        commit_point,          // C
+  output logic [21:0]        floor_point,           // just-in-time floor
   input  logic [7:0]         reloc_obst_valid,      // table entry valid
   input  logic [7:0][21:0]   reloc_obst_start,      // entry start slot
   input  logic [7:0][7:0]    reloc_obst_bursts,     // entry bursts
+  input  logic [1:0]         note_valid,            // nearest held notes
+  input  logic [1:0][21:0]   note_start,            // their first slot ahead
+  input  logic [1:0][7:0]    note_bursts,           // their slots from there
+  input  logic [1:0][21:0]   note_end,              // their end slot
+  input  logic               note_limit_valid,      // a third held note
+  input  logic [21:0]        note_limit,            // its first slot
   input  logic [21:0]        horizon,               // commit limit plus one
   input  logic               copy_valid,            // copy ready to commit
   output logic               copy_ready,            // copy committed, registered
@@ -134,6 +141,10 @@ module dmc_distributor (
   logic [23:0][21:0]  obst_start;
   logic [23:0][7:0]   obst_bursts;
   logic [23:0][21:0]  obst_end;
+  logic [25:0]        all_valid;
+  logic [25:0][21:0]  all_start;
+  logic [25:0][7:0]   all_bursts;
+  logic [25:0][21:0]  all_end;
   logic [21:0]        horizon_q;
   logic [4:0]         region_bits;
 
@@ -177,6 +188,14 @@ module dmc_distributor (
       obst_end[8 + i] <= (read_obst_start[i] + 22'(read_obst_bursts[i])) & region_mask;
     end
   end
+
+  // Held notes come from the relocation unit's registers. When a scan ends
+  // they change at the same edge as horizon_q, and when C has passed the
+  // first one they only move the note limit on.
+  assign all_valid  = {note_valid, obst_valid};
+  assign all_start  = {note_start, obst_start};
+  assign all_bursts = {note_bursts, obst_bursts};
+  assign all_end    = {note_end, obst_end};
 
   // ==========================================================================
   // Just-in-time floor
@@ -537,9 +556,20 @@ module dmc_distributor (
     copy_length  <= 13'(copy_bursts - 8'd1);
   end
 
+  // Copies and new frames take turns by commit: after a copy is committed a
+  // waiting new frame is checked first, and after a new frame a waiting
+  // copy. When the one checked first ends past the horizon or the note
+  // limit, the other is checked next, so neither waits a scan for room that
+  // only the other fits. A check that fails the just-in-time window keeps
+  // the turn, since the window moves on within a group.
+  logic               copy_first;
+  logic               check_other;
+  logic               pick_copy;
+
   assign job_ready    = copy_waiting || frame_waiting;
-  assign pick_channel = copy_waiting ? copy_channel : frame_head[15:13];
-  assign pick_bursts  = copy_waiting ? copy_size : frame_head[35:28];
+  assign pick_copy    = copy_waiting && (!frame_waiting || (copy_first != check_other));
+  assign pick_channel = pick_copy ? copy_channel : frame_head[15:13];
+  assign pick_bursts  = pick_copy ? copy_size : frame_head[35:28];
   assign align        = pick_channel - commit_slot[2:0];
   // C follows the floor only while every partition runs. For a few cycles
   // after a core reset, the spine and the floor registers still carry the
@@ -606,17 +636,20 @@ module dmc_distributor (
   logic [7:0]         hold;
   logic [14:0]        candidate_up;
   logic [14:0]        candidate_down;
-  logic [23:0]        overlap;
+  logic [25:0]        overlap;
   sign_parts_t [7:0]  low_parts;
   sign_parts_t [7:0]  high_parts;
   sign_parts_t        horizon_parts;
+  sign_parts_t        limit_parts;
   logic [7:0]         hold_q;
   sign_parts_t [7:0]  low_parts_q;
   sign_parts_t [7:0]  high_parts_q;
   sign_parts_t        horizon_parts_q;
+  sign_parts_t        limit_parts_q;
+  logic               limit_valid_q;
   logic               low_ok_q;
   logic               high_ok_q;
-  logic [23:0]        overlap_q;
+  logic [25:0]        overlap_q;
   logic               horizon_ok_q;
 
   assign candidate_up   = candidate[21:7] + 15'd1;
@@ -630,14 +663,15 @@ module dmc_distributor (
     end
     // An obstacle overlaps when its start lies in the candidate, or the
     // candidate's start lies in the obstacle.
-    for (int i = 0; i < 24; i++) begin
-      overlap[i] = obst_valid[i]
-                && (near(obst_start[i], candidate, obst_start[i][21:7], candidate_up,
+    for (int i = 0; i < 26; i++) begin
+      overlap[i] = all_valid[i]
+                && (near(all_start[i], candidate, all_start[i][21:7], candidate_up,
                          job_bursts, region_mask[21:7])
-                 || near(candidate, obst_start[i], candidate_down, obst_start[i][21:7],
-                         obst_bursts[i], region_mask[21:7]));
+                 || near(candidate, all_start[i], candidate_down, all_start[i][21:7],
+                         all_bursts[i], region_mask[21:7]));
     end
     horizon_parts = sign_split(horizon_q, candidate_end, region_top[21:11]);
+    limit_parts   = sign_split(note_limit, candidate_end, region_top[21:11]);
   end
 
   // horizon passed
@@ -674,22 +708,34 @@ module dmc_distributor (
   // obstacle found, which is registered in DECIDE. An obstacle can change
   // between the check and the jump. The jump is then made only if it goes
   // forward, and the next check finds the rest.
-  logic [23:0]        first_overlap;
+  logic [25:0]        first_overlap;
 
-  assign first_overlap = overlap_q & (~overlap_q + 24'd1);
+  assign first_overlap = overlap_q & (~overlap_q + 26'd1);
 
   always_comb begin
     jump_slot = '0;
-    for (int i = 0; i < 24; i++) begin
-      jump_slot = jump_slot | (obst_end[i] & {22{first_overlap[i]}});
+    for (int i = 0; i < 26; i++) begin
+      jump_slot = jump_slot | (all_end[i] & {22{first_overlap[i]}});
     end
   end
 
   assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
-  assign passed_over = (state == DECIDE) && (overlap_q != 24'd0);
-  assign commit_now  = (state == DECIDE) && (overlap_q == 24'd0) && low_ok_q && high_ok_q
+  assign passed_over = (state == DECIDE) && (overlap_q != 26'd0);
+  assign commit_now  = (state == DECIDE) && (overlap_q == 26'd0) && low_ok_q && high_ok_q
                     && horizon_ok_q && !horizon_passed && !pending_full;
   assign commit_new  = commit_now && !job_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_first  <= 1'b1;
+      check_other <= 1'b0;
+    end else if (state == DECIDE) begin
+      if (commit_now) begin
+        copy_first <= !job_copy;
+      end
+      check_other <= (overlap_q == 26'd0) && low_ok_q && high_ok_q && !horizon_ok_q && !check_other;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -738,11 +784,11 @@ module dmc_distributor (
 
   always_ff @(posedge clk) begin
     if (state == PICK) begin
-      job_copy      <= copy_waiting;
+      job_copy      <= pick_copy;
       job_channel   <= pick_channel;
       job_bursts    <= pick_bursts;
       job_id        <= frame_head[27:16];
-      job_length    <= copy_waiting ? copy_length : frame_head[12:0];
+      job_length    <= pick_copy ? copy_length : frame_head[12:0];
       candidate     <= (commit_slot + 22'(align)) & region_mask;
       candidate_end <= (commit_slot + 22'(align) + 22'(pick_bursts)) & region_mask;
     end
@@ -751,6 +797,8 @@ module dmc_distributor (
       low_parts_q     <= low_parts;
       high_parts_q    <= high_parts;
       horizon_parts_q <= horizon_parts;
+      limit_parts_q   <= limit_parts;
+      limit_valid_q   <= note_limit_valid;
       overlap_q       <= overlap;
     end
     if (state == COMPARE) begin
@@ -764,11 +812,12 @@ module dmc_distributor (
           high_ok_q <= 1'b0;
         end
       end
-      horizon_ok_q <= !sign_of(horizon_parts_q);
+      horizon_ok_q <= !sign_of(horizon_parts_q) && !(limit_valid_q && sign_of(limit_parts_q));
     end
   end
 
   assign commit_point   = commit_slot;
+  assign floor_point    = floor_slot;
   // The commit of a copy reaches the relocation unit from registers, so the
   // commit decision stays inside this unit.
   assign copy_committed = commit_now && job_copy;

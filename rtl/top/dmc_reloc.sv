@@ -31,9 +31,16 @@ module dmc_reloc (
 
   // commit point, obstacles and horizon
   input  logic [21:0]        commit_point,          // C
+  input  logic [21:0]        floor_point,           // just-in-time floor
   output logic [7:0]         obst_valid,            // table entry valid
   output logic [7:0][21:0]   obst_start,            // entry start slot
   output logic [7:0][7:0]    obst_bursts,           // entry bursts
+  output logic [1:0]         note_valid,            // nearest held notes
+  output logic [1:0][21:0]   note_start,            // their first slot ahead
+  output logic [1:0][7:0]    note_bursts,           // their slots from there
+  output logic [1:0][21:0]   note_end,              // their end slot
+  output logic               note_limit_valid,      // a third held note
+  output logic [21:0]        note_limit,            // its first slot
   output logic [21:0]        horizon,               // commit limit plus one
 
   // copy commit
@@ -63,6 +70,9 @@ module dmc_reloc (
   localparam logic [1:0]  SOURCE_RELOC  = 2'd1;
   localparam logic [21:0] D_WIN         = 22'd9216;
   localparam logic [4:0]  HOLD_CYCLES   = 5'd16;
+  localparam logic [21:0] FLOOR_SLACK   = 22'd72;
+  localparam int          NOTES         = 24;
+  localparam int          NOTE_HEAD     = 2;
 
   typedef enum logic [2:0] {
     ENTRY_FREE,
@@ -155,7 +165,9 @@ module dmc_reloc (
   logic        s1_moving;
   logic        s1_in_window;
   logic        s1_in_table;
+  logic        s1_passed;
   logic [21:0] s1_distance0;
+  logic [7:0]  s1_span;
   logic        s1_first;
   logic        s1_final;
 
@@ -165,24 +177,43 @@ module dmc_reloc (
   logic [21:0] scan_base0;
   logic [21:0] start_distance0;
   logic [21:0] commit_distance0;
+  logic [7:0]  straddle_span;
   logic [21:0] c0;
   logic [21:0] commit_point_seen;
   logic [7:0]  scan_hits;
+  logic [21:0] floor_seen;
+  logic [21:0] floor_end;
+  logic [21:0] end_from_floor;
+  logic        scan_passed;
 
   // C is taken a cycle late, which only makes the window and C0 a slot or
   // two more cautious.
   always_ff @(posedge clk) begin
     commit_point_seen <= commit_point;
+    floor_seen        <= floor_point;
   end
 
-  // A frame that starts behind C but reaches past it is in the window too.
-  // If it is noted, the horizon stops at C, as nothing past C is free.
+  // The scan reads one ID every two cycles, and the floor advances 64
+  // global slots a group, one slot every two cycles on average. It moves in
+  // steps, so it can lag that rate by up to a group's advance. When the scan
+  // ends, the floor therefore lies at least 4,095 - id slots, less
+  // FLOOR_SLACK, past the floor seen now. A frame that ends there is not
+  // noted, since C has passed it when the notes are used. Its slots are
+  // decided empty, and the next lap's scan finds it. The scan's end checks
+  // that the floor got there (see the horizon).
+  assign floor_end      = floor_seen + {10'd0, ~s0_id} - FLOOR_SLACK;
+  assign end_from_floor = (s0_start + 22'(s0_bursts_m1) + 22'd1 - floor_end) & region_mask;
+  assign scan_passed    = (end_from_floor == 22'd0) || (end_from_floor > (region_mask >> 1));
+
+  // A frame that starts behind C but reaches past it is in the window too,
+  // and a note of it starts at C.
   assign scan_distance    = (s0_start - commit_point_seen) & region_mask;
   assign scan_behind      = (commit_point_seen - s0_start) & region_mask;
   assign scan_straddles   = scan_behind <= 22'(s0_bursts_m1);
   assign scan_base0       = (s0_id == 12'd0) ? commit_point_seen : c0;
   assign start_distance0  = (s0_start - scan_base0) & region_mask;
   assign commit_distance0 = (commit_point_seen - scan_base0) & region_mask;
+  assign straddle_span    = 8'(s0_start + 22'(s0_bursts_m1) + 22'd1 - commit_point_seen);
 
   for (genvar e = 0; e < 8; e++) begin : g_hit
     assign scan_hits[e] = !entry_free[e] && (entry_id[e] == s0_id);
@@ -205,7 +236,9 @@ module dmc_reloc (
       s1_moving    <= s0_moving;
       s1_in_window <= (scan_distance < D_WIN) || scan_straddles;
       s1_in_table  <= |scan_hits;
+      s1_passed    <= scan_passed;
       s1_distance0 <= scan_straddles ? commit_distance0 : start_distance0;
+      s1_span      <= scan_straddles ? straddle_span : ({1'b0, s0_bursts_m1} + 8'd1);
       s1_first     <= s0_id == 12'd0;
       s1_final     <= s0_id == 12'd4095;
     end
@@ -236,32 +269,106 @@ module dmc_reloc (
 
   assign s1_watch = s1_valid && s1_stored && s1_in_window && !s1_in_table;
   assign s1_enter = s1_watch && !s1_moving && any_free;
-  assign s1_note  = s1_watch && !s1_enter;
+  assign s1_note  = s1_watch && !s1_enter && !s1_passed;
 
   // ==========================================================================
-  // Horizon
+  // Held notes and horizon
   // ==========================================================================
-  logic        note_valid;
-  logic [21:0] note_distance;
-  logic        note_closer;
-  logic        scan_armed;
-  logic        horizon_follows;
-  logic        scan_finished;
+  // A scan keeps its NOTES nearest notes, sorted by distance from C0, as the
+  // distance of the first slot ahead of C and the slots from there. When
+  // the scan ends they become the note queue, and the horizon becomes the
+  // nearest note that was not kept. The distributor passes over the first
+  // NOTE_HEAD notes of the queue and commits nothing past the start of the
+  // next one, and the queue drops its head once C has passed its end.
+  logic                   held_clear;
+  logic                   held_near;
+  logic                   held_insert;
+  logic [NOTES-1:0]       held_valid;
+  logic [NOTES-1:0]       held_live;
+  logic [NOTES-1:0][14:0] held_distance;
+  logic [NOTES-1:0][7:0]  held_span;
+  logic [NOTES-1:0]       held_after;
+  logic [NOTES-1:0]       held_place;
+  logic                   drop_valid;
+  logic [21:0]            drop_distance;
+  logic                   dropped_valid;
+  logic [21:0]            dropped_distance;
+  logic                   s1_skip;
+  logic [21:0]            skip_end;
+  logic                   skipped_valid;
+  logic [21:0]            skipped_near;
+  logic [21:0]            skipped_end;
+  logic [21:0]            floor_distance;
+  logic                   skips_behind;
+  logic [21:0]            horizon_distance;
+  logic                   scan_armed;
+  logic                   horizon_follows;
+  logic                   scan_finished;
 
-  assign note_closer = !note_valid || s1_first || (s1_distance0 < note_distance);
+  assign held_clear = s1_valid && s1_first;
+  assign held_live  = held_clear ? '0 : held_valid;
+  // A note lies less than 2^15 slots from C0 (specification section 6.5),
+  // so the list keeps 15 bits of distance. A farther one is dropped.
+  assign held_near   = s1_distance0[21:15] == 7'd0;
+  assign held_insert = s1_note && held_near && held_after[NOTES - 1];
+
+  // The list stays sorted with its valid entries first, so the new note
+  // goes to the first place whose entry lies farther or is free.
+  always_comb begin
+    for (int n = 0; n < NOTES; n++) begin
+      held_after[n] = !held_live[n] || (s1_distance0[14:0] < held_distance[n]);
+    end
+    held_place[0] = held_after[0];
+    for (int n = 1; n < NOTES; n++) begin
+      held_place[n] = held_after[n] && !held_after[n - 1];
+    end
+    drop_valid    = s1_note && (held_after[NOTES - 1] && held_near ? held_live[NOTES - 1] : 1'b1);
+    drop_distance = held_after[NOTES - 1] && held_near ? 22'(held_distance[NOTES - 1]) : s1_distance0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      note_valid      <= 1'b0;
+      held_valid <= '0;
+    end else if (held_insert) begin
+      held_valid[0] <= 1'b1;
+      for (int n = 1; n < NOTES; n++) begin
+        held_valid[n] <= held_live[n] || held_place[n] || (held_after[n] && held_live[n - 1]);
+      end
+    end else if (held_clear) begin
+      held_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_insert) begin
+      if (held_place[0]) begin
+        held_distance[0] <= s1_distance0[14:0];
+        held_span[0]     <= s1_span;
+      end
+      for (int n = 1; n < NOTES; n++) begin
+        if (held_place[n]) begin
+          held_distance[n] <= s1_distance0[14:0];
+          held_span[n]     <= s1_span;
+        end else if (held_after[n]) begin
+          held_distance[n] <= held_distance[n - 1];
+          held_span[n]     <= held_span[n - 1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_valid   <= 1'b0;
       scan_armed      <= 1'b0;
       horizon_follows <= 1'b1;
       scan_finished   <= 1'b0;
     end else begin
       scan_finished <= s1_valid && s1_final && scan_armed;
-      if (s1_valid && s1_first) begin
-        note_valid <= s1_note;
-      end else if (s1_note) begin
-        note_valid <= 1'b1;
+      if (held_clear) begin
+        dropped_valid <= drop_valid;
+      end else if (drop_valid) begin
+        dropped_valid <= 1'b1;
       end
       if (region_changed) begin
         scan_armed      <= 1'b0;
@@ -278,17 +385,122 @@ module dmc_reloc (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_note && note_closer) begin
-      note_distance <= s1_distance0;
+    if (drop_valid && (held_clear || !dropped_valid || (drop_distance < dropped_distance))) begin
+      dropped_distance <= drop_distance;
     end
   end
+
+  // The frames left out as passed are checked when the scan ends. Each must
+  // end two channel slots or more behind the floor, as a channel's own
+  // just-in-time window can start up to that far below the floor. Otherwise
+  // the nearest of them bounds the horizon as a note would.
+  assign s1_skip  = s1_watch && !s1_enter && s1_passed;
+  assign skip_end = s1_distance0 + 22'(s1_span);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipped_valid <= 1'b0;
+    end else if (held_clear) begin
+      skipped_valid <= s1_skip;
+    end else if (s1_skip) begin
+      skipped_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_skip && (held_clear || !skipped_valid || (s1_distance0 < skipped_near))) begin
+      skipped_near <= s1_distance0;
+    end
+    if (s1_skip && (held_clear || !skipped_valid || (skip_end > skipped_end))) begin
+      skipped_end <= skip_end;
+    end
+  end
+
+  assign floor_distance   = (floor_seen - c0) & region_mask;
+  assign skips_behind     = !skipped_valid
+                         || (((floor_distance & ((region_mask >> 1) + 22'd1)) == 22'd0)
+                          && (floor_distance >= skipped_end + 22'd16));
+  assign horizon_distance = (dropped_valid && (skips_behind || (dropped_distance < skipped_near))) ? dropped_distance
+                          : !skips_behind                                                          ? skipped_near
+                          :                                                                          D_WIN;
 
   always_ff @(posedge clk) begin
     if (horizon_follows && !scan_finished) begin
       horizon <= commit_point + D_WIN;
     end else if (scan_finished) begin
-      horizon <= c0 + (note_valid ? note_distance : D_WIN);
+      horizon <= c0 + horizon_distance;
     end
+  end
+
+  // ==========================================================================
+  // Note queue
+  // ==========================================================================
+  logic [NOTES-1:0]       queue_valid;
+  logic [NOTES-1:0][14:0] queue_distance;
+  logic [NOTES-1:0][7:0]  queue_span;
+  logic [21:0]            queue_base;
+  logic [21:0]            head_end;
+  logic                   head_passed;
+  logic                   queue_pop;
+  logic                   pop_wait;
+  logic                   queue_clear;
+
+  // The head's end is registered, so after a pop the next one waits a
+  // cycle for it.
+  assign queue_clear = region_changed || (horizon_follows && !scan_finished);
+  assign head_passed = queue_valid[0] && !pop_wait
+                    && ((((commit_point_seen - head_end) & region_mask) & ((region_mask >> 1) + 22'd1)) == 22'd0);
+  assign queue_pop   = head_passed && !scan_finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      pop_wait    <= 1'b0;
+    end else begin
+      pop_wait    <= queue_pop || scan_finished;
+      if (queue_clear) begin
+        queue_valid <= '0;
+      end else if (scan_finished) begin
+        queue_valid <= held_valid;
+      end else if (queue_pop) begin
+        queue_valid <= {1'b0, queue_valid[NOTES-1:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_finished) begin
+      queue_distance <= held_distance;
+      queue_span     <= held_span;
+      queue_base     <= c0;
+    end else if (queue_pop) begin
+      queue_distance <= {15'd0, queue_distance[NOTES-1:1]};
+      queue_span     <= {8'd0, queue_span[NOTES-1:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_end <= (queue_base + 22'(queue_distance[0]) + 22'(queue_span[0])) & region_mask;
+  end
+
+  // the queue's first notes, a cycle after it changes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      note_valid       <= '0;
+      note_limit_valid <= 1'b0;
+    end else begin
+      note_valid       <= queue_valid[NOTE_HEAD-1:0];
+      note_limit_valid <= queue_valid[NOTE_HEAD];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < NOTE_HEAD; n++) begin
+      note_start[n]  <= (queue_base + 22'(queue_distance[n])) & region_mask;
+      note_bursts[n] <= queue_span[n];
+      note_end[n]    <= (queue_base + 22'(queue_distance[n]) + 22'(queue_span[n])) & region_mask;
+    end
+    note_limit <= (queue_base + 22'(queue_distance[NOTE_HEAD])) & region_mask;
   end
 
   // ==========================================================================

@@ -339,12 +339,19 @@ module geelbek_dmc (
 
   // commit point, obstacles, copies
   logic [21:0]       commit_point;
+  logic [21:0]       floor_point;
   logic [7:0]        reloc_obst_valid;
   logic [7:0][21:0]  reloc_obst_start;
   logic [7:0][7:0]   reloc_obst_bursts;
   logic [15:0]       read_obst_valid;
   logic [15:0][21:0] read_obst_start;
   logic [15:0][7:0]  read_obst_bursts;
+  logic [1:0]        note_valid;
+  logic [1:0][21:0]  note_start;
+  logic [1:0][7:0]   note_bursts;
+  logic [1:0][21:0]  note_end;
+  logic              note_limit_valid;
+  logic [21:0]       note_limit;
   logic [21:0]       horizon;
   logic              copy_valid;
   logic              copy_ready;
@@ -534,9 +541,16 @@ module geelbek_dmc (
     .freed_valid       (freed_valid),
     .freed_bursts      (freed_bursts),
     .commit_point      (commit_point),
+    .floor_point       (floor_point),
     .reloc_obst_valid  (reloc_obst_valid),
     .reloc_obst_start  (reloc_obst_start),
     .reloc_obst_bursts (reloc_obst_bursts),
+    .note_valid        (note_valid),
+    .note_start        (note_start),
+    .note_bursts       (note_bursts),
+    .note_end          (note_end),
+    .note_limit_valid  (note_limit_valid),
+    .note_limit        (note_limit),
     .horizon           (horizon),
     .copy_valid        (copy_valid),
     .copy_ready        (copy_ready),
@@ -608,9 +622,16 @@ module geelbek_dmc (
     .upd_done_source (upd_done_source),
     .upd_done_id     (upd_done_id),
     .commit_point    (commit_point),
+    .floor_point     (floor_point),
     .obst_valid      (reloc_obst_valid),
     .obst_start      (reloc_obst_start),
     .obst_bursts     (reloc_obst_bursts),
+    .note_valid      (note_valid),
+    .note_start      (note_start),
+    .note_bursts     (note_bursts),
+    .note_end        (note_end),
+    .note_limit_valid(note_limit_valid),
+    .note_limit      (note_limit),
     .horizon         (horizon),
     .copy_valid      (copy_valid),
     .copy_ready      (copy_ready),
