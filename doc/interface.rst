@@ -152,10 +152,10 @@ when it has initialized.
 
 A transfer waits in its access phase while the request crosses to core_clk
 and back. With the 10 ns apb_clk the access phase takes 5 or 6 apb_clk
-cycles, counted from its first cycle to its PREADY cycle, both included.
-PSLVERR is returned for an unmapped address, a rejected REGION write, and
-any access cut short by a reset of either side. A failed write has no
-effect.
+cycles, counted from its first cycle to its PREADY cycle, both included,
+except just after an APB reset. PSLVERR is returned for an unmapped
+address, a rejected REGION write, and any access cut short by a reset of
+either side. A failed write has no effect.
 
 An access during a core reset does not cross and ends with PSLVERR after
 2 apb_clk cycles, the second being its PREADY cycle. The APB side takes
@@ -165,6 +165,17 @@ side stays in reset at the first three core_clk edges that sample it high
 (two synchronizer stages and the local reset register) and is ready from
 the fourth, and the APB side sees it ready two apb_clk edges later.
 Accesses that start before then end in the same way.
+
+An APB reset must hold apb_rst_n low at two or more rising edges of
+apb_clk. The APB side stays in reset at the first two apb_clk edges after
+apb_rst_n rises, because the reset passes two synchronizer stages, and it
+raises a request only once the acknowledge of an access cut short by the
+reset has fallen. An access whose setup phase is in the first apb_clk cycle
+after the rise therefore takes up to 7 access cycles, and one whose setup
+phase is in the second cycle up to 6. After a reset that is low at one edge
+only, an access that starts in the first cycle after the rise can end after
+a single access cycle with the response of the access that the reset cut
+short.
 
 3 Registers
 ===========
