@@ -269,8 +269,9 @@ the two resets do not overlap, provided that an APB reset starts more
 than one core_clk cycle after a core reset ends. A shorter overlap may do
 either (section 3 of the interface specification). A power-up must assert
 both resets together for at least four core_clk cycles. An APB reset
-alone leaves the core side, registers included, as it is. An APB access during a core reset completes with PSLVERR and has no
-effect.
+alone leaves the core side, registers included, as it is. An APB access
+that the APB side takes as during a core reset completes with PSLVERR and
+has no effect.
 
 7 DFI and DRAM
 ==============

@@ -155,16 +155,19 @@ and back. With the 10 ns apb_clk the access phase takes 5 or 6 apb_clk
 cycles, counted from its first cycle to its PREADY cycle, both included,
 except just after an APB reset. PSLVERR is returned for an unmapped
 address, a rejected REGION write, and any access cut short by a reset of
-either side. A failed write has no effect.
+either side. A write refused for its address or by the REGION rules has
+no effect. A write cut short by a core reset has taken effect when it
+reached the core side (section 4). That includes a write that starts while
+core_rst_n is low, before the APB side takes the core side as in reset.
 
-An access during a core reset does not cross and ends with PSLVERR after
-2 apb_clk cycles, the second being its PREADY cycle. The APB side takes
-the core side as in reset from two apb_clk edges after the core side's
-registers have seen the reset. After core_rst_n is released, the core
-side stays in reset at the first three core_clk edges that sample it high
-(two synchronizer stages and the local reset register) and is ready from
-the fourth, and the APB side sees it ready two apb_clk edges later.
-Accesses that start before then end in the same way.
+An access that the APB side takes as during a core reset does not cross and
+ends with PSLVERR after 2 apb_clk cycles, the second being its PREADY
+cycle. The APB side takes the core side as in reset from two apb_clk edges
+after the core side's registers have seen the reset. After core_rst_n is
+released, the core side stays in reset at the first three core_clk edges
+that sample it high (two synchronizer stages and the local reset register)
+and is ready from the fourth, and the APB side sees it ready two apb_clk
+edges later. Accesses that start before then end in the same way.
 
 An APB reset must hold apb_rst_n low at two or more rising edges of
 apb_clk. The APB side stays in reset at the first two apb_clk edges after
@@ -266,7 +269,7 @@ slot or resource.
    read of a frame whose slots the walk is approaching    the slots are passed over until the read's last beat has left
    responses of several requests                          whole frames, each with its ID; order free
    completions of several frames                          OK completions in write order; error completions may overtake
-   APB access during a core reset                         PSLVERR, no effect
+   APB access the APB side takes as during a core reset   PSLVERR, no effect
    APB reset during an access                             the access ends; the core side completes or drops it, never twice
    core reset during an access                            completes normally if the core side's answer reached the
                                                           APB side before the reset, a read with the value from
