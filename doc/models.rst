@@ -62,7 +62,8 @@ burst index. The units exchange the messages below.
    mark clear                  relocation unit, table    after a pass-over
    lookup                      read unit, table          descriptor at the lookup
    obstacle                    read unit, distributor    from registration to the last beat
-   RELEASE                     read unit, table          after the lookup
+   RELEASE                     read unit, table          after the lookup, clears the descriptor
+                                                         only when it holds the start read
    update result               table, requester          SET_MOVING, SWITCH and mark clear results
    ==========================  ========================  =========================================
 
@@ -161,6 +162,9 @@ The protocol model leaves out the items below.
   rule and the read slots, credits and the contents of the relocation FIFO.
 * More than one relocation entry. The table is full whenever its one entry
   is busy.
+* The release of the copy that a switch put in place of the frame read,
+  which the design finds by the generation and copy bits of the descriptor
+  (sections 3.3 and 7.1 of the specification).
 
 3 Pipeline Model
 ================
