@@ -238,7 +238,9 @@ descriptor, which the tail is there to cover.
 
 The pipeline model leaves out the second SRAM, the mark clear, the table
 clear after a core reset, the hold of fw_ready, more than one relocation
-entry and the other IDs that the scan reads.
+entry, the other IDs that the scan reads and the release of a switched copy
+by the generation and copy bits. Its release, like the protocol model's,
+clears the descriptor only when it holds the start read.
 
 4 Results
 =========
