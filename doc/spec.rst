@@ -1171,7 +1171,8 @@ An APB reset alone leaves the core side as it is, registers included. The
 APB bridge carries each side's reset in its handshake: a request or an
 acknowledge is taken only after the other side has been seen idle, so a
 reset of either side ends the transfer in progress and leaves no stale
-request or acknowledge. An access that the APB side takes as during a core
+request or acknowledge, provided that apb_rst_n is low at two or more
+apb_clk edges (interface specification, section 2.5). An access that the APB side takes as during a core
 reset completes with PSLVERR and has no effect.
 
 8.4 Region change
