@@ -708,9 +708,14 @@ module dmc_distributor (
   // obstacle found, which is registered in DECIDE. An obstacle can change
   // between the check and the jump. The jump is then made only if it goes
   // forward, and the next check finds the rest.
+  // C passes over a note only for a candidate inside the just-in-time
+  // window, so notes move C at most a frame past the window, and a new
+  // horizon stays less than R / 2 behind C (specification section 6.5).
+  logic [25:0]        jump_overlap;
   logic [25:0]        first_overlap;
 
-  assign first_overlap = overlap_q & (~overlap_q + 26'd1);
+  assign jump_overlap  = {overlap_q[25:24] & {2{high_ok_q}}, overlap_q[23:0]};
+  assign first_overlap = jump_overlap & (~jump_overlap + 26'd1);
 
   always_comb begin
     jump_slot = '0;
@@ -720,7 +725,7 @@ module dmc_distributor (
   end
 
   assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
-  assign passed_over = (state == DECIDE) && (overlap_q != 26'd0);
+  assign passed_over = (state == DECIDE) && (jump_overlap != 26'd0);
   assign commit_now  = (state == DECIDE) && (overlap_q == 26'd0) && low_ok_q && high_ok_q
                     && horizon_ok_q && !horizon_passed && !pending_full;
   assign commit_new  = commit_now && !job_copy;
