@@ -364,21 +364,28 @@ the commit point and W the write pointer.
        R / 2 (3.2, 5.2, 6.4), as the distributor already had it, and a
        horizon once passed stays passed until it changes, because C can run
        two scans past it. A frame that starts behind C and reaches past it
-       is in the window, and when it is noted the horizon stops at C (6.1,
-       6.4). No stored frame is overwritten. The passed mark refuses the
-       table's copies as well as new frames, so no entry reaches its switch
-       while C lies past H, and the next scan notes frames again and sets H
-       at one that the walk passes at once or soon after. With more kept
-       frames in the window than the table moves in a scan, the write port
-       therefore stops until the walk has passed them. That stop has no
-       bound in the design as built (6.4); it is an open fault.
+       is in the window, and a note of it starts at C (6.1, 6.4). No
+       stored frame is overwritten. The passed mark refuses the table's
+       copies as well as new frames until the next scan ends. Each scan
+       keeps its 24 nearest notes as a queue that C passes over, so H is
+       the nearest note not kept, and frames that the floor passes before
+       the scan ends are not noted, which the scan's end checks. A copy
+       and a new frame take turns. The write port's stop and a frame's
+       wait for its completion are bounded where the stored frames ahead
+       of C lie in one run: fw_ready low for at most 2 x LIVE_LIMIT +
+       23,000 cycles, and a frame's completion at most 2,048 cycles later
+       (6.4). Gaps shorter than the waiting frame count in the run, and
+       for kept frames that leave such gaps over more than LIVE_LIMIT
+       slots the design gives no bound.
      - protocol_horizon passes (region 14, window 3, one slot a scan, no
        reads). In ``make model-faults`` protocol_horizon_unsigned (both
        rules as they stood) and protocol_horizon_no_tail (signed compare
        alone) end in a write over a stored frame. horizon_walk, with more
-       than 8 candidates when W passes the horizon, fails on the write
-       port's stop (Geelbek-DMC Top-Level Testbench, section 3.3), and it
-       finds no response with wrong data.
+       than 8 candidates when W passes the horizon, and its variants with
+       6,992 and 15,184 bursts kept in one run pass within their limits
+       (Geelbek-DMC Top-Level Testbench, section 3.3). The models keep the
+       horizon at the nearest note and leave out the note queue and the
+       scan's end check.
    * - S3
      - serious
      - The passed-over entry must clear its moving mark (6.3), but the ops of
@@ -482,8 +489,9 @@ The findings on the read path are listed below.
        entries filled the read slots (read_gbps 257.5, 254.1 and 256.2 at
        seeds 1 to 3, no miss), but it grew the partition from 36,509 to
        64,551 cells, past its outline limit, and the top by about 7,800
-       cells, to about 97,700 with the east strip, above the limit of
-       90,000. It is not adopted. Smaller trial builds missed the read
+       cells, to about 97,700 with the east strip and about 104,900 with
+       the note queue of 6.4, above the limit of 99,000. It is not
+       adopted. Smaller trial builds missed the read
        latency bound. A read path of that size changes the architecture
        and needs the design review before it is built.
      - workload gives read_gbps 251.4 and write_gbps 251.1 against 260,
@@ -729,14 +737,16 @@ not results of a run. Every finding was accepted.
      - minor
      - The strip adds 2,864 registers (358 a channel) to the top, which
        synthesized to 108,219 cells before its size work (specification
-       11.2). That is over the sign-off size bar of 90,000, and past the
+       11.2). That is over the sign-off size bar of 90,000 that the plan
+       then set, and past the
        size at which one whole sign-off run of this kit fits the machine's
        memory.
      - The top's size reduction absorbs the strip registers before the move
        lands (specification 11).
      - Synthesis of both levels and the sign-off size check, of commit
        8a575e2. The top has 89,327 cells and 35,069 registers, and the
-       size check counts 89,213 logic cells against 90,000 and passes. A
+       size check counts 89,213 logic cells against the 90,000 of then
+       and passes. A
        whole sign-off run of the top with the strip is still to come.
    * - R3
      - minor

@@ -233,12 +233,15 @@ A REGION write that is taken also sets LIVE_LIMIT to half the new region,
 2^(7 + ROW_BITS + COL_BITS) bursts, when LIVE_LIMIT is larger, and leaves
 it as it is otherwise. LIVE_LIMIT must not be written above half the
 region in use, because relocation cannot move more live bursts in a lap.
-Below that bound the write port keeps its rate only while relocation keeps
-up with the frames that stay stored for a lap or more. With more of them
-than the relocation table moves, which short frames kept densely can
-give, ``fw_ready`` can stay low for a lap or longer, and a frame whose
-last beat was taken waits as long for its completion (Geelbek-DMC
-Specification, section 6.4).
+Below that bound the write port keeps its rate while relocation keeps up
+with the frames that stay stored for a lap or more, and slows where it
+does not. Apart from holds for admission and for full descriptor update
+queues, ``fw_ready`` then stays low for at most 2 x LIVE_LIMIT + 23,000
+core_clk cycles while the stored frames ahead of the commit point lie in
+one run, and a frame whose last beat was taken completes at most 2,048
+cycles later than that. Gaps between stored frames that are shorter than
+the waiting frame count as part of the run (Geelbek-DMC Specification,
+section 6.4).
 
 STATUS.READY is 1 when the core is out of reset, the descriptor table is
 cleared and every channel has started its slots. STATUS.EMPTY is 1 when no
