@@ -2233,51 +2233,97 @@ module dmc_tb;
 
   // Run horizon_walk: frames at full rate into a region of 2^15 slots for two
   // laps, one in three kept stored up to 11,000 bursts and the others read
-  // with release as they complete. With +prefill, frames of 8 to 127 bursts
-  // are kept until 6,992 bursts are live, and then every frame is read with
-  // release 300 to 800 cycles after it completes. Every frame must complete
-  // within the completion limit, and fw_ready may not hold the write port
-  // longer than that.
-  longint stall_longest = 0;
-  longint stall_over_from = -1;
+  // with release as they complete. With +prefill (run horizon_prefill),
+  // frames of 8 to 127 bursts are kept until prefill_bursts are live, and
+  // then every frame is read with release 300 to 800 cycles after it
+  // completes. horizon_full_run keeps 15,184 bursts first.
+  //
+  // The write port's stop and a frame's wait from its last beat to its
+  // completion are held to the run's limit while the run goes on, and their
+  // longest values to the specification's bounds at the end.
+  localparam int     PREFILL_BURSTS  = 6992;
+  localparam int     FULL_RUN_BURSTS = 15184;
+  localparam longint STOP_BOUND_BASE = 23000;
+  localparam longint WAIT_BOUND_BASE = 25048;
 
-  task automatic write_port_check();
-    if (fw_held_since < 0) return;
-    if (cycle - fw_held_since > stall_longest) stall_longest = cycle - fw_held_since;
-    if (cycle - fw_held_since > completion_limit && stall_over_from != fw_held_since) begin
-      stall_over_from = fw_held_since;
-      fail($sformatf("write port held by fw_ready from cycle %0d for over %0d cycles, %s %0d",
-                     fw_held_since, completion_limit, "expected at most", completion_limit));
+  int     prefill_bursts  = PREFILL_BURSTS;
+  longint bound_cut       = 0;
+  longint stop_limit      = 20000;
+  longint stall_longest   = 0;
+  longint stall_over_from = -1;
+  bit     watch_write_port = 0;
+
+  function automatic longint stop_bound();
+    return 2 * live_limit + STOP_BOUND_BASE - bound_cut;
+  endfunction
+
+  function automatic longint wait_bound();
+    return 2 * live_limit + WAIT_BOUND_BASE - bound_cut;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_write_port && fw_held_since >= 0) begin
+      if (cycle - fw_held_since > stall_longest) stall_longest = cycle - fw_held_since;
+      if (cycle - fw_held_since > stop_limit && stall_over_from != fw_held_since) begin
+        stall_over_from = fw_held_since;
+        fail($sformatf("write port held by fw_ready from cycle %0d for over %0d cycles, %s %0d",
+                       fw_held_since, stop_limit, "expected at most", stop_limit));
+      end
+    end
+  end
+
+  // longest wait of a good frame from its last beat to its completion, or
+  // to now for a frame still waiting
+  task automatic longest_wait(output longint longest, output int longest_frame);
+    longint wait_cycles;
+    longest       = 0;
+    longest_frame = -1;
+    foreach (frames[s]) begin
+      if (frames[s].expect_cpl != CPL_OK || frames[s].last_beat_at < 0) continue;
+      wait_cycles = frames[s].completed ? frames[s].completed_at - frames[s].last_beat_at
+                                        : cycle - frames[s].last_beat_at;
+      if (wait_cycles > longest) begin
+        longest       = wait_cycles;
+        longest_frame = s;
+      end
     end
   endtask
 
-  task automatic test_horizon_walk();
+  task automatic test_horizon_walk(bit prefill);
     int     kept [$];
     int     kept_bursts;
     int     bursts;
-    int     index;
     longint end_at;
-    bit     prefill;
-    prefill = $test$plusargs("prefill");
+    longint wait_longest;
+    int     wait_frame;
     bring_up();
     apb_write(REG_REGION, region_word(16'h0400, 4, 3));
     apb_write(REG_LIVE_LIMIT, 32'd16384);
+
+    // Above the default prefill the write port is expected to stop longer
+    // than 20,000 cycles, so the run's limits become the specification's
+    // bounds.
+    if (prefill && prefill_bursts > PREFILL_BURSTS) begin
+      stop_limit       = stop_bound();
+      completion_limit = wait_bound();
+    end
+    note($sformatf("LIVE_LIMIT %0d: stop limit %0d, completion limit %0d, bounds %0d and %0d",
+                   live_limit, stop_limit, completion_limit, stop_bound(), wait_bound()));
+
     end_at = cycle + 2 * longint'(lap_cycles(4, 3));
     enable();
+    watch_write_port = 1;
     write_rate_bits = RATE_GBPS * period_ns;
     kept_bursts = 0;
 
     if (prefill) begin
-      while (kept_bursts < 6992) begin
+      while (kept_bursts < prefill_bursts) begin
         bursts = random_range(8, 127);
-        if (bursts > 6992 - kept_bursts) bursts = 6992 - kept_bursts;
+        if (bursts > prefill_bursts - kept_bursts) bursts = prefill_bursts - kept_bursts;
         kept.push_back(send_frame(traffic_gen::take_id(), 64 * bursts));
         kept_bursts += bursts;
       end
-      while (write_queue.size() > 0 || write_in_progress) begin
-        @(posedge core_clk);
-        write_port_check();
-      end
+      while (write_queue.size() > 0 || write_in_progress) @(posedge core_clk);
       whole_bursts    = 0;
       min_length      = 64;
       max_length      = 1563;
@@ -2287,14 +2333,12 @@ module dmc_tb;
       while (cycle < end_at) begin
         @(posedge core_clk);
         traffic_gen::step();
-        write_port_check();
       end
     end else begin
       make_reads = 0;
       while (cycle < end_at) begin
         @(posedge core_clk);
         traffic_gen::step();
-        write_port_check();
         for (int n = 0; n < holding.size(); n++) begin
           if (holding[n].ready_at == longint'(64'h7FFF_FFFF_FFFF_FFFF)) continue;
           bursts = bursts_of(frames[holding[n].sequence_number].length);
@@ -2315,8 +2359,25 @@ module dmc_tb;
     write_rate_bits = 0.0;
     traffic_drain(40000);
     foreach (kept[n]) request_read(frames[kept[n]].id, 1);
-    wait_quiet(30000);
+    // the kept frames read back at about 0.45 bursts a cycle
+    wait_quiet(10000 + 3 * longint'(kept_bursts));
+    watch_write_port = 0;
     check_counters();
+
+    // the specification's bounds, apart from admission holds and full
+    // descriptor update queues, which the ports do not show
+    longest_wait(wait_longest, wait_frame);
+    note($sformatf("longest write port stop %0d cycles, longest wait %s %0d cycles (frame %0d)",
+                   stall_longest, "from a last beat to its completion", wait_longest, wait_frame));
+    if (stall_longest > stop_bound()) begin
+      fail($sformatf("write port stop of %0d cycles, over the bound of %0d (%s)", stall_longest,
+                     stop_bound(), "2 x LIVE_LIMIT + 23,000"));
+    end
+    if (wait_longest > wait_bound()) begin
+      fail($sformatf("frame %0d waited %0d cycles from its last beat to its completion, %s %0d (%s)",
+                     wait_frame, wait_longest, "over the bound of", wait_bound(),
+                     "2 x LIVE_LIMIT + 25,048"));
+    end
   endtask
 
   // ==========================================================================
@@ -2469,10 +2530,15 @@ module dmc_tb;
 
     if (test_name == "phy_skew") completion_limit = 8000;
     if (test_name inside {"release_burst", "commit_table"}) max_cycles = 120000;
-    if (test_name inside {"release_switch", "horizon_walk"}) begin
+    if (test_name inside {"release_switch", "horizon_walk", "horizon_prefill", "horizon_full_run"}) begin
       max_cycles = 260000;
       completion_limit = 20000;
     end
+    if (test_name == "horizon_full_run") prefill_bursts = FULL_RUN_BURSTS;
+    void'($value$plusargs("prefill_bursts=%d", prefill_bursts));
+    // +bound_cut takes cycles off the horizon runs' bounds, so that their
+    // checks can be seen to fail
+    void'($value$plusargs("bound_cut=%d", bound_cut));
 
     // the horizon may hold new frames for a scan while a lap of frames moves
     if (test_name inside {"relocation", "workload"}) completion_limit = 20000;
@@ -2482,6 +2548,10 @@ module dmc_tb;
     if (read_delay < 1 || read_delay > 16) begin
       fail($sformatf("read_delay %0d outside 1 to 16", read_delay));
       read_delay = 6;
+    end
+    if (prefill_bursts < 1 || prefill_bursts > 16256) begin
+      fail($sformatf("prefill_bursts %0d outside 1 to 16,256", prefill_bursts));
+      prefill_bursts = PREFILL_BURSTS;
     end
     traffic_gen::reset();
     $display("test %s, seed %0d, period %0.3f ns, read delay %0d", test_name, seed, period_ns,
@@ -2506,7 +2576,9 @@ module dmc_tb;
       "phy_skew":     test_phy_skew();
       "release_burst": test_release_burst();
       "release_switch": test_release_switch();
-      "horizon_walk": test_horizon_walk();
+      "horizon_walk": test_horizon_walk($test$plusargs("prefill"));
+      "horizon_prefill": test_horizon_walk(1);
+      "horizon_full_run": test_horizon_walk(1);
       "commit_table": test_commit_table();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
