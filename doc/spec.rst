@@ -667,31 +667,34 @@ A run of live bursts holds at most LIVE_LIMIT slots, and obstacles of
 frames no longer live (released table entries and reads) add at most
 24 x 128 = 3,072, so ``n <= LIVE_LIMIT + 3,072`` and the stop is at most
 ``2 x (LIVE_LIMIT + 3,264) + 16,400`` cycles, rounded up in the table. A
-frame waits longer than the stop by the commits of the frames ahead of it
-in the write FIFOs, at most 256 at one every four cycles, and by its own
-completion, at most ``2 x (192 + 128)`` cycles after its commit. Gaps
-shorter than the waiting frame count in the run. Where frames kept for a
-lap leave such gaps over more of the region than LIVE_LIMIT slots, the run
-and the stop are longer than the table gives. Relocation closes such
-gaps as it moves those frames, 8 at a time, and a stop then ends within
-the laps that the table needs to move them. The design gives no bound for
-that case.
+frame waits for the same crossing of the run, which can span several
+stops of the port and the openings between them, and then for the
+commits of the frames ahead of it in the write FIFOs, at most 256 at one
+every four cycles, and for its own completion, at most
+``2 x (192 + 128)`` cycles after its commit. Gaps shorter than the
+waiting frame count in the run. Where frames kept for a lap leave such
+gaps over more of the region than LIVE_LIMIT slots, the run and the stop
+are longer than the table gives. Relocation closes such gaps as it moves
+those frames, 8 at a time, and a stop then ends within the laps that the
+table needs to move them. The design gives no bound for that case.
 
 The testbench measures these figures in a region of 2^15 slots with
-LIVE_LIMIT 16,384 (Geelbek-DMC Top-Level Testbench, section 3.3).
+LIVE_LIMIT 16,384 (Geelbek-DMC Top-Level Testbench, section 3.3), with
+the RTL of commit ef66461 at seeds 1 to 4.
 
 .. table:: Stops and waits measured
 
-   ==========================================  ===========  ==============  ==============
-   Input                                       Seeds        Longest stop    Longest wait
-   ==========================================  ===========  ==============  ==============
-   frames of 64 to 1,536 bytes at full rate,   1 to 8       see runs         see runs
+   ==========================================  ==============  ==============
+   Input                                       Longest stop    Longest wait
+   ==========================================  ==============  ==============
+   frames of 64 to 1,536 bytes at full rate,   7,147           14,591
    one in three kept up to 11,000 bursts
-   6,992 bursts kept first in frames of 8 to   1 to 6       see runs         see runs
-   127 bursts, then frames released 300 to
-   800 cycles after completion
-   15,184 bursts kept first, then as above     1 to 4       see runs         see runs
-   ==========================================  ===========  ==============  ==============
+   6,992 bursts kept first in frames of 8 to   7,257           11,983
+   127 bursts, then frames of 64 to 1,563
+   bytes released 300 to 800 cycles after
+   completion
+   15,184 bursts kept first, then as above     29,437          30,286
+   ==========================================  ==============  ==============
 
 6.5 Window, lead and smallest region
 ------------------------------------
