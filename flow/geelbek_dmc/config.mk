@@ -41,6 +41,11 @@ export DMC_SOUTH_GAP       = 2.16
 export DMC_MACRO_GAP       = 4
 export DMC_BAND_HEIGHT     = 40
 export DMC_MIN_SPINE_LOGIC = 20
+# Routing room in the spine: every north-south wire of the band's units
+# runs between the SRAM columns and the partitions. With the cells' width
+# alone, global routing overflowed 38,110 tracks there; 10 um more left
+# 3,512, and 20 um 832.
+export DMC_SPINE_MARGIN    = 20
 
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

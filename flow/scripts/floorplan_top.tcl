@@ -6,7 +6,8 @@
 # FIFO SRAMs and the channel slice beside each partition), the partition column
 # and the east strip. North to south it holds the fabric band and the eight
 # partitions with their channels. The cell area at CORE_UTILIZATION is shared
-# between band and spine as the area of their units' cells is; the outline
+# between band and spine as the area of their units' cells is, and the spine
+# gets DMC_SPINE_MARGIN more for its wires; the outline
 # is then widened or the band raised until the east side is the longer by at
 # most DMC_MAX_ASPECT.
 
@@ -28,7 +29,7 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 # ----------------------------------------------------------------------------
 set column_height [expr {8 * $partition_height + 7 * $channel_gap + $south_gap}]
 set spine_logic   [expr {(1 - $band_share) * $cell_area / $utilization / $column_height}]
-set spine_logic   [expr {max($spine_logic, $min_spine_logic)}]
+set spine_logic   [expr {max($spine_logic, $min_spine_logic) + $::env(DMC_SPINE_MARGIN)}]
 set core_width    [expr {$descriptor_width + $spine_sram_width + $spine_logic + $partition_width + $east_strip}]
 set band_width    [expr {$core_width - $descriptor_width}]
 set band_height   [expr {max($band_height, $band_share * $cell_area / $utilization / $band_width)}]
