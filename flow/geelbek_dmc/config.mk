@@ -167,6 +167,17 @@ export DMC_SHIFT_PAD_MARGIN = 15
 export DMC_SHIFT_PAD_GUARD  = 12
 export DMC_SHIFT_PAD_ROUNDS = 8
 
+# Output ports get shift pads too (run 21: without them sign-off read
+# -4.0 ps of shift hold at FF on 16 DFI outputs of channel 1), where they
+# miss hold by the ports' own margin and with a wider guard: with the
+# registers' 15 and 12 ps the DFI outputs' func setup at SS fell to
+# -31.3 ps in the flow's report, as the late arrival read at the port's
+# driver in the shift session gave less than the pads add at SS. The
+# session's view of the ports is the more cautious: 1,546 of them took
+# pads where sign-off had found 16 short.
+export DMC_SHIFT_PORT_MARGIN = 5
+export DMC_SHIFT_PORT_GUARD  = 40
+
 # At TT the constraints take the union of the PHY windows (70 to 280 ps),
 # which neither the SS nor the FF session sees: in run 14, 1,530 write
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads

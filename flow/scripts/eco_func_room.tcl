@@ -1,11 +1,12 @@
 # ============================================================================
-# eco_func_room.tcl : func setup slack at SS of each register's data pins
+# eco_func_room.tcl : func setup slack at SS of data pins and output ports
 # ============================================================================
 
 # The shift-mode pads of the routed ECO (eco_shift_pads.tcl) delay a data
 # pin only by as much as its func setup slack at SS leaves, so this session
-# writes that slack for the D and SI pin of every register, from the
-# extracted wires of the func ECO, one line a pin: name and slack in ps.
+# writes that slack for the D and SI pin of every register and for every
+# output port, from the extracted wires of the func ECO, one line a pin or
+# port: name and slack in ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -48,6 +49,15 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
+# Output ports, by name, for the shift pads of ports
+foreach port [all_outputs] {
+  set slack [get_property $port slack_max]
+  if {![string is double -strict $slack]} {
+    set slack INF
+  }
+  puts $channel "[get_name $port] $slack"
+  incr count
+}
 close $channel
 file rename -force $results/$::env(DMC_ECO_ROOM).tmp $results/$::env(DMC_ECO_ROOM)
-puts "eco_func_room: $count register data pins"
+puts "eco_func_room: $count register data pins and output ports"

@@ -10,12 +10,17 @@
 # SS (eco_func_room.tcl) keeps DMC_SHIFT_PAD_GUARD ps. The late arrival at
 # the pin in this session, with the slow corner loaded, measures what the
 # cells add at SS. A cell that would take more is taken out again, and the
-# pin tries the next, smaller cell of DMC_SHIFT_PAD_CELLS.
+# pin tries the next, smaller cell of DMC_SHIFT_PAD_CELLS. An output port
+# that misses hold in shift mode by DMC_SHIFT_PORT_MARGIN is padded the same
+# way at the input of the cell that drives it, keeping DMC_SHIFT_PORT_GUARD
+# ps of the port's own func setup slack at SS.
 
 set pad_margin $::env(DMC_SHIFT_PAD_MARGIN)
 set pad_guard  $::env(DMC_SHIFT_PAD_GUARD)
 set pad_cells  $::env(DMC_SHIFT_PAD_CELLS)
 set pad_rounds $::env(DMC_SHIFT_PAD_ROUNDS)
+set port_margin $::env(DMC_SHIFT_PORT_MARGIN)
+set port_guard  $::env(DMC_SHIFT_PORT_GUARD)
 set dbu        [$block getDefUnits]
 
 # Func setup slack at SS of each register data pin
@@ -42,17 +47,62 @@ proc late_arrival {pin} {
   return $late
 }
 
+# A register pin by its name, or an output port, whose name has no slash
 proc pin_of {name} {
-  set pin [get_pins -quiet $name]
+  if {[string first / $name] < 0} {
+    set pin [get_ports -quiet $name]
+  } else {
+    set pin [get_pins -quiet $name]
+  }
   if {[llength $pin] != 1} {
-    error "eco_shift_pads: $name is not one pin"
+    error "eco_shift_pads: $name is not one pin or port"
   }
   return $pin
 }
 
+# Where the added delay is read: the register pin itself, or the output of
+# the cell that drives the port
+proc measure_of {name} {
+  global block
+  if {[string first / $name] >= 0} {
+    return [pin_of $name]
+  }
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  error "eco_shift_pads: no driver on port $name"
+}
+
+# Where the pad goes: the register pin itself, or the one signal input of
+# the cell that drives the port
+proc pad_pin_of {name} {
+  global block
+  if {[string first / $name] >= 0} {
+    return $name
+  }
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inputs {}
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs "[[$input getInst] getName]/[[$input getMTerm] getName]"
+        }
+      }
+      if {[llength $inputs] != 1} {
+        error "eco_shift_pads: the driver of $name has [llength $inputs] inputs"
+      }
+      return [lindex $inputs 0]
+    }
+  }
+  error "eco_shift_pads: no driver on port $name"
+}
+
 # The register data pins that miss the margin, each with its room.
 proc missing_pins {} {
-  global block room pad_margin
+  global block room pad_margin port_margin
   set found {}
   foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -67,6 +117,12 @@ proc missing_pins {} {
       if {[string is double -strict $slack] && $slack < $pad_margin} {
         lappend found $name
       }
+    }
+  }
+  foreach port [all_outputs] {
+    set slack [get_property $port slack_min]
+    if {[string is double -strict $slack] && $slack < $port_margin} {
+      lappend found [get_name $port]
     }
   }
   return $found
@@ -120,7 +176,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
       error "eco_shift_pads: $name has no func slack"
     }
     if {![dict exists $base $name]} {
-      dict set base  $name [late_arrival [pin_of $name]]
+      dict set base  $name [late_arrival [measure_of $name]]
       dict set level $name 0
     }
     lappend targets $name
@@ -133,18 +189,19 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   set added [dict create]
   foreach name $targets {
     set master [lindex $pad_cells [dict get $level $name]]
-    dict set added $name [add_pad $name $master $serial]
+    dict set added $name [add_pad [pad_pin_of $name] $master $serial]
     incr serial
   }
 
   foreach name $targets {
     set slack [dict get $room $name]
-    set delay [expr {[late_arrival [pin_of $name]] - [dict get $base $name]}]
-    if {$slack eq "INF" || $delay <= $slack - $pad_guard} {
+    set delay [expr {[late_arrival [measure_of $name]] - [dict get $base $name]}]
+    set guard [expr {[string first / $name] < 0 ? $port_guard : $pad_guard}]
+    if {$slack eq "INF" || $delay <= $slack - $guard} {
       dict lappend pads $name [dict get $added $name]
       continue
     }
-    remove_pad $name [dict get $added $name]
+    remove_pad [pad_pin_of $name] [dict get $added $name]
     incr removed
     if {[dict get $level $name] + 1 < [llength $pad_cells]} {
       dict incr level $name
