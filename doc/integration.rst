@@ -20,8 +20,8 @@ chip grid, drives its clocks and resets, and times it by its timing views.
 The partition's views are delivered as well.
 
 The design is not signed off. The whole sign-off run of the partition
-passed on the layout of run 19, which run 20 keeps, and section 10 lists
-what stays open at the top after run 20.
+passed on the layout of run 19, which run 21 keeps, and section 10 lists
+what stays open at the top after run 21.
 
 2 Views
 =======
@@ -148,10 +148,10 @@ run 13 gave the insertions below, counted from each clock's pin.
 
 The core_clk rows of run 13 cover the flip-flops of both levels, and each
 dfi_clk row gives the range of the eight clocks' means. On the layout of
-run 20 at SS the flip-flops and the 34 SRAM clock pins of both levels
-together give a mean of 712.8 ps, at most 785.0 ps and a skew of 156.3 ps
-against 120 ps, with the SRAM clock pins at 674.4 to 785.0 ps and the
-top's flip-flops from 628.6 ps.
+run 21 at SS the flip-flops and the 34 SRAM clock pins of both levels
+together give a mean of 660.0 ps, at most 707.0 ps and a skew of 88.5 ps
+against 120 ps, with the SRAM clock pins at 652.1 to 707.0 ps and the
+top's flip-flops at 621.0 to 692.5 ps.
 The core_clk insertion is over the specification's 650 ps (section 10).
 
 5 Port Budgets
@@ -370,22 +370,20 @@ names the run that gave it.
    ==============================================  ====================================  ========
    slew over 0.32 ns at SS                         185 pins, up to 0.477 ns              run 17
    router markers at the top                       4 on M5                               run 17
-   hold at FF, FIFO SRAM data pins of slice 1      -8.6 ps on 4 pins                     run 20
-   hold at TT in shift mode (own check)            -95.1 ps at a DFI output              run 20
-   flat setup (a partition's scan_in path)         -822.4 ps at SS                       run 20
-   flat hold, func                                 -15.9 ps at FF                        run 20
-   flat hold, shift                                -56.1 ps at FF at a DFI output        run 20
-   core_clk insertion, flip-flops and SRAMs        785.0 ps against 650 ps               run 20
-   core_clk skew, flip-flops and SRAMs             156.3 ps against 120 ps               run 20
-   write and read rate, steady state               256.7 and 255.8 Gb/s against 260      bench,
+   hold at TT in shift mode (own check)            -4.9 ps at a DFI output               run 21
+   flat setup (a partition's scan_in path)         -430.9 ps at SS                       run 21
+   flat hold, func                                 -26.9 ps at FF                        run 21
+   flat hold, shift                                -24.0 ps at FF at a read unit         run 21
+                                                   register
+   core_clk insertion, flip-flops and SRAMs        707.0 ps against 650 ps               run 21
+   write and read rate, steady state               256.5 and 254.8 Gb/s against 260      bench,
                                                                                          seed 1
-   read-latency bound misses                       3 against 0                           bench,
+   read-latency bound misses                       2 against 0                           bench,
                                                                                          seed 1
    ==============================================  ====================================  ========
 
-In sign-off's timing of run 20 the top meets setup in both modes at
-SS, TT and FF, and hold everywhere but at the four FIFO SRAM data pins of
-slice 1 at FF. The partitions' outputs toward the strip and the
+In sign-off's timing of run 21 the top meets setup and hold in both
+modes at SS, TT and FF. The partitions' outputs toward the strip and the
 spine break the slew limit on the top's long wires. The hand-off views and
 their check of section 2 were last made on run 13.
 
