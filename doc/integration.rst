@@ -368,8 +368,8 @@ names the run that gave it.
    ==============================================  ====================================  ========
    Item                                            Figure                                Run
    ==============================================  ====================================  ========
-   slew over 0.32 ns at SS                         185 pins, up to 0.477 ns              run 17
-   router markers at the top                       4 on M5                               run 17
+   slew over 0.32 ns at SS                         1,480 pins, up to 0.691 ns            run 21
+   router markers at the top (sign-off's check)    116 in its first tile, not finished   run 21
    hold at TT in shift mode (own check)            -4.9 ps at a DFI output               run 21
    flat setup (a partition's scan_in path)         -430.9 ps at SS                       run 21
    flat hold, func                                 -26.9 ps at FF                        run 21

@@ -130,12 +130,24 @@ Misses of the own checks::
                                                         entry scan input
    core_clk insertion    785.0 ps                       707.0 ps
 
+CI's command (``.ci/run``, with an empty HOME) on a clean clone of commit
+76010fb, whose build files are those of run 21, built both levels again
+and gave the same figures (top setup +17.3 ps, hold +6.7 ps; partition
++19.1 and +7.6 ps), and every step of both lanes passed in 61 minutes,
+with the top's other sign-off checks running beside it.
+
 5 Not checked
 =============
 
 The top's whole sign-off run in one piece was started on this layout
 with six jobs and stopped when the disk filled, after its size, design,
 structure, placement, bench, equiv, coverage and crossings checks had
-passed. The remaining checks were then run apart from the drc check
-(section 6 of the README gives their verdicts). The drc check was not run
-on this layout.
+passed. The other checks were then run apart from drc, with eight jobs.
+RTL, gate-level simulation, parasitics, corners, power (329 mW in the IR
+analysis), LVS and IR (1.65% VDD, 1.58% VSS) pass, and electrical fails
+on slew: 1,480 pins over 0.32 ns at SS, up to 0.691 ns, at the
+partitions' rr_data outputs and the slice's assembly registers they
+drive. After two hours the routing check had written one tile (116
+markers, 68 on M5) and the clocks, constraint, exceptions, levels, goals
+and faults checks had not reported; they were left running when the
+layout was handed in. The drc check was not run on this layout.
