@@ -2380,6 +2380,213 @@ module dmc_tb;
     end
   endtask
 
+  // Run horizon_gaps: for a lap, kept frames of 64 bytes take turns with
+  // frames of 8 to 24 bursts that are read with release as they complete,
+  // so the kept frames leave gaps shorter than 128 slots all round the
+  // region. Frames of 8 KB then follow back to back for several laps, each
+  // read with release as it completes, and the kept frames are read back
+  // with release at the end.
+  localparam int     LONG_FRAME_LAPS = 4;
+  localparam int     READ_CREDITS    = 16;
+  localparam longint ID_REST_CYCLES  = 40000;
+
+  typedef struct {
+    int     id;
+    longint free_at;
+  } resting_id_t;
+
+  int          release_pending [$];
+  int          release_reading [$];
+  resting_id_t resting_ids [$];
+
+  // release reads of completed frames, and IDs back to the pool once rested
+  function automatic void release_step();
+    int sequence_number;
+    for (int n = 0; n < release_pending.size(); n++) begin
+      sequence_number = release_pending[n];
+      if (!frames[sequence_number].completed) continue;
+      if (requests.size() + read_queue.size() >= READ_CREDITS) break;
+      request_read(frames[sequence_number].id, 1);
+      release_reading.push_back(frames[sequence_number].id);
+      release_pending.delete(n);
+      n--;
+    end
+    for (int n = 0; n < release_reading.size(); n++) begin
+      if (traffic_gen::read_outstanding(release_reading[n])) continue;
+      resting_ids.push_back('{release_reading[n], cycle + ID_REST_CYCLES});
+      release_reading.delete(n);
+      n--;
+    end
+    while (resting_ids.size() > 0 && resting_ids[0].free_at <= cycle) begin
+      id_free.push_back(resting_ids.pop_front().id);
+    end
+  endfunction
+
+  // smallest and largest distance between the first slots of neighbouring
+  // kept frames, round the region
+  function automatic void kept_spacing(int kept [$], output longint smallest,
+                                       output longint largest, output int wide);
+    longint slots [$];
+    longint region;
+    longint distance;
+    region = longint'(region_slots(row_bits, col_bits));
+    foreach (kept[n]) slots.push_back(dram_access::global_slot(kept[n], 0) % region);
+    slots.sort();
+    smallest = region;
+    largest  = 0;
+    wide     = 0;
+    foreach (slots[n]) begin
+      distance = n + 1 < slots.size() ? slots[n + 1] - slots[n] : slots[0] + region - slots[n];
+      if (distance < smallest) smallest = distance;
+      if (distance > largest) largest = distance;
+      if (distance > 128) wide++;
+    end
+  endfunction
+
+  task automatic test_horizon_gaps();
+    int          kept [$];
+    int          long_frames [$];
+    int          sequence_number;
+    bit          keep_turn;
+    longint      end_at;
+    longint      no_id_cycles;
+    longint      smallest;
+    longint      largest;
+    int          wide;
+    logic [31:0] live_read;
+    int          started;
+    int          taken;
+    int          completed;
+    longint      wait_longest;
+    int          wait_frame;
+    longint      read_back_at;
+    longint      held_from;
+    longint      resumed_at;
+    bring_up();
+    apb_write(REG_REGION, 32'h0061_0000);
+    apb_write(REG_LIVE_LIMIT, 32'd16384);
+    stop_limit = stop_bound();
+    note($sformatf("LIVE_LIMIT %0d: stop bound %0d, wait bound %0d", live_limit, stop_bound(),
+                   wait_bound()));
+    enable();
+    watch_write_port = 1;
+
+    // kept and released frames in turn
+    end_at = cycle + longint'(lap_cycles(row_bits, col_bits));
+    keep_turn = 1;
+    no_id_cycles = 0;
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      release_step();
+      if (write_queue.size() >= 2) continue;
+      if (id_free.size() == 0) begin
+        no_id_cycles++;
+        continue;
+      end
+      if (keep_turn) kept.push_back(send_frame(traffic_gen::take_id(), 64));
+      else release_pending.push_back(send_frame(traffic_gen::take_id(), random_range(449, 1536)));
+      keep_turn = !keep_turn;
+    end
+
+    // LIVE_BURSTS and the kept frames' slots, while the 8 KB frames start
+    fork
+      begin
+        apb_read(REG_LIVE_BURSTS, live_read);
+        note($sformatf("%0d frames of 64 bytes kept, LIVE_BURSTS %0d (bench %0d as the %s), %0d %s",
+                       kept.size(), live_read, exp_live_bursts, "read ends", frame_copies,
+                       "copies written"));
+        while (!frames[kept[$]].completed) @(posedge core_clk);
+        repeat (COMPLETION_DATA) @(posedge core_clk);
+        kept_spacing(kept, smallest, largest, wide);
+        note($sformatf("kept frames %0d to %0d slots apart, %0d spacings over 128 slots",
+                       smallest, largest, wide));
+      end
+    join_none
+
+    // frames of 8 KB back to back
+    end_at = cycle + LONG_FRAME_LAPS * longint'(lap_cycles(row_bits, col_bits));
+    while (cycle < end_at) begin
+      @(posedge core_clk);
+      release_step();
+      if (write_queue.size() >= 2) continue;
+      if (id_free.size() == 0) begin
+        no_id_cycles++;
+        continue;
+      end
+      long_frames.push_back(send_frame(traffic_gen::take_id(), random_range(8129, 8192)));
+      release_pending.push_back(long_frames[$]);
+    end
+
+    // Frames still queued are withdrawn. The one on the port must be sent
+    // whole, because fw_valid may not fall before its beat is taken.
+    while (write_queue.size() > 0) begin
+      sequence_number = write_queue.pop_back();
+      release_pending.delete(release_pending.size() - 1);
+      long_frames.delete(long_frames.size() - 1);
+      id_free.push_back(frames[sequence_number].id);
+      frames.delete(sequence_number);
+    end
+    started = 0;
+    taken = 0;
+    completed = 0;
+    foreach (long_frames[n]) begin
+      if (frames[long_frames[n]].first_beat_at >= 0) started++;
+      if (frames[long_frames[n]].last_beat_at >= 0) taken++;
+      if (frames[long_frames[n]].completed) completed++;
+    end
+    note($sformatf("frames of 8 KB: %0d started, %0d taken whole, %0d completed; %s %0d cycles",
+                   started, taken, completed, "longest write port stop so far", stall_longest));
+    if (no_id_cycles > 0) note($sformatf("no free ID in %0d cycles", no_id_cycles));
+
+    // kept frames read back with release
+    foreach (kept[n]) request_read(frames[kept[n]].id, 1);
+    read_back_at = cycle;
+    held_from    = fw_held_since;
+    resumed_at   = -1;
+    end_at = cycle + wait_bound();
+    while (!scoreboard::idle() || release_pending.size() > 0 || release_reading.size() > 0) begin
+      @(posedge core_clk);
+      release_step();
+      if (held_from >= 0 && resumed_at < 0 && fw_held_since != held_from) resumed_at = cycle;
+      if (cycle > end_at) begin
+        fail($sformatf("not drained %0d cycles after the read-back: %0d completions and %0d %s%s",
+                       wait_bound(), ok_order.size(), requests.size() + read_queue.size(),
+                       "reads outstanding", write_in_progress ? ", a frame on the write port" : ""));
+        break;
+      end
+    end
+    watch_write_port = 0;
+    if (held_from >= 0) begin
+      note($sformatf("write port held from cycle %0d, read-back from cycle %0d, %s", held_from,
+                     read_back_at, resumed_at < 0 ? "port still held" :
+                                   $sformatf("port free again at cycle %0d", resumed_at)));
+    end
+    check_counters();
+
+    // bounds and completions
+    started = 0;
+    completed = 0;
+    foreach (long_frames[n]) begin
+      if (frames[long_frames[n]].first_beat_at >= 0) started++;
+      if (frames[long_frames[n]].completed) completed++;
+    end
+    longest_wait(wait_longest, wait_frame);
+    note($sformatf("longest write port stop %0d cycles, longest wait %s %0d cycles (frame %0d)",
+                   stall_longest, "from a last beat to its completion", wait_longest, wait_frame));
+    note($sformatf("frames of 8 KB: %0d sent, %0d completed", started, completed));
+    if (stall_longest > stop_bound()) begin
+      fail($sformatf("write port stop of %0d cycles, over the bound of %0d (%s)", stall_longest,
+                     stop_bound(), "2 x LIVE_LIMIT + 23,000"));
+    end
+    if (wait_longest > wait_bound()) begin
+      fail($sformatf("frame %0d waited %0d cycles from its last beat to its completion, %s %0d (%s)",
+                     wait_frame, wait_longest, "over the bound of", wait_bound(),
+                     "2 x LIVE_LIMIT + 25,048"));
+    end
+    if (completed < started) fail($sformatf("%0d of %0d frames of 8 KB not completed",
+                                            started - completed, started));
+  endtask
+
   // ==========================================================================
   // Run: commit_table
   // ==========================================================================
@@ -2535,6 +2742,14 @@ module dmc_tb;
       completion_limit = 20000;
     end
     if (test_name == "horizon_full_run") prefill_bursts = FULL_RUN_BURSTS;
+
+    // A frame held by the stop stays on the scoreboard past the wait bound,
+    // so its late completion is still matched. The bound is checked on the
+    // longest wait at the end.
+    if (test_name == "horizon_gaps") begin
+      max_cycles = 440000;
+      completion_limit = max_cycles;
+    end
     void'($value$plusargs("prefill_bursts=%d", prefill_bursts));
     // +bound_cut takes cycles off the horizon runs' bounds, so that their
     // checks can be seen to fail
@@ -2579,6 +2794,7 @@ module dmc_tb;
       "horizon_walk": test_horizon_walk($test$plusargs("prefill"));
       "horizon_prefill": test_horizon_walk(1);
       "horizon_full_run": test_horizon_walk(1);
+      "horizon_gaps": test_horizon_gaps();
       "commit_table": test_commit_table();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
