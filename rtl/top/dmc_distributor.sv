@@ -75,12 +75,12 @@ module dmc_distributor (
   input  logic [7:0]         reloc_obst_valid,      // table entry valid
   input  logic [7:0][21:0]   reloc_obst_start,      // entry start slot
   input  logic [7:0][7:0]    reloc_obst_bursts,     // entry bursts
-  input  logic [1:0]         note_valid,            // nearest held notes
-  input  logic [1:0][21:0]   note_start,            // their first slot ahead
-  input  logic [1:0][7:0]    note_bursts,           // their slots from there
-  input  logic [1:0][21:0]   note_end,              // their end slot
-  input  logic               note_limit_valid,      // a third held note
-  input  logic [21:0]        note_limit,            // its first slot
+  input  logic               map_valid,             // note map in use
+  input  logic [21:0]        map_base,              // first slot of its row 0
+  input  logic [63:0]        map_rows,              // rows 0 to 63, 8 slots each
+  output logic               room_wait,             // new frame finds no room
+  input  logic               target_valid,          // stretch being cleared
+  input  logic [21:0]        target_base,           // its first slot
   input  logic [21:0]        horizon,               // commit limit plus one
   input  logic               copy_valid,            // copy ready to commit
   output logic               copy_ready,            // copy committed, registered
@@ -120,6 +120,8 @@ module dmc_distributor (
   localparam int          RESERVE_LIMIT  = 8;
   localparam logic [2:0]  OP_COMMIT      = 3'd0;
   localparam logic [1:0]  SOURCE_DIST    = 2'd0;
+  localparam logic [21:0] TARGET_SLOTS   = 22'd144;
+  localparam logic [10:0] ROOM_WAIT      = 11'd1024;
 
   typedef enum logic [2:0] {
     PICK,
@@ -141,10 +143,6 @@ module dmc_distributor (
   logic [23:0][21:0]  obst_start;
   logic [23:0][7:0]   obst_bursts;
   logic [23:0][21:0]  obst_end;
-  logic [25:0]        all_valid;
-  logic [25:0][21:0]  all_start;
-  logic [25:0][7:0]   all_bursts;
-  logic [25:0][21:0]  all_end;
   logic [21:0]        horizon_q;
   logic [4:0]         region_bits;
 
@@ -188,14 +186,6 @@ module dmc_distributor (
       obst_end[8 + i] <= (read_obst_start[i] + 22'(read_obst_bursts[i])) & region_mask;
     end
   end
-
-  // Held notes come from the relocation unit's registers. When a scan ends
-  // they change at the same edge as horizon_q, and when C has passed the
-  // first one they only move the note limit on.
-  assign all_valid  = {note_valid, obst_valid};
-  assign all_start  = {note_start, obst_start};
-  assign all_bursts = {note_bursts, obst_bursts};
-  assign all_end    = {note_end, obst_end};
 
   // ==========================================================================
   // Just-in-time floor
@@ -558,10 +548,11 @@ module dmc_distributor (
 
   // Copies and new frames take turns by commit: after a copy is committed a
   // waiting new frame is checked first, and after a new frame a waiting
-  // copy. When the one checked first ends past the horizon or the note
-  // limit, the other is checked next, so neither waits a scan for room that
-  // only the other fits. A check that fails the just-in-time window keeps
-  // the turn, since the window moves on within a group.
+  // copy. A new frame that fails its check hands the next check to the
+  // copy, so a copy never waits behind a frame that finds no room. A copy
+  // that ends past the horizon hands it to the new frame. A copy that fails
+  // the just-in-time window keeps the turn, since the window moves on within
+  // a group and a large copy would otherwise never find it open.
   logic               copy_first;
   logic               check_other;
   logic               pick_copy;
@@ -636,21 +627,37 @@ module dmc_distributor (
   logic [7:0]         hold;
   logic [14:0]        candidate_up;
   logic [14:0]        candidate_down;
-  logic [25:0]        overlap;
+  logic [23:0]        overlap;
   sign_parts_t [7:0]  low_parts;
   sign_parts_t [7:0]  high_parts;
   sign_parts_t        horizon_parts;
-  sign_parts_t        limit_parts;
+  logic [21:0]        map_first;
+  logic [21:0]        map_last;
+  logic               map_first_behind;
+  logic               map_last_behind;
   logic [7:0]         hold_q;
   sign_parts_t [7:0]  low_parts_q;
   sign_parts_t [7:0]  high_parts_q;
   sign_parts_t        horizon_parts_q;
-  sign_parts_t        limit_parts_q;
-  logic               limit_valid_q;
   logic               low_ok_q;
   logic               high_ok_q;
-  logic [25:0]        overlap_q;
+  logic [23:0]        overlap_q;
   logic               horizon_ok_q;
+  logic               map_valid_q;
+  logic [63:0]        map_rows_q;
+  logic [21:0]        map_base_q;
+  logic               map_behind_q;
+  logic               map_short_q;
+  logic [5:0]         map_row_first_q;
+  logic [5:0]         map_row_last_q;
+  logic [63:0]        map_marked;
+  logic [5:0]         map_mark_last;
+  logic               map_hit_q;
+  logic               map_wait_q;
+  logic [5:0]         map_mark_last_q;
+  logic [21:0]        target_from;
+  logic [21:0]        target_to;
+  logic               target_hit_q;
 
   assign candidate_up   = candidate[21:7] + 15'd1;
   assign candidate_down = candidate[21:7] - 15'd1;
@@ -663,15 +670,37 @@ module dmc_distributor (
     end
     // An obstacle overlaps when its start lies in the candidate, or the
     // candidate's start lies in the obstacle.
-    for (int i = 0; i < 26; i++) begin
-      overlap[i] = all_valid[i]
-                && (near(all_start[i], candidate, all_start[i][21:7], candidate_up,
+    for (int i = 0; i < 24; i++) begin
+      overlap[i] = obst_valid[i]
+                && (near(obst_start[i], candidate, obst_start[i][21:7], candidate_up,
                          job_bursts, region_mask[21:7])
-                 || near(candidate, all_start[i], candidate_down, all_start[i][21:7],
-                         all_bursts[i], region_mask[21:7]));
+                 || near(candidate, obst_start[i], candidate_down, obst_start[i][21:7],
+                         obst_bursts[i], region_mask[21:7]));
     end
     horizon_parts = sign_split(horizon_q, candidate_end, region_top[21:11]);
-    limit_parts   = sign_split(note_limit, candidate_end, region_top[21:11]);
+  end
+
+  // rows of the note map that the candidate touches
+  // The map's rows behind its base hold no note. A candidate whose last row
+  // lies past the map's first 64 rows waits for the map to shift.
+  // A copy must not land in the stretch that relocation clears for a new
+  // frame, which is the only thing that the stretch waits for.
+  assign target_from      = (candidate - target_base) & region_mask;
+  assign target_to        = (target_base - candidate) & region_mask;
+
+  assign map_first        = (candidate - map_base) & region_mask;
+  assign map_last         = (candidate_end + ~map_base) & region_mask;
+  assign map_first_behind = (map_first & region_top) != 22'd0;
+  assign map_last_behind  = (map_last & region_top) != 22'd0;
+
+  always_comb begin
+    map_mark_last = 6'd0;
+    for (int r = 0; r < 64; r++) begin
+      map_marked[r] = map_rows_q[r] && (6'(r) >= map_row_first_q) && (6'(r) <= map_row_last_q);
+      if (map_marked[r]) begin
+        map_mark_last = 6'(r);
+      end
+    end
   end
 
   // horizon passed
@@ -708,26 +737,31 @@ module dmc_distributor (
   // obstacle found, which is registered in DECIDE. An obstacle can change
   // between the check and the jump. The jump is then made only if it goes
   // forward, and the next check finds the rest.
-  // C passes over a note only for a candidate inside the just-in-time
-  // window, so notes move C at most a frame past the window, and a new
+  // Marked rows of the note map come after the obstacles, and C moves to
+  // the end of the last marked row that the candidate touches. C passes
+  // over notes only for a candidate inside the just-in-time window, so
+  // notes move C at most a frame and a row past the window, and a new
   // horizon stays less than R / 2 behind C (specification section 6.5).
-  logic [25:0]        jump_overlap;
-  logic [25:0]        first_overlap;
+  logic [23:0]        first_overlap;
+  logic               any_overlap;
+  logic               map_jump;
 
-  assign jump_overlap  = {overlap_q[25:24] & {2{high_ok_q}}, overlap_q[23:0]};
-  assign first_overlap = jump_overlap & (~jump_overlap + 26'd1);
+  assign first_overlap = overlap_q & (~overlap_q + 24'd1);
+  assign any_overlap   = (overlap_q != 24'd0) || map_hit_q;
+  assign map_jump      = map_hit_q && high_ok_q;
 
   always_comb begin
-    jump_slot = '0;
-    for (int i = 0; i < 26; i++) begin
-      jump_slot = jump_slot | (all_end[i] & {22{first_overlap[i]}});
+    jump_slot = (overlap_q != 24'd0) ? 22'd0
+              : ((map_base_q + {13'd0, map_mark_last_q, 3'd0} + 22'd8) & region_mask);
+    for (int i = 0; i < 24; i++) begin
+      jump_slot = jump_slot | (obst_end[i] & {22{first_overlap[i]}});
     end
   end
 
   assign jump_ahead  = (((jump_slot_q - commit_slot) & region_top) == 22'd0);
-  assign passed_over = (state == DECIDE) && (jump_overlap != 26'd0);
-  assign commit_now  = (state == DECIDE) && (overlap_q == 26'd0) && low_ok_q && high_ok_q
-                    && horizon_ok_q && !horizon_passed && !pending_full;
+  assign passed_over = (state == DECIDE) && ((overlap_q != 24'd0) || map_jump);
+  assign commit_now  = (state == DECIDE) && !any_overlap && !map_wait_q && low_ok_q && high_ok_q
+                    && horizon_ok_q && !horizon_passed && !pending_full && !(job_copy && target_hit_q);
   assign commit_new  = commit_now && !job_copy;
 
   always_ff @(posedge clk) begin
@@ -738,7 +772,34 @@ module dmc_distributor (
       if (commit_now) begin
         copy_first <= !job_copy;
       end
-      check_other <= (overlap_q == 26'd0) && low_ok_q && high_ok_q && !horizon_ok_q && !check_other;
+      check_other <= !check_other && !commit_now
+                  && (!job_copy || (!any_overlap && low_ok_q && high_ok_q
+                                    && (!horizon_ok_q || map_wait_q || target_hit_q)));
+    end
+  end
+
+  // A new frame that meets obstacles or notes for ROOM_WAIT cycles without
+  // a new frame being committed asks relocation to clear a stretch for it.
+  logic               frame_blocked;
+  logic [10:0]        blocked_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_blocked  <= 1'b0;
+      blocked_cycles <= 11'd0;
+      room_wait      <= 1'b0;
+    end else begin
+      if (commit_new || !frame_waiting) begin
+        frame_blocked <= 1'b0;
+      end else if ((state == DECIDE) && !job_copy && any_overlap) begin
+        frame_blocked <= 1'b1;
+      end
+      if (!frame_blocked) begin
+        blocked_cycles <= 11'd0;
+      end else if (blocked_cycles != ROOM_WAIT) begin
+        blocked_cycles <= blocked_cycles + 11'd1;
+      end
+      room_wait <= frame_blocked && !commit_new && (blocked_cycles == ROOM_WAIT);
     end
   end
 
@@ -802,9 +863,15 @@ module dmc_distributor (
       low_parts_q     <= low_parts;
       high_parts_q    <= high_parts;
       horizon_parts_q <= horizon_parts;
-      limit_parts_q   <= limit_parts;
-      limit_valid_q   <= note_limit_valid;
       overlap_q       <= overlap;
+      map_valid_q     <= map_valid;
+      target_hit_q    <= target_valid && ((target_from < TARGET_SLOTS) || (target_to < 22'(job_bursts)));
+      map_rows_q      <= map_rows;
+      map_base_q      <= map_base;
+      map_behind_q    <= map_last_behind;
+      map_short_q     <= !map_last_behind && (map_last[21:9] != 13'd0);
+      map_row_first_q <= map_first_behind ? 6'd0 : map_first[8:3];
+      map_row_last_q  <= map_last[8:3];
     end
     if (state == COMPARE) begin
       low_ok_q     <= 1'b1;
@@ -817,7 +884,10 @@ module dmc_distributor (
           high_ok_q <= 1'b0;
         end
       end
-      horizon_ok_q <= !sign_of(horizon_parts_q) && !(limit_valid_q && sign_of(limit_parts_q));
+      horizon_ok_q    <= !sign_of(horizon_parts_q);
+      map_hit_q       <= map_valid_q && !map_behind_q && !map_short_q && (map_marked != 64'd0);
+      map_wait_q      <= map_valid_q && map_short_q;
+      map_mark_last_q <= map_mark_last;
     end
   end
 

@@ -35,12 +35,12 @@ module dmc_reloc (
   output logic [7:0]         obst_valid,            // table entry valid
   output logic [7:0][21:0]   obst_start,            // entry start slot
   output logic [7:0][7:0]    obst_bursts,           // entry bursts
-  output logic [1:0]         note_valid,            // nearest held notes
-  output logic [1:0][21:0]   note_start,            // their first slot ahead
-  output logic [1:0][7:0]    note_bursts,           // their slots from there
-  output logic [1:0][21:0]   note_end,              // their end slot
-  output logic               note_limit_valid,      // a third held note
-  output logic [21:0]        note_limit,            // its first slot
+  output logic               map_valid,             // note map in use
+  output logic [21:0]        map_base,              // first slot of its row 0
+  output logic [63:0]        map_rows,              // rows 0 to 63, 8 slots each
+  input  logic               room_wait,             // new frame finds no room
+  output logic               target_valid,          // stretch being cleared
+  output logic [21:0]        target_base,           // its first slot
   output logic [21:0]        horizon,               // commit limit plus one
 
   // copy commit
@@ -71,8 +71,12 @@ module dmc_reloc (
   localparam logic [21:0] D_WIN         = 22'd9216;
   localparam logic [4:0]  HOLD_CYCLES   = 5'd16;
   localparam logic [21:0] FLOOR_SLACK   = 22'd72;
-  localparam int          NOTES         = 24;
-  localparam int          NOTE_HEAD     = 2;
+  localparam logic [21:0] MAP_AHEAD     = 22'd3823;
+  localparam int          MAP_BLOCKS    = 24;
+  localparam int          BLOCK_ROWS    = 32;
+  localparam logic [21:0] TARGET_LEAD   = 22'd12288;
+  localparam logic [21:0] TARGET_SLOTS  = 22'd144;
+  localparam logic [21:0] MAP_SLOTS     = 22'(MAP_BLOCKS * BLOCK_ROWS * 8);
 
   typedef enum logic [2:0] {
     ENTRY_FREE,
@@ -170,6 +174,11 @@ module dmc_reloc (
   logic [7:0]  s1_span;
   logic        s1_first;
   logic        s1_final;
+  logic        s1_map_below;
+  logic        s1_in_target;
+  logic        s1_map_inside;
+  logic [9:0]  s1_row_first;
+  logic [9:0]  s1_row_last;
 
   logic [21:0] scan_distance;
   logic [21:0] scan_behind;
@@ -185,12 +194,29 @@ module dmc_reloc (
   logic [21:0] floor_end;
   logic [21:0] end_from_floor;
   logic        scan_passed;
+  logic [21:0] region_half;
+  logic [21:0] map_base_next;
+  logic [21:0] held_base;
+  logic [21:0] scan_map_base;
+  logic [21:0] start_from_map;
+  logic [21:0] commit_from_map;
+  logic [21:0] map_first;
+  logic [21:0] map_last;
+  logic [21:0] scan_target_from;
+  logic [21:0] scan_target_to;
 
   // C is taken a cycle late, which only makes the window and C0 a slot or
   // two more cautious.
   always_ff @(posedge clk) begin
     commit_point_seen <= commit_point;
     floor_seen        <= floor_point;
+  end
+
+  // The map of a scan starts MAP_AHEAD slots past the floor seen at its
+  // first ID, 200 slots before the floor that the scan's end is counted
+  // to reach (see the scan's window below), on a row boundary.
+  always_ff @(posedge clk) begin
+    map_base_next <= (floor_point + MAP_AHEAD) & region_mask & ~22'd7;
   end
 
   // The scan reads one ID every two cycles, and the floor advances 64
@@ -214,6 +240,18 @@ module dmc_reloc (
   assign start_distance0  = (s0_start - scan_base0) & region_mask;
   assign commit_distance0 = (commit_point_seen - scan_base0) & region_mask;
   assign straddle_span    = 8'(s0_start + 22'(s0_bursts_m1) + 22'd1 - commit_point_seen);
+
+  // place of a note in the map
+  assign region_half     = (region_mask >> 1) + 22'd1;
+  assign scan_map_base   = (s0_id == 12'd0) ? map_base_next : held_base;
+  assign start_from_map  = (s0_start - scan_map_base) & region_mask;
+  assign commit_from_map = (commit_point_seen - scan_map_base) & region_mask;
+  assign map_first       = scan_straddles ? commit_from_map : start_from_map;
+  assign map_last        = (s0_start + 22'(s0_bursts_m1) - scan_map_base) & region_mask;
+
+  // overlap with the stretch being cleared
+  assign scan_target_from = (s0_start - target_base) & region_mask;
+  assign scan_target_to   = (target_base - s0_start) & region_mask;
 
   for (genvar e = 0; e < 8; e++) begin : g_hit
     assign scan_hits[e] = !entry_free[e] && (entry_id[e] == s0_id);
@@ -241,9 +279,16 @@ module dmc_reloc (
       s1_span      <= scan_straddles ? straddle_span : ({1'b0, s0_bursts_m1} + 8'd1);
       s1_first     <= s0_id == 12'd0;
       s1_final     <= s0_id == 12'd4095;
+      s1_map_below  <= (map_first & region_half) != 22'd0;
+      s1_in_target  <= target_valid
+                    && ((scan_target_from < TARGET_SLOTS) || (scan_target_to <= 22'(s0_bursts_m1)));
+      s1_map_inside <= map_first < MAP_SLOTS;
+      s1_row_first  <= map_first[12:3];
+      s1_row_last   <= (map_last < MAP_SLOTS) ? map_last[12:3] : 10'(MAP_BLOCKS * BLOCK_ROWS - 1);
     end
     if (s0_valid && (s0_id == 12'd0)) begin
-      c0 <= commit_point_seen;
+      c0        <= commit_point_seen;
+      held_base <= map_base_next;
     end
   end
 
@@ -267,95 +312,72 @@ module dmc_reloc (
     end
   end
 
-  assign s1_watch = s1_valid && s1_stored && s1_in_window && !s1_in_table;
-  assign s1_enter = s1_watch && !s1_moving && any_free;
+  // While a stretch is cleared for a new frame, only the frames in it are
+  // entered, wherever they lie.
+  assign s1_watch = s1_valid && s1_stored && (s1_in_window || s1_in_target) && !s1_in_table;
+  assign s1_enter = s1_watch && !s1_moving && any_free && (!target_valid || s1_in_target);
   assign s1_note  = s1_watch && !s1_enter && !s1_passed;
 
   // ==========================================================================
-  // Held notes and horizon
+  // Note map and horizon
   // ==========================================================================
-  // A scan keeps its NOTES nearest notes, sorted by distance from C0, as the
-  // distance of the first slot ahead of C and the slots from there. When
-  // the scan ends they become the note queue, and the horizon becomes the
-  // nearest note that was not kept. The distributor passes over the first
-  // NOTE_HEAD notes of the queue and commits nothing past the start of the
-  // next one, and the queue drops its head once C has passed its end.
-  logic                   held_clear;
-  logic                   held_near;
-  logic                   held_insert;
-  logic [NOTES-1:0]       held_valid;
-  logic [NOTES-1:0]       held_live;
-  logic [NOTES-1:0][14:0] held_distance;
-  logic [NOTES-1:0][7:0]  held_span;
-  logic [NOTES-1:0]       held_after;
-  logic [NOTES-1:0]       held_place;
-  logic                   drop_valid;
-  logic [21:0]            drop_distance;
-  logic                   dropped_valid;
-  logic [21:0]            dropped_distance;
-  logic                   s1_skip;
-  logic [21:0]            skip_end;
-  logic                   skipped_valid;
-  logic [21:0]            skipped_near;
-  logic [21:0]            skipped_end;
-  logic [21:0]            floor_distance;
-  logic                   skips_behind;
-  logic [21:0]            horizon_distance;
-  logic                   scan_armed;
-  logic                   horizon_follows;
-  logic                   scan_finished;
+  // A scan marks the rows of 8 global slots that its notes touch in a map
+  // of MAP_BLOCKS blocks of BLOCK_ROWS rows, from the map base on. When
+  // the scan ends, the map is handed over to the distributor, which passes
+  // over marked rows, and the horizon becomes the map's end, C0 + D_WIN or
+  // the nearest note that lies behind the map base, whichever comes first.
+  logic                                  held_clear;
+  logic                                  map_set;
+  logic                                  two_blocks;
+  logic [4:0]                            block_low;
+  logic [4:0]                            block_high;
+  logic [BLOCK_ROWS-1:0]                 mask_low;
+  logic [BLOCK_ROWS-1:0]                 mask_high;
+  logic [MAP_BLOCKS-1:0][BLOCK_ROWS-1:0] held_map;
+  logic                                  drop_valid;
+  logic                                  dropped_valid;
+  logic [21:0]                           dropped_distance;
+  logic                                  s1_skip;
+  logic [21:0]                           skip_end;
+  logic                                  skipped_valid;
+  logic [21:0]                           skipped_near;
+  logic [21:0]                           skipped_end;
+  logic [21:0]                           floor_distance;
+  logic                                  skips_behind;
+  logic [21:0]                           map_end_distance;
+  logic [21:0]                           horizon_limit;
+  logic [21:0]                           horizon_dropped;
+  logic [21:0]                           horizon_distance;
+  logic                                  scan_armed;
+  logic                                  horizon_follows;
+  logic                                  scan_finished;
 
   assign held_clear = s1_valid && s1_first;
-  assign held_live  = held_clear ? '0 : held_valid;
-  // A note lies less than 2^15 slots from C0 (specification section 6.5),
-  // so the list keeps 15 bits of distance. A farther one is dropped.
-  assign held_near   = s1_distance0[21:15] == 7'd0;
-  assign held_insert = s1_note && held_near && held_after[NOTES - 1];
 
-  // The list stays sorted with its valid entries first, so the new note
-  // goes to the first place whose entry lies farther or is free.
+  // A note spans at most 128 slots, 17 rows, so it marks rows in one block
+  // or in two blocks next to each other.
+  assign map_set    = s1_note && s1_map_inside;
+  assign block_low  = s1_row_first[9:5];
+  assign block_high = s1_row_last[9:5];
+  assign two_blocks = block_high != block_low;
+
   always_comb begin
-    for (int n = 0; n < NOTES; n++) begin
-      held_after[n] = !held_live[n] || (s1_distance0[14:0] < held_distance[n]);
-    end
-    held_place[0] = held_after[0];
-    for (int n = 1; n < NOTES; n++) begin
-      held_place[n] = held_after[n] && !held_after[n - 1];
-    end
-    drop_valid    = s1_note && (held_after[NOTES - 1] && held_near ? held_live[NOTES - 1] : 1'b1);
-    drop_distance = held_after[NOTES - 1] && held_near ? 22'(held_distance[NOTES - 1]) : s1_distance0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= '0;
-    end else if (held_insert) begin
-      held_valid[0] <= 1'b1;
-      for (int n = 1; n < NOTES; n++) begin
-        held_valid[n] <= held_live[n] || held_place[n] || (held_after[n] && held_live[n - 1]);
-      end
-    end else if (held_clear) begin
-      held_valid <= '0;
+    for (int r = 0; r < BLOCK_ROWS; r++) begin
+      mask_low[r]  = (5'(r) >= s1_row_first[4:0]) && (two_blocks || (5'(r) <= s1_row_last[4:0]));
+      mask_high[r] = 5'(r) <= s1_row_last[4:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_insert) begin
-      if (held_place[0]) begin
-        held_distance[0] <= s1_distance0[14:0];
-        held_span[0]     <= s1_span;
-      end
-      for (int n = 1; n < NOTES; n++) begin
-        if (held_place[n]) begin
-          held_distance[n] <= s1_distance0[14:0];
-          held_span[n]     <= s1_span;
-        end else if (held_after[n]) begin
-          held_distance[n] <= held_distance[n - 1];
-          held_span[n]     <= held_span[n - 1];
-        end
-      end
+    for (int b = 0; b < MAP_BLOCKS; b++) begin
+      held_map[b] <= (held_clear ? '0 : held_map[b])
+                   | ((map_set && (block_low == 5'(b))) ? mask_low : '0)
+                   | ((map_set && two_blocks && (block_high == 5'(b))) ? mask_high : '0);
     end
   end
+
+  // A note that starts behind the map base bounds the horizon.
+  assign drop_valid = s1_note && s1_map_below;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,8 +407,8 @@ module dmc_reloc (
   end
 
   always_ff @(posedge clk) begin
-    if (drop_valid && (held_clear || !dropped_valid || (drop_distance < dropped_distance))) begin
-      dropped_distance <= drop_distance;
+    if (drop_valid && (held_clear || !dropped_valid || (s1_distance0 < dropped_distance))) begin
+      dropped_distance <= s1_distance0;
     end
   end
 
@@ -416,13 +438,24 @@ module dmc_reloc (
     end
   end
 
+  // The map's end and the window bound the horizon. Both stand still from
+  // a scan's first ID on, so the limit is registered.
+  assign map_end_distance = (held_base + MAP_SLOTS - c0) & region_mask;
+
+  always_ff @(posedge clk) begin
+    horizon_limit <= ((map_end_distance & region_half) != 22'd0) ? 22'd0
+                   : (map_end_distance < D_WIN)                   ? map_end_distance
+                   :                                                D_WIN;
+  end
+
   assign floor_distance   = (floor_seen - c0) & region_mask;
   assign skips_behind     = !skipped_valid
-                         || (((floor_distance & ((region_mask >> 1) + 22'd1)) == 22'd0)
+                         || (((floor_distance & region_half) == 22'd0)
                           && (floor_distance >= skipped_end + 22'd16));
-  assign horizon_distance = (dropped_valid && (skips_behind || (dropped_distance < skipped_near))) ? dropped_distance
-                          : !skips_behind                                                          ? skipped_near
-                          :                                                                          D_WIN;
+  assign horizon_dropped  = (dropped_valid && (dropped_distance < horizon_limit)) ? dropped_distance
+                          :                                                         horizon_limit;
+  assign horizon_distance = (!skips_behind && (skipped_near < horizon_dropped)) ? skipped_near
+                          :                                                       horizon_dropped;
 
   always_ff @(posedge clk) begin
     if (horizon_follows && !scan_finished) begin
@@ -433,75 +466,77 @@ module dmc_reloc (
   end
 
   // ==========================================================================
-  // Note queue
+  // Stretch cleared for a new frame
   // ==========================================================================
-  logic [NOTES-1:0]       queue_valid;
-  logic [NOTES-1:0][14:0] queue_distance;
-  logic [NOTES-1:0][7:0]  queue_span;
-  logic [21:0]            queue_base;
-  logic [21:0]            head_end;
-  logic                   head_passed;
-  logic                   queue_pop;
-  logic                   pop_wait;
-  logic                   queue_clear;
+  // The stretch starts TARGET_LEAD slots past C, so its frames are moved
+  // and a scan has noted it empty before C gets there. Once C has passed
+  // it, the next one is chosen.
+  logic        target_passed;
 
-  // The head's end is registered, so after a pop the next one waits a
-  // cycle for it.
-  assign queue_clear = region_changed || (horizon_follows && !scan_finished);
-  assign head_passed = queue_valid[0] && !pop_wait
-                    && ((((commit_point_seen - head_end) & region_mask) & ((region_mask >> 1) + 22'd1)) == 22'd0);
-  assign queue_pop   = head_passed && !scan_finished;
+  assign target_passed = ((((commit_point_seen - target_base - TARGET_SLOTS) & region_mask) & region_half)
+                          == 22'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= '0;
-      pop_wait    <= 1'b0;
+      target_valid <= 1'b0;
+    end else if (!room_wait || region_changed) begin
+      target_valid <= 1'b0;
+    end else if (!target_valid || target_passed) begin
+      target_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (room_wait && (!target_valid || target_passed)) begin
+      target_base <= (commit_point_seen + TARGET_LEAD) & region_mask & ~22'd7;
+    end
+  end
+
+  // ==========================================================================
+  // Map in use
+  // ==========================================================================
+  // The map in use drops its first block once C lies a block or more past
+  // it, so its first two blocks always hold the rows that a candidate at C
+  // can touch. The shift is registered and waits a cycle after each shift
+  // or load, for the base to follow.
+  logic                                  queue_clear;
+  logic [MAP_BLOCKS-1:0][BLOCK_ROWS-1:0] queue_map;
+  logic [21:0]                           queue_base;
+  logic [21:0]                           queue_distance;
+  logic                                  queue_behind;
+  logic                                  queue_shift;
+
+  assign queue_clear    = region_changed || (horizon_follows && !scan_finished);
+  assign queue_distance = (commit_point_seen - queue_base) & region_mask;
+  assign queue_behind   = map_valid && ((queue_distance & region_half) == 22'd0)
+                       && (queue_distance[21:8] != 14'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_valid   <= 1'b0;
+      queue_shift <= 1'b0;
     end else begin
-      pop_wait    <= queue_pop || scan_finished;
+      queue_shift <= queue_behind && !queue_shift && !scan_finished && !queue_clear;
       if (queue_clear) begin
-        queue_valid <= '0;
+        map_valid <= 1'b0;
       end else if (scan_finished) begin
-        queue_valid <= held_valid;
-      end else if (queue_pop) begin
-        queue_valid <= {1'b0, queue_valid[NOTES-1:1]};
+        map_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (scan_finished) begin
-      queue_distance <= held_distance;
-      queue_span     <= held_span;
-      queue_base     <= c0;
-    end else if (queue_pop) begin
-      queue_distance <= {15'd0, queue_distance[NOTES-1:1]};
-      queue_span     <= {8'd0, queue_span[NOTES-1:1]};
+      queue_map  <= held_map;
+      queue_base <= held_base;
+    end else if (queue_shift) begin
+      queue_map  <= {{BLOCK_ROWS{1'b0}}, queue_map[MAP_BLOCKS-1:1]};
+      queue_base <= (queue_base + 22'(BLOCK_ROWS * 8)) & region_mask;
     end
   end
 
-  always_ff @(posedge clk) begin
-    head_end <= (queue_base + 22'(queue_distance[0]) + 22'(queue_span[0])) & region_mask;
-  end
-
-  // the queue's first notes, a cycle after it changes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      note_valid       <= '0;
-      note_limit_valid <= 1'b0;
-    end else begin
-      note_valid       <= queue_valid[NOTE_HEAD-1:0];
-      note_limit_valid <= queue_valid[NOTE_HEAD];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < NOTE_HEAD; n++) begin
-      note_start[n]  <= (queue_base + 22'(queue_distance[n])) & region_mask;
-      note_bursts[n] <= queue_span[n];
-      note_end[n]    <= (queue_base + 22'(queue_distance[n]) + 22'(queue_span[n])) & region_mask;
-    end
-    note_limit <= (queue_base + 22'(queue_distance[NOTE_HEAD])) & region_mask;
-  end
+  assign map_base = queue_base;
+  assign map_rows = {queue_map[1], queue_map[0]};
 
   // ==========================================================================
   // Order list: job, arrival and completion in the order entered

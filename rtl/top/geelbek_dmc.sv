@@ -346,12 +346,12 @@ module geelbek_dmc (
   logic [15:0]       read_obst_valid;
   logic [15:0][21:0] read_obst_start;
   logic [15:0][7:0]  read_obst_bursts;
-  logic [1:0]        note_valid;
-  logic [1:0][21:0]  note_start;
-  logic [1:0][7:0]   note_bursts;
-  logic [1:0][21:0]  note_end;
-  logic              note_limit_valid;
-  logic [21:0]       note_limit;
+  logic              map_valid;
+  logic [21:0]       map_base;
+  logic [63:0]       map_rows;
+  logic              room_wait;
+  logic              target_valid;
+  logic [21:0]       target_base;
   logic [21:0]       horizon;
   logic              copy_valid;
   logic              copy_ready;
@@ -545,12 +545,12 @@ module geelbek_dmc (
     .reloc_obst_valid  (reloc_obst_valid),
     .reloc_obst_start  (reloc_obst_start),
     .reloc_obst_bursts (reloc_obst_bursts),
-    .note_valid        (note_valid),
-    .note_start        (note_start),
-    .note_bursts       (note_bursts),
-    .note_end          (note_end),
-    .note_limit_valid  (note_limit_valid),
-    .note_limit        (note_limit),
+    .map_valid         (map_valid),
+    .map_base          (map_base),
+    .map_rows          (map_rows),
+    .room_wait         (room_wait),
+    .target_valid      (target_valid),
+    .target_base       (target_base),
     .horizon           (horizon),
     .copy_valid        (copy_valid),
     .copy_ready        (copy_ready),
@@ -626,12 +626,12 @@ module geelbek_dmc (
     .obst_valid      (reloc_obst_valid),
     .obst_start      (reloc_obst_start),
     .obst_bursts     (reloc_obst_bursts),
-    .note_valid      (note_valid),
-    .note_start      (note_start),
-    .note_bursts     (note_bursts),
-    .note_end        (note_end),
-    .note_limit_valid(note_limit_valid),
-    .note_limit      (note_limit),
+    .map_valid       (map_valid),
+    .map_base        (map_base),
+    .map_rows        (map_rows),
+    .room_wait       (room_wait),
+    .target_valid    (target_valid),
+    .target_base     (target_base),
     .horizon         (horizon),
     .copy_valid      (copy_valid),
     .copy_ready      (copy_ready),
