@@ -364,7 +364,8 @@ sim:
 # The bench's runs beside the sign-off command's list, which holds at most 12.
 # A run passes only when BENCH PASS is its last line.
 SIM_RUNS     ?= reset_init_held region_live_limit region_lap horizon_passed passover_mark \
-                phy_skew release_burst release_switch horizon_walk horizon_prefill horizon_full_run
+                phy_skew release_burst release_switch horizon_walk horizon_prefill horizon_full_run \
+                horizon_gaps
 
 sim-runs:
 	mkdir -p build/sim
