@@ -367,25 +367,31 @@ the commit point and W the write pointer.
        is in the window, and a note of it starts at C (6.1, 6.4). No
        stored frame is overwritten. The passed mark refuses the table's
        copies as well as new frames until the next scan ends. Each scan
-       keeps its 24 nearest notes as a queue that C passes over, so H is
-       the nearest note not kept, and frames that the floor passes before
-       the scan ends are not noted, which the scan's end checks. A copy
-       and a new frame take turns. The write port's stop and a frame's
-       wait for its completion are bounded where the stored frames ahead
-       of C lie in one run: fw_ready low for at most 2 x LIVE_LIMIT +
-       23,000 cycles, and a frame's completion at most 2,048 cycles later
-       (6.4). Gaps shorter than the waiting frame count in the run, and
-       for kept frames that leave such gaps over more than LIVE_LIMIT
-       slots the design gives no bound.
+       marks the rows that its notes touch in a map of 768 rows that
+       covers C until the next scan ends, and C passes over marked rows,
+       so H is the map's end or C0 + D_WIN. Frames that the floor passes
+       before the scan ends are not noted, which the scan's end checks. A
+       new frame that fails its check hands the next check to a waiting
+       copy. A new frame that finds no room for 1,024 cycles has
+       relocation clear a stretch of 144 slots, 12,288 slots ahead of C,
+       which copies stay out of. The write port's stop is bounded where
+       room lies n slots ahead (2 x (n + 192) + 8,600 cycles), where the
+       stored frames ahead of C lie in one run (2 x LIVE_LIMIT + 23,000)
+       and where a stretch is cleared at its first try (27,000), and a
+       frame's completion at most 2,048 cycles later (6.4). Where every
+       stretch holds more frames than the scan can enter, or frames whose
+       copies find no room, the number of tries is not bounded.
      - protocol_horizon passes (region 14, window 3, one slot a scan, no
        reads). In ``make model-faults`` protocol_horizon_unsigned (both
        rules as they stood) and protocol_horizon_no_tail (signed compare
        alone) end in a write over a stored frame. horizon_walk, with more
-       than 8 candidates when W passes the horizon, and its variants with
-       6,992 and 15,184 bursts kept in one run pass within their limits
-       (Geelbek-DMC Top-Level Testbench, section 3.3). The models keep the
-       horizon at the nearest note and leave out the note queue and the
-       scan's end check.
+       than 8 candidates when W passes the horizon, its variants with
+       6,992 and 15,184 bursts kept in one run, and horizon_gaps, whose
+       kept frames leave every gap shorter than its 8 KB frames along the
+       whole region, pass within their limits at seeds 1 to 4
+       (Geelbek-DMC Top-Level Testbench, sections 3.3 and 3.4). The models
+       keep the horizon at the nearest note and leave out the note map,
+       the cleared stretch and the scan's end check.
    * - S3
      - serious
      - The passed-over entry must clear its moving mark (6.3), but the ops of

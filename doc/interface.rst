@@ -238,10 +238,16 @@ with the frames that stay stored for a lap or more, and slows where it
 does not. Apart from holds for admission and for full descriptor update
 queues, ``fw_ready`` then stays low for at most 2 x LIVE_LIMIT + 23,000
 core_clk cycles while the stored frames ahead of the commit point lie in
-one run, and a frame whose last beat was taken completes at most 2,048
-cycles later than that. Gaps between stored frames that are shorter than
-the waiting frame count as part of the run (Geelbek-DMC Specification,
-section 6.4).
+one run of at most LIVE_LIMIT + 3,072 slots, and for at most 27,000
+cycles where relocation clears room for the waiting frame at its first
+try. A frame whose last beat was taken completes at most 2,048 cycles
+later than that. Gaps between stored frames that are shorter than the
+waiting frame and 21 slots count as part of the run. Where stored frames
+leave such gaps over more of the region, relocation clears a stretch of
+144 slots for the waiting frame in tries of up to 27,000 cycles, and the
+number of tries is bounded only where a stretch's frames can be moved
+before the commit point gets there (Geelbek-DMC Specification, section
+6.4).
 
 STATUS.READY is 1 when the core is out of reset, the descriptor table is
 cleared and every channel has started its slots. STATUS.EMPTY is 1 when no

@@ -139,7 +139,7 @@ the specification.
 
 With ``HORIZON_CHECK`` true the scan notes C0 and the nearest start it could
 not enter, and the horizon bounds the commit point as sections 6.4 and 3.2
-state it, without the note queue and the scan's end check, with distances
+state it, without the note map and the scan's end check, with distances
 taken modulo the region. The run
 ``protocol_horizon`` uses a region of 8 slots, a window of 3 and a walk of 2
 slots a scan, the proportions of section 6.5. It ends in a counterexample
@@ -163,8 +163,9 @@ The protocol model leaves out the items below.
   rule and the read slots, credits and the contents of the relocation FIFO.
 * More than one relocation entry. The table is full whenever its one entry
   is busy.
-* The note queue and the scan's end check (section 6.4 of the
-  specification). The horizon stays at the nearest note.
+* The note map, the stretch cleared for a new frame and the scan's end
+  check (section 6.4 of the specification). The horizon stays at the
+  nearest note.
 * The release of the copy that a switch put in place of the frame read,
   which the design finds by the generation and copy bits of the descriptor
   (sections 3.3 and 7.1 of the specification).

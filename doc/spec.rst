@@ -50,7 +50,7 @@ The top level holds the units below.
                          assembly from 128 to 512 bits
    dmc_desc_table        two 2048x39 descriptor SRAMs and their access slots
    dmc_reloc             descriptor scan, moving mark, relocation jobs, copy
-                         commit and descriptor switch, note queue, horizon
+                         commit and descriptor switch, note map, horizon
    dmc_fabric_rd         read requests, lookups, read jobs, frame reassembly,
                          CRC-32 check, responses
    dmc_apb_regs          APB slave, reset-aware bridge, registers, counters
@@ -440,8 +440,10 @@ of these conditions, and C then becomes ``C' + B``.
 2. Every burst is just in time for its channel (section 4.5).
 3. ``[C', C' + B)`` overlaps no obstacle (section 6.3). When it does, C
    moves to the end of that obstacle and the search goes on.
-4. ``C' + B`` is not past the horizon of section 6.4, nor past the start
-   of the note queue's third note, as a signed distance.
+4. ``C' + B`` is not past the horizon of section 6.4, as a signed
+   distance.
+5. For a copy, ``[C', C' + B)`` overlaps no stretch that relocation clears
+   for a new frame (section 6.4).
 
 The slots between C and C' stay empty. When no frame is waiting, C is kept
 at least at the first just-in-time slot, so it never falls behind the
@@ -452,7 +454,8 @@ The distributor tests one candidate C' in four cycles. The first forms C'
 and ``C' + B``. The checks of conditions 2 to 4 take the next two cycles,
 because a 22-bit compare with its fan-out does not fit one cycle: the
 first cycle compares the high bits and keeps the borrow of the low bits,
-and the second completes the window and horizon compares. In the fourth
+and the second completes the window and horizon compares and reads the
+rows of the note map that the candidate touches. In the fourth
 cycle the frame is committed, or C moves past the obstacle found or up to
 the just-in-time floor. A decision therefore rests on the obstacles,
 ``st_next_slot`` and the horizon as they stood two cycles earlier. An
@@ -502,8 +505,10 @@ and the region fills until the commit point stops at the horizon with
 half of every channel's read slots and half of its write slots. The
 relocation table moves 8 frames at a time, each from its entry to its
 switch, so with short frames kept densely it moves fewer bursts than that.
-The frames that it leaves are passed over as notes of the scan, and the
-write port slows and stops for at most the times that section 6.4 gives.
+The frames that it leaves are passed over as notes of the scan. LIVE_LIMIT
+does not keep room for a long frame, because kept frames can leave every
+gap shorter than it. Relocation then clears a stretch for the frame, and
+the write port slows and stops for the times that section 6.4 gives.
 
 The bound for some region sizes is given below.
 
@@ -538,7 +543,9 @@ behind C and reaches past it. D_WIN is 9,216 slots (section 6.5). A frame
 in the window that is not moving is entered in the table (8 entries) and
 marked moving. A frame in the window that is moving, or that finds the
 table full, is noted (section 6.4), unless the floor will have passed it
-when the scan ends.
+when the scan ends. While a stretch is cleared for a new frame (section
+6.4), only frames that overlap it are entered, wherever they lie, and the
+other frames in the window are noted.
 
 6.2 Move and switch
 -------------------
@@ -556,11 +563,13 @@ relocation FIFOs are emptied of the job in order.
 
 A copy and a new frame that both wait take turns by commit. After a copy
 is committed, the new frame is checked first, and after a new frame, the
-copy. When the one checked first would end past the horizon or the note
-limit of section 6.4, the other is checked next, so neither waits a scan
-for room that only the other fits. A check that fails the just-in-time
-window keeps the turn, because the window moves on within a group and a
-large copy would otherwise never find it open after small frames.
+copy. A new frame whose check fails hands the next check to the copy, so
+a copy never waits behind a frame that finds no room. A copy that would
+end past the horizon, or that meets a stretch cleared for a new frame,
+hands the next check to the new frame. A copy that fails the just-in-time
+window or meets an obstacle keeps the turn, because the window moves on
+within a group and a large copy would otherwise never find it open after
+small frames.
 
 A release or a new commit of the ID during the move clears the mark, so
 the switch is dropped. A release whose lookup read the old start and whose
@@ -581,9 +590,10 @@ are three kinds.
    old (section 5.2).
 2. Every frame whose read is in flight in the read unit (section 7.1),
    from its lookup until its last response beat has left.
-3. The first two notes of the note queue (section 6.4), from the end of
-   the scan that noted them until C has passed them or the next scan
-   ends.
+3. The rows of the note map (section 6.4) that a candidate inside the
+   just-in-time window touches, from the end of the scan that marked them
+   until the next scan ends. C moves past the last marked row that the
+   candidate touches.
 
 When the commit point meets an obstacle, it moves past it, and the slots
 of the obstacle are left empty. The frame there keeps its data, and the
@@ -601,25 +611,33 @@ needed to clear a mark. A frame that is passed over while it is read, and
 is not in the table, lies behind C afterwards and is found again by the
 scan in the next lap.
 
-6.4 Horizon and notes
----------------------
+6.4 Horizon, note map and cleared stretch
+-----------------------------------------
 
 The table holds every obstacle of the first kind only if it never
-overflowed. At the start of each full scan, the unit notes C as C0. For
-each frame in the window that it does not enter, it notes the frame's
-first slot at or after C, as a distance from C0, and its slots from
-there. The scan keeps its 24 nearest notes, sorted, and the nearest of the
-others. When the scan ends, the 24 become the note queue and the horizon H
-becomes the nearest note not kept, or ``C0 + D_WIN`` when every note was
-kept. Both hold until the next scan ends, except that the queue drops its
-first note once C has passed its end. The distributor passes over the
-queue's first two notes as obstacles (section 6.3) and commits nothing
-past the start of the third, so C goes on between notes and stops only
-at H.
+overflowed. The frames in the window that the scan does not enter are
+noted in a map of rows, a row being 8 global slots. At the start of each
+full scan, the unit notes C as C0 and sets the map base M0 to the row
+boundary at or below ``F + 3,823``, where F is the floor seen at ID 0.
+For each noted frame it marks every row of the map that holds a slot of
+the frame at or after C. The map has 768 rows, so it ends at
+``M0 + 6,144``. When the scan ends, the map is handed to the distributor,
+which passes over the marked rows (section 6.3) until the next scan ends,
+and the horizon H becomes the first of these slots:
+
+1. ``C0 + D_WIN``,
+2. the map's end,
+3. the first slot at or after C of a noted frame that starts behind M0,
+4. the nearest frame left out as passed that the floor did not pass.
+
+Both hold until the next scan ends. The map in use drops its first 32
+rows once C lies 32 rows or more past them. Until the first scan after a
+reset or a region change ends, the buffer is empty, H is ``C + D_WIN``
+and no map is in use.
 
 A frame that ends at least FLOOR_SLACK = 72 slots behind where the floor
 will stand when the scan ends is not noted, since C has passed it when the
-notes are used. The floor advances 64 slots a group, one slot every two
+map is used. The floor advances 64 slots a group, one slot every two
 cycles on average, and the scan reads one ID every two cycles, so from an
 ID it takes ``4,095 - ID`` slots more. The floor moves in steps and lags
 its average by less than a group's advance (64 slots), and a channel's
@@ -628,72 +646,116 @@ The scan's end checks that every frame left out this way ends two channel
 slots or more behind the floor. When one does not, H is at most the
 nearest of them.
 
-A commit needs ``C' + B`` at or before H as a signed distance, that is
-``(H - C' - B) mod R`` below R / 2, and at or before the start of the
-queue's third note. When the walk has pushed C past H, the distance is
-negative and nothing is committed until a later horizon lies ahead of C.
-The distributor marks H as passed once C lies past it and keeps the mark
-until H changes. This is needed because the walk and pass-overs can move C
-on for a whole scan while H holds, and with the signed compare alone C
-would then see H ahead again (section 6.5). A live frame that is not in
-the table is therefore never overwritten: it is a note that C passes
-over, it lies at or past H or the third note, or C has passed it. Until
-the first scan after a reset or a region change ends, the buffer is empty,
-H is ``C + D_WIN`` and the queue is empty.
+The same figures place every note inside the map. A noted frame ends
+past ``F + 4,095 - 72 - 64`` and spans at most 128 slots, so its first
+slot lies at or after ``F + 3,831``, and item 3 is never reached while the
+partitions run. C at the next scan's end lies at most the walk's advance
+of a scan (4,096 + 64 slots), the just-in-time distance (192) and a frame
+and a row (136) past ``F + 4,095``, that is 8,583 slots past F, while the
+map ends at least 9,960 slots past F. The map's end therefore stops C
+only where pass-overs of reads and table entries (section 6.5) move it on
+faster than the walk.
 
-The passed mark holds back the table's copies as well as new frames until
-the next scan ends, and each scan's horizon lies beyond the notes of the
-frames that the walk passes before it ends. The write port therefore
-stops at the horizon for at most about a scan while notes stand close
-together. A waiting frame of B bursts can stop it longer only where the
-live frames ahead of C leave no gap of B slots aligned to its start
-channel. It then waits until the walk has passed them, at most
-``2 x (n + 192)`` cycles for n such slots from C, since the walk runs at
-most 192 slots behind C, and for up to two scans after that, until a
-horizon lies past them. Apart from holds by admission (section 5.4) and by
-full descriptor update queues (section 6.6), the bounds are these.
+A commit needs ``C' + B`` at or before H as a signed distance, that is
+``(H - C' - B) mod R`` below R / 2. When the walk has pushed C past H,
+the distance is negative and nothing is committed until a later horizon
+lies ahead of C. The distributor marks H as passed once C lies past it and
+keeps the mark until H changes. This is needed because the walk and
+pass-overs can move C on for a whole scan while H holds, and with the
+signed compare alone C would then see H ahead again (section 6.5). A live
+frame that is not in the table is therefore never overwritten: it is
+marked in the map that C passes over, it lies at or past H, or C has
+passed it.
+
+A waiting frame of B bursts is committed once C reaches room for it, a
+run of rows that holds no marked row and no obstacle and takes the frame
+at its start channel inside the just-in-time window. Between two live
+frames that is a gap of at least ``B + 21`` slots, since a marked row can
+hold 7 empty slots at each end of the gap and the start channel can be up
+to 7 slots further on. Where the stored frames leave no such gap, a new
+frame that meets obstacles or marked rows for 1,024 cycles without a new
+frame being committed has the unit clear a stretch for it. The stretch is
+the 144 slots from the row boundary at or below ``C + 12,288``, which hold
+a frame of 128 bursts at any start channel. Until a new frame is
+committed, the scan enters only frames that overlap the stretch, wherever
+they lie, and notes the others in the window, and no copy is committed
+into the stretch (section 5.2). Once C has passed the stretch, the next
+one is chosen in the same way.
+
+The stretch is clear when C gets there if the scan that starts after it is
+chosen enters each of its frames that is not yet in the table, that is if
+an entry is free whenever the scan reads one of them, and if their copies
+are complete and no read of them is in flight by then. Eight frames or
+fewer are always entered. Where no read or table entry is passed over, C
+runs at most 328 slots ahead of the floor, so it reaches the stretch no
+sooner than 23,700 cycles after the stretch is chosen, when the floor has
+advanced 11,953 slots. By then the next full scan has ended, and its map
+marks none of the stretch. The waiting frame is then committed once the floor
+has come within ``192 - B`` slots of its start. Where a stretch is not
+clear, the frame's check meets what is left, C passes over it, and the
+next stretch is chosen. Relocation has then moved the stretch's frames
+that it entered, and the next try starts where it ended.
+
+Apart from holds by admission (section 5.4) and by full descriptor update
+queues (section 6.6), the bounds are these.
 
 .. table:: Longest write-port stop and frame wait
 
-   ======================================  ======================================================
-   Item                                    Bound, core_clk cycles
-   ======================================  ======================================================
-   fw_ready low, live frames ahead of C    2 x LIVE_LIMIT + 23,000 (55,768 at LIVE_LIMIT 16,384)
-   in one run
-   last beat taken to completion           2,048 more (57,816 at LIVE_LIMIT 16,384)
-   ======================================  ======================================================
+   ========================================  ==========================================================
+   Item                                      Bound, core_clk cycles
+   ========================================  ==========================================================
+   fw_ready low, room n slots past C         ``2 x (n + 192) + 8,600``
+   fw_ready low, live frames ahead of C in   2 x LIVE_LIMIT + 23,000 (55,768 at LIVE_LIMIT 16,384)
+   one run of at most LIVE_LIMIT + 3,072
+   slots
+   fw_ready low, a stretch cleared at its    27,000, at every region size
+   first try
+   last beat taken to completion             2,048 more than the stop
+   ========================================  ==========================================================
 
-A run of live bursts holds at most LIVE_LIMIT slots, and obstacles of
-frames no longer live (released table entries and reads) add at most
-24 x 128 = 3,072, so ``n <= LIVE_LIMIT + 3,072`` and the stop is at most
-``2 x (LIVE_LIMIT + 3,264) + 16,400`` cycles, rounded up in the table. A
-frame waits for the same crossing of the run, which can span several
-stops of the port and the openings between them, and then for the
-commits of the frames ahead of it in the write FIFOs, at most 256 at one
-every four cycles, and for its own completion, at most
-``2 x (192 + 128)`` cycles after its commit. Gaps shorter than the
-waiting frame count in the run. Where frames kept for a lap leave such
-gaps over more of the region than LIVE_LIMIT slots, the run and the stop
-are longer than the table gives. Relocation closes such gaps as it moves
-those frames, 8 at a time, and a stop then ends within the laps that the
-table needs to move them. The design gives no bound for that case.
+The walk brings C to room n slots ahead within ``2 x (n + 192)`` cycles,
+since the walk runs at most 192 slots behind C. The frame may then wait
+a scan, where pass-overs of reads and table entries took C past H, and
+for the just-in-time window, 8,600 cycles in all. In a run, gaps shorter
+than ``B + 21`` slots count as part of the run. Obstacles of frames no
+longer live (released table entries and reads) add at most
+24 x 128 = 3,072 slots to a run of live bursts, so with
+``n <= LIVE_LIMIT + 3,072`` the stop is at most
+``2 x LIVE_LIMIT + 15,128`` cycles, within the table's figure. A cleared
+stretch ends a stop within the 1,024 cycles before it is chosen, the time
+the floor needs to come within ``192 - B`` slots of a start that lies at
+most 12,616 slots past it (25,246 cycles, with 128 for its steps) and up
+to 400 cycles in which the frame waits at the head before its first check
+meets an obstacle, 26,670 cycles, rounded up in the table. A frame waits for the stop that it meets, and then for the commits
+of the frames ahead of it in the write FIFOs, at most 256 at one every
+four cycles, and for its own completion, at most ``2 x (192 + 128)``
+cycles after its commit.
+
+The design gives no bound on the number of tries where every stretch
+holds more frames than the scan can enter, or frames whose copies find no
+room before C gets there. Each try then takes up to 27,000 cycles and
+moves the frames that it entered.
 
 The testbench measures these figures in a region of 2^15 slots with
-LIVE_LIMIT 16,384 (Geelbek-DMC Top-Level Testbench, section 3.3), with
-the RTL of commit ef66461 at seeds 1 to 4.
+LIVE_LIMIT 16,384 (Geelbek-DMC Top-Level Testbench, sections 3.3 and
+3.4), with the RTL of commit 06b00d7 at seeds 1 to 4.
 
 .. table:: Stops and waits measured
 
    ==========================================  ==============  ==============
    Input                                       Longest stop    Longest wait
    ==========================================  ==============  ==============
-   frames of 64 to 1,536 bytes at full rate,   7,147           14,591
+   frames of 64 to 1,536 bytes at full rate,   1,205           3,223
    one in three kept up to 11,000 bursts
-   6,992 bursts kept first in frames of 8 to   7,257           11,983
+   6,992 bursts kept first in frames of 8 to   12,918          13,473
    127 bursts, then frames of 64 to 1,563
    bytes released 300 to 800 cycles after
    completion
-   15,184 bursts kept first, then as above     29,437          30,286
+   15,184 bursts kept first, then as above     25,314          29,730
+   1,861 to 1,914 frames of 64 bytes kept 1    25,721          26,249
+   to 146 slots apart along the region, then
+   frames of 8,129 to 8,192 bytes for four
+   laps
    ==========================================  ==============  ==============
 
 6.5 Window, lead and smallest region
@@ -725,10 +787,12 @@ frame, 4,416 slots. Pass-overs add at most the obstacles that stood at the
 start or at the end of the scan (16 reads and 8 table entries of up to 128
 bursts each, 3,072 slots at each end) and those that came and went within
 it, whose bursts were all read in the 4,096 read slots of the scan. C
-passes over a note only for a candidate inside the just-in-time window,
-so notes add at most one frame past the window, 128 slots. C therefore
-lies at most 14,784 slots past a new horizon, and from then on the passed
-mark of section 6.4 holds.
+passes over marked rows only for a candidate inside the just-in-time
+window, to the end of a row, so notes add at most a frame and a row past
+the window, 136 slots. C therefore lies at most 14,792 slots past a new
+horizon, and from then on the passed mark of section 6.4 holds. A stretch
+cleared for a new frame ends at most 12,432 slots past C, which is below
+R / 2 as well, so C is compared with its end as a signed distance.
 
 Half a region of 2^14 slots is 8,192 slots, below both D_WIN and that
 bound, and half a region of 2^15 slots is 16,384, above both. The
@@ -1106,8 +1170,8 @@ the jobs shown. The partition grows by 77%, far above the plan's estimate
 of 33,000 cells, and its cells take 12,204 um2 against 7,169 um2. At the
 starting utilization of 66% they would need about 18,500 um2, above the
 partition's outline limit of 11,600 um2. The top grows by about 7,800
-cells, which with the east strip of section 11.1 and the note queue of
-section 6.4 puts it near 104,900 logic cells, above the limit of 99,000
+cells, which with the east strip of section 11.1 and the note queue that
+section 6.4 then gave puts it near 104,900 logic cells, above the limit of 99,000
 of section 11.1. The timing of the trial build was not
 checked, and its choice among 16 jobs would still have to fit the one
 cycle of section 7.2.
@@ -1358,9 +1422,11 @@ the fields of sections 3 to 7. Every interface is on core_clk.
                                 obst_bursts[8]
    fabric_rd to distributor     obst_valid[16], obst_start[16],  reads in flight
                                 obst_bursts[16]
-   reloc to distributor         note_valid[2], note_start[2],    the note queue's first two notes, passed over
-                                note_bursts[2], note_end[2]
-   reloc to distributor         note_limit_valid, note_limit     start of the queue's third note, a commit limit
+   reloc to distributor         map_valid, map_base, map_rows    the note map's first 64 rows from map_base,
+                                                                 passed over where marked
+   distributor to reloc         room_wait                        a new frame has met obstacles or marked rows for
+                                                                 1,024 cycles
+   reloc to distributor         target_valid, target_base        the stretch cleared for a new frame
    reloc to distributor         horizon                          last slot the commit point may fill, plus one
    reloc to distributor         copy_valid, copy_ready,          copy of a relocated frame ready to commit, all its
                                 copy_start, copy_bursts          bursts in the relocation FIFOs; copy_start is the
@@ -1428,7 +1494,7 @@ The descriptor update ops are conditional as follows.
 The top's own logic must stay under 99,000 synthesized logic cells, which
 the sign-off size check allows as 1.5 times the 66,000 planned. The
 planned count covers the registers that the function needs and the note
-queue of the relocation unit (section 6.4). The placed
+map of the relocation unit (section 6.4). The placed
 count matters as well, because one whole sign-off run of this kit fitted
 the machine's memory at about 113,000 placed cells and ran out of it at
 150,000. The DFI boundary registers in the east strip add 2,864 registers
