@@ -752,7 +752,7 @@ LIVE_LIMIT 16,384 (Geelbek-DMC Top-Level Testbench, sections 3.3 and
    bytes released 300 to 800 cycles after
    completion
    15,184 bursts kept first, then as above     25,314          29,730
-   1,861 to 1,914 frames of 64 bytes kept 1    25,721          26,249
+   1,882 to 1,914 frames of 64 bytes kept 1    25,721          26,249
    to 146 slots apart along the region, then
    frames of 8,129 to 8,192 bytes for four
    laps
