@@ -291,6 +291,10 @@ $(TOP_RESULTS)/$(TOP_ECO_ROOM): $(TOP_RESULTS)/5_4_eco_func.spef flow/scripts/ec
 
 $(TOP_RESULTS)/5_5_eco_shift.odb: $(TOP_RESULTS)/$(TOP_ECO_ROOM) flow/scripts/eco_shift_pads.tcl
 
+# The top's fast session pads the registers fed by input ports within the
+# same func setup slack.
+$(TOP_RESULTS)/5_7_eco_fast.odb: $(TOP_RESULTS)/$(TOP_ECO_ROOM) flow/scripts/eco_port_pads.tcl
+
 $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report)

@@ -196,6 +196,17 @@ export DMC_ECO_TT_HOLD_MARGIN = 5
 # wire sign-off extracts at minimum RC at FF and the session at nominal.
 export DMC_ECO_FF_HOLD_MARGIN = 15
 
+# Sign-off read -1.2 ps of func hold at FF at fw_data[149] on run 22's first
+# layout, where the func_ff session had kept 15 ps: sign-off took the port's
+# reference at slice 6's assembly registers, 64 ps before the fabric write
+# registers' clock. A margin of 25 ps for every end took 24,218 cells, so
+# only the registers fed by input ports get it (eco_port_pads.tcl), with a
+# delay cell a round where the pin keeps 60 ps of func setup slack at SS.
+export DMC_FF_PORT_MARGIN = 25
+export DMC_FF_PORT_ROOM   = 60
+export DMC_FF_PORT_CELL   = HB1xp67_ASAP7_75t_R
+export DMC_FF_PORT_ROUNDS = 4
+
 # The func ECO first sizes the cells of the ends that miss setup (run 14:
 # -38.6 ps on 9 ends at SS, from the spine slices to channels 6 and 7),
 # with 10 ps in hand: with none, sign-off still read -4.1 ps on one of them.

@@ -90,6 +90,12 @@ if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_SHIFT_P
   source $::env(DMC_ECO_REPAIR)
 }
 
+# Where the level asks for it, the fast session then pads the registers fed
+# by input ports to a margin of their own.
+if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_FF_PORT_MARGIN]} {
+  source $::env(DMC_ROOT)/flow/scripts/eco_port_pads.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Legal places for new and resized cells
 # ----------------------------------------------------------------------------

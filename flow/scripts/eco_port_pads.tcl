@@ -1,0 +1,77 @@
+# ============================================================================
+# eco_port_pads.tcl : fast-corner hold pads at registers fed by input ports
+# ============================================================================
+
+# Sourced by eco_hold.tcl in the func_ff session after its hold repair. An
+# input port's budget counts from the register at the mean clock arrival,
+# and this session and sign-off pick that register from extractions that
+# differ, so a register clocked well after the mean sees a different hold
+# requirement in each (run 22: 16 ps). A register data pin whose hold path
+# from an input port keeps less than DMC_FF_PORT_MARGIN ps gets delay cells
+# on that pin alone, one a round, while the pin keeps DMC_FF_PORT_ROOM ps of
+# func setup slack at SS (eco_func_room.tcl).
+
+set port_margin $::env(DMC_FF_PORT_MARGIN)
+set port_room   $::env(DMC_FF_PORT_ROOM)
+set port_cell   $::env(DMC_FF_PORT_CELL)
+set port_rounds $::env(DMC_FF_PORT_ROUNDS)
+set dbu         [$block getDefUnits]
+
+# Func setup slack at SS of each register data pin
+set room [dict create]
+set channel [open $results/$::env(DMC_ECO_ROOM)]
+while {[gets $channel line] >= 0} {
+  set gap [string last " " $line]
+  dict set room [string range $line 0 [expr {$gap - 1}]] [string range $line [expr {$gap + 1}] end]
+}
+close $channel
+if {[dict size $room] == 0} {
+  error "eco_port_pads: no func slack in $::env(DMC_ECO_ROOM)"
+}
+
+set serial 0
+set short  [dict create]
+for {set round 0} {$round < $port_rounds} {incr round} {
+  set targets [dict create]
+  foreach end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $port_margin \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    # The room file holds the database's names, in which brackets are
+    # escaped, so each pin is named from its instance.
+    set pin   [get_property $end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $short $name]} {
+      continue
+    }
+    set slack [expr {[dict exists $room $name] ? [dict get $room $name] : "none"}]
+    if {$slack ne "INF" && (![string is double -strict $slack] || $slack < $port_room)} {
+      dict set short $name $slack
+      continue
+    }
+    dict set targets $name $pin
+  }
+  puts "eco_port_pads: round $round, [dict size $targets] pins miss $port_margin ps"
+  if {[dict size $targets] == 0} {
+    break
+  }
+
+  # One delay cell before each pin, beside its register
+  foreach name [dict keys $targets] {
+    set pin [dict get $targets $name]
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    insert_buffer -buffer_cell $port_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name port_pad_$serial -net_name port_pad_net_$serial
+    incr serial
+  }
+}
+
+# Pins left short for their setup slack are reported, not padded.
+foreach name [dict keys $short] {
+  puts "eco_port_pads: $name keeps [dict get $short $name] ps of func setup slack at SS, not padded"
+}
+puts "eco_port_pads: $serial cells added"
