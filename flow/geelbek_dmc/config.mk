@@ -199,9 +199,13 @@ export DMC_ECO_FF_HOLD_MARGIN = 15
 # Sign-off read -1.2 ps of func hold at FF at fw_data[149] on run 22's first
 # layout, where the func_ff session had kept 15 ps: sign-off took the port's
 # reference at slice 6's assembly registers, 64 ps before the fabric write
-# registers' clock. A margin of 25 ps for every end took 24,218 cells, so
-# only the registers fed by input ports get it (eco_port_pads.tcl), with a
-# delay cell a round where the pin keeps 60 ps of func setup slack at SS.
+# registers' clock. A margin of 25 ps for every end took 24,218 cells, and
+# for every register fed by an input port 1,542, which took the hold cells
+# to 7.10% of the cell area. Only the registers fed by the fabric ports get
+# it (eco_port_pads.tcl), with a delay cell a round where the pin keeps
+# 60 ps of func setup slack at SS; the DFI and APB inputs passed with the
+# session's own margin.
+export DMC_FF_PORT_NAMES  = fw_* fr_*
 export DMC_FF_PORT_MARGIN = 25
 export DMC_FF_PORT_ROOM   = 60
 export DMC_FF_PORT_CELL   = HB1xp67_ASAP7_75t_R

@@ -7,10 +7,12 @@
 # and this session and sign-off pick that register from extractions that
 # differ, so a register clocked well after the mean sees a different hold
 # requirement in each (run 22: 16 ps). A register data pin whose hold path
-# from an input port keeps less than DMC_FF_PORT_MARGIN ps gets delay cells
-# on that pin alone, one a round, while the pin keeps DMC_FF_PORT_ROOM ps of
-# func setup slack at SS (eco_func_room.tcl).
+# from an input port of DMC_FF_PORT_NAMES keeps less than
+# DMC_FF_PORT_MARGIN ps gets delay cells on that pin alone, one a round,
+# while the pin keeps DMC_FF_PORT_ROOM ps of func setup slack at SS
+# (eco_func_room.tcl).
 
+set port_names  $::env(DMC_FF_PORT_NAMES)
 set port_margin $::env(DMC_FF_PORT_MARGIN)
 set port_room   $::env(DMC_FF_PORT_ROOM)
 set port_cell   $::env(DMC_FF_PORT_CELL)
@@ -33,7 +35,7 @@ set serial 0
 set short  [dict create]
 for {set round 0} {$round < $port_rounds} {incr round} {
   set targets [dict create]
-  foreach end [find_timing_paths -from [all_inputs] -path_delay min -slack_max $port_margin \
+  foreach end [find_timing_paths -from [get_ports $port_names] -path_delay min -slack_max $port_margin \
                  -group_path_count 100000 -endpoint_path_count 1] {
     # The room file holds the database's names, in which brackets are
     # escaped, so each pin is named from its instance.
