@@ -55,6 +55,7 @@ of violations.
    19   2c72a72   geelbek_dmc  routed     -4.1      -0.0        -30.6     9,061     0        174,309     27,765
    20   6d06b2c   geelbek_dmc  routed     +4.6      0           -30.4     9,061     0        174,193     27,759
    21   35460b8   geelbek_dmc  routed     -9.1      -0.0        +10.5     832       0        185,351     28,254
+   22   8589243   geelbek_dmc  routed     +5.9      0           -1.0      684       0        188,953     28,971
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -95,5 +96,11 @@ unit's note queue (RTL of commit ef66461) and a spine 20 um wider; its WNS
 is the flow's report, whose port budget at u_fabric_wr differs from
 sign-off's, where func setup at SS is +17.3 ps and every slack item
 passes (run 21 record).
+
+Run 22 built the top alone on run 19's partition, with the relocation
+unit's note map and cleared stretch (RTL of commit 06b00d7) on run 21's
+floorplan; its hold is the flow's combined report, and sign-off's func
+setup at SS is +16.0 ps and hold at FF +4.0 ps, with every slack item
+passing (run 22 record).
 
 Each run has a record in this folder under its number.
