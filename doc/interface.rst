@@ -242,7 +242,7 @@ one run of at most LIVE_LIMIT + 3,072 slots, and for at most 27,000
 cycles where relocation clears room for the waiting frame at its first
 try. A frame whose last beat was taken completes at most 2,048 cycles
 later than that. Gaps between stored frames that are shorter than the
-waiting frame and 21 slots count as part of the run. Where stored frames
+waiting frame's length plus 21 slots count as part of the run. Where stored frames
 leave such gaps over more of the region, relocation clears a stretch of
 144 slots for the waiting frame in tries of up to 27,000 cycles, and the
 number of tries is bounded only where a stretch's frames can be moved
