@@ -496,7 +496,7 @@ The findings on the read path are listed below.
        seeds 1 to 3, no miss), but it grew the partition from 36,509 to
        64,551 cells, past its outline limit, and the top by about 7,800
        cells, to about 97,700 with the east strip and about 104,900 with
-       the note queue of 6.4, above the limit of 99,000. It is not
+       the note queue that 6.4 then gave, above the limit of 99,000. It is not
        adopted. Smaller trial builds missed the read
        latency bound. A read path of that size changes the architecture
        and needs the design review before it is built.
