@@ -114,6 +114,14 @@ constrained and exceptions.
 5 Not checked
 =============
 
-The top's other sign-off checks (electrical, routing, drc, clocks,
+Sign-off's electrical check alone fails on slew in both modes: 1,234 pins
+over 0.32 ns at SS (851 at TT, 728 at FF), up to 0.682 ns, at the slice
+registers that the partitions' rr_data outputs drive (run 21: 1,480, up
+to 0.691 ns). The top's other sign-off checks (routing, drc, clocks,
 constraints, exceptions, levels, goals, faults and the rest of a whole
 run) were not run on this layout.
+
+CI's command (``.ci/run``, with an empty HOME) on a clean clone of commit
+8589243 built both levels again and gave the same figures (top setup
++16.0 ps, hold +4.0 ps; partition +19.1 and +7.6 ps), and every step of
+both lanes passed in 41 minutes.
