@@ -686,15 +686,16 @@ The stretch is clear when C gets there if the scan that starts after it is
 chosen enters each of its frames that is not yet in the table, that is if
 an entry is free whenever the scan reads one of them, and if their copies
 are complete and no read of them is in flight by then. Eight frames or
-fewer are always entered. Where no read or table entry is passed over, C
+fewer are entered once the entries made before the stretch was chosen
+have ended. Where no read or table entry is passed over, C
 runs at most 328 slots ahead of the floor, so it reaches the stretch no
 sooner than 23,700 cycles after the stretch is chosen, when the floor has
 advanced 11,953 slots. By then the next full scan has ended, and its map
 marks none of the stretch. The waiting frame is then committed once the floor
 has come within ``192 - B`` slots of its start. Where a stretch is not
 clear, the frame's check meets what is left, C passes over it, and the
-next stretch is chosen. Relocation has then moved the stretch's frames
-that it entered, and the next try starts where it ended.
+next stretch is chosen 12,288 slots past where C then stands. Relocation
+has moved the frames of the stretch that it entered.
 
 Apart from holds by admission (section 5.4) and by full descriptor update
 queues (section 6.6), the bounds are these.
