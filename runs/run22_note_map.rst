@@ -117,9 +117,12 @@ constrained and exceptions.
 Sign-off's electrical check alone fails on slew in both modes: 1,234 pins
 over 0.32 ns at SS (851 at TT, 728 at FF), up to 0.682 ns, at the slice
 registers that the partitions' rr_data outputs drive (run 21: 1,480, up
-to 0.691 ns). The top's other sign-off checks (routing, drc, clocks,
-constraints, exceptions, levels, goals, faults and the rest of a whole
-run) were not run on this layout.
+to 0.691 ns). Sign-off's drc check alone passes: 258 rules on 400 of the
+die's 2,000 windows with no violation, and the GDS holds every wire, via,
+pin and cell of the database (78 minutes with four jobs). Its clocks check
+alone had not reported after an hour when the layout was handed in. The
+top's other sign-off checks (routing, constraints, exceptions, levels,
+goals, faults and the rest of a whole run) were not run on this layout.
 
 CI's command (``.ci/run``, with an empty HOME) on a clean clone of commit
 8589243 built both levels again and gave the same figures (top setup
