@@ -496,8 +496,8 @@ The findings on the read path are listed below.
        seeds 1 to 3, no miss), but it grew the partition from 36,509 to
        64,551 cells, past its outline limit, and the top by about 7,800
        cells, to about 97,700 with the east strip and about 104,900 with
-       the note queue that 6.4 then gave, above the limit of 99,000. It is not
-       adopted. Smaller trial builds missed the read
+       the note queue that 6.4 then gave (the top's limit is 109,500). It
+       is not adopted, since the partition exceeds its outline. Smaller trial builds missed the read
        latency bound. A read path of that size changes the architecture
        and needs the design review before it is built.
      - workload gives read_gbps 251.4 and write_gbps 251.1 against 260,

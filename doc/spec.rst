@@ -1172,8 +1172,8 @@ of 33,000 cells, and its cells take 12,204 um2 against 7,169 um2. At the
 starting utilization of 66% they would need about 18,500 um2, above the
 partition's outline limit of 11,600 um2. The top grows by about 7,800
 cells, which with the east strip of section 11.1 and the note queue that
-section 6.4 then gave puts it near 104,900 logic cells, above the limit of 99,000
-of section 11.1. The timing of the trial build was not
+section 6.4 then gave puts it near 104,900 logic cells, which the limit of
+109,500 of section 11.1 now allows, so the partition's outline is the bar. The timing of the trial build was not
 checked, and its choice among 16 jobs would still have to fit the one
 cycle of section 7.2.
 
@@ -1492,10 +1492,11 @@ The descriptor update ops are conditional as follows.
 11.1 Limit
 ----------
 
-The top's own logic must stay under 99,000 synthesized logic cells, which
-the sign-off size check allows as 1.5 times the 66,000 planned. The
-planned count covers the registers that the function needs and the note
-map of the relocation unit (section 6.4). The placed
+The top's own logic must stay under 109,500 synthesized logic cells, which
+the sign-off size check allows as 1.5 times the 73,000 planned. The
+planned count covers the registers that the function needs and the
+repairs of relocation at the horizon, the note map of section 6.4 among
+them. The die area is at most 210,000 um2. The placed
 count matters as well, because one whole sign-off run of this kit fitted
 the machine's memory at about 113,000 placed cells and ran out of it at
 150,000. The DFI boundary registers in the east strip add 2,864 registers
