@@ -41,6 +41,10 @@ if {![info exists ::abstract_view] || !$::abstract_view} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5.0 [all_outputs]
+# The top's registers read the slew at these pins, and some of their drivers
+# stand up to 200 um east of them, so the pins get a limit below the cells'
+# 320 ps that leaves room for the wire at the top.
+set_max_transition 150 [all_outputs]
 
 # ============================================================================
 # Port budgets
