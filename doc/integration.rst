@@ -389,7 +389,6 @@ their check of section 2 were last made on run 13.
 
 The top's views were written on the partition views that its layout used,
 whose constraints leave scan_en free and drop the setup of the
-partition's scan inputs. The top's views therefore give the partitions'
-scan_in pins (scan_in[39:8]) only hold arcs. The scan_out pins and the
-scan_in pins of the top's own chains carry no arc, because their gates on
-scan_en are held closed in func mode.
+partition's scan inputs. The scan_in and scan_out pins carry no arc in
+func mode, because every chain starts and ends behind a gate on scan_en,
+which is held closed there.

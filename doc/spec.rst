@@ -1280,9 +1280,9 @@ scan_out bits low.
                                  channel c
    ====================  ======  ============================  ===================
 
-A partition's scan_out passes through an AND with scan_en at the top. The
-partition's timing view keeps its scan_out arcs in both modes, so the gate
-leaves func mode without a path through them. The top's own chains start
+A partition's scan_in and scan_out pass through an AND with scan_en at the
+top. The partition's timing view keeps its scan arcs in both modes, so the
+gates leave func mode without a path through them. The top's own chains start
 and end the same way: each scan_in pin reaches its first flop through an
 AND with scan_en, and the last flop reaches scan_out through another, so
 that func mode has no path from the north-edge pins to the chains in the

@@ -453,6 +453,7 @@ module geelbek_dmc (
   logic [7:0]        part_rddata_valid_w1;
   logic [7:0]        part_init_start;
   logic [7:0]        part_init_complete;
+  logic [7:0][3:0]   part_scan_in;
   logic [7:0][3:0]   part_scan_out;
 
   // ==========================================================================
@@ -889,7 +890,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 0]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[11:8]),
+    .scan_in             (part_scan_in[0]),
     .scan_out            (part_scan_out[0]),
     .cfg_channel         (3'd0),
     .cfg_row_base        (spine_row_base[0]),
@@ -954,7 +955,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 1]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[15:12]),
+    .scan_in             (part_scan_in[1]),
     .scan_out            (part_scan_out[1]),
     .cfg_channel         (3'd1),
     .cfg_row_base        (spine_row_base[1]),
@@ -1019,7 +1020,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 2]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[19:16]),
+    .scan_in             (part_scan_in[2]),
     .scan_out            (part_scan_out[2]),
     .cfg_channel         (3'd2),
     .cfg_row_base        (spine_row_base[2]),
@@ -1084,7 +1085,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 3]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[23:20]),
+    .scan_in             (part_scan_in[3]),
     .scan_out            (part_scan_out[3]),
     .cfg_channel         (3'd3),
     .cfg_row_base        (spine_row_base[3]),
@@ -1149,7 +1150,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 4]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[27:24]),
+    .scan_in             (part_scan_in[4]),
     .scan_out            (part_scan_out[4]),
     .cfg_channel         (3'd4),
     .cfg_row_base        (spine_row_base[4]),
@@ -1214,7 +1215,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 5]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[31:28]),
+    .scan_in             (part_scan_in[5]),
     .scan_out            (part_scan_out[5]),
     .cfg_channel         (3'd5),
     .cfg_row_base        (spine_row_base[5]),
@@ -1279,7 +1280,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 6]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[35:32]),
+    .scan_in             (part_scan_in[6]),
     .scan_out            (part_scan_out[6]),
     .cfg_channel         (3'd6),
     .cfg_row_base        (spine_row_base[6]),
@@ -1344,7 +1345,7 @@ module geelbek_dmc (
     .rst_n               (local_rst_n[RESET_PARTITION + 7]),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
-    .scan_in             (scan_in[39:36]),
+    .scan_in             (part_scan_in[7]),
     .scan_out            (part_scan_out[7]),
     .cfg_channel         (3'd7),
     .cfg_row_base        (spine_row_base[7]),
@@ -1403,6 +1404,18 @@ module geelbek_dmc (
     .dfi_init_start      (part_init_start[7]),
     .dfi_init_complete   (part_init_complete[7])
   );
+
+  // Partition chain starts
+  // Each is gated by scan_en as well, so that func mode has no path from the
+  // north edge to a partition's first scan flop.
+  assign part_scan_in[0] = scan_in[11:8]  & {4{scan_en}};
+  assign part_scan_in[1] = scan_in[15:12] & {4{scan_en}};
+  assign part_scan_in[2] = scan_in[19:16] & {4{scan_en}};
+  assign part_scan_in[3] = scan_in[23:20] & {4{scan_en}};
+  assign part_scan_in[4] = scan_in[27:24] & {4{scan_en}};
+  assign part_scan_in[5] = scan_in[31:28] & {4{scan_en}};
+  assign part_scan_in[6] = scan_in[35:32] & {4{scan_en}};
+  assign part_scan_in[7] = scan_in[39:36] & {4{scan_en}};
 
   // Partition chain ends
   // Each is gated by scan_en, because the partition's timing view keeps its
