@@ -51,6 +51,43 @@ proc scan_arrival {root} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair buffers on scan_clk
+# ----------------------------------------------------------------------------
+# Placement can buffer the scan_clk net as a long data wire, in a chain that
+# passes the muxes one after another (run 23: the dfi_clk muxes then got
+# scan_clk 255 ps apart). Those buffers are taken off, so that the branch
+# below is one net from the port buffer again.
+proc scan_clk_repair_buffers {block} {
+  set found {}
+  set nets [list [[$block findBTerm scan_clk] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![string match port_buf* [$inst getName]]} {
+        lappend found [$inst getName]
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
+set repair_buffers [scan_clk_repair_buffers $block]
+if {[llength $repair_buffers] > 0} {
+  remove_buffers {*}$repair_buffers
+  estimate_parasitics -placement
+}
+puts "shift_roots: [llength $repair_buffers] repair buffers taken off the scan_clk net"
+
+# ----------------------------------------------------------------------------
 # scan_clk branch
 # ----------------------------------------------------------------------------
 # The func constraints hold scan_clk low, so the func tree step leaves its
