@@ -205,7 +205,13 @@ export DMC_ECO_FF_HOLD_MARGIN = 15
 # it (eco_port_pads.tcl), with a delay cell a round where the pin keeps
 # 60 ps of func setup slack at SS; the DFI and APB inputs passed with the
 # session's own margin.
+# SRAM input pins get pads to 20 ps the same way (run 23: -1.3 ps at a write
+# FIFO's data pin, where this session had kept 15 ps). With 25 ps there,
+# the session added 1,364 pads in all, and every delay cell counts as a
+# hold cell.
 export DMC_FF_PORT_NAMES  = fw_* fr_*
+export DMC_SRAM_NAMES     = $(SRAM_NAMES)
+export DMC_FF_SRAM_MARGIN = 20
 export DMC_FF_PORT_MARGIN = 25
 export DMC_FF_PORT_ROOM   = 60
 export DMC_FF_PORT_CELL   = HB1xp67_ASAP7_75t_R

@@ -4,9 +4,9 @@
 
 # The shift-mode pads of the routed ECO (eco_shift_pads.tcl) delay a data
 # pin only by as much as its func setup slack at SS leaves, so this session
-# writes that slack for the D and SI pin of every register and for every
-# output port, from the extracted wires of the func ECO, one line a pin or
-# port: name and slack in ps.
+# writes that slack for the D and SI pin of every register, for every SRAM
+# input pin and for every output port, from the extracted wires of the func
+# ECO, one line a pin or port: name and slack in ps.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,6 +49,29 @@ foreach inst [$block getInsts] {
     incr count
   }
 }
+# SRAM input pins, for the fast session's pads (eco_port_pads.tcl)
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[lsearch -exact $::env(DMC_SRAM_NAMES) [$master getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "eco_func_room: $name is not one pin"
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      set slack INF
+    }
+    puts $channel "$name $slack"
+    incr count
+  }
+}
 # Output ports, by name, for the shift pads of ports
 foreach port [all_outputs] {
   set slack [get_property $port slack_max]
@@ -60,4 +83,4 @@ foreach port [all_outputs] {
 }
 close $channel
 file rename -force $results/$::env(DMC_ECO_ROOM).tmp $results/$::env(DMC_ECO_ROOM)
-puts "eco_func_room: $count register data pins and output ports"
+puts "eco_func_room: $count register data pins, SRAM input pins and output ports"

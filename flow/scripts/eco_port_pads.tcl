@@ -1,15 +1,18 @@
 # ============================================================================
-# eco_port_pads.tcl : fast-corner hold pads at registers fed by input ports
+# eco_port_pads.tcl : fast-corner hold pads at input-fed registers and SRAMs
 # ============================================================================
 
 # Sourced by eco_hold.tcl in the func_ff session after its hold repair. An
 # input port's budget counts from the register at the mean clock arrival,
 # and this session and sign-off pick that register from extractions that
 # differ, so a register clocked well after the mean sees a different hold
-# requirement in each (run 22: 16 ps). A register data pin whose hold path
-# from an input port of DMC_FF_PORT_NAMES keeps less than
-# DMC_FF_PORT_MARGIN ps gets delay cells on that pin alone, one a round,
-# while the pin keeps DMC_FF_PORT_ROOM ps of func setup slack at SS
+# requirement in each (run 22: 16 ps). Sign-off also extracts the long
+# wires into the SRAMs at minimum RC at FF, where the session takes nominal
+# (run 23: -1.3 ps at a write FIFO's data pin that kept 15 ps here). A
+# register data pin whose hold path from an input port of DMC_FF_PORT_NAMES
+# keeps less than DMC_FF_PORT_MARGIN ps, or an SRAM input pin that keeps
+# less than DMC_FF_SRAM_MARGIN ps, gets delay cells on that pin alone, one a
+# round, while the pin keeps DMC_FF_PORT_ROOM ps of func setup slack at SS
 # (eco_func_room.tcl).
 
 set port_names  $::env(DMC_FF_PORT_NAMES)
@@ -17,6 +20,7 @@ set port_margin $::env(DMC_FF_PORT_MARGIN)
 set port_room   $::env(DMC_FF_PORT_ROOM)
 set port_cell   $::env(DMC_FF_PORT_CELL)
 set port_rounds $::env(DMC_FF_PORT_ROUNDS)
+set sram_margin $::env(DMC_FF_SRAM_MARGIN)
 set dbu         [$block getDefUnits]
 
 # Func setup slack at SS of each register data pin
@@ -31,12 +35,31 @@ if {[dict size $room] == 0} {
   error "eco_port_pads: no func slack in $::env(DMC_ECO_ROOM)"
 }
 
+# SRAM input pins
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(DMC_SRAM_NAMES) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sram_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+if {[llength $sram_pins] == 0} {
+  error "eco_port_pads: no input pin of $::env(DMC_SRAM_NAMES)"
+}
+
 set serial 0
 set short  [dict create]
 for {set round 0} {$round < $port_rounds} {incr round} {
   set targets [dict create]
-  foreach end [find_timing_paths -from [get_ports $port_names] -path_delay min -slack_max $port_margin \
-                 -group_path_count 100000 -endpoint_path_count 1] {
+  set ends [find_timing_paths -from [get_ports $port_names] -path_delay min -slack_max $port_margin \
+              -group_path_count 100000 -endpoint_path_count 1]
+  lappend ends {*}[find_timing_paths -to $sram_pins -path_delay min -slack_max $sram_margin \
+                     -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
     # The room file holds the database's names, in which brackets are
     # escaped, so each pin is named from its instance.
     set pin   [get_property $end endpoint]
@@ -55,15 +78,16 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     }
     dict set targets $name $pin
   }
-  puts "eco_port_pads: round $round, [dict size $targets] pins miss $port_margin ps"
+  puts "eco_port_pads: round $round, [dict size $targets] pins miss their margin"
   if {[dict size $targets] == 0} {
     break
   }
 
-  # One delay cell before each pin, beside its register
+  # One delay cell before each pin, beside the pin itself, since an SRAM's
+  # pins can lie 100 um from its origin
   foreach name [dict keys $targets] {
     set pin [dict get $targets $name]
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr {double([$box xMin]) / $dbu}]
     set y [expr {double([$box yMin]) / $dbu}]
     insert_buffer -buffer_cell $port_cell -load_pins $pin -location [list $x $y] \
