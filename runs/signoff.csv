@@ -1,20 +1,20 @@
 name,figure,value
 dmc_channel,bench_anylength_read_gbps,205.5
 dmc_channel,bench_anylength_write_gbps,260
-dmc_channel,bench_cycles,88559
-dmc_channel,bench_read_bound_misses,3
-dmc_channel,bench_read_gbps,255.8
-dmc_channel,bench_write_gbps,256.7
-dmc_channel,cell_area_um2,8877.75
+dmc_channel,bench_cycles,88611
+dmc_channel,bench_read_bound_misses,2
+dmc_channel,bench_read_gbps,256.3
+dmc_channel,bench_write_gbps,256.9
+dmc_channel,cell_area_um2,8903.47
 dmc_channel,core_area_um2,10712.4
 dmc_channel,die_area_um2,11363.4
 dmc_channel,excepted_endpoints,12
 dmc_channel,exceptions,8
-dmc_channel,hold_slack_ns,0.007573
+dmc_channel,hold_slack_ns,0.0069
 dmc_channel,max_delays_ns,0.952
 dmc_channel,period_ns,0.952
-dmc_channel,power_mw,8.79579
-dmc_channel,setup_slack_ns,0.019097
+dmc_channel,power_mw,8.77769
+dmc_channel,setup_slack_ns,0.042632
 dmc_channel,synth_cells,35956
 dmc_channel,timed_endpoints,67494
-dmc_channel,wire_length_um,378053
+dmc_channel,wire_length_um,376155
