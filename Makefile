@@ -59,10 +59,14 @@ CHAN_VARS    := DMC_CHAN_SDC=$(abspath $(CHAN_SDC))
 # TOP_ECO_ROOM: func setup slack at SS of the top's register data pins,
 # which its shift pads read
 TOP_ECO_ROOM := 5_5_func_room.txt
+# TOP_FINAL_ROOM: the same after the SS session, which the last fast
+# session's pads read
+TOP_FINAL_ROOM := 5_9_ss_room.txt
 TOP_VARS     := DMC_TOP_SDC=$(abspath $(TOP_SDC)) DMC_CHAN_LEF=$(abspath $(CHAN_LEF)) \
                 DMC_CHAN_LIB=$(abspath $(CHAN_LIB)) DMC_CHAN_FAST_LIB=$(abspath $(CHAN_FAST_LIB)) \
                 DMC_CHAN_TYPICAL_LIB=$(abspath $(CHAN_BUILD)/abstract/dmc_channel_typical.lib) \
-                DMC_CHAN_GDS=$(abspath $(CHAN_GDS)) DMC_ECO_ROOM=$(TOP_ECO_ROOM)
+                DMC_CHAN_GDS=$(abspath $(CHAN_GDS)) DMC_ECO_ROOM=$(TOP_ECO_ROOM) \
+                DMC_ECO_FINAL_ROOM=$(TOP_FINAL_ROOM)
 
 # From the clock tree on, the top's repairs take no HB1 or HB2 delay cells
 # (REPAIR_VARIABLES of layout_stages): HB3 and HB4 give more delay for
@@ -182,8 +186,22 @@ $(1)/5_8_eco_slow.odb: $(1)/5_7_eco_fast.spef
 	  DMC_ECO_MODE=func_ss DMC_ECO_SDC=$(abspath $(6)) CORNERS=slow DMC_PHY_WINDOW=slow \
 	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_8_eco_slow)
 
-$(1)/5_route.odb: $(1)/5_8_eco_slow.odb
-	cp $(1)/5_8_eco_slow.odb $(1)/5_route.odb
+# The SS session's setup repair can take FF hold from a pin that the fast
+# session left with its margin (run 23: a FIFO data pin, from over 20 ps to
+# 0.1 ps, which sign-off read as -2.5 ps). A last session of the fast corner
+# alone pads such ends within the setup slack at SS that the SS session
+# leaves, where the level's DMC_ECO_MODES names it.
+$(1)/5_8_eco_slow.spef: $(1)/5_8_eco_slow.odb
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_8_eco_slow \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_extract)
+
+$(1)/5_9_eco_final.odb: $(1)/5_8_eco_slow.spef
+	$$(call run_flow,$(2),$(3),run,$(4) $(11) DMC_ECO_INPUT=5_8_eco_slow DMC_ECO_OUTPUT=5_9_eco_final \
+	  DMC_ECO_MODE=func_ff_final DMC_ECO_SDC=$(abspath $(6)) CORNERS=fast DMC_PHY_WINDOW=fast \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_9_eco_final)
+
+$(1)/5_route.odb: $(1)/5_9_eco_final.odb
+	cp $(1)/5_9_eco_final.odb $(1)/5_route.odb
 	$$(call run_flow,$(2),$(3),do-5_route.sdc,$(4) $(11))
 
 $(1)/6_final.odb: $(1)/5_route.odb
@@ -294,6 +312,16 @@ $(TOP_RESULTS)/5_5_eco_shift.odb: $(TOP_RESULTS)/$(TOP_ECO_ROOM) flow/scripts/ec
 # The top's fast session pads the registers fed by input ports within the
 # same func setup slack.
 $(TOP_RESULTS)/5_7_eco_fast.odb: $(TOP_RESULTS)/$(TOP_ECO_ROOM) flow/scripts/eco_port_pads.tcl
+
+# The last fast session pads within the setup slack at SS that the SS
+# session leaves.
+$(TOP_RESULTS)/$(TOP_FINAL_ROOM): $(TOP_RESULTS)/5_8_eco_slow.spef flow/scripts/eco_func_room.tcl
+	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) $(TOP_REPAIR_VARS) \
+	  CORNERS=slow DMC_PHY_WINDOW=slow DMC_ECO_INPUT=5_8_eco_slow DMC_ECO_SDC=$(abspath $(TOP_SDC)) \
+	  DMC_ECO_ROOM=$(TOP_FINAL_ROOM) \
+	  RUN_SCRIPT=$(DMC_ROOT)/flow/scripts/eco_func_room.tcl RUN_LOG_NAME_STEM=5_9_ss_room)
+
+$(TOP_RESULTS)/5_9_eco_final.odb: $(TOP_RESULTS)/$(TOP_FINAL_ROOM) flow/scripts/eco_port_pads.tcl
 
 $(TOP_REPORTS)/place_summary.rpt: $(TOP_RESULTS)/3_place.odb flow/scripts/report_place.tcl
 	$(call run_flow,flow/geelbek_dmc/config.mk,$(TOP_BUILD),run,$(TOP_VARS) \

@@ -183,7 +183,9 @@ export DMC_SHIFT_PORT_GUARD  = 40
 # crossings missed hold at TT by up to 79.0 ps. The func_tt session pads
 # them in func mode at TT alone, with its own margin, since sign-off's TT
 # parasitics come from the same extraction rules as the flow's.
-export DMC_ECO_MODES     = func shift func_tt func_ff func_ss
+# The last session, func_ff_final, pads FF hold after the SS session's
+# setup repair.
+export DMC_ECO_MODES     = func shift func_tt func_ff func_ss func_ff_final
 export DMC_ECO_TT_HOLD_MARGIN = 5
 
 # The func session reads its constraints with SS and FF loaded, so each
@@ -212,6 +214,12 @@ export DMC_ECO_FF_HOLD_MARGIN = 15
 export DMC_FF_PORT_NAMES  = fw_* fr_*
 export DMC_SRAM_NAMES     = $(SRAM_NAMES)
 export DMC_FF_SRAM_MARGIN = 20
+
+# Each pad costs its pin about 40 ps of setup at SS (HB1xp67), so a pin
+# takes another only while its room less 45 ps a pad stays above the
+# room's bar. The last fast session pads every end under 10 ps at FF.
+export DMC_FF_PAD_COST    = 45
+export DMC_FF_FINAL_MARGIN = 10
 export DMC_FF_PORT_MARGIN = 25
 export DMC_FF_PORT_ROOM   = 60
 export DMC_FF_PORT_CELL   = HB1xp67_ASAP7_75t_R

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 # A level repairs only the sessions that its settings name: func and shift
 # at SS and FF together, and func_tt, func_ff and func_ss, func mode at TT,
-# FF or SS alone.
+# FF or SS alone, and func_ff_final, the pads at FF after the SS session.
 if {[lsearch -exact $::env(DMC_ECO_MODES) $::env(DMC_ECO_MODE)] < 0} {
   puts "eco: $::env(DMC_ECO_MODE) is not repaired at this level"
   set channel [open $reports/$::env(DMC_ECO_OUTPUT)_drc.rpt w]
@@ -83,16 +83,17 @@ if {$::env(DMC_ECO_MODE) eq "func" && [env_var_exists_and_non_empty DMC_ECO_GATE
 }
 
 # Where the level names pad cells, shift mode gets delay cells on the data
-# pins that miss hold alone, within their func setup slack at SS.
+# pins that miss hold alone, within their func setup slack at SS. The last
+# fast session (func_ff_final) adds pads alone.
 if {$::env(DMC_ECO_MODE) eq "shift" && [env_var_exists_and_non_empty DMC_SHIFT_PAD_CELLS]} {
   source $::env(DMC_ROOT)/flow/scripts/eco_shift_pads.tcl
-} else {
+} elseif {$::env(DMC_ECO_MODE) ne "func_ff_final"} {
   source $::env(DMC_ECO_REPAIR)
 }
 
-# Where the level asks for it, the fast session then pads the registers fed
-# by input ports to a margin of their own.
-if {$::env(DMC_ECO_MODE) eq "func_ff" && [env_var_exists_and_non_empty DMC_FF_PORT_MARGIN]} {
+# Where the level asks for it, the fast sessions then pad the registers fed
+# by input ports and the SRAM pins to margins of their own.
+if {$::env(DMC_ECO_MODE) in {func_ff func_ff_final} && [env_var_exists_and_non_empty DMC_FF_PORT_MARGIN]} {
   source $::env(DMC_ROOT)/flow/scripts/eco_port_pads.tcl
 }
 

@@ -13,7 +13,10 @@
 # keeps less than DMC_FF_PORT_MARGIN ps, or an SRAM input pin that keeps
 # less than DMC_FF_SRAM_MARGIN ps, gets delay cells on that pin alone, one a
 # round, while the pin keeps DMC_FF_PORT_ROOM ps of func setup slack at SS
-# (eco_func_room.tcl).
+# (eco_func_room.tcl), less DMC_FF_PAD_COST for each pad it has. The last
+# fast session, after the SS session's setup repair, pads every end under
+# DMC_FF_FINAL_MARGIN ps the same way, within the room that the SS session
+# leaves (run 23: that repair took a FIFO data pin from over 20 ps to 0.1 ps).
 
 set port_names  $::env(DMC_FF_PORT_NAMES)
 set port_margin $::env(DMC_FF_PORT_MARGIN)
@@ -21,18 +24,24 @@ set port_room   $::env(DMC_FF_PORT_ROOM)
 set port_cell   $::env(DMC_FF_PORT_CELL)
 set port_rounds $::env(DMC_FF_PORT_ROUNDS)
 set sram_margin $::env(DMC_FF_SRAM_MARGIN)
+set pad_cost    $::env(DMC_FF_PAD_COST)
+set final       [expr {$::env(DMC_ECO_MODE) eq "func_ff_final"}]
+if {$final} {
+  set final_margin $::env(DMC_FF_FINAL_MARGIN)
+}
 set dbu         [$block getDefUnits]
 
 # Func setup slack at SS of each register data pin
 set room [dict create]
-set channel [open $results/$::env(DMC_ECO_ROOM)]
+set room_file [expr {$final ? $::env(DMC_ECO_FINAL_ROOM) : $::env(DMC_ECO_ROOM)}]
+set channel [open $results/$room_file]
 while {[gets $channel line] >= 0} {
   set gap [string last " " $line]
   dict set room [string range $line 0 [expr {$gap - 1}]] [string range $line [expr {$gap + 1}] end]
 }
 close $channel
 if {[dict size $room] == 0} {
-  error "eco_port_pads: no func slack in $::env(DMC_ECO_ROOM)"
+  error "eco_port_pads: no func slack in $room_file"
 }
 
 # SRAM input pins
@@ -59,6 +68,10 @@ for {set round 0} {$round < $port_rounds} {incr round} {
               -group_path_count 100000 -endpoint_path_count 1]
   lappend ends {*}[find_timing_paths -to $sram_pins -path_delay min -slack_max $sram_margin \
                      -group_path_count 100000 -endpoint_path_count 1]
+  if {$final} {
+    lappend ends {*}[find_timing_paths -path_delay min -slack_max $final_margin \
+                       -group_path_count 100000 -endpoint_path_count 1]
+  }
   foreach end $ends {
     # The room file holds the database's names, in which brackets are
     # escaped, so each pin is named from its instance.
@@ -93,6 +106,9 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     insert_buffer -buffer_cell $port_cell -load_pins $pin -location [list $x $y] \
       -buffer_name port_pad_$serial -net_name port_pad_net_$serial
     incr serial
+    if {[dict exists $room $name] && [string is double -strict [dict get $room $name]]} {
+      dict set room $name [expr {[dict get $room $name] - $pad_cost}]
+    }
   }
 }
 
