@@ -56,6 +56,8 @@ of violations.
    20   6d06b2c   geelbek_dmc  routed     +4.6      0           -30.4     9,061     0        174,193     27,759
    21   35460b8   geelbek_dmc  routed     -9.1      -0.0        +10.5     832       0        185,351     28,254
    22   8589243   geelbek_dmc  routed     +5.9      0           -1.0      684       0        188,953     28,971
+   23   cdb052c   dmc_channel  routed     +24.6     0           +8.0      3,303     0        42,074      8,935
+   23   cdb052c   geelbek_dmc  routed     +8.8      0           +7.2      1,274     0        183,020     28,356
    ===  ========  ===========  =========  ========  ==========  ========  ========  =======  ==========  ==============
 
 Run 4 ran the flow of commit f985fa5 on the RTL of commit 6ffa6a1. Run 6
@@ -68,6 +70,11 @@ repeated the top's placement and global route on run 8's partition. From
 run 8 on, overflow counts the tracks over the router's adjusted capacity,
 where gcell edges may still have free tracks; run 8 had 133 edges short
 of tracks and the others none.
+
+Run 23 built the partition once and the top five times on the way to the
+files of commit cdb052c (its record), and the table gives the last build.
+The partition's files of that commit gave the same layout as those it was
+built from.
 
 Runs 12, 14, 15, 16 and 17 built the top alone, on the partitions of
 runs 11, 13, 13, 13 and 13. Run 17 started from run 16's func ECO, whose
