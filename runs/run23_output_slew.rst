@@ -162,6 +162,16 @@ Flat timing over both levels::
 5 Not checked
 =============
 
+A trial after the last build aimed at the slew at the test_mode pins:
+the SS session ran the design repair on the extracted wires with
+test_mode's case analysis lifted and 25% of the slew limit in hand. It
+found 258 slew violations and 1,870 long wires, inserted 2,883 buffers and
+resized 1,926 cells, so that 17,775 nets were routed again, and the
+router's violations then went up and down between 97 and 209 for two
+rounds of rerouting at the markers. The trial was stopped and not kept.
+The flow's timer had put the worst test_mode pin at 0.404 ns, where
+sign-off read 0.474 ns.
+
 Sign-off's checks other than the routed ones were not run again on the
 last build, which adds 24 pads to the layout of the whole run. The causes
 of the flat misses, of the port skew and of the slew at the test_mode
