@@ -20,8 +20,8 @@ chip grid, drives its clocks and resets, and times it by its timing views.
 The partition's views are delivered as well.
 
 The design is not signed off. The whole sign-off run of the partition
-passed on the layout of run 19, which run 21 keeps, and section 10 lists
-what stays open at the top after run 21.
+passed on the layout of run 23, and section 10 lists what stays open at
+the top after run 23.
 
 2 Views
 =======
@@ -148,11 +148,11 @@ run 13 gave the insertions below, counted from each clock's pin.
 
 The core_clk rows of run 13 cover the flip-flops of both levels, and each
 dfi_clk row gives the range of the eight clocks' means. On the layout of
-run 21 at SS the flip-flops and the 34 SRAM clock pins of both levels
-together give a mean of 660.0 ps, at most 707.0 ps and a skew of 88.5 ps
-against 120 ps, with the SRAM clock pins at 652.1 to 707.0 ps and the
-top's flip-flops at 621.0 to 692.5 ps.
-The core_clk insertion is over the specification's 650 ps (section 10).
+run 23 at SS the flip-flops and the 34 SRAM clock pins of both levels
+together give a mean of 682.0 ps, at most 763.1 ps and a skew of 144.8
+ps against 120 ps, with the SRAM clock pins at 691.9 to 763.1 ps and the
+top's flip-flops at 618.3 to 757.9 ps. The core_clk insertion and skew
+are over the specification's 650 ps and 120 ps (section 10).
 
 5 Port Budgets
 ==============
@@ -352,10 +352,8 @@ drives only ``scan_in`` and holds every other data input at 0.
 
 The top's own chains start behind an AND with scan_en at their scan_in
 pins and end behind another at their scan_out pins, and each partition's
-scan_out passes an AND with scan_en at the top. In func mode these pins
-therefore have no path to or from the registers. The partitions' scan_in
-pins have no such gate, so func mode times the wire from the north edge
-to each partition chain's first flop (section 10).
+scan_in and scan_out pass an AND with scan_en at the top. In func mode
+these pins therefore have no path to or from the registers.
 
 10 Open Items
 =============
@@ -368,24 +366,25 @@ names the run that gave it.
    ==============================================  ====================================  ========
    Item                                            Figure                                Run
    ==============================================  ====================================  ========
-   slew over 0.32 ns at SS                         1,480 pins, up to 0.691 ns            run 21
-   router markers at the top (sign-off's check)    116 in its first tile, not finished   run 21
-   hold at TT in shift mode (own check)            -4.9 ps at a DFI output               run 21
-   flat setup (a partition's scan_in path)         -430.9 ps at SS                       run 21
-   flat hold, func                                 -26.9 ps at FF                        run 21
-   flat hold, shift                                -24.0 ps at FF at a read unit         run 21
-                                                   register
-   core_clk insertion, flip-flops and SRAMs        707.0 ps against 650 ps               run 21
-   write and read rate, steady state               256.5 and 254.8 Gb/s against 260      bench,
+   slew over 0.32 ns at SS                         5 pins, the partitions' test_mode     run 23
+                                                   pins, up to 0.474 ns
+   port skew of core_clk at SS                     53.9 ps against 47.6 ps               run 23
+   flat setup                                      -37.9 ps at SS at fr_req_ready        run 23
+   flat hold, func                                 -16.9 ps at FF                        run 23
+   flat hold, shift                                -14.3 ps at FF at a slice register    run 23
+   core_clk insertion, flip-flops and SRAMs        763.1 ps against 650 ps               run 23
+   core_clk skew, both levels                      144.8 ps against 120 ps               run 23
+   write and read rate, steady state               256.9 and 256.3 Gb/s against 260      bench,
                                                                                          seed 1
    read-latency bound misses                       2 against 0                           bench,
                                                                                          seed 1
    ==============================================  ====================================  ========
 
-In sign-off's timing of run 21 the top meets setup and hold in both
-modes at SS, TT and FF. The partitions' outputs toward the strip and the
-spine break the slew limit on the top's long wires. The hand-off views and
-their check of section 2 were last made on run 13.
+In sign-off's timing of run 23 the top meets setup and hold in both
+modes at SS, TT and FF. The partition's constraints hold every output to
+150 ps of transition, so that its drivers stand beside the pins and the
+top's wires keep the slew limit; sign-off reads at most 101 ps there. The
+hand-off views and their check of section 2 were last made on run 13.
 
 The top's views were written on the partition views that its layout used,
 whose constraints leave scan_en free and drop the setup of the
